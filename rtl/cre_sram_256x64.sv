@@ -1,0 +1,24 @@
+module cre_sram_256x64 (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  // no access while the chains shift
+  logic ce_in;
+  assign ce_in = ce & ~scan_en;
+
+  fakeram_256x64 u_macro (
+    .clk(clk),
+    .ce_in(ce_in),
+    .we_in(we),
+    .addr_in(addr),
+    .wd_in(wdata),
+    .rd_out(rdata)
+  );
+
+endmodule
