@@ -1,0 +1,44 @@
+{
+  "top": "cre",
+  "files": [
+    "rtl/cre_pkg.sv",
+    "rtl/cre_sync.sv",
+    "rtl/cre_reset_sync.sv",
+    "rtl/cre_clock_mux.sv",
+    "rtl/cre_clock_gate.sv",
+    "rtl/cre_sram_256x64.sv",
+    "rtl/cre_sram_64x28.sv",
+    "rtl/cre_lane_rx.sv",
+    "rtl/cre_request.sv",
+    "rtl/cre_splitter.sv",
+    "rtl/cre_tracker.sv",
+    "rtl/cre_rebuild.sv",
+    "rtl/cre_streamer.sv",
+    "rtl/cre_reorder.sv",
+    "rtl/cre.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.6944, "target_ns": 0.6944},
+    {"port": "rx_clk0", "period_ns": 1.1111, "target_ns": 1.1111},
+    {"port": "rx_clk1", "period_ns": 1.1111, "target_ns": 1.1111},
+    {"port": "rx_clk2", "period_ns": 1.1111, "target_ns": 1.1111},
+    {"port": "rx_clk3", "period_ns": 1.1111, "target_ns": 1.1111},
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "lane0_rst_n", "active": "low", "sync": false},
+    {"port": "lane1_rst_n", "active": "low", "sync": false},
+    {"port": "lane2_rst_n", "active": "low", "sync": false},
+    {"port": "lane3_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": ["fakeram_256x64", "fakeram7_64x28"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/cre_func.sdc"]},
+  "goal": {"figure": "return_bytes_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,359 @@
+module cre_lane_rx #(
+  parameter int LANE = 0
+) (
+  input  logic         rx_clk,
+  input  logic         core_clk,
+  input  logic         lane_rst_n,
+  input  logic         core_reset,
+  input  logic         scan_mode,
+  input  logic         scan_en,
+  input  logic [127:0] lane_data,
+  input  logic [15:0]  lane_sideband,
+  input  logic         line_ready,
+  output logic [3:0]   lane_credit,
+  output logic         line_valid,
+  output logic [511:0] line_data,
+  output logic [7:0]   line_tag,
+  output logic [5:0]   line_index,
+  output logic         line_last,
+  output logic         line_error,
+  output logic         abort,
+  output logic [3:0]   reset_count,
+  output logic         flush_pending,
+  output logic         lane_ready
+);
+
+  localparam int DEPTH = 16;
+  localparam int ENTRY_WIDTH = 140;
+
+  // entry fields: data, then sideband bits 12 down to 1
+  localparam int FIELD_FIRST = 127 + cre_pkg::SB_FIRST;
+  localparam int FIELD_LAST = 127 + cre_pkg::SB_LAST;
+  localparam int FIELD_ERROR = 127 + cre_pkg::SB_ERROR;
+  localparam int FIELD_FLUSH = 127 + cre_pkg::SB_FLUSH;
+  localparam int FIELD_TAG = 127 + cre_pkg::SB_TAG_LSB;
+
+  function automatic logic [3:0] to_gray(input logic [3:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  function automatic logic [3:0] from_gray(input logic [3:0] value);
+    logic [3:0] result;
+    result[3] = value[3];
+    for (int i = 2; i >= 0; i--) begin
+      result[i] = result[i + 1] ^ value[i];
+    end
+    return result;
+  endfunction
+
+  logic                   rx_reset;
+  logic [127:0]           capture_data;
+  logic [12:0]            capture_sideband;
+  logic                   capture_enabled;
+  logic                   write_enable;
+  logic [3:0]             write_address;
+  logic [3:0]             write_gray;
+  logic                   stopped_rx;
+  logic                   clear_request;
+  logic                   clear_done;
+  logic [DEPTH-1:0]       entry_write;
+  logic [DEPTH-1:0]       entry_clk;
+  logic [ENTRY_WIDTH-1:0] entry [DEPTH];
+
+  logic                   lane_rst_n_core;
+  logic                   lane_reset;
+  logic                   lane_reset_seen;
+  logic                   read_stopped;
+  logic                   clear_acknowledged;
+  logic                   lane_down;
+  logic [3:0]             write_gray_core;
+  logic [3:0]             read_address;
+  logic [3:0]             read_gray;
+  logic                   fifo_filled;
+  logic                   assembler_open;
+  logic                   read_enable;
+  logic [3:0]             credit_owed;
+  logic                   credit_step;
+
+  logic                   beat_valid;
+  logic [ENTRY_WIDTH-1:0] beat;
+  logic                   flush_answer;
+  logic                   beat_accept;
+  logic [1:0]             beat_position;
+  logic [1:0]             place;
+  logic [5:0]             line_number;
+  logic [5:0]             line_number_now;
+  logic                   line_close;
+  logic                   line_take;
+  logic                   fill_slot;
+  logic                   output_slot;
+  logic [1:0]             slot_full;
+  logic [511:0]           slot_data [2];
+  logic [7:0]             slot_tag [2];
+  logic [5:0]             slot_index [2];
+  logic [1:0]             slot_last;
+  logic [1:0]             slot_error;
+
+  logic                   unused_reserved;
+  logic                   unused_lane;
+
+  // sideband bits 15 to 13 are reserved zero and have no capture flops
+  assign unused_reserved = ^lane_sideband[15:13];
+  assign unused_lane = LANE[0];
+
+  // rx domain
+
+  cre_reset_sync u_rx_reset_sync (
+    .clk(rx_clk),
+    .rst_n(lane_rst_n),
+    .scan_mode(scan_mode),
+    .reset(rx_reset)
+  );
+
+  // capture bank
+  // The capture flops have neither reset nor enable, so every bit of the lane has the same
+  // pin-to-D path. The lane reset qualifies a captured beat one stage later instead.
+  always_ff @(posedge rx_clk) begin
+    capture_data <= lane_data;
+    capture_sideband <= lane_sideband[12:0];
+  end
+
+  always_ff @(posedge rx_clk) begin
+    capture_enabled <= !rx_reset;
+  end
+
+  assign write_enable = capture_enabled && capture_sideband[cre_pkg::SB_VALID];
+
+  // write pointer
+  // The pointer is cleared only while the core side reports that it has stopped reading, never
+  // by the lane reset directly, so the read side never sees the pointer jump. The acknowledge
+  // follows the clear by one edge because it crosses on a synchronizer of its own.
+  assign clear_request = stopped_rx && !clear_done;
+
+  always_ff @(posedge rx_clk) begin
+    if (clear_request) begin
+      write_address <= '0;
+      write_gray <= '0;
+    end else if (write_enable) begin
+      write_address <= write_address + 4'd1;
+      write_gray <= to_gray(write_address + 4'd1);
+    end
+  end
+
+  always_ff @(posedge rx_clk) begin
+    clear_done <= !rx_reset && stopped_rx && (clear_done || write_gray == '0);
+  end
+
+  cre_sync u_stopped_sync (
+    .clk(rx_clk),
+    .d(read_stopped),
+    .q(stopped_rx)
+  );
+
+  // fifo entries
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    assign entry_write[i] = write_enable && write_address == 4'(i);
+
+    cre_clock_gate u_entry_gate (
+      .clk(rx_clk),
+      .enable(entry_write[i]),
+      .scan_en(scan_en),
+      .gated_clk(entry_clk[i])
+    );
+
+    logic [ENTRY_WIDTH-1:0] stored;
+
+    always_ff @(posedge entry_clk[i]) begin
+      stored <= {capture_sideband[12:1], capture_data};
+    end
+
+    assign entry[i] = stored;
+  end
+
+  // core domain
+
+  // lane reset seen by the core
+  cre_sync u_lane_reset_sync (
+    .clk(core_clk),
+    .d(lane_rst_n),
+    .q(lane_rst_n_core)
+  );
+
+  assign lane_reset = scan_mode ? !lane_rst_n : !lane_rst_n_core;
+
+  always_ff @(posedge core_clk) begin
+    lane_reset_seen <= lane_reset;
+  end
+
+  assign abort = lane_reset && !lane_reset_seen;
+
+  // The count is cleared only while both resets are asserted, as at power-up. A lane reset
+  // during a core reset can then leave it unchanged, which is safe because no unit is issued
+  // on the lane before its flush answer.
+  always_ff @(posedge core_clk) begin
+    if (lane_reset && core_reset) begin
+      reset_count <= '0;
+    end else if (abort) begin
+      reset_count <= reset_count + 4'd1;
+    end
+  end
+
+  // stop handshake
+  cre_sync u_clear_sync (
+    .clk(core_clk),
+    .d(clear_done),
+    .q(clear_acknowledged)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (lane_reset) begin
+      read_stopped <= 1'b1;
+    end else if (clear_acknowledged) begin
+      read_stopped <= 1'b0;
+    end
+  end
+
+  assign lane_down = lane_reset || read_stopped;
+  assign lane_ready = !lane_down;
+
+  // read pointer
+  cre_sync #(
+    .WIDTH(4)
+  ) u_write_sync (
+    .clk(core_clk),
+    .d(write_gray),
+    .q(write_gray_core)
+  );
+
+  assign fifo_filled = read_gray != write_gray_core;
+
+  // Reading stops one beat early when a line waits and the next is nearly full, so the
+  // beat register never has to hold and line_ready stays out of the read path.
+  assign assembler_open = !(slot_full[0] && slot_full[1])
+                          && !((slot_full[0] || slot_full[1]) && beat_valid && beat_position == 2'd3);
+
+  assign read_enable = fifo_filled && assembler_open && !lane_down && !core_reset;
+
+  always_ff @(posedge core_clk) begin
+    if (lane_down) begin
+      read_address <= '0;
+      read_gray <= '0;
+    end else if (read_enable) begin
+      read_address <= read_address + 4'd1;
+      read_gray <= to_gray(read_address + 4'd1);
+    end
+  end
+
+  // credit count
+  assign credit_step = credit_owed != '0 && !lane_down && !core_reset;
+
+  always_ff @(posedge core_clk) begin
+    if (lane_down) begin
+      credit_owed <= 4'd15;
+    end else begin
+      credit_owed <= credit_owed + 4'(read_enable) - 4'(credit_step);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (lane_down) begin
+      lane_credit <= '0;
+    end else if (credit_step) begin
+      lane_credit <= to_gray(from_gray(lane_credit) + 4'd1);
+    end
+  end
+
+  // read register
+  always_ff @(posedge core_clk) begin
+    if (read_enable) begin
+      beat <= entry[read_address];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (lane_down || core_reset) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= read_enable;
+    end
+  end
+
+  // flush state
+  assign flush_answer = beat[FIELD_FLUSH] && beat[FIELD_TAG +: 8] == cre_pkg::FLUSH_TAG;
+
+  always_ff @(posedge core_clk) begin
+    if (lane_down || core_reset) begin
+      flush_pending <= 1'b1;
+    end else if (beat_valid && flush_answer) begin
+      flush_pending <= 1'b0;
+    end
+  end
+
+  // line assembler
+  assign beat_accept = beat_valid && !flush_pending && !flush_answer;
+  assign place = beat[FIELD_FIRST] ? 2'd0 : beat_position;
+  assign line_number_now = beat[FIELD_FIRST] ? 6'd0 : line_number;
+  assign line_close = beat_accept && place == 2'd3;
+  assign line_take = line_valid && line_ready;
+
+  always_ff @(posedge core_clk) begin
+    for (int s = 0; s < 2; s++) begin
+      for (int p = 0; p < 4; p++) begin
+        if (beat_accept && fill_slot == 1'(s) && place == 2'(p)) begin
+          slot_data[s][128 * p +: 128] <= beat[127:0];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (line_close) begin
+      slot_tag[fill_slot] <= beat[FIELD_TAG +: 8];
+      slot_index[fill_slot] <= line_number_now;
+      slot_last[fill_slot] <= beat[FIELD_LAST];
+      slot_error[fill_slot] <= beat[FIELD_ERROR];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (lane_down || core_reset) begin
+      beat_position <= '0;
+      line_number <= '0;
+      fill_slot <= 1'b0;
+    end else if (line_close) begin
+      beat_position <= '0;
+      line_number <= beat[FIELD_LAST] ? 6'd0 : line_number_now + 6'd1;
+      fill_slot <= !fill_slot;
+    end else if (beat_accept) begin
+      beat_position <= place + 2'd1;
+      line_number <= line_number_now;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (lane_down || core_reset) begin
+      slot_full <= '0;
+      output_slot <= 1'b0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (line_close && fill_slot == 1'(s)) begin
+          slot_full[s] <= 1'b1;
+        end else if (line_take && output_slot == 1'(s)) begin
+          slot_full[s] <= 1'b0;
+        end
+      end
+      if (line_take) begin
+        output_slot <= !output_slot;
+      end
+    end
+  end
+
+  // line output
+  assign line_valid = slot_full[output_slot];
+  assign line_data = slot_data[output_slot];
+  assign line_tag = slot_tag[output_slot];
+  assign line_index = slot_index[output_slot];
+  assign line_last = slot_last[output_slot];
+  assign line_error = slot_error[output_slot];
+
+endmodule
