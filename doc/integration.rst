@@ -1,0 +1,115 @@
+Chip integration
+================
+
+The engine is one flat hard block, ``cre``, in ASAP7 at 1.44 GHz. All signal pins lie on the
+west edge in the neighbours' frozen order, and the clock, reset and scan pins lie on the south
+edge. The ports and their formats are specified in the interface description.
+
+Hand-off views
+--------------
+
+The views are built by make from the routed database of a clean checkout. These targets are
+added with the flow, and no view has been built yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - View
+     - Content
+   * - GDS
+     - Merged layout of the block with its standard cells and macros
+   * - LEF
+     - Abstract with signal pins on M4 and M6, routing blockage on M1 to M7, and the supply
+       grid on M8 and M9
+   * - Liberty
+     - Timing model of the block at SS and FF, from the routed design
+   * - Netlist
+     - Routed netlist with the scan chains stitched
+   * - SPEF
+     - Parasitics of the routed design at each corner
+   * - SDC
+     - ``constraints/cre_func.sdc`` and ``constraints/cre_shift.sdc``, which both include
+       ``constraints/cre_common.sdc``. Each exception carries its reason.
+   * - Pin order
+     - ``flow/pin_order.txt``, west edge north to south, as frozen with the neighbours
+   * - Lane table
+     - Clock spread, skew span, setup and hold margin per lane at SS and FF, from the routed
+       design
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Clock
+     - Frequency
+     - Source
+   * - ``core_clk``
+     - 1,440 MHz
+     - SoC PLL, asynchronous to the lanes
+   * - ``rx_clk0`` to ``rx_clk3``
+     - 900 MHz
+     - Forwarded by the flash back-end with each lane's data. The four share one frequency
+       with unknown phase.
+   * - ``scan_clk``
+     - 100 MHz
+     - Test controller, used in shift only
+
+Each clock enters through a multiplexer at its root that selects ``scan_clk`` when
+``scan_mode`` is high. ``core_clk`` must run during a lane reset, and ``rx_clkN`` must run
+during both resets, because the lane reset clears the FIFO through a handshake between the two
+domains.
+
+Reset sequencing
+----------------
+
+At power-up ``core_rst_n`` and all four lane resets are asserted together with the clocks
+running, and each is held for at least its minimum length (8 core cycles, 10 cycles of its lane
+clock). They may be released in any order. ``laneN_rst_n`` must also reset the back-end's
+credit receiver of lane N, which starts at zero with the engine's credit count. Either reset
+may be asserted alone at any time. After a core reset the host must treat all reads and
+packets in flight as lost. After any reset the back-end receives a flush command on each
+affected lane and must answer it after the last beat of all transfers that it owed before the
+reset.
+
+Credit interface
+----------------
+
+Each ``laneN_credit[3:0]`` is a Gray count launched from ``core_clk`` registers with no logic
+after them. It arrives at the pins at most 300 ps after the register clock, and its four bits
+within 100 ps of each other. The back-end samples it in its own clock domain through a
+synchronizer. The credit loop of the specification assumes a two-flop synchronizer and a
+one-cycle send decision in the back-end, which leaves 5.9 lane cycles of slack at full rate.
+Each further synchronizer stage in the back-end uses one lane cycle of that slack.
+
+Scan
+----
+
+The block has 16 scan chains of equal length from ``scan_in[i]`` to ``scan_out[i]``, shifted
+by ``scan_clk`` with ``scan_mode`` and ``scan_en`` high. Chains that cross clock roots do so
+through lockup latches. The reset synchronizers are left out of the chains and are bypassed
+while ``scan_mode`` is high, so the reset ports control the resets directly in test. The
+macros are disabled while ``scan_en`` is high. In shift all ports are held to 0 to 3.0 ns of
+the 10 ns scan clock. Only the functional and shift modes are constrained.
+
+Power
+-----
+
+Signals use M1 to M7, and the supply grid of VDD and VSS uses M8 and M9, where the chip grid
+connects to the block. Straps over the macros on M5 and above reach the macros' M4 supply
+pins. The macros draw 40 x 2.0 mW + 4 x 0.4 mW = 81.6 mW, and the cells' share comes from the
+activity of the sustained workload run.
+
+Static IR drop within the block is held to 2.5% per rail. The drops of the chip grid and of
+the block add, so this is the block's share of the chip's budget, and the chip grid must keep
+its own drop to the block's supply connections within the remainder.
+
+Status
+------
+
+Sign-off has not passed. The figures of the latest runs, and the misses still pending, are
+kept in ``runs/`` and in ``signoff/pending``, and the README gives the targets against the
+measured results.

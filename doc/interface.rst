@@ -1,0 +1,377 @@
+Interface
+=========
+
+The engine (module ``cre``) takes host reads and configuration packets on the request port,
+sends flash commands on the command port, receives completions from the flash back-end on
+four forwarded-clock lanes, and returns 512-byte units to the host in host order on the
+return port, one 64-byte line per core cycle. Configuration is written and read by packets
+on the request stream and acknowledged in order on the return stream. All request, command
+and return transfers are synchronous to ``core_clk``. Lane N is synchronous to ``rx_clkN``,
+and its credit count is launched from ``core_clk``.
+
+A valid/ready transfer takes place at a rising ``core_clk`` edge at which both signals are
+high. Every field given below as zero is sent as zero by the engine and must be sent as zero
+by its neighbours. The engine ignores such bits on its inputs.
+
+Ports
+-----
+
+The signal ports lie on the west edge, north to south in the order of the table. Lane 0 is the
+northmost, and ``rx_clkN`` sits at the centre of its lane's bits. The clock, reset and scan
+ports lie on the south edge. Outside delays on the core interfaces count from the mean clock
+arrival at the engine's registers, and the inside budget is what remains of the 694.4 ps core
+period after the outside delay and the 21 ps setup uncertainty.
+
+===========================  =====  ===  ============  =================================================
+Port                         Width  Dir  Clock         Timing budget
+===========================  =====  ===  ============  =================================================
+``laneN_data`` (N = 0 to 3)  128    in   ``rx_clkN``   Valid 420 ps to 560 ps after the clock pin edge
+``laneN_sideband``           16     in   ``rx_clkN``   As ``laneN_data``
+``rx_clkN``                  1      in   clock         900 MHz (1,111.1 ps), forwarded
+``laneN_credit``             4      out  ``core_clk``  At most 300 ps from register to pin
+``cmd_data``                 64     out  ``core_clk``  330 ps outside, 343 ps inside
+``cmd_valid``                1      out  ``core_clk``  330 ps outside, 343 ps inside
+``cmd_ready``                1      in   ``core_clk``  330 ps outside, 343 ps inside
+``req_data``                 96     in   ``core_clk``  310 ps outside, 363 ps inside
+``req_valid``                1      in   ``core_clk``  310 ps outside, 363 ps inside
+``req_ready``                1      out  ``core_clk``  310 ps outside, 363 ps inside
+``ret_data``                 512    out  ``core_clk``  280 ps outside, 393 ps inside
+``ret_tag``                  16     out  ``core_clk``  280 ps outside, 393 ps inside
+``ret_valid``                1      out  ``core_clk``  280 ps outside, 393 ps inside
+``ret_ready``                1      in   ``core_clk``  280 ps outside, 393 ps inside
+``core_clk``                 1      in   clock         1,440 MHz (694.4 ps), from the SoC PLL
+``core_rst_n``               1      in   none          Asynchronous, at most 600 ps to its synchronizer
+``laneN_rst_n``              1      in   none          Asynchronous, at most 600 ps to its synchronizers
+``scan_clk``                 1      in   clock         100 MHz (10 ns), shift only
+``scan_mode``                1      in   none          Static, 1 in shift
+``scan_en``                  1      in   ``scan_clk``  0 to 3.0 ns outside delay in shift
+``scan_in``                  16     in   ``scan_clk``  0 to 3.0 ns outside delay in shift
+``scan_out``                 16     out  ``scan_clk``  0 to 3.0 ns outside delay in shift
+===========================  =====  ===  ============  =================================================
+
+Lane data is SDR and is captured on the rising edge of ``rx_clkN`` after the one that launched
+it. The bits of one ``laneN_credit`` count arrive at the pins within 100 ps of each other.
+``laneN_rst_n`` also resets the back-end's credit receiver of lane N.
+
+In shift mode all inputs and outputs are held to 0 to 3.0 ns of the 10 ns scan clock. The
+scan chains are stitched in the netlist, so ``scan_out`` is tied low in the RTL.
+
+Requests
+--------
+
+A request is one 96-bit word on ``req_data``. Bits [95:92] hold the opcode and bits [11:0]
+the host tag, which the engine returns unchanged.
+
+======================  =======  =======================================================================
+Field                   Bits     Used by
+======================  =======  =======================================================================
+opcode                  [95:92]  all requests (1 host read, 2 configuration write, 3 configuration read)
+host tag                [11:0]   all requests
+channel                 [15:12]  host read
+die                     [19:16]  host read
+plane                   [21:20]  host read
+block                   [33:22]  host read
+page                    [43:34]  host read
+first sector            [46:44]  host read
+sector count minus one  [49:47]  host read
+register address        [19:12]  configuration write and read
+write data              [51:20]  configuration write
+======================  =======  =======================================================================
+
+Bits that the opcode does not use are zero. A host read covers the sectors from the first
+sector to the first sector plus the count minus one, clipped at sector 7, of one 4 KiB page. A
+request with any other opcode is handled as a configuration packet that names no register. It
+is acknowledged with the error bit set, a value of zero, and bits [19:12] of the packet in the
+address field.
+
+Classification of a host read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A host read is compared with the valid ``FAILEDn`` entries, and the lowest entry whose channel,
+die and plane match the read decides. If such an entry exists and at least one sector of the
+read lies in its sector mask, the read is split into one 512-byte sub-read per sector. A
+sector outside the mask is a plain sub-read. A sector inside the mask is a soft-decode
+sub-read if the entry's mode is 0 and a die-parity rebuild sub-read if it is 1. Any other read
+is a healthy page and gives one unit per sector. A sub-read holds a tracker entry until it
+completes, and a healthy unit holds none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 35 35
+
+   * - Kind
+     - Code
+     - Command
+     - Data returned
+   * - healthy
+     - 0
+     - unit read (opcode 0)
+     - as the back-end sent it
+   * - plain
+     - 1
+     - unit read (opcode 0)
+     - as the back-end sent it
+   * - soft-decode
+     - 2
+     - soft-decode read (opcode 1)
+     - as the back-end sent it (the back-end decodes)
+   * - rebuild
+     - 3
+     - member page reads of its page slot
+     - sector s is the XOR of sector s of the W-1 member pages
+
+Configuration registers
+-----------------------
+
+Registers are 32 bits wide. Bits that a register does not define read as zero, and writes to
+them are ignored. The reset values apply after ``core_rst_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 8 50 14
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+     - Reset
+   * - 0x00
+     - ``ID``
+     - RO
+     - [31:0] 0x43524501
+     - 0x43524501
+   * - 0x01
+     - ``STRIPE``
+     - RW
+     - [3:0] stripe width W. A value of 0 means 16, and 1 is taken as 2.
+     - 0
+   * - 0x02
+     - ``MEMBER_LIMIT``
+     - RW
+     - [3:0] limit of member page reads in flight. A value of 0 is taken as 1.
+     - 4
+   * - 0x03
+     - ``STATUS``
+     - RO
+     - [7:0] free reorder blocks, [15:8] free tracker entries, [19:16] busy page slots (bit
+       16 is slot 0), [23:20] flush pending (bit 20 is lane 0)
+     - 128 blocks, ``TRACKER_ENTRIES`` entries, no slot, 0xF
+   * - 0x10 to 0x17
+     - ``FAILED0`` to ``FAILED7``
+     - RW
+     - [0] valid, [1] mode (0 soft-decode, 1 die-parity rebuild), [5:2] channel, [9:6] die,
+       [11:10] plane, [19:12] sector mask (bit i is sector i of the page)
+     - 0
+
+The members of a rebuild of a page on channel c are the same die, plane, block and page on
+channels (c + m + 1) mod 16 for m = 0 to W-2. ``STATUS`` is sampled when the packet is applied.
+
+Configuration packets
+~~~~~~~~~~~~~~~~~~~~~
+
+A configuration packet is applied when all earlier host reads have been carved into units, and
+no later request is decoded before it has been applied. Its acknowledgement is one line on the
+return port, placed after the last line of all units of earlier reads and ahead of the
+units of later ones. A write acknowledges the register's new contents, and a read acknowledges
+the value read. The error bit is set, and the value is zero, for a write to a read-only or
+undefined address, a read of an undefined address, and an unknown opcode. A packet with the
+error bit set changes no register.
+
+Commands
+--------
+
+The engine sends one 64-bit command per unit, per member page read and per flush.
+
+=======  =====================================================================
+Bits     Field
+=======  =====================================================================
+[63:61]  opcode (0 unit read, 1 soft-decode read, 2 member page read, 3 flush)
+[60:53]  tag
+[52:49]  channel
+[48:45]  die
+[44:43]  plane
+[42:31]  block
+[30:21]  page
+[20:18]  sector (zero for member page reads)
+[17:0]   zero
+=======  =====================================================================
+
+===========================  ==============================  =======================================
+Command                      Tag [7:0]                       Other fields
+===========================  ==============================  =======================================
+unit read, soft-decode read  {0, block[6:0]}                 address of the sector
+member page read             {1, slot[1:0], 0, member[3:0]}  address of the member page, sector zero
+flush                        0xFF                            channel 4N for lane N, the rest zero
+===========================  ==============================  =======================================
+
+A unit's tag names its reorder block, and a member tag names its page slot (0 to 3) and member
+(0 to 14). The lane of a command is its channel divided by four, so channels 0 to 3 use lane 0.
+The back-end must answer each command on that lane. Commands to different lanes may be sent in
+any order relative to host order. A page slot serves one 4 KiB stripe page, and sends W-1
+member page reads, of which at most ``MEMBER_LIMIT`` are in flight at a time.
+
+Lane transfers
+--------------
+
+The back-end sends one beat of 16 bytes on a rising edge of ``rx_clkN`` at which sideband
+bit 0 is set. A completion is 32 consecutive beats for a unit (512 bytes) or 256 beats for a
+member page (4 KiB). The beats of one completion are not interleaved with another within a
+lane, and idle edges between beats are allowed. Completions on one lane may come in any order
+relative to their commands.
+
+========  ================================================================
+Sideband  Meaning
+========  ================================================================
+[0]       beat valid
+[1]       first beat of a completion
+[2]       last beat of a completion
+[3]       error. Set on any beat, it marks the whole completion as failed.
+[4]       flush answer
+[12:5]    tag of the command, repeated on each beat
+[15:13]   zero
+========  ================================================================
+
+Four beats make a 64-byte line. Beat k of a line holds bytes 16k to 16k+15 of the line and
+appears at ``ret_data[128k+127:128k]``. Line l of a unit is beats 4l to 4l+3, and lines 8s to
+8s+7 of a member page hold its sector s. A flush answer is one beat with sideband bits 0, 1, 2
+and 4 set and tag 0xFF. Its data is ignored. A completion whose tag is not outstanding is
+dropped and has no effect.
+
+Credits
+-------
+
+``laneN_credit`` is a 4-bit Gray count of the beats that the engine can take, modulo 16. The
+back-end keeps a count of beats sent, modulo 16, and may send a beat while that count
+differs from the credit count that it has synchronized. At most 15 beats are then
+outstanding, and the 16-entry FIFO of the lane cannot overflow. Both counts start at zero
+under the lane reset. After the lane reset ends and the core sees the lane side out of reset,
+the credit count steps once per core cycle until it has granted 15 credits, and then once for
+each FIFO entry read.
+
+Return
+------
+
+The return port carries one 64-byte line per transfer. A unit is eight lines in order, and
+the units of a host read come in order of their sectors. Host reads and acknowledgements come
+in request order.
+
+===========  ======================================
+``ret_tag``  Meaning
+===========  ======================================
+[11:0]       host tag of the read or packet
+[12]         last line of a unit
+[13]         last line of the host read
+[14]         error, on the last line of a unit only
+[15]         configuration acknowledgement
+===========  ======================================
+
+An acknowledgement is a single line with ``ret_tag[15]``, ``[13]`` and ``[12]`` set,
+``ret_tag[14]`` the error bit, the register value on ``ret_data[31:0]``, the register address
+on ``ret_data[39:32]`` and zeros above.
+
+A unit fails when its lane is reset before its last line arrives, when the back-end sets the
+error bit in its completion, or when the page slot of a rebuild sub-read fails. A failed unit
+still returns all eight lines in order. Lines already received are returned as received, the
+missing lines as zeros, and the error bit is set on its last line.
+
+Requests that meet
+------------------
+
+The table gives the outcome wherever two requests meet on one address or resource. Where it
+says that the order is free, a checker must accept any order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - Two reads of one page
+     - Each read gets separate blocks, tags and commands, and each returns its data in
+       request order. Two rebuild sub-reads of one page share a page slot.
+   * - A read of a page that is a member of a rebuild in flight
+     - The unit read and the member page read carry different tags, so each completion goes
+       to the requester that its tag names. The read returns its data unchanged, and the rebuild is
+       unaffected.
+   * - A configuration change with reads outstanding
+     - A read is classified by the configuration in force when it is carved, which includes
+       all earlier packets. Reads carved before the change keep their classification.
+   * - A rebuild sub-read that joins a page slot around its completion event
+     - Join and event are decided in one pipeline stage, so a join before the event is served
+       by the event, and a join on a done slot goes straight to read-back. Both return the
+       rebuilt sector.
+   * - Writes that meet in one group of the reorder buffer
+     - Lane line writes win (round-robin between lanes), then rebuild read-back, then
+       streamer reads. A waiting line is held, not lost.
+   * - Two members of one page slot at one line
+     - The first arrival writes the line plainly, and later arrivals XOR into it. The members
+       may arrive in any order.
+   * - Completions on different lanes
+     - The order is free. The return port restores host order.
+   * - Commands to different lanes
+     - The order is free, except that the flush of a lane precedes any other command to
+       that lane after its reset.
+
+Resets
+------
+
+Both resets are active low and asynchronous, and each is synchronized inside the engine. No
+port accepts a transfer while the logic behind it is in reset. During ``core_rst_n``,
+``req_ready``, ``cmd_valid`` and ``ret_valid`` are low and no credit is granted. During
+``laneN_rst_n``, lane N grants no credit and ignores its inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Reset
+     - Minimum length
+     - Reason for the length
+   * - ``core_rst_n``
+     - 8 core cycles
+     - Covers the synchronous clear after the reset synchronizer, the lane reset
+       synchronizers that clear the reset counts at power-up, and the table searches that
+       settle from the cleared state
+   * - ``laneN_rst_n``
+     - 10 cycles of ``rx_clkN``
+     - Covers the core-side synchronizer and the stop handshake that clears the FIFO write
+       pointer before the lane side leaves reset
+
+A reset shorter than its minimum length is outside the specification.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+``core_rst_n`` clears the request decoder, the configuration registers, the splitter, the
+tracker, the rebuild unit, the reorder buffer and the streamer. Host reads and packets in
+flight are lost and are not returned. It does not clear a lane's FIFO pointers or credit
+count, which only ``laneN_rst_n`` clears, because the back-end's credit receiver does not see
+the core reset. During the core reset the FIFO keeps capturing the beats for which credit was
+already granted. After the reset all lanes have a flush pending, so the old beats are read
+and discarded and their credits returned. ``req_ready`` rises no earlier than the third core
+edge after ``core_rst_n`` is released.
+
+Lane reset alone
+~~~~~~~~~~~~~~~~
+
+``laneN_rst_n`` clears the capture bank, both sides of the FIFO, the line assembler and the
+credit count of lane N, and the back-end's credit receiver of that lane. It reaches the core
+as an abort. The assembler drops its partial line, and each unit and page slot waiting on
+that lane is marked failed and completes in host order as a failed unit. The credit count
+rises again only after the core sees the lane side out of reset. Other lanes and the request,
+command and return ports keep working.
+
+Each unit records the reset count of its lane when it is issued. A unit whose lane has been
+reset 16 times while it waits is outside the specification.
+
+Flush barrier
+~~~~~~~~~~~~~
+
+After ``core_rst_n`` or ``laneN_rst_n``, lane N has a flush pending (``STATUS`` bit 20 + N).
+The engine sends a flush command for the lane before any other command to it, and sends no
+other command to it until the flush answer arrives. The back-end answers the flush after the
+last beat of all transfers that it owed before the reset. Beats that arrive on the lane
+before the answer are discarded, and their credits are returned. Failed blocks and page slots
+of the lane are withheld until the answer, so a late completion of an old tag cannot match a
+tag that has been issued again. After a core reset no read is sent to a lane before its flush
+answer.

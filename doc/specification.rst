@@ -1,0 +1,448 @@
+Cross-die copy recovery engine
+==============================
+
+The engine sits between the host read path and the flash back-end of the SSD controller, and
+serves all 16 NAND channels. It takes host reads and configuration packets on the request
+port, sends flash commands on the command port, receives flash data on four forwarded-clock
+lanes, rebuilds or forwards it, and returns 512-byte units to the host in host order at
+64 bytes per core cycle. When a whole plane has failed, a host read that touches the plane is
+split into 512-byte sub-reads, each of which is a plain read, a soft-decode read or a
+die-parity rebuild. The design is one flat level, ``cre``. The ports, registers and formats
+are specified in the interface description, and this document describes how the engine
+produces them.
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 62
+
+   * - Unit
+     - Module
+     - Contents
+   * - Lane receiver (4)
+     - ``cre_lane_rx``
+     - 144-bit capture bank on ``rx_clkN``, 16-entry elastic FIFO with Gray pointers and
+       two-flop synchronizers, credit counter, line assembler with two line buffers
+   * - Request decoder
+     - ``cre_request``
+     - Request skid buffer, configuration registers and acknowledgements, host read decode
+   * - Splitter
+     - ``cre_splitter``
+     - Classifies each host read, carves it into units in host order, reserves a reorder
+       block, a tracker entry and a page slot, and issues the commands
+   * - Sub-read tracker
+     - ``cre_tracker``
+     - ``TRACKER_ENTRIES`` entries, a match stage and a select-and-update stage
+   * - Rebuild unit
+     - ``cre_rebuild``
+     - Four page slots in eight 256x64 macros, XOR accumulation of members, read-back
+   * - Reorder buffer
+     - ``cre_reorder``
+     - 32 data macros in four groups, four descriptor macros, free list and return queue
+   * - Return streamer
+     - ``cre_streamer``
+     - Walks the return queue in host order, selects the group, inserts acknowledgements,
+       drives ``ret_*`` through an output queue
+
+SRAMs, clock gates, clock multiplexers and synchronizers are used only through the wrappers
+``cre_sram_256x64``, ``cre_sram_64x28``, ``cre_clock_gate``, ``cre_clock_mux``, ``cre_sync``
+and ``cre_reset_sync``. The wrappers of both macros carry behavioural models written for the
+project, because the platform's model of the 256x64 macro ORs each write into the old word and
+the 64x28 macro has no model.
+
+A host read enters the request decoder and goes to the splitter, which compares it with the
+failed-plane entries and carves it into one unit per sector. The splitter takes a block from
+the free list for each unit and appends it to the return queue in host order, so each unit
+owns its buffer space from command to return and the buffer cannot deadlock. A sub-read also
+takes a tracker entry. Healthy units take none, so the entry count bounds the outstanding
+sub-reads and not the return rate. A unit read or soft-decode read is issued as one command.
+A rebuild sub-read takes or joins a page slot, whose member page reads the splitter issues
+separately.
+
+A completion arrives on one lane as consecutive beats. The lane receiver packs four beats
+into a line, and the line router sends unit lines to the reorder buffer (the tag names the
+block) and member lines to the rebuild unit (the tag names the slot and member). When a unit's
+last line is written, its completion event goes to the tracker, which frees the entry of a
+sub-read. When a page slot has all its members, its event goes to the tracker, which hands each
+waiting rebuild sub-read to read-back. Read-back copies the rebuilt sector from the slot into
+the sub-read's block. The streamer returns blocks from the head of the return queue, line by
+line, as soon as each line has been written.
+
+Commands are arbitrated in the order flush, member page read, unit read. Every command to a
+lane waits while that lane has a flush to send or a flush answer pending.
+
+Memories
+--------
+
+Reorder buffer
+~~~~~~~~~~~~~~
+
+The reorder buffer is one memory of 128 blocks of 512 bytes (64 KiB), carved into linked
+blocks with a free list and queue pointers as in the buffer manager of *Design of High Speed
+Link Buffer for HDLC Processor*, section IV, and *2-Level FIFO Architecture Design for Switch
+Fabrics in Network-on-Chip*, section III. It is built from 32 macros of 256x64 in four groups
+of eight. Each group is eight macros side by side, 512 bits wide, so one access moves one
+64-byte line. Line l of block b is stored in group (b + l) mod 4 at word {b, l[2]}, so the
+lines of a block rotate through the groups and accesses spread evenly over them.
+
+Each group macro does one access per cycle. Within a group, the four lanes' line writes come
+first (round-robin between lanes), then rebuild read-back, then streamer reads. A lane's line
+waits at most three core cycles for its group, while its next line takes 6.4 core cycles to
+arrive and its assembler holds two lines, so a group conflict does not stall a lane.
+
+Descriptor macros
+~~~~~~~~~~~~~~~~~
+
+Four 64x28 macros hold the block descriptors. Two hold the links (the next block in the free
+list or in the return queue, with the unit's host tag, last-unit flag, kind, lane and reset
+count), and two hold the fill counts and status. Each pair is split by the block's low address
+bit. The free list and the return queue each have a head and a tail pointer in registers. After
+reset the blocks are handed out in address order before the linked part of the free list is
+used, so the link macros need no initialization.
+
+The fill count of a block that is being written is kept in registers (one agent per writer)
+and written to its status macro once, when the block is final. The streamer reads the count of
+the head unit from these registers while the block is being written and from the macro
+otherwise, so it can start a block before the last line is written. This keeps the status
+macros at less than one access per cycle.
+
+Rebuild store
+~~~~~~~~~~~~~
+
+The rebuild store is eight 256x64 macros side by side, 64 bytes per access. It holds four page
+slots of 4 KiB, and word {slot, line} holds line 0 to 63 of a slot. Each slot has one written
+bit per line, cleared when the slot is allocated. The first member line to arrive at a line
+writes it plainly and sets the bit, and later member lines read, XOR and write it back. The
+members may therefore arrive in any order. The accumulate pipeline is read, register, XOR and
+write, and forwards the word being written to a following member line of the same word.
+
+Sub-read tracker
+----------------
+
+The tracker holds ``TRACKER_ENTRIES`` entries (planned 128, allowed 32 to 128), each with a
+block pointer, lane, kind, page slot and sector, and valid, due and failed bits. The entries
+are arranged in groups of 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Stage
+     - Work
+   * - Copy
+     - The completion tag and lane are registered, one copy per group of 16 entries
+   * - Match
+     - Each copy is compared with the 16 entries of its group, and the match vector is
+       registered. A unit completion matches the entry that holds its block on its lane.
+   * - Update
+     - The matching entry is freed. A slot event marks all waiting entries of the slot due
+       (failed if the slot failed).
+   * - Select
+     - The lowest due entry of each group is registered, and in the next cycle the lowest
+       group wins, is freed and goes to read-back (or to the failure path)
+
+A rebuild sub-read that joins a slot is entered due at once if the slot is already done or
+failed. Join and event are decided in the same stage, so a join before the event is marked by
+the event and a join after it is due on entry. A slot is freed when it is done or failed, its
+count of joined sub-reads is zero, no member is outstanding and no event is pending.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 14 36
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+     - Tree targets
+   * - ``core_clk``
+     - 0.6944 ns
+     - 21 ps
+     - 8 ps
+     - Insertion at most 380 ps, skew at most 60 ps
+   * - ``rx_clk0`` to ``rx_clk3``
+     - 1.1111 ns
+     - 33 ps
+     - 8 ps
+     - Insertion at most 150 ps to the capture bank, spread within the lane at most 25 ps
+   * - ``scan_clk``
+     - 10 ns
+     - 300 ps
+     - 8 ps
+     - Shift only
+
+The five functional clocks are asynchronous to each other. Each root has a ``cre_clock_mux``
+after its port that selects ``scan_clk`` when ``scan_mode`` is high. A lane crosses to the core
+only through its FIFO (Gray pointers into two-flop synchronizers, data held until its pointer
+is seen) and through two-flop synchronizers on level signals (the lane reset, the stop
+handshake).
+
+Each domain has a ``cre_reset_sync`` (asynchronous assert, synchronous release, two flops,
+bypassed when ``scan_mode`` is high and left out of the scan chains). All other registers reset
+synchronously, since ASAP7 scan flops have no asynchronous reset. The lane reset reaches the
+core side through a ``cre_sync``, so it is synchronized on both assert and release and does not
+reset a core register asynchronously.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+``core_rst_n`` clears the request decoder, the configuration, the splitter, the tracker, the
+rebuild unit, the reorder buffer and the streamer, and sets the flush pending state of all
+lanes. It does not clear a lane's FIFO pointers or credit count. The back-end's credit
+receiver sees only the lane reset, so clearing the credit count under the core reset alone
+would break the count that both sides keep. During the core reset the FIFO keeps capturing
+the beats already credited and no further credit is granted. After the release these beats
+are read, discarded under the pending flush and credited again. A lane's reset count is
+cleared only while the core and the lane are both in reset, as at power-up.
+
+Lane reset alone
+~~~~~~~~~~~~~~~~
+
+``laneN_rst_n`` asserts the lane-side reset synchronizer at once, which stops the capture bank
+from writing the FIFO. On the core side the synchronized reset forces the read side into a
+stopped state, clears the read pointer, the credit count and the assembler, and raises an
+abort. The lane-side write pointer is cleared only while the synchronized stop state is seen in
+the lane domain, and an acknowledgement returns through a synchronizer before the read side
+starts again. The read side therefore does not see the write pointer jump. The credit count then
+steps once per core cycle to grant 15 credits, and no beat can arrive before that.
+
+Units in flight on a reset lane
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The abort increments the lane's 4-bit reset count and sets its flush pending. The tracker
+frees the entries of sub-reads on the lane. The unit whose transfer was cut off is closed
+with the count of lines it received and marked in error. A unit on the lane that has received
+no line is failed when it reaches the head of the return queue, by comparing the reset count
+recorded when it was sent with the current one. A page slot with a member outstanding on the lane
+fails, and its rebuild sub-reads fail with it. Failed units are returned in host order with
+their missing lines as zeros and the error bit on the last line.
+
+Flush barrier
+~~~~~~~~~~~~~
+
+A reset leaves the back-end free to complete transfers that it owed before the reset, and
+their tags may have been issued again. After ``core_rst_n`` and after each ``laneN_rst_n`` the
+lane therefore has a flush pending. The splitter sends a flush command (tag 0xFF) on the lane
+before any other command to it and no other command until the flush answer arrives. The lane
+discards the beats that arrive before the answer. The zero lines and the block of a failed
+unit, and the members and slot of a failed page slot, are held until the answer, so a late
+completion cannot land in a reused block or slot.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+The minimum length of each reset is the time that it must be held to clear the clock
+domains, pipelines and handshakes behind it.
+
+===================================================================================  ===========  ===========
+``core_rst_n`` must cover                                                            Core cycles  ns
+===================================================================================  ===========  ===========
+Synchronous clear of the core registers behind the reset synchronizer                1            0.69
+Lane reset seen through its synchronizer at power-up, then the reset count cleared   4            2.78
+Free-entry search and status counts settled from the cleared tracker                 3            2.08
+Longest of these, against the minimum of 8 cycles                                    4 of 8       2.78 of 5.56
+===================================================================================  ===========  ===========
+
+=====================================================================  ======  ====
+``laneN_rst_n`` must cover                                             Cycles  ns
+=====================================================================  ======  ====
+Lane reset seen by the core (wait for an edge, two-flop synchronizer)  3 core  2.08
+Stop state registered on the core side                                 1 core  0.69
+Stop state seen in the lane domain (wait for an edge, two flops)       3 rx    3.33
+Write pointer cleared                                                  1 rx    1.11
+Total, against the minimum of 10 rx cycles (11.1 ns)                   6.5 rx  7.22
+=====================================================================  ======  ====
+
+The lane reset thus leaves the lane side with its write pointer at zero, and 3.5 lane cycles
+of margin (3.9 ns) cover the 600 ps bound on the reset input. The core reset has four
+cycles of margin.
+
+Modes
+-----
+
+``func`` is the mission mode. ``shift`` holds ``scan_mode`` and ``scan_en`` at 1. Every
+register is then clocked by ``scan_clk`` and shifts through 16 chains of equal length from
+``scan_in[i]`` to ``scan_out[i]``. A chain that passes from one clock root to another does so
+through a lockup latch. The macros' chip enables are held low while ``scan_en`` is high, and
+the test enable of each clock gate is ``scan_en``.
+
+The flow's constraints set only ``scan_mode`` by case analysis and leave ``scan_en`` free. With
+the test enable held at 1 the timer passes no clock edge through a gate, so the chain links
+behind clock gates would stay untimed and unrepaired during the flow. The sign-off ``shift``
+mode holds both signals.
+
+Sizes and margins
+-----------------
+
+Pass-through
+~~~~~~~~~~~~
+
+A healthy unit that is next in order has its first 64 bytes at the return pins within 14 core
+cycles of the lane edge that captures their last beat. The count below gives 11.6 cycles.
+
+=========================================================  ===========
+Step                                                       Core cycles
+=========================================================  ===========
+FIFO write and write-pointer update on the next lane edge  1.6
+Wait for a core edge, two-flop synchronizer                3
+FIFO read into the assembler                               1
+Tag match, block pointer                                   1
+Line write into the reorder macro                          1
+Fill state seen by the streamer                            1
+Streamer read address                                      1
+Macro read, group select, return register                  1
+Output register at the pins                                1
+Total, against 14                                          11.6
+=========================================================  ===========
+
+Credit loop
+~~~~~~~~~~~
+
+The credit count must return a credit before the back-end runs out of its 15, or the lane
+idles. The loop below assumes a two-flop synchronizer and a one-cycle send decision in the
+back-end.
+
+==========================================================  ===========  ===========
+Step                                                        Lane cycles  Core cycles
+==========================================================  ===========  ===========
+Beat launched, captured, written into the FIFO              2
+Write pointer synchronized into the core (wait, two flops)               3
+Entry read, credit owed                                                  1
+Credit count register updated                                            1
+Credit synchronized in the back-end (wait, two flops)       3
+Next beat launched                                          1
+Round trip (6 lane cycles and 5 core cycles, 10.1 ns)       9.1          14.6
+==========================================================  ===========  ===========
+
+Fifteen beats last 15 lane cycles (24 core cycles), so the lane sends back to back with 5.9
+lane cycles (6.5 ns) of slack. The core reads one entry per core cycle, 1.6 times the lane
+rate, so the FIFO stays nearly empty while the assembler is free. At most 15 beats are
+outstanding, so the 16-entry FIFO does not fill and a full pointer cannot be mistaken for an
+empty one.
+
+Buffer and latency
+~~~~~~~~~~~~~~~~~~
+
+Four lanes bring 4 x 16 bytes per lane cycle, which is 40 bytes per core cycle. A unit holds
+its 512-byte block from its command to the return of its last line, so the 64 KiB buffer
+covers 65,536 / 40 = 1,638 core cycles (1.14 us) from command to return at full rate. Full rate
+therefore needs a back-end latency, from command to last beat, below 1.14 us less the
+pass-through. A sub-read also holds a tracker entry for that time. At 32 entries the
+sub-reads alone cover 16 KiB, which the return path empties in 410 core cycles, so with
+32 entries a workload of sub-reads alone reaches full rate only if the back-end answers
+within that time. Healthy traffic is not limited by the entries.
+
+Rebuild intake
+~~~~~~~~~~~~~~
+
+A lane carries 16 bytes per lane cycle, 10 bytes per core cycle. The rebuild store does one
+64-byte access per cycle. Each member line takes a read and a write, and the accumulate
+pipeline takes one member line each two cycles, so member intake is capped at 32 bytes per
+core cycle less read-back. For a stripe of 16, one stripe page has 15 member pages of 64 lines
+(1,920 store cycles) and at most 8 sectors read back at 8 lines each (64 cycles), so 60 KiB of
+members take 1,984 store cycles, an intake of 31 bytes per core cycle.
+
+Member traffic on three lanes (30 bytes per cycle) therefore does not stall a lane, and on four
+lanes (40 bytes per cycle) it is slowed by the credits to the store's rate. The splitter keeps
+at most ``MEMBER_LIMIT`` member page reads in flight, and issues the members of one slot in
+channel order. Four consecutive channels lie on at most two lanes, so at the reset value of 4
+member traffic is normally 20 bytes per cycle. Only where the reads of two slots overlap can
+members reach four lanes. A limit of 3 keeps member traffic at three lanes or fewer. The
+rebuild runs of the testbench report the member rate (``rebuild_bytes_per_cycle``) as a
+separate figure.
+
+Timing plan
+-----------
+
+Corners are SS (0.63 V, 100 C) with 5% OCV for setup, and SS and FF for hold, in both modes.
+The macros have a typical view only and carry a 10% derate, so the reorder read takes
+0.218 x 1.10 = 0.240 ns from clock to output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Path
+     - Plan
+   * - Reorder read, group select, return register
+     - 694 - 21 - 240 = 433 ps for the 4:1 group select, wire and register setup. The select
+       and the return register bits sit beside the macros that feed them.
+   * - Macro inputs
+     - The macros need 50 ps of hold (55 ps derated). Their clock pins are placed about
+       20 ps ahead of the registers that drive them, within the 60 ps skew limit, and delay
+       cells on the address and write-data paths provide the rest. Both costs are charged to
+       the setup of those paths. The read path gains the 20 ps and does not count on it.
+   * - Tracker match
+     - The completion tag is registered and copied per group of 16 entries before the
+       compare, so each copy drives 16 comparators.
+   * - Tracker select and update
+     - Lowest-index priority over a registered match vector, split over two cycles
+   * - Rebuild accumulate
+     - Read, register, XOR, write, with forwarding for back-to-back members to one word
+   * - Lane FIFO read
+     - 16:1 read multiplexer into a core register
+   * - Core ports
+     - Every ``*_ready`` input and ``*_valid`` output passes through a skid register
+   * - Lane capture
+     - Setup slack is 1,111 - 560 - 33 = 518 ps less the flop setup and less d, and hold
+       slack is 420 - 8 = 412 ps less the flop hold and plus d, where d is the data pin-to-D
+       delay minus the clock pin-to-CK delay. The span of d over the 144 flops of a lane must
+       stay within 70 ps at SS and FF.
+
+Flops, clock buffers and most logic use LVT. SLVT is used only where a path needs it, at most
+32% of cells.
+
+Floorplan
+---------
+
+The core is a rectangle with the west edge (height) to depth between 1:1 and 1.4:1, aimed at
+1.2:1. Utilization counts standard cells and macros over the core area and starts at 62%, so
+the core area is (macro area + cell area) / 0.62. The estimate of this plan is 40 x 702 um2 +
+4 x 88 um2 = 28,400 um2 of macros and about 16,000 um2 of cells, which gives
+44,400 / 0.62 = 71,600 um2, or about 293 um high by 244 um deep at 1.2:1. The figures of the
+first synthesis replace this estimate and are kept in the run record.
+
+* A band along the west edge holds each lane's capture bank beside its pins, the credit
+  registers, and the command, request and return port registers.
+* The south part, from the south edge to about 165 um, holds the 32 reorder macros as eight
+  bit slices in four rows of facing slice pairs, from about 10 um to 180 um east. Slice k
+  holds macro k of each group (bits 64k to 64k+63) with its 4:1 group select and 64 return
+  register bits in the channel between its macros, so no select path crosses the array. The
+  return pins spread along the array's west side.
+* East of the array lie the tracker, the splitter, the request decoder and the descriptor
+  macros. Only the command and request skid registers sit in the west band by their pins.
+* The north part holds the lane FIFOs east of their capture banks, then the eight rebuild
+  macros.
+
+Macro pins face the logic they serve, with routing channels at each pin edge. The pin order on
+the west edge is frozen, and the floorplan sets the span of each interface so that the return
+pins lie along the reorder array and each lane's pins along its capture bank. Pins alternate
+between M4 and M6.
+
+Clocking
+~~~~~~~~
+
+The core clock is a designed structure, because a stock tree misses the 380 ps insertion
+target at this size. Its root multiplexer on the south edge feeds a trunk and balanced
+branches built by script. The macro clock pins are hung on this tree about 20 ps ahead of
+their input registers. Each lane clock is a short balanced spine from its pin through its
+root multiplexer to its capture bank, within 150 ps and a 25 ps spread.
+
+Power
+~~~~~
+
+Signals route on M1 to M7, and M8 and M9 carry only the power grid. Straps over the macros on
+M5 and above reach their M4 supply pins. Static IR drop must stay within 2.5% per rail at the
+workload's power, with 2.0 mW for each 256x64 macro and 0.4 mW for each 64x28 macro, which is
+40 x 2.0 + 4 x 0.4 = 81.6 mW for the macros.
+
+Protocol models
+---------------
+
+The directory ``model/`` holds Murphi models of the engine's protocol, checked with rumur by
+``make model``. Their findings, and what each model leaves out, are recorded there.
