@@ -19,26 +19,111 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.6944, "target_ns": 0.6944},
-    {"port": "rx_clk0", "period_ns": 1.1111, "target_ns": 1.1111},
-    {"port": "rx_clk1", "period_ns": 1.1111, "target_ns": 1.1111},
-    {"port": "rx_clk2", "period_ns": 1.1111, "target_ns": 1.1111},
-    {"port": "rx_clk3", "period_ns": 1.1111, "target_ns": 1.1111},
-    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.6944,
+      "target_ns": 0.6944
+    },
+    {
+      "port": "rx_clk0",
+      "period_ns": 1.1111,
+      "target_ns": 1.1111
+    },
+    {
+      "port": "rx_clk1",
+      "period_ns": 1.1111,
+      "target_ns": 1.1111
+    },
+    {
+      "port": "rx_clk2",
+      "period_ns": 1.1111,
+      "target_ns": 1.1111
+    },
+    {
+      "port": "rx_clk3",
+      "period_ns": 1.1111,
+      "target_ns": 1.1111
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "lane0_rst_n", "active": "low", "sync": false},
-    {"port": "lane1_rst_n", "active": "low", "sync": false},
-    {"port": "lane2_rst_n", "active": "low", "sync": false},
-    {"port": "lane3_rst_n", "active": "low", "sync": false}
+    {
+      "port": "lane0_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane1_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane2_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane3_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
-  "bench": null,
+  "bench": {
+    "top": "cre_tb",
+    "files": [
+      "tb/cre_tb_pkg.sv",
+      "tb/cre_tb_host.sv",
+      "tb/cre_tb_backend.sv",
+      "tb/cre_tb_lane.sv",
+      "tb/cre_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=mix",
+      "+test=backpressure",
+      "+test=config",
+      "+test=resets",
+      "+test=reset_min",
+      "+test=r1",
+      "+test=r3",
+      "+test=r4",
+      "+test=l1",
+      "+test=l2",
+      "+test=l4"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": null,
-  "macros": ["fakeram_256x64", "fakeram7_64x28"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x28"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/cre_func.sdc"]},
-  "goal": {"figure": "return_bytes_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/cre_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "return_bytes_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,868 @@
+module cre_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import cre_tb_pkg::*;
+
+  logic         core_clk = 1'b0;
+  logic [3:0]   rx_clk = '0;
+  logic         scan_clk = 1'b0;
+  logic         core_rst_n = 1'b0;
+  logic [3:0]   lane_rst_n = '0;
+  logic [3:0][127:0] lane_data;
+  logic [3:0][15:0]  lane_sideband;
+  logic [3:0][3:0]   lane_credit;
+  logic [63:0]  cmd_data;
+  logic         cmd_valid;
+  logic         cmd_ready;
+  logic [95:0]  req_data;
+  logic         req_valid;
+  logic         req_ready;
+  logic [511:0] ret_data;
+  logic [15:0]  ret_tag;
+  logic         ret_valid;
+  logic         ret_ready;
+  logic [15:0]  scan_out;
+
+  // design under test
+`ifdef CRE_TB_R1
+  cre #(
+    .TRACKER_ENTRIES(32)
+  ) dut (
+`else
+  cre dut (
+`endif
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .rx_clk0(rx_clk[0]),
+    .rx_clk1(rx_clk[1]),
+    .rx_clk2(rx_clk[2]),
+    .rx_clk3(rx_clk[3]),
+    .lane0_rst_n(lane_rst_n[0]),
+    .lane1_rst_n(lane_rst_n[1]),
+    .lane2_rst_n(lane_rst_n[2]),
+    .lane3_rst_n(lane_rst_n[3]),
+    .lane0_data(lane_data[0]),
+    .lane1_data(lane_data[1]),
+    .lane2_data(lane_data[2]),
+    .lane3_data(lane_data[3]),
+    .lane0_sideband(lane_sideband[0]),
+    .lane1_sideband(lane_sideband[1]),
+    .lane2_sideband(lane_sideband[2]),
+    .lane3_sideband(lane_sideband[3]),
+    .lane0_credit(lane_credit[0]),
+    .lane1_credit(lane_credit[1]),
+    .lane2_credit(lane_credit[2]),
+    .lane3_credit(lane_credit[3]),
+    .cmd_data(cmd_data),
+    .cmd_valid(cmd_valid),
+    .cmd_ready(cmd_ready),
+    .req_data(req_data),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .ret_data(ret_data),
+    .ret_tag(ret_tag),
+    .ret_valid(ret_valid),
+    .ret_ready(ret_ready),
+    .scan_clk(scan_clk),
+    .scan_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(16'h0),
+    .scan_out(scan_out)
+  );
+
+  // neighbours
+  cre_tb_host host (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .req_data(req_data),
+    .req_valid(req_valid),
+    .req_ready(req_ready),
+    .ret_data(ret_data),
+    .ret_tag(ret_tag),
+    .ret_valid(ret_valid),
+    .ret_ready(ret_ready)
+  );
+
+  cre_tb_backend backend (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .cmd_data(cmd_data),
+    .cmd_valid(cmd_valid),
+    .cmd_ready(cmd_ready)
+  );
+
+  for (genvar k = 0; k < 4; k++) begin : g_lane
+    cre_tb_lane #(
+      .LANE(k)
+    ) lane (
+      .rx_clk(rx_clk[k]),
+      .lane_rst_n(lane_rst_n[k]),
+      .core_clk(core_clk),
+      .core_rst_n(core_rst_n),
+      .lane_credit(lane_credit[k]),
+      .lane_data(lane_data[k]),
+      .lane_sideband(lane_sideband[k])
+    );
+  end
+
+  // clocks
+  real last_core_edge = -1.0;
+  real next_core_edge = 0.0;
+  real rx_phase[4];
+  real rx_period_of[4];
+  bit clocks_set = 0;
+
+  initial begin
+    real period;
+    int seed;
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    if ($value$plusargs("period_ns=%f", period))
+      core_period = period;
+    void'($value$plusargs("test=%s", test_name));
+    trace = $test$plusargs("trace");
+
+    // one nominal frequency, within 100 ppm, so that each lane's phase to the core drifts slowly
+    for (int k = 0; k < 4; k++) begin
+      rx_phase[k] = ($urandom % 1000) * rx_period / 1000.0;
+      rx_period_of[k] = rx_period * (1.0 + (real'(int'($urandom % 201)) - 100.0) * 1.0e-6);
+    end
+    clocks_set = 1;
+  end
+
+  initial begin
+    longint edge_count;
+    wait (clocks_set);
+    edge_count = 0;
+    forever begin
+      #(edge_count * core_period / 2.0 + core_period / 2.0 - $realtime);
+      if (!core_clk) begin
+        last_core_edge = $realtime;
+        next_core_edge = $realtime + core_period;
+      end
+      core_clk = ~core_clk;
+      edge_count++;
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_rx_clock
+    initial begin
+      longint edge_count;
+      wait (clocks_set);
+      edge_count = 0;
+      #(rx_phase[k]);
+      forever begin
+        #(rx_phase[k] + (edge_count + 1) * rx_period_of[k] / 2.0 - $realtime);
+        rx_clk[k] = ~rx_clk[k];
+        edge_count++;
+      end
+    end
+  end
+
+  // ports behind a reset accept nothing
+
+  localparam int ACCEPT_LIMIT = 6;
+
+  int core_low_edges = 0;
+  int core_high_edges = 0;
+  bit request_after_reset = 0;
+  int requests_after_reset = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+      if (bench_armed && core_low_edges >= 2) begin
+        if (req_ready !== 1'b0)
+          fail("req_ready is high during core reset");
+        if (cmd_valid !== 1'b0)
+          fail("cmd_valid is high during core reset");
+        if (ret_valid !== 1'b0)
+          fail("ret_valid is high during core reset");
+      end
+      request_after_reset = bench_armed && core_low_edges >= 2;
+    end else begin
+      core_high_edges++;
+      if (core_low_edges != 0 && core_high_edges == 1)
+        core_low_edges = 0;
+      if (bench_armed && $isunknown({req_ready, cmd_valid, ret_valid}))
+        fail($sformatf("control output unknown after reset: req_ready %b cmd_valid %b ret_valid %b", req_ready,
+                       cmd_valid, ret_valid));
+
+      // first request after reset
+      if (request_after_reset) begin
+        if (core_high_edges <= 3 && req_ready === 1'b1)
+          fail($sformatf("req_ready high at core edge %0d after the core reset ended", core_high_edges));
+        if (req_valid && req_ready === 1'b1) begin
+          request_after_reset = 0;
+          requests_after_reset++;
+          if (core_high_edges > ACCEPT_LIMIT)
+            fail($sformatf("first request after core reset accepted at edge %0d, not within %0d", core_high_edges,
+                           ACCEPT_LIMIT));
+        end else if (!req_valid) begin
+          request_after_reset = 0;
+        end else if (core_high_edges > ACCEPT_LIMIT) begin
+          fail($sformatf("request held from the first cycle after core reset not accepted by edge %0d",
+                         ACCEPT_LIMIT));
+          request_after_reset = 0;
+        end
+      end
+    end
+  end
+
+  // resets
+
+  // a reset edge in the same time step as a clock edge races with the flops that it clears
+  function automatic bit near_core_edge();
+    return $realtime - last_core_edge < 0.005 || next_core_edge - $realtime < 0.005;
+  endfunction
+
+  task automatic pulse_core_reset(real length_ns);
+    if (near_core_edge())
+      #(0.02);
+    core_rst_n = 1'b0;
+    reset_active = 1;
+    core_resets++;
+    if (trace)
+      note($sformatf("core reset for %0.3f ns", length_ns));
+    model_core_reset();
+    #(length_ns);
+    if (near_core_edge())
+      #(0.02);
+    core_rst_n = 1'b1;
+    reset_active = 0;
+  endtask
+
+  task automatic pulse_lane_reset(int lane, real length_ns);
+    if (near_core_edge())
+      #(0.02);
+    lane_rst_n[lane] = 1'b0;
+    lane_resets[lane]++;
+    if (trace)
+      note($sformatf("lane %0d reset for %0.3f ns", lane, length_ns));
+    model_lane_reset(lane);
+    #(length_ns);
+    lane_rst_n[lane] = 1'b1;
+  endtask
+
+  // all resets together
+  task automatic pulse_all_resets(real core_ns, real lane_ns[4]);
+    fork
+      pulse_core_reset(core_ns);
+      pulse_lane_reset(0, lane_ns[0]);
+      pulse_lane_reset(1, lane_ns[1]);
+      pulse_lane_reset(2, lane_ns[2]);
+      pulse_lane_reset(3, lane_ns[3]);
+    join
+  endtask
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // random start, then every reset
+  task automatic start_up(bit minimum);
+    real lane_ns[4];
+    real core_ns;
+    bench_armed = 0;
+    core_rst_n = 1'b0;
+    lane_rst_n = '0;
+    core_cycles(3);
+    bench_armed = 1;
+    for (int k = 0; k < 4; k++)
+      lane_ns[k] = (minimum ? 10.0 : 14.0) * rx_period_of[k];
+    core_ns = (minimum ? 8.0 : 12.0) * core_period;
+    pulse_all_resets(core_ns, lane_ns);
+    wait_flushes(2000.0);
+    check_status_at_rest();
+  endtask
+
+  task automatic wait_flushes(real limit_ns);
+    real start;
+    start = $realtime;
+    while ($realtime - start < limit_ns) begin
+      bit done;
+      done = 1;
+      for (int k = 0; k < 4; k++)
+        if (flush_required[k] || flush_commands[k] != flush_answers[k])
+          done = 0;
+      if (done)
+        return;
+      core_cycles(1);
+    end
+    fail("flush commands not sent or answered after reset");
+  endtask
+
+  // traffic
+
+  task automatic wait_drain(real limit_ns);
+    real start;
+    start = $realtime;
+    while (request_queue.size() != 0 || outstanding() != 0 || !backend_idle()) begin
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("not drained after %0.0f ns: %0d requests queued, %0d items outstanding (head host tag %03h)",
+                       limit_ns, request_queue.size(), outstanding(),
+                       outstanding() != 0 ? items[ret_head].host_tag : 12'h0));
+        finish_run();
+      end
+      core_cycles(1);
+    end
+    core_cycles(60);
+  endtask
+
+  task automatic wait_queue(int depth);
+    while (request_queue.size() > depth)
+      core_cycles(1);
+  endtask
+
+  task automatic check_status_at_rest();
+    wait_drain(20000.0);
+    status_quiescent = 1;
+    send_read_register(8'h03);
+    wait_queue(0);
+    status_quiescent = 0;
+    wait_drain(2000.0);
+  endtask
+
+  // failed planes for the runs that mix kinds
+  page_t soft_plane;
+  page_t rebuild_plane;
+  page_t wide_plane;
+
+  task automatic configure_failed(int width);
+    soft_plane = random_page(1);
+    rebuild_plane = random_page(6);
+    wide_plane = random_page(11);
+    send_write(8'h01, 32'(width));
+    send_write(8'h10, failed_entry(0, 1, soft_plane.die, soft_plane.plane, 8'h0f));
+    send_write(8'h11, failed_entry(1, 6, rebuild_plane.die, rebuild_plane.plane, 8'hf0));
+    send_write(8'h12, failed_entry(1, 11, wide_plane.die, wide_plane.plane, 8'hff));
+    wait_queue(0);
+  endtask
+
+  function automatic page_t on_plane(page_t plane);
+    page_t address;
+    address = random_page(plane.channel);
+    address.die = plane.die;
+    address.plane = plane.plane;
+    return address;
+  endfunction
+
+  // a read of any kind
+  function automatic void send_mixed_read(int healthy_percent);
+    int choice;
+    int first;
+    int count;
+    first = random_range(0, 7);
+    count = random_range(1, 8);
+    if (chance(healthy_percent)) begin
+      send_read(random_page(random_range(0, 15)), first, count);
+      return;
+    end
+    choice = random_range(0, 2);
+    if (choice == 0)
+      send_read(on_plane(soft_plane), first, count);
+    else if (choice == 1)
+      send_read(on_plane(rebuild_plane), first, count);
+    else
+      send_read(on_plane(wide_plane), first, count);
+  endfunction
+
+  // healthy reads, lanes in turn
+  int next_lane = 0;
+
+  task automatic healthy_traffic(real until_ns);
+    while ($realtime < until_ns) begin
+      if (request_queue.size() < 4) begin
+        send_read(random_page(4 * next_lane + random_range(0, 3)), 0, 8);
+        next_lane = (next_lane + 1) % 4;
+      end else begin
+        core_cycles(1);
+      end
+    end
+  endtask
+
+  bit traffic_stop = 0;
+
+  task automatic mixed_traffic(real until_ns, int healthy_percent);
+    while ($realtime < until_ns && !traffic_stop) begin
+      if (request_queue.size() < 2 && outstanding() < 160)
+        send_mixed_read(healthy_percent);
+      else
+        core_cycles(1);
+    end
+  endtask
+
+  // return rate over a window
+
+  task automatic measure_return(real warmup_ns, real window_ns, output real rate);
+    int lines;
+    #(warmup_ns);
+    lines = lines_returned;
+    #(window_ns);
+    rate = 64.0 * (lines_returned - lines) / (window_ns / core_period);
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    real rate;
+    shuffle_channels = 0;
+    latency_min = 8;
+    latency_max = 40;
+    fork
+      healthy_traffic($realtime + 40000.0);
+      measure_return(2000.0, 36000.0, rate);
+    join
+    $display("FIGURE return_bytes_per_cycle %0.2f", rate);
+    for (int k = 0; k < 4; k++)
+      note($sformatf("lane %0d: %0d rx cycles without credit, %0d with nothing to send", k, unit_stalls[k],
+                     lane_idle[k]));
+    wait_drain(10000.0);
+  endtask
+
+  task automatic run_r1();
+    real rate;
+    shuffle_channels = 0;
+    latency_min = 500;
+    latency_max = 600;
+    fork
+      healthy_traffic($realtime + 14000.0);
+      measure_return(3000.0, 10000.0, rate);
+      begin
+        #(4000.0);
+        status_entries_expected = tracker_entries;
+        send_read_register(8'h03);
+        wait_queue(0);
+        status_entries_expected = -1;
+      end
+    join
+    $display("FIGURE return_bytes_per_cycle %0.2f", rate);
+    note($sformatf("STATUS gives %0d tracker entries, all free during healthy traffic", tracker_entries));
+    if (rate < 39.5)
+      fail($sformatf("healthy return rate %0.2f bytes per cycle with %0d tracker entries, goal 39.5", rate,
+                     tracker_entries));
+    wait_drain(10000.0);
+  endtask
+
+  task automatic run_mix();
+    real span;
+    shuffle_channels = 1;
+    latency_min = 8;
+    latency_max = 60;
+    error_permille = 30;
+    configure_failed(4);
+    measure_members = 1;
+    mixed_traffic($realtime + 8000.0, 30);
+    wait_drain(20000.0);
+    measure_members = 0;
+    span = (member_last_time - member_first_time) / core_period;
+    $display("FIGURE rebuild_bytes_per_cycle %0.2f", span > 0.0 ? member_bytes / span : 0.0);
+    if (member_bytes == 0)
+      fail("no member bytes arrived in the rebuild run");
+    for (int k = 0; k < 4; k++) begin
+      if (member_stalls[k] != 0)
+        fail($sformatf("lane %0d stalled %0d rx cycles without credit during member transfers", k,
+                       member_stalls[k]));
+    end
+  endtask
+
+  task automatic run_backpressure();
+    shuffle_channels = 1;
+    latency_min = 4;
+    latency_max = 200;
+    ret_ready_percent = 55;
+    cmd_ready_percent = 45;
+    req_gap_percent = 40;
+    beat_gap_percent = 25;
+    error_permille = 40;
+    configure_failed(3);
+    mixed_traffic($realtime + 7000.0, 50);
+    wait_drain(30000.0);
+  endtask
+
+  task automatic run_config();
+    page_t plane;
+    shuffle_channels = 1;
+    latency_min = 20;
+    latency_max = 300;
+    ret_ready_percent = 80;
+    check_member_limit = 0;
+    plane = random_page(5);
+    send_write(8'h01, 32'd3);
+
+    // FAILED entries in mid-traffic
+    for (int round = 0; round < 24; round++) begin
+      int entry;
+      entry = random_range(0, 7);
+      repeat (random_range(1, 4))
+        send_read(on_plane(plane), random_range(0, 7), random_range(1, 8));
+      case (random_range(0, 5))
+        0: send_write(8'h10 + 8'(entry), failed_entry(1'($urandom), int'(plane.channel), plane.die, plane.plane,
+                                                     8'($urandom)));
+        1: send_write(8'h10 + 8'(entry), 32'h0);
+        2: send_write(8'h10 + 8'(entry), $urandom & 32'hffff_fff3);
+        3: send_write(8'h01, 32'(random_range(2, 5)));
+        4: send_read_register(8'h10 + 8'(entry));
+        default: send_read_register(8'h03);
+      endcase
+      repeat (random_range(0, 3))
+        send_read(random_page(random_range(0, 15)), random_range(0, 7), random_range(1, 8));
+      core_cycles(random_range(0, 40));
+    end
+
+    // registers and error packets
+    send_write(8'h02, 32'hffff_fff3);
+    send_read_register(8'h02);
+    send_write(8'h01, 32'h1234_5675);
+    send_read_register(8'h01);
+    send_read_register(8'h00);
+    send_write(8'h00, 32'h1);
+    send_write(8'h03, 32'h1);
+    send_write(8'h18, 32'h1);
+    send_read_register(8'h04);
+    send_read_register(8'h18);
+    send_read_register(8'hff);
+    request_queue.push_back({4'd0, 80'h0, take_tag()});
+    request_queue.push_back({4'd7, 80'h0, take_tag()});
+    request_queue.push_back({4'd15, 80'h0, take_tag()});
+    for (int n = 0; n < 8; n++)
+      send_read_register(8'h10 + 8'(n));
+    wait_drain(40000.0);
+  endtask
+
+  task automatic run_resets();
+    latency_min = 8;
+    latency_max = 120;
+    shuffle_channels = 1;
+    configure_failed(3);
+    for (int round = 0; round < 10; round++) begin
+      fork
+        mixed_traffic($realtime + 600.0, 40);
+        begin
+          #(random_range(200, 500) * 1.0);
+          if (round % 5 == 4) begin
+            @(posedge core_clk);
+            #(random_range(10, 600) / 1000.0);
+            wait_queue(1);
+            if (request_queue.size() == 0)
+              send_mixed_read(50);
+            pulse_core_reset(random_range(8, 40) * core_period + random_range(0, 600) / 1000.0);
+            wait_flushes(3000.0);
+            configure_failed(3);
+          end else begin
+            int lane;
+            lane = round % 5;
+            @(posedge rx_clk[lane]);
+            #(random_range(10, 1100) / 1000.0);
+            pulse_lane_reset(lane, random_range(10, 30) * rx_period + random_range(0, 1100) / 1000.0);
+          end
+        end
+      join
+    end
+    wait_drain(30000.0);
+    if (requests_after_reset < 2)
+      fail($sformatf("a request was held into the first cycle after only %0d of 2 core resets",
+                     requests_after_reset));
+  endtask
+
+  task automatic run_reset_min();
+    real lane_ns[4];
+    latency_min = 8;
+    latency_max = 100;
+    shuffle_channels = 1;
+    configure_failed(3);
+    fork
+      mixed_traffic($realtime + 100000.0, 40);
+      begin
+        for (int step = 0; step < 24; step++) begin
+          int lane;
+          int kind;
+          lane = step % 4;
+          kind = step % 3;
+
+          // reset edge across the rx cycle
+          wait_transfer(lane, -1, 3000.0);
+          #((step / 3) * rx_period / 8.0 + 0.001);
+          for (int k = 0; k < 4; k++)
+            lane_ns[k] = 10.0 * rx_period_of[k];
+          case (kind)
+            0: pulse_lane_reset(lane, lane_ns[lane]);
+            1: pulse_core_reset(8.0 * core_period);
+            default: pulse_all_resets(8.0 * core_period, lane_ns);
+          endcase
+          if (kind != 0) begin
+            wait_flushes(3000.0);
+            configure_failed(3);
+          end
+          #(random_range(150, 350) * 1.0);
+        end
+        traffic_stop = 1;
+      end
+    join
+    wait_drain(30000.0);
+  endtask
+
+  // wait for a unit transfer
+  task automatic wait_transfer(int lane, int beat, real limit_ns);
+    real start;
+    start = $realtime;
+    forever begin
+      @(posedge rx_clk[lane]);
+      #0.01;
+      if (lane_busy[lane] && lane_current[lane].opcode <= OP_SOFT && (beat < 0 || lane_beat[lane] == beat))
+        return;
+      if ($realtime - start > limit_ns) begin
+        note($sformatf("lane %0d had no unit transfer for %0.0f ns", lane, limit_ns));
+        return;
+      end
+    end
+  endtask
+
+  task automatic run_l1();
+    latency_min = 8;
+    latency_max = 80;
+    shuffle_channels = 1;
+    configure_failed(3);
+    fork
+      mixed_traffic($realtime + 100000.0, 50);
+      begin
+        for (int beat = 0; beat < 32; beat++) begin
+          int lane;
+          lane = beat % 4;
+          wait_transfer(lane, beat, 3000.0);
+          pulse_lane_reset(lane, random_range(10, 16) * rx_period);
+          #(random_range(100, 250) * 1.0);
+        end
+
+        // member reads that are waiting at cmd_data when their lane is reset
+        for (int round = 0; round < 30; round++) begin
+          int lane;
+          lane = 1 + round % 3;
+          cmd_ready_percent = 0;
+          core_cycles(2);
+          for (int cycle = 0; cycle < 4000; cycle++) begin
+            @(posedge core_clk);
+            if (cmd_valid === 1'b1 && cmd_ready === 1'b0 && cmd_data[63:61] == 3'(OP_MEMBER) &&
+                int'(cmd_data[52:51]) == lane)
+              break;
+            if (cmd_valid === 1'b1 && cmd_ready === 1'b0)
+              cmd_grant_once = 1;
+          end
+          fork
+            pulse_lane_reset(lane, random_range(10, 16) * rx_period);
+          join_none
+          core_cycles(1);
+          cmd_ready_percent = 100;
+          #(random_range(150, 300) * 1.0);
+        end
+        traffic_stop = 1;
+      end
+    join
+    wait_drain(30000.0);
+  endtask
+
+  task automatic run_l2();
+    real lane_ns[4];
+    latency_min = 8;
+    latency_max = 60;
+    shuffle_channels = 1;
+    fork
+      healthy_traffic($realtime + 7000.0);
+      begin
+        for (int step = 0; step < 16; step++) begin
+          int lane;
+          lane = step % 4;
+          #(random_range(200, 400) * 1.0);
+          for (int k = 0; k < 4; k++)
+            lane_ns[k] = 10.0 * rx_period_of[k];
+          if (step % 8 == 7) begin
+            pulse_all_resets(8.0 * core_period, lane_ns);
+            wait_flushes(3000.0);
+          end else if (step % 4 == 3) begin
+            fork
+              pulse_lane_reset(lane, lane_ns[lane]);
+              pulse_lane_reset((lane + 2) % 4, lane_ns[(lane + 2) % 4]);
+            join
+          end else begin
+            @(posedge rx_clk[lane]);
+            #(random_range(0, 1100) / 1000.0);
+            pulse_lane_reset(lane, lane_ns[lane]);
+          end
+        end
+      end
+    join
+    wait_drain(30000.0);
+  endtask
+
+  task automatic run_r3();
+    page_t plane;
+    latency_min = 10;
+    latency_max = 400;
+    shuffle_within_channel = 1;
+    plane = random_page(9);
+    send_write(8'h10, failed_entry(0, 9, plane.die, plane.plane, 8'h5a));
+    wait_queue(0);
+    for (int count = 0; count < 260; count++) begin
+      page_t address;
+      wait_queue(2);
+      if (chance(50))
+        address = on_plane(plane);
+      else
+        address = random_page(chance(70) ? 9 : 8);
+      send_read(address, random_range(0, 7), random_range(1, 8));
+    end
+    wait_drain(40000.0);
+  endtask
+
+  // joins around the completion event
+  task automatic run_r4();
+    page_t plane;
+    latency_min = 20;
+    latency_max = 40;
+    plane = random_page(2);
+    send_write(8'h01, 32'd3);
+    send_write(8'h10, failed_entry(1, 2, plane.die, plane.plane, 8'hff));
+    wait_queue(0);
+    for (int offset = -12; offset <= 24; offset++) begin
+      page_t address;
+      address = fresh_page(2, plane.die, plane.plane);
+      hold_member_last = 1;
+      send_read(address, random_range(0, 7), 1);
+      wait (lane_holding[0] && lane_holding[1]);
+      core_cycles(random_range(1, 3));
+      if (offset < 0) begin
+        send_read(address, random_range(0, 7), random_range(1, 3));
+        core_cycles(-offset);
+        hold_member_last = 0;
+      end else begin
+        hold_member_last = 0;
+        core_cycles(offset);
+        send_read(address, random_range(0, 7), random_range(1, 3));
+      end
+      wait_drain(5000.0);
+    end
+  endtask
+
+  // reads of rebuild members
+  task automatic run_l4();
+    page_t plane;
+    latency_min = 100;
+    latency_max = 300;
+    shuffle_channels = 1;
+    plane = random_page(7);
+    send_write(8'h01, 32'd5);
+    send_write(8'h10, failed_entry(1, 7, plane.die, plane.plane, 8'h3c));
+    wait_queue(0);
+    for (int round = 0; round < 12; round++) begin
+      page_t address;
+      address = fresh_page(7, plane.die, plane.plane);
+      if (round % 3 == 0)
+        send_read(member_page(address, random_range(0, 3)), random_range(0, 7), random_range(1, 8));
+      send_read(address, 2, 4);
+      core_cycles(random_range(0, 200));
+      send_read(member_page(address, random_range(0, 3)), random_range(0, 7), random_range(1, 8));
+      send_read(member_page(address, random_range(0, 3)), 0, 8);
+      core_cycles(random_range(0, 100));
+      send_read(address, random_range(0, 7), random_range(1, 8));
+      if (round % 4 == 3)
+        wait_drain(20000.0);
+    end
+    wait_drain(20000.0);
+  endtask
+
+  // pass-through probes
+  task automatic probe_passthrough();
+    ret_ready_percent = 100;
+    cmd_ready_percent = 100;
+    req_gap_percent = 0;
+    beat_gap_percent = 0;
+    error_permille = 0;
+    shuffle_channels = 0;
+    shuffle_within_channel = 0;
+    latency_min = 20;
+    latency_max = 20;
+    for (int k = 0; k < 4; k++) begin
+      page_t address;
+      address = random_page(4 * k + random_range(0, 3));
+      for (int n = 0; n < 8; n++)
+        if (cfg_failed[n][0] && cfg_failed[n][5:2] == address.channel)
+          address.channel = address.channel ^ 4'd1;
+      send_read(address, 0, 1);
+      wait_drain(5000.0);
+    end
+  endtask
+
+  bit finishing = 0;
+
+  task automatic finish_run();
+    if (!finishing) begin
+      finishing = 1;
+      if (error_count == 0) begin
+        check_status_at_rest();
+        probe_passthrough();
+      end
+    end
+    if (passthrough_samples == 0 && error_count == 0)
+      fail("no pass-through sample was taken");
+    $display("FIGURE passthrough_cycles %0.1f", passthrough_worst);
+    note($sformatf("%0d units (%0d failed), %0d acknowledgements, %0d commands, %0d core and %0d lane resets",
+                   units_returned, failed_units_returned, acks_returned, commands_seen, core_resets,
+                   lane_resets[0] + lane_resets[1] + lane_resets[2] + lane_resets[3]));
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // watchdogs
+  initial begin
+    int lines;
+    real limit;
+    limit = 200000.0;
+    void'($value$plusargs("limit_ns=%f", limit));
+    fork
+      begin
+        #(limit);
+        fail($sformatf("watchdog: run still going after %0.0f ns", limit));
+        $display("BENCH FAIL");
+        $finish;
+      end
+      forever begin
+        lines = lines_returned + acks_returned;
+        #(10000.0);
+        if (lines == lines_returned + acks_returned && outstanding() != 0) begin
+          fail($sformatf("watchdog: nothing returned for 10 us with %0d items outstanding (head host tag %03h)",
+                         outstanding(), items[ret_head].host_tag));
+          $display("BENCH FAIL");
+          $finish;
+        end
+      end
+    join
+  end
+
+  initial begin
+    wait (clocks_set);
+    start_up(test_name == "reset_min");
+    case (test_name)
+      "workload": run_workload();
+      "mix": run_mix();
+      "backpressure": run_backpressure();
+      "config": run_config();
+      "resets": run_resets();
+      "reset_min": run_reset_min();
+      "r1": run_r1();
+      "r3": run_r3();
+      "r4": run_r4();
+      "l1": run_l1();
+      "l2": run_l2();
+      "l4": run_l4();
+      default: fail($sformatf("unknown test '%s'", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
