@@ -9,10 +9,13 @@ module cre
   input  logic         rx_clk1,
   input  logic         rx_clk2,
   input  logic         rx_clk3,
+  // each lane reset is also sampled as data by a core-side synchronizer
+  // verilator lint_off SYNCASYNCNET
   input  logic         lane0_rst_n,
   input  logic         lane1_rst_n,
   input  logic         lane2_rst_n,
   input  logic         lane3_rst_n,
+  // verilator lint_on SYNCASYNCNET
   input  logic [127:0] lane0_data,
   input  logic [127:0] lane1_data,
   input  logic [127:0] lane2_data,
@@ -85,6 +88,7 @@ module cre
   logic [3:0][511:0]     line_data;
   logic [3:0][7:0]       line_tag;
   logic [3:0][5:0]       line_index;
+  logic [3:0][1:0]       line_group;
   logic [3:0]            line_last;
   logic [3:0]            line_error;
   logic [3:0]            abort;
@@ -118,6 +122,7 @@ module cre
       .line_data(line_data[k]),
       .line_tag(line_tag[k]),
       .line_index(line_index[k]),
+      .line_group(line_group[k]),
       .line_last(line_last[k]),
       .line_error(line_error[k]),
       .abort(abort[k]),
@@ -133,6 +138,7 @@ module cre
   logic [3:0]        wr_ready;
   logic [3:0][6:0]   wr_block;
   logic [3:0][2:0]   wr_line;
+  logic [3:0][1:0]   wr_group;
   logic [3:0][511:0] wr_data;
   logic [3:0]        wr_last;
   logic [3:0]        wr_error;
@@ -161,6 +167,7 @@ module cre
     assign wr_block[k] = line_tag[k][6:0];
     assign wr_data[k] = line_data[k];
     assign wr_line[k] = line_index[k][2:0];
+    assign wr_group[k] = line_group[k];
     assign wr_last[k] = line_last[k];
     assign wr_error[k] = line_error[k];
 
@@ -434,6 +441,7 @@ module cre
   logic        rb_ready;
   logic [6:0]  rb_block;
   logic [2:0]  rb_line;
+  logic [1:0]  rb_group;
   logic [511:0] rb_data;
   logic        rb_last;
 
@@ -481,6 +489,7 @@ module cre
     .rb_ready(rb_ready),
     .rb_block(rb_block),
     .rb_line(rb_line),
+    .rb_group(rb_group),
     .rb_data(rb_data),
     .rb_last(rb_last),
     .abort(abort),
@@ -504,6 +513,7 @@ module cre
     .wr_ready(wr_ready),
     .wr_block(wr_block),
     .wr_line(wr_line),
+    .wr_group(wr_group),
     .wr_data(wr_data),
     .wr_last(wr_last),
     .wr_error(wr_error),
@@ -511,6 +521,7 @@ module cre
     .rb_ready(rb_ready),
     .rb_block(rb_block),
     .rb_line(rb_line),
+    .rb_group(rb_group),
     .rb_data(rb_data),
     .rb_last(rb_last),
     .fail_valid(fail_valid),
@@ -531,7 +542,10 @@ module cre
     .free_blocks(free_blocks)
   );
 
+  // scan chains
+  logic unused_scan;
 
+  assign unused_scan = ^scan_in;
   assign scan_out = 16'd0;
 
 endmodule

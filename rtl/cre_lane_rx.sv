@@ -15,6 +15,7 @@ module cre_lane_rx #(
   output logic [511:0] line_data,
   output logic [7:0]   line_tag,
   output logic [5:0]   line_index,
+  output logic [1:0]   line_group,
   output logic         line_last,
   output logic         line_error,
   output logic         abort,
@@ -91,8 +92,11 @@ module cre_lane_rx #(
   logic [511:0]           slot_data [2];
   logic [7:0]             slot_tag [2];
   logic [5:0]             slot_index [2];
+  logic [1:0]             slot_group [2];
   logic [1:0]             slot_last;
   logic [1:0]             slot_error;
+  logic                   error_seen;
+  logic                   error_now;
 
   logic                   unused_reserved;
   logic                   unused_lane;
@@ -296,6 +300,17 @@ module cre_lane_rx #(
   assign line_close = beat_accept && place == 2'd3;
   assign line_take = line_valid && line_ready;
 
+  // an error on any beat fails the whole completion, so it is carried to every later line
+  assign error_now = beat[FIELD_ERROR] || (error_seen && !beat[FIELD_FIRST]);
+
+  always_ff @(posedge core_clk) begin
+    if (lane_down || core_reset) begin
+      error_seen <= 1'b0;
+    end else if (beat_accept) begin
+      error_seen <= error_now && !beat[FIELD_LAST];
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     for (int s = 0; s < 2; s++) begin
       for (int p = 0; p < 4; p++) begin
@@ -310,8 +325,9 @@ module cre_lane_rx #(
     if (line_close) begin
       slot_tag[fill_slot] <= beat[FIELD_TAG +: 8];
       slot_index[fill_slot] <= line_number_now;
+      slot_group[fill_slot] <= beat[FIELD_TAG +: 2] + line_number_now[1:0];
       slot_last[fill_slot] <= beat[FIELD_LAST];
-      slot_error[fill_slot] <= beat[FIELD_ERROR];
+      slot_error[fill_slot] <= error_now;
     end
   end
 
@@ -353,6 +369,7 @@ module cre_lane_rx #(
   assign line_data = slot_data[output_slot];
   assign line_tag = slot_tag[output_slot];
   assign line_index = slot_index[output_slot];
+  assign line_group = slot_group[output_slot];
   assign line_last = slot_last[output_slot];
   assign line_error = slot_error[output_slot];
 

@@ -49,6 +49,7 @@ module cre_rebuild (
   input  logic              rb_ready,
   output logic [6:0]        rb_block,
   output logic [2:0]        rb_line,
+  output logic [1:0]        rb_group,
   output logic [511:0]      rb_data,
   output logic              rb_last,
 
@@ -75,7 +76,16 @@ module cre_rebuild (
   logic [SLOTS-1:0][63:0]           line_written;
 
   // lookup and allocation
+  // the key compare is registered, so the splitter holds a rebuild sub-read for a cycle
+  // after a slot allocation and after loading a new read, while the compare is stale
+  logic [SLOTS-1:0] key_equal;
   logic [SLOTS-1:0] key_hit;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      key_equal[s] <= slot_key[s] == slot_lookup_key;
+    end
+  end
 
   always_comb begin
     slot_hit = 1'b0;
@@ -83,7 +93,7 @@ module cre_rebuild (
     slot_free = 1'b0;
     slot_free_slot = 2'd0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
-      key_hit[s] = slot_valid[s] & ~slot_failed[s] & (slot_key[s] == slot_lookup_key);
+      key_hit[s] = slot_valid[s] & ~slot_failed[s] & key_equal[s];
       if (key_hit[s]) begin
         slot_hit = 1'b1;
         slot_hit_slot = 2'(s);
@@ -341,6 +351,7 @@ module cre_rebuild (
     if (rb_data_valid) begin
       rb_data <= store_rdata;
       rb_line <= rb_data_line;
+      rb_group <= rb_data_block[1:0] + rb_data_line[1:0];
       rb_block <= rb_data_block;
       rb_last <= rb_data_line == 3'd7;
     end
@@ -373,7 +384,8 @@ module cre_rebuild (
       retire_here[s] = p2_write & p2_last & (p2_slot == 2'(s));
       leave_here[s] = (readback_valid & readback_ready & (readback_slot == 2'(s))) | (fail_valid & fail_ready & (fail_slot == 2'(s)));
       event_taken[s] = event_locked & slot_event_ready & (event_slot_held == 2'(s));
-      abort_hit[s] = 1'b0;
+      // a member issued in the abort cycle is lost as well, though not yet outstanding
+      abort_hit[s] = issue_here[s] & abort[member_issue_lane];
       for (int m = 0; m < MEMBERS; m++) begin
         abort_hit[s] = abort_hit[s] | (member_outstanding[s][m] & abort[member_lane[s][m]]);
       end
@@ -408,6 +420,8 @@ module cre_rebuild (
       end else begin
         if (free_now[s]) begin
           slot_valid[s] <= 1'b0;
+          slot_done[s] <= 1'b0;
+          slot_failed[s] <= 1'b0;
         end
         if (done_set[s]) begin
           slot_done[s] <= 1'b1;
@@ -503,7 +517,14 @@ module cre_rebuild (
     end
   end
 
-  assign member_in_flight = in_flight_total > 6'd15 ? 4'd15 : in_flight_total[3:0];
+  // registered, which is safe because the splitter forms a new member read only a cycle after an issue
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      member_in_flight <= 4'd0;
+    end else begin
+      member_in_flight <= in_flight_total > 6'd15 ? 4'd15 : in_flight_total[3:0];
+    end
+  end
 
   // slot events, one held at a time
   always_comb begin

@@ -17,6 +17,7 @@ module cre_reorder
   output logic [3:0]        wr_ready,
   input  logic [3:0][6:0]   wr_block,
   input  logic [3:0][2:0]   wr_line,
+  input  logic [3:0][1:0]   wr_group,
   input  logic [3:0][511:0] wr_data,
   input  logic [3:0]        wr_last,
   input  logic [3:0]        wr_error,
@@ -25,6 +26,7 @@ module cre_reorder
   output logic              rb_ready,
   input  logic [6:0]        rb_block,
   input  logic [2:0]        rb_line,
+  input  logic [1:0]        rb_group,
   input  logic [511:0]      rb_data,
   input  logic              rb_last,
 
@@ -85,13 +87,16 @@ module cre_reorder
   assign writer_valid = {rb_valid, wr_valid};
   assign writer_block = {rb_block, wr_block};
   assign writer_line = {rb_line, wr_line};
+  assign writer_group = {rb_group, wr_group};
   assign writer_last = {rb_last, wr_last};
   assign writer_error = {1'b0, wr_error};
   assign writer_data = {rb_data, wr_data};
 
   // Fill state of the blocks being written. An agent holds its block from
   // the first line until the status macro has taken the final count, so
-  // that a block is always described either here or in the macro.
+  // that a block is always described either here or in the macro. Lines of
+  // a unit arrive in order, so line 0 is what tells a writer's next unit from
+  // the one its agent still holds, without a block compare in the grant path.
   logic [AGENTS-1:0]      agent_hold;
   logic [AGENTS-1:0][6:0] agent_block;
   logic [AGENTS-1:0][3:0] agent_count;
@@ -116,13 +121,22 @@ module cre_reorder
 
   always_comb begin
     for (int w = 0; w < WRITERS; w++) begin
-      writer_group[w] = writer_block[w][1:0] + writer_line[w][1:0];
-      writer_busy[w] = agent_hold[w] && (agent_final[w] || agent_block[w] != writer_block[w]);
+      writer_busy[w] = agent_hold[w] && (agent_final[w] || writer_line[w] == 3'd0);
       writer_keep[w] = awaiting[writer_block[w]];
     end
 
     // lines that a lane delivers while its flush is pending belong to aborted transfers
     writer_keep[3:0] = writer_keep[3:0] & ~flush_pending;
+  end
+
+  logic [3:0][WRITERS-1:0] group_wants;
+
+  always_comb begin
+    for (int group = 0; group < 4; group++) begin
+      for (int w = 0; w < WRITERS; w++) begin
+        group_wants[group][w] = writer_valid[w] && !writer_busy[w] && writer_group[w] == 2'(group);
+      end
+    end
   end
 
   always_comb begin
@@ -134,16 +148,16 @@ module cre_reorder
       taken = 1'b0;
       for (int offset = 0; offset < 4; offset++) begin
         lane = {1'b0, lane_pointer[group] + 2'(offset)};
-        if (!taken && writer_valid[lane] && !writer_busy[lane] && writer_group[lane] == 2'(group)) begin
+        if (!taken && group_wants[group][lane]) begin
           group_writer[group][lane] = 1'b1;
           taken = 1'b1;
         end
       end
-      if (!taken && writer_valid[READBACK] && !writer_busy[READBACK] && writer_group[READBACK] == 2'(group)) begin
+      if (!taken && group_wants[group][READBACK]) begin
         group_writer[group][READBACK] = 1'b1;
         taken = 1'b1;
       end
-      group_write[group] = taken;
+      group_write[group] = |group_wants[group];
     end
   end
 
@@ -342,7 +356,7 @@ module cre_reorder
   // agents
   always_comb begin
     for (int w = 0; w < WRITERS; w++) begin
-      writer_abort[w] = agent_hold[w] && !agent_final[w] && writer_valid[w] && writer_keep[w] && agent_block[w] != writer_block[w];
+      writer_abort[w] = agent_hold[w] && !agent_final[w] && writer_valid[w] && writer_keep[w] && writer_line[w] == 3'd0;
     end
     writer_abort[3:0] = writer_abort[3:0] | (flush_pending & agent_hold[3:0] & ~agent_final[3:0]);
   end

@@ -47,9 +47,11 @@ module cre_request
   logic        skid_valid_next;
   logic        head_pop;
   logic        req_accept;
+  logic        unused_request;
 
   assign req_accept = req_valid && req_ready;
   assign req_used = {req_data[95:92], req_data[49:0]};
+  assign unused_request = ^req_data[91:50];
 
   always_comb begin
     skid_valid_next = skid_valid;

@@ -70,8 +70,13 @@ module cre_splitter
   logic [9:0]  accept_page;
   logic [2:0]  accept_first;
   logic [2:0]  accept_last;
-  logic [FAILED_ENTRIES-1:0] accept_match;
+  logic        accept_matched;
+  logic        accept_rebuild;
+  logic [7:0]  accept_mask;
   logic [FAILED_ENTRIES-1:0] plane_match;
+  logic        matched;
+  logic        match_rebuild;
+  logic [7:0]  match_mask;
   logic        carve_valid;
   logic        accept_advance;
 
@@ -81,6 +86,20 @@ module cre_splitter
                        && cfg_failed[n][5:2] == hr_channel
                        && cfg_failed[n][9:6] == hr_die
                        && cfg_failed[n][11:10] == hr_plane;
+    end
+  end
+
+  // lowest matching entry sets the kind of every sector
+  always_comb begin
+    matched = 1'b0;
+    match_rebuild = 1'b0;
+    match_mask = 8'd0;
+    for (int n = FAILED_ENTRIES - 1; n >= 0; n--) begin
+      if (plane_match[n]) begin
+        matched = 1'b1;
+        match_rebuild = cfg_failed[n][1];
+        match_mask = cfg_failed[n][19:12];
+      end
     end
   end
 
@@ -107,39 +126,29 @@ module cre_splitter
       accept_page <= hr_page;
       accept_first <= hr_first;
       accept_last <= hr_last_sector;
-      accept_match <= plane_match;
+      accept_matched <= matched;
+      accept_rebuild <= match_rebuild;
+      accept_mask <= match_mask;
     end
   end
 
-  // select stage: lowest matching entry sets the kind of every sector
-  logic       matched;
-  logic       match_rebuild;
-  logic [7:0] match_mask;
+  // select stage
   logic [7:0] shifted_mask;
+  logic [7:0] span_mask;
+  logic       split;
   logic [7:0][1:0] sector_kinds;
 
-  always_comb begin
-    matched = 1'b0;
-    match_rebuild = 1'b0;
-    match_mask = 8'd0;
-    for (int n = FAILED_ENTRIES - 1; n >= 0; n--) begin
-      if (accept_match[n]) begin
-        matched = 1'b1;
-        match_rebuild = cfg_failed[n][1];
-        match_mask = cfg_failed[n][19:12];
-      end
-    end
-  end
-
-  assign shifted_mask = match_mask >> accept_first;
+  assign shifted_mask = accept_mask >> accept_first;
+  assign span_mask = shifted_mask & (8'hFF >> (3'd7 - (accept_last - accept_first)));
+  assign split = accept_matched && span_mask != 8'd0;
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      if (!matched) begin
+      if (!split) begin
         sector_kinds[s] = KIND_HEALTHY;
       end else if (!shifted_mask[s]) begin
         sector_kinds[s] = KIND_PLAIN;
-      end else if (match_rebuild) begin
+      end else if (accept_rebuild) begin
         sector_kinds[s] = KIND_REBUILD;
       end else begin
         sector_kinds[s] = KIND_SOFT;
@@ -171,7 +180,7 @@ module cre_splitter
       end else if (carve_fire && carve_last) begin
         carve_valid <= 1'b0;
       end
-      carve_gap <= carve_fire && carve_kinds[0] == KIND_REBUILD;
+      carve_gap <= (carve_fire && carve_kinds[0] == KIND_REBUILD) || accept_advance;
     end
   end
 
@@ -257,8 +266,10 @@ module cre_splitter
   assign command_ok = cmd_in_ready && !flush_request && !member_request && !lane_blocked[carve_lane];
   assign slot_ok = slot_hit || (slot_free && !job_full);
 
+  // the slot lookup is a cycle behind the carve registers, so a rebuild sub-read waits a
+  // cycle after a new read is loaded and after every rebuild fire
   assign carve_fire = carve_valid
-                      && !carve_gap
+                      && !(carve_gap && !needs_command)
                       && alloc_ready
                       && (!needs_entry || trk_alloc_ready)
                       && (needs_command ? command_ok : slot_ok);

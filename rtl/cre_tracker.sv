@@ -46,8 +46,10 @@ module cre_tracker #(
 
   import cre_pkg::KIND_REBUILD;
 
-  localparam int GROUPS = ENTRIES / 16;
-  localparam int INDEX_BITS = $clog2(ENTRIES);
+  // a size that is not a multiple of 16 leaves the top group partly empty
+  localparam int GROUPS = (ENTRIES + 15) / 16;
+  localparam int SPAN = GROUPS * 16;
+  localparam int INDEX_BITS = $clog2(SPAN);
   localparam int GROUP_BITS = INDEX_BITS - 4;
 
   function automatic logic [15:0] lowest_one_hot(input logic [15:0] bits);
@@ -74,21 +76,21 @@ module cre_tracker #(
   endfunction
 
   // entry table
-  logic [ENTRIES-1:0]      entry_valid;
-  logic [ENTRIES-1:0]      entry_rebuild;
-  logic [ENTRIES-1:0]      entry_due;
-  logic [ENTRIES-1:0]      entry_fail;
-  logic [ENTRIES-1:0][6:0] entry_block;
-  logic [ENTRIES-1:0][1:0] entry_lane;
-  logic [ENTRIES-1:0][1:0] entry_slot;
-  logic [ENTRIES-1:0][2:0] entry_sector;
+  logic [SPAN-1:0]      entry_valid;
+  logic [SPAN-1:0]      entry_rebuild;
+  logic [SPAN-1:0]      entry_due;
+  logic [SPAN-1:0]      entry_fail;
+  logic [SPAN-1:0][6:0] entry_block;
+  logic [SPAN-1:0][1:0] entry_lane;
+  logic [SPAN-1:0][1:0] entry_slot;
+  logic [SPAN-1:0][2:0] entry_sector;
 
   // completion match
   logic [GROUPS-1:0]      cpl_live;
   logic [GROUPS-1:0][6:0] cpl_block;
   logic [GROUPS-1:0][1:0] cpl_lane_copy;
-  logic [ENTRIES-1:0]     cpl_hit;
-  logic [ENTRIES-1:0]     cpl_match;
+  logic [SPAN-1:0]        cpl_hit;
+  logic [SPAN-1:0]        cpl_match;
 
   assign cpl_ready = ~reset;
 
@@ -101,7 +103,7 @@ module cre_tracker #(
   end
 
   always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
+    for (int i = 0; i < SPAN; i++) begin
       cpl_hit[i] = cpl_live[i / 16] & entry_valid[i] & ~entry_rebuild[i] & (entry_block[i] == cpl_block[i / 16]) & (entry_lane[i] == cpl_lane_copy[i / 16]);
     end
   end
@@ -121,8 +123,8 @@ module cre_tracker #(
   logic                   event_marking;
   logic                   event_failed_held;
   logic [GROUPS-1:0][1:0] event_slot_copy;
-  logic [ENTRIES-1:0]     event_hit;
-  logic [ENTRIES-1:0]     event_match;
+  logic [SPAN-1:0]        event_hit;
+  logic [SPAN-1:0]        event_match;
 
   assign slot_event_ready = event_marking;
 
@@ -146,7 +148,7 @@ module cre_tracker #(
   end
 
   always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
+    for (int i = 0; i < SPAN; i++) begin
       event_hit[i] = event_loaded & entry_valid[i] & entry_rebuild[i] & ~entry_due[i] & (entry_slot[i] == event_slot_copy[i / 16]);
     end
   end
@@ -161,7 +163,7 @@ module cre_tracker #(
 
   // lane aborts
   logic [GROUPS-1:0][3:0] abort_copy;
-  logic [ENTRIES-1:0]     abort_hit;
+  logic [SPAN-1:0]        abort_hit;
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < GROUPS; g++) begin
@@ -174,12 +176,20 @@ module cre_tracker #(
   end
 
   always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
+    for (int i = 0; i < SPAN; i++) begin
       abort_hit[i] = entry_valid[i] & ~entry_rebuild[i] & abort_copy[i / 16][entry_lane[i]];
     end
   end
 
   // next free entry
+  logic [SPAN-1:0] present;
+
+  always_comb begin
+    for (int i = 0; i < SPAN; i++) begin
+      present[i] = i < ENTRIES;
+    end
+  end
+
   // A found entry is handed out once, then the two search stages run again
   // on the updated table before the next alloc is accepted.
   logic [GROUPS-1:0]      free_any;
@@ -193,8 +203,8 @@ module cre_tracker #(
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < GROUPS; g++) begin
-      free_any[g] <= ~&entry_valid[16*g +: 16];
-      free_index[g] <= encode16(lowest_one_hot(~entry_valid[16*g +: 16]));
+      free_any[g] <= |(~entry_valid[16*g +: 16] & present[16*g +: 16]);
+      free_index[g] <= encode16(lowest_one_hot(~entry_valid[16*g +: 16] & present[16*g +: 16]));
     end
   end
 
@@ -285,7 +295,7 @@ module cre_tracker #(
 
   // select, second half: lowest group, output and free
   logic [GROUP_BITS-1:0] chosen_group;
-  logic [ENTRIES-1:0]    select_clear;
+  logic [SPAN-1:0]       select_clear;
   logic                  chosen_fail;
 
   always_comb begin
@@ -300,7 +310,7 @@ module cre_tracker #(
   assign chosen_fail = pick_fail[chosen_group];
 
   always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
+    for (int i = 0; i < SPAN; i++) begin
       select_clear[i] = select_busy & (chosen_group == GROUP_BITS'(i / 16)) & (pick_index[i / 16] == 4'(i % 16));
     end
   end
@@ -337,8 +347,8 @@ module cre_tracker #(
 
   // entry update
   always_ff @(posedge clk) begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (reset) begin
+    for (int i = 0; i < SPAN; i++) begin
+      if (reset || i >= ENTRIES) begin
         entry_valid[i] <= 1'b0;
         entry_due[i] <= 1'b0;
         entry_fail[i] <= 1'b0;
@@ -359,7 +369,7 @@ module cre_tracker #(
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < ENTRIES; i++) begin
+    for (int i = 0; i < SPAN; i++) begin
       if (alloc_fire & (next_index == INDEX_BITS'(i))) begin
         entry_rebuild[i] <= trk_alloc_kind == KIND_REBUILD;
         entry_block[i] <= trk_alloc_block;
@@ -376,7 +386,7 @@ module cre_tracker #(
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < GROUPS; g++) begin
-      group_free[g] <= count16(~entry_valid[16*g +: 16]);
+      group_free[g] <= count16(~entry_valid[16*g +: 16] & present[16*g +: 16]);
     end
   end
 
