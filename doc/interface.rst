@@ -149,7 +149,7 @@ them are ignored. The reset values apply after ``core_rst_n``.
      - ``MEMBER_LIMIT``
      - RW
      - [3:0] limit of member page reads in flight. A value of 0 is taken as 1.
-     - 4
+     - 3
    * - 0x03
      - ``STATUS``
      - RO
@@ -217,7 +217,7 @@ The back-end sends one beat of 16 bytes on a rising edge of ``rx_clkN`` at which
 bit 0 is set. A completion is 32 consecutive beats for a unit (512 bytes) or 256 beats for a
 member page (4 KiB). The beats of one completion are not interleaved with another within a
 lane, and idle edges between beats are allowed. Completions on one lane may come in any order
-relative to their commands.
+relative to their commands, except that the flush answer is a barrier (see Flush barrier).
 
 ========  ================================================================
 Sideband  Meaning
@@ -234,8 +234,9 @@ Sideband  Meaning
 Four beats make a 64-byte line. Beat k of a line holds bytes 16k to 16k+15 of the line and
 appears at ``ret_data[128k+127:128k]``. Line l of a unit is beats 4l to 4l+3, and lines 8s to
 8s+7 of a member page hold its sector s. A flush answer is one beat with sideband bits 0, 1, 2
-and 4 set and tag 0xFF. Its data is ignored. A completion whose tag is not outstanding is
-dropped and has no effect.
+and 4 set and tag 0xFF. Its data is ignored. A conforming back-end never sends a completion
+whose tag is not outstanding. The engine drops one, but this does not protect a tag that has
+been issued again.
 
 Credits
 -------
@@ -297,9 +298,10 @@ says that the order is free, a checker must accept any order.
      - A read is classified by the configuration in force when it is carved, which includes
        all earlier packets. Reads carved before the change keep their classification.
    * - A rebuild sub-read that joins a page slot around its completion event
-     - Join and event are decided in one pipeline stage, so a join before the event is served
-       by the event, and a join on a done slot goes straight to read-back. Both return the
-       rebuilt sector.
+     - A join before the slot is done is served by the slot's event, and a join after it
+       goes straight to read-back. Both return the rebuilt sector.
+   * - A rebuild sub-read of a page whose page slot has failed
+     - It takes a new page slot and never joins the failed one.
    * - Writes that meet in one group of the reorder buffer
      - Lane line writes win (round-robin between lanes), then rebuild read-back, then
        streamer reads. A waiting line is held, not lost.
@@ -367,11 +369,18 @@ reset 16 times while it waits is outside the specification.
 Flush barrier
 ~~~~~~~~~~~~~
 
-After ``core_rst_n`` or ``laneN_rst_n``, lane N has a flush pending (``STATUS`` bit 20 + N).
-The engine sends a flush command for the lane before any other command to it, and sends no
-other command to it until the flush answer arrives. The back-end answers the flush after the
-last beat of all transfers that it owed before the reset. Beats that arrive on the lane
-before the answer are discarded, and their credits are returned. Failed blocks and page slots
-of the lane are withheld until the answer, so a late completion of an old tag cannot match a
-tag that has been issued again. After a core reset no read is sent to a lane before its flush
-answer.
+After ``laneN_rst_n``, lane N has a flush pending (``STATUS`` bit 20 + N), and after
+``core_rst_n`` every lane has one. The engine sends a flush command for the lane before any
+other command to it, and sends no other command to it until the flush answer arrives. Beats
+that arrive on the lane before the answer are discarded, and their credits are returned.
+Failed blocks and page slots of the lane are withheld until the answer.
+
+The back-end must keep the following rules for each lane.
+
+* The flush answer follows every completion of a command issued earlier on that lane and
+  precedes every completion of a command issued later.
+* A transfer that a lane reset cuts off is never resumed.
+
+The engine drops a flush answer that arrives while a flush for the lane is still to be sent,
+or while no flush is pending. Such an answer belongs to an earlier flush, as after a core
+reset that follows a lane reset, or after two resets of one lane.

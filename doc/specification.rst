@@ -71,7 +71,9 @@ the sub-read's block. The streamer returns blocks from the head of the return qu
 line, as soon as each line has been written.
 
 Commands are arbitrated in the order flush, member page read, unit read. Every command to a
-lane waits while that lane has a flush to send or a flush answer pending.
+lane waits while that lane has a flush to send or a flush answer pending. A unit for such a lane
+stops the carving in host order, and a member page read for it holds back the member reads
+behind it.
 
 Memories
 --------
@@ -123,30 +125,60 @@ Sub-read tracker
 
 The tracker holds ``TRACKER_ENTRIES`` entries (planned 128, allowed 32 to 128), each with a
 block pointer, lane, kind, page slot and sector, and valid, due and failed bits. The entries
-are arranged in groups of 16.
+are arranged in groups of 16, and every input is copied once per group before the compare.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 20 10 70
 
-   * - Stage
+   * - Operation
+     - Cycles
      - Work
-   * - Copy
-     - The completion tag and lane are registered, one copy per group of 16 entries
-   * - Match
-     - Each copy is compared with the 16 entries of its group, and the match vector is
-       registered. A unit completion matches the entry that holds its block on its lane.
-   * - Update
-     - The matching entry is freed. A slot event marks all waiting entries of the slot due
-       (failed if the slot failed).
+   * - Allocation
+     - 1
+     - The lowest entry that the search found free is written. The search is registered in
+       two stages, so the next allocation waits two further cycles for it to see the new
+       table.
+   * - Unit completion
+     - 3
+     - The tag and lane are registered, the match vector is registered, and every matching
+       entry is freed. A completion is accepted in every cycle.
+   * - Slot event
+     - 3
+     - The slot is registered, its waiting entries are matched, and all of them are marked
+       due (and failed if the slot failed) in one cycle, which is also the event handshake.
    * - Select
-     - The lowest due entry of each group is registered, and in the next cycle the lowest
-       group wins, is freed and goes to read-back (or to the failure path)
+     - 2
+     - The lowest due entry of each group is registered. In the next cycle the lowest group
+       wins, its entry is freed and the sub-read goes to the read-back or the fail output.
+   * - Lane abort
+     - 2
+     - The abort is registered, and the plain and soft-decode entries of the lane are freed.
 
-A rebuild sub-read that joins a slot is entered due at once if the slot is already done or
-failed. Join and event are decided in the same stage, so a join before the event is marked by
-the event and a join after it is due on entry. A slot is freed when it is done or failed, its
-count of joined sub-reads is zero, no member is outstanding and no event is pending.
+The tracker has the following stalls.
+
+* A new select starts only when the previous one has finished and the read-back and fail
+  outputs are both empty. At most one sub-read leaves every three cycles, so a slot event
+  with k waiting entries releases them over at least 3k cycles. Unit completions are matched
+  meanwhile.
+* After an allocation the tracker is not ready for two cycles, so sub-reads are carved at
+  most once every three cycles. An entry freed in one cycle can be allocated from the third
+  cycle after it. Healthy units take no entry and are not slowed.
+* After the marking cycle of an event the tracker takes a new event, and the rebuild unit
+  presents its next event one cycle after the handshake, so events follow at most one every
+  four cycles.
+
+A rebuild sub-read that joins a slot reads the slot's done and failed bits when its entry is
+allocated. If either is set, the entry is due at once, and otherwise it waits for the slot's
+event. Every join must be either in the event's match or due on entry. The rebuild unit sets
+the done or failed bit before it presents the event, and the tracker matches the event no
+earlier than two cycles after the bit is set. An entry allocated before the bit is set is
+therefore valid at the match, and an entry allocated later is due on entry.
+
+A slot is freed when it is done or failed, its join count is zero, all its member reads have
+been issued and none is outstanding, and no event or read-back of it is pending. A joined
+sub-read leaves the slot when its read-back has read the sector from the store, or when its
+failure has been accepted, so a slot is never freed and reused while a read-back reads it.
 
 Clocks and resets
 -----------------
@@ -214,24 +246,44 @@ steps once per core cycle to grant 15 credits, and no beat can arrive before tha
 Units in flight on a reset lane
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The abort increments the lane's 4-bit reset count and sets its flush pending. The tracker
-frees the entries of sub-reads on the lane. The unit whose transfer was cut off is closed
-with the count of lines it received and marked in error. A unit on the lane that has received
-no line is failed when it reaches the head of the return queue, by comparing the reset count
-recorded when it was sent with the current one. A page slot with a member outstanding on the lane
-fails, and its rebuild sub-reads fail with it. Failed units are returned in host order with
-their missing lines as zeros and the error bit on the last line.
+The abort increments the lane's 4-bit reset count and gives the lane a flush to send. The
+tracker frees the entries of plain and soft-decode sub-reads on the lane. The unit whose
+transfer was cut off is closed with the count of lines it received and marked in error. A unit
+on the lane that has received no line is failed when it reaches the head of the return queue,
+by comparing the reset count recorded when it was sent with the current one. A page slot with
+a member outstanding on the lane fails, and its rebuild sub-reads fail with it. Failed units
+are returned in host order with their missing lines as zeros and the error bit on the last
+line.
+
+A rebuild sub-read of a page whose slot has failed allocates a new slot and never joins the
+failed one, so a read issued after a reset is not failed by it. Each page has at most one live
+slot.
 
 Flush barrier
 ~~~~~~~~~~~~~
 
 A reset leaves the back-end free to complete transfers that it owed before the reset, and
-their tags may have been issued again. After ``core_rst_n`` and after each ``laneN_rst_n`` the
-lane therefore has a flush pending. The splitter sends a flush command (tag 0xFF) on the lane
-before any other command to it and no other command until the flush answer arrives. The lane
-discards the beats that arrive before the answer. The zero lines and the block of a failed
-unit, and the members and slot of a failed page slot, are held until the answer, so a late
-completion cannot land in a reused block or slot.
+their tags may have been issued again. After each ``laneN_rst_n`` the lane therefore has a
+flush to send, and after ``core_rst_n`` every lane has one, because the back-end and the lane
+FIFOs keep the completions of commands that the core reset forgot. The splitter sends a flush
+command (tag 0xFF) on the lane before any other command to it, and the lane then has a flush
+pending until the answer. While a lane has a flush to send or pending, it receives no other
+command, and every beat on it except the flush answer is discarded.
+
+The flush is a barrier on its lane. The back-end sends the answer after every completion of a
+command issued earlier on that lane and before any completion of a command issued later, and a
+transfer that a lane reset cuts off is never resumed. An answer clears the flush pending only
+when the latest flush of the lane has been issued. An answer that arrives while a flush is
+still to be sent, or while no flush is pending, belongs to an earlier flush and is dropped.
+This happens after a core reset that follows a lane reset, and after two resets of one lane.
+
+A member read on a reset lane stays outstanding until it completes or the lane's flush answer
+arrives, so its slot and tag are not reused before then. The block of a failed unit is also
+withheld until the answer. This rule is kept as a margin. It only delays the return stream and
+is not needed for data integrity, because every beat on the lane is discarded until the
+answer. With the barrier, a conforming back-end never sends a completion whose tag is not
+outstanding. The engine drops such a completion, which guards against a faulty back-end only
+and does not protect a tag that has been issued again.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -350,9 +402,9 @@ members take 1,984 store cycles, an intake of 31 bytes per core cycle.
 Member traffic on three lanes (30 bytes per cycle) therefore does not stall a lane, and on four
 lanes (40 bytes per cycle) it is slowed by the credits to the store's rate. The splitter keeps
 at most ``MEMBER_LIMIT`` member page reads in flight, and issues the members of one slot in
-channel order. Four consecutive channels lie on at most two lanes, so at the reset value of 4
-member traffic is normally 20 bytes per cycle. Only where the reads of two slots overlap can
-members reach four lanes. A limit of 3 keeps member traffic at three lanes or fewer. The
+channel order. With four reads in flight, the reads of two slots could overlap on four lanes
+(40 bytes per cycle), over the store's rate. The reset value of 3 keeps member traffic on three
+lanes or fewer, so no lane is stalled by member intake. The
 rebuild runs of the testbench report the member rate (``rebuild_bytes_per_cycle``) as a
 separate figure.
 
@@ -380,8 +432,8 @@ The macros have a typical view only and carry a 10% derate, so the reorder read 
    * - Tracker match
      - The completion tag is registered and copied per group of 16 entries before the
        compare, so each copy drives 16 comparators.
-   * - Tracker select and update
-     - Lowest-index priority over a registered match vector, split over two cycles
+   * - Tracker select
+     - Lowest due entry per group registered, then the lowest group, over two cycles
    * - Rebuild accumulate
      - Read, register, XOR, write, with forwarding for back-to-back members to one word
    * - Lane FIFO read
@@ -444,5 +496,77 @@ workload's power, with 2.0 mW for each 256x64 macro and 0.4 mW for each 64x28 ma
 Protocol models
 ---------------
 
-The directory ``model/`` holds Murphi models of the engine's protocol, checked with rumur by
-``make model``. Their findings, and what each model leaves out, are recorded there.
+The rules of the flush barrier and of the page slots were found and checked with two Murphi
+models in ``model/``, which ``make model`` runs with rumur. Each run fails on an error, a
+deadlock, a liveness violation or a time-out of 300 s. The target also runs variants with one
+rule of the design changed by a switch, five of which must report a counterexample and one of
+which must pass. The runs are not part of CI. The results below are those recorded in the
+section Results of *Protocol models*, the README of ``model/``. A run that reports a
+counterexample stops at its first error, so its state count covers only the states explored
+until then.
+
+The message model follows host reads, commands, lane completions, lane and core resets,
+flushes and back-end errors as atomic messages, with 2 lanes, 3 reorder blocks, 2 tracker
+entries, 2 page slots, a stripe of width 3 and 4 units in 2 host reads. It leaves out the eight
+lines of a unit, the XOR data, the command port and credits, configuration packets, the
+synchronizer delay of a lane reset and the wrap of the reset count, and it does not combine
+back-end errors with a core reset. The tracker model follows the match and update stages cycle
+by cycle, with 3 entries, 2 page slots and 5 sub-reads. It leaves out lane aborts, failed slots
+and the fail path, the length of a read-back and the free entry count. It models a one-cycle
+select and update with the join decided beside the event, not the timing given in the section
+Sub-read tracker, which was neither modelled nor simulated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 24 18 14 10
+
+   * - Run
+     - Design switch
+     - Result
+     - States
+     - Time
+   * - ``messages``
+     -
+     - no error
+     - 3,765,019
+     - 46 s
+   * - ``messages_errors``
+     -
+     - no error
+     - 6,737,822
+     - 85 s
+   * - ``messages_early_block_free``
+     - ``EARLY_BLOCK_FREE``
+     - no error
+     - 4,281,293
+     - 54 s
+   * - ``tracker``
+     -
+     - no error
+     - 124,024
+     - 5 s
+   * - ``messages_no_flush_barrier``
+     - ``NO_FLUSH_BARRIER``
+     - counterexample
+     - 835
+     - 0 s
+   * - ``messages_early_slot_free``
+     - ``EARLY_SLOT_FREE``
+     - counterexample
+     - 51,591
+     - 1 s
+   * - ``tracker_no_join_bypass``
+     - ``NO_JOIN_BYPASS``
+     - counterexample
+     - 153,418
+     - 10 s
+   * - ``tracker_no_done_state``
+     - ``NO_DONE_STATE``
+     - counterexample
+     - 137,872
+     - 10 s
+   * - ``tracker_leave_at_select``
+     - ``LEAVE_AT_SELECT``
+     - counterexample
+     - 81
+     - 0 s
