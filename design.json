@@ -113,7 +113,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/settings.tcl",
     "sdc": [
       "constraints/cre_func.sdc"
     ]
