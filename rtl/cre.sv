@@ -1,7 +1,7 @@
 module cre
   import cre_pkg::*;
 #(
-  parameter int TRACKER_ENTRIES = 128
+  parameter int TRACKER_ENTRIES = 64
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -315,6 +315,7 @@ module cre
   logic [1:0]  trk_alloc_lane;
   logic [1:0]  trk_alloc_slot;
   logic [2:0]  trk_alloc_sector;
+  logic        slot_lookup_valid;
   logic [39:0] slot_lookup_key;
   logic        slot_hit;
   logic [1:0]  slot_hit_slot;
@@ -361,6 +362,7 @@ module cre
     .trk_alloc_lane(trk_alloc_lane),
     .trk_alloc_slot(trk_alloc_slot),
     .trk_alloc_sector(trk_alloc_sector),
+    .slot_lookup_valid(slot_lookup_valid),
     .slot_lookup_key(slot_lookup_key),
     .slot_hit(slot_hit),
     .slot_hit_slot(slot_hit_slot),
@@ -449,6 +451,7 @@ module cre
     .clk(core_clock),
     .reset(core_reset),
     .scan_en(scan_en),
+    .slot_lookup_valid(slot_lookup_valid),
     .slot_lookup_key(slot_lookup_key),
     .slot_hit(slot_hit),
     .slot_hit_slot(slot_hit_slot),

@@ -85,16 +85,15 @@ module cre_lane_rx #(
   logic [5:0]             line_number;
   logic [5:0]             line_number_now;
   logic                   line_close;
-  logic                   line_take;
-  logic                   fill_slot;
-  logic                   output_slot;
-  logic [1:0]             slot_full;
-  logic [511:0]           slot_data [2];
-  logic [7:0]             slot_tag [2];
-  logic [5:0]             slot_index [2];
-  logic [1:0]             slot_group [2];
-  logic [1:0]             slot_last;
-  logic [1:0]             slot_error;
+  logic                   line_load;
+  logic                   line_bypass;
+  logic                   slot_full;
+  logic [511:0]           slot_data;
+  logic [7:0]             slot_tag;
+  logic [5:0]             slot_index;
+  logic [1:0]             slot_group;
+  logic                   slot_last;
+  logic                   slot_error;
   logic                   error_seen;
   logic                   error_now;
 
@@ -231,10 +230,9 @@ module cre_lane_rx #(
 
   assign fifo_filled = read_gray != write_gray_core;
 
-  // Reading stops one beat early when a line waits and the next is nearly full, so the
-  // beat register never has to hold and line_ready stays out of the read path.
-  assign assembler_open = !(slot_full[0] && slot_full[1])
-                          && !((slot_full[0] || slot_full[1]) && beat_valid && beat_position == 2'd3);
+  // Reading stops while a line could be left in the slot behind the output line next cycle, so
+  // the beat register never has to hold and line_ready stays out of the read path.
+  assign assembler_open = !(slot_full && line_valid) && !(line_close && (slot_full || line_valid));
 
   assign read_enable = fifo_filled && assembler_open && !lane_down && !core_reset;
 
@@ -298,7 +296,8 @@ module cre_lane_rx #(
   assign place = beat[FIELD_FIRST] ? 2'd0 : beat_position;
   assign line_number_now = beat[FIELD_FIRST] ? 6'd0 : line_number;
   assign line_close = beat_accept && place == 2'd3;
-  assign line_take = line_valid && line_ready;
+  assign line_load = slot_full && !line_valid;
+  assign line_bypass = line_close && !slot_full && !line_valid;
 
   // an error on any beat fails the whole completion, so it is carried to every later line
   assign error_now = beat[FIELD_ERROR] || (error_seen && !beat[FIELD_FIRST]);
@@ -312,22 +311,20 @@ module cre_lane_rx #(
   end
 
   always_ff @(posedge core_clk) begin
-    for (int s = 0; s < 2; s++) begin
-      for (int p = 0; p < 4; p++) begin
-        if (beat_accept && fill_slot == 1'(s) && place == 2'(p)) begin
-          slot_data[s][128 * p +: 128] <= beat[127:0];
-        end
+    for (int p = 0; p < 4; p++) begin
+      if (beat_accept && place == 2'(p)) begin
+        slot_data[128 * p +: 128] <= beat[127:0];
       end
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (line_close) begin
-      slot_tag[fill_slot] <= beat[FIELD_TAG +: 8];
-      slot_index[fill_slot] <= line_number_now;
-      slot_group[fill_slot] <= beat[FIELD_TAG +: 2] + line_number_now[1:0];
-      slot_last[fill_slot] <= beat[FIELD_LAST];
-      slot_error[fill_slot] <= error_now;
+      slot_tag <= beat[FIELD_TAG +: 8];
+      slot_index <= line_number_now;
+      slot_group <= beat[FIELD_TAG +: 2] + line_number_now[1:0];
+      slot_last <= beat[FIELD_LAST];
+      slot_error <= error_now;
     end
   end
 
@@ -335,11 +332,9 @@ module cre_lane_rx #(
     if (lane_down || core_reset) begin
       beat_position <= '0;
       line_number <= '0;
-      fill_slot <= 1'b0;
     end else if (line_close) begin
       beat_position <= '0;
       line_number <= beat[FIELD_LAST] ? 6'd0 : line_number_now + 6'd1;
-      fill_slot <= !fill_slot;
     end else if (beat_accept) begin
       beat_position <= place + 2'd1;
       line_number <= line_number_now;
@@ -348,29 +343,44 @@ module cre_lane_rx #(
 
   always_ff @(posedge core_clk) begin
     if (lane_down || core_reset) begin
-      slot_full <= '0;
-      output_slot <= 1'b0;
-    end else begin
-      for (int s = 0; s < 2; s++) begin
-        if (line_close && fill_slot == 1'(s)) begin
-          slot_full[s] <= 1'b1;
-        end else if (line_take && output_slot == 1'(s)) begin
-          slot_full[s] <= 1'b0;
-        end
-      end
-      if (line_take) begin
-        output_slot <= !output_slot;
-      end
+      slot_full <= 1'b0;
+    end else if (line_close && !line_bypass) begin
+      slot_full <= 1'b1;
+    end else if (line_load) begin
+      slot_full <= 1'b0;
     end
   end
 
-  // line output
-  assign line_valid = slot_full[output_slot];
-  assign line_data = slot_data[output_slot];
-  assign line_tag = slot_tag[output_slot];
-  assign line_index = slot_index[output_slot];
-  assign line_group = slot_group[output_slot];
-  assign line_last = slot_last[output_slot];
-  assign line_error = slot_error[output_slot];
+  // line output register
+  // The line leaves through its own register, placed beside the reorder array, which loads only
+  // while empty so that line_ready reaches line_valid alone. A line that closes while no line
+  // waits goes straight in with its last beat.
+  always_ff @(posedge core_clk) begin
+    if (lane_down || core_reset) begin
+      line_valid <= 1'b0;
+    end else if (line_load || line_bypass) begin
+      line_valid <= 1'b1;
+    end else if (line_ready) begin
+      line_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (line_load) begin
+      line_data <= slot_data;
+      line_tag <= slot_tag;
+      line_index <= slot_index;
+      line_group <= slot_group;
+      line_last <= slot_last;
+      line_error <= slot_error;
+    end else if (line_bypass) begin
+      line_data <= {beat[127:0], slot_data[383:0]};
+      line_tag <= beat[FIELD_TAG +: 8];
+      line_index <= line_number_now;
+      line_group <= beat[FIELD_TAG +: 2] + line_number_now[1:0];
+      line_last <= beat[FIELD_LAST];
+      line_error <= error_now;
+    end
+  end
 
 endmodule

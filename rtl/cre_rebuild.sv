@@ -3,6 +3,7 @@ module cre_rebuild (
   input  logic              reset,
   input  logic              scan_en,
 
+  input  logic              slot_lookup_valid,
   input  logic [39:0]       slot_lookup_key,
   output logic              slot_hit,
   output logic [1:0]        slot_hit_slot,
@@ -152,7 +153,6 @@ module cre_rebuild (
   logic         p1_last;
   logic         p1_error;
   logic         p2_valid;
-  logic         p2_plain;
   logic         p2_drop;
   logic [1:0]   p2_slot;
   logic [3:0]   p2_member;
@@ -169,7 +169,6 @@ module cre_rebuild (
   logic [7:0]   store_addr;
   logic [511:0] store_wdata;
   logic [511:0] store_rdata;
-  logic         forward;
   logic [511:0] accumulated;
 
   // read-back
@@ -248,7 +247,6 @@ module cre_rebuild (
     p1_line <= s1_line;
     p1_last <= s1_last;
     p1_error <= s1_error;
-    p2_plain <= p1_plain;
     p2_drop <= p1_drop;
     p2_slot <= p1_slot;
     p2_member <= p1_member;
@@ -261,8 +259,29 @@ module cre_rebuild (
   end
 
   // forward the word that the store is writing this cycle
-  assign forward = store_ce & store_we & (store_addr == {p2_slot, p2_line});
-  assign accumulated = p2_plain ? s2_data : s2_data ^ (forward ? store_wdata : store_rdata);
+  // The compare is made a cycle ahead, on the write being loaded and the line moving into P2.
+  // Both selects are copied per 64-bit slice to keep their fanout local.
+  logic [7:0] forward_slice;
+  logic [7:0] plain_slice;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 8; k++) begin
+      forward_slice[k] <= p2_write & (p2_slot == p1_slot) & (p2_line == p1_line);
+      plain_slice[k] <= p1_plain;
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      if (plain_slice[k]) begin
+        accumulated[64*k +: 64] = s2_data[64*k +: 64];
+      end else if (forward_slice[k]) begin
+        accumulated[64*k +: 64] = s2_data[64*k +: 64] ^ store_wdata[64*k +: 64];
+      end else begin
+        accumulated[64*k +: 64] = s2_data[64*k +: 64] ^ store_rdata[64*k +: 64];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -371,6 +390,8 @@ module cre_rebuild (
   logic [3:0]                    flush_pending_last;
   logic [3:0]                    flush_end;
   logic                          event_locked;
+  logic                          join_held;
+  logic [1:0]                    join_held_slot;
   logic [1:0]                    event_slot_held;
   logic [1:0]                    event_next;
 
@@ -379,7 +400,7 @@ module cre_rebuild (
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       alloc_here[s] = slot_alloc_valid & (slot_free_slot == 2'(s));
-      join_here[s] = slot_join_valid & (slot_join_slot == 2'(s));
+      join_here[s] = join_held & (join_held_slot == 2'(s));
       issue_here[s] = member_issue_valid & (member_issue_slot == 2'(s));
       retire_here[s] = p2_write & p2_last & (p2_slot == 2'(s));
       leave_here[s] = (readback_valid & readback_ready & (readback_slot == 2'(s))) | (fail_valid & fail_ready & (fail_slot == 2'(s)));
@@ -391,8 +412,19 @@ module cre_rebuild (
       end
       done_set[s] = slot_valid[s] & ~slot_done[s] & ~slot_failed[s] & (slot_issued[s] == slot_expected[s]) & ~|member_outstanding[s];
       fail_set[s] = slot_valid[s] & ~slot_done[s] & ~slot_failed[s] & (abort_hit[s] | (retire_here[s] & p2_error));
-      free_now[s] = slot_valid[s] & (slot_done[s] | slot_failed[s]) & (slot_joins[s] == 8'd0) & ~|member_outstanding[s] & (slot_issued[s] == slot_expected[s]) & ~event_pending[s] & ~(request_valid & (request_slot == 2'(s))) & ~join_here[s];
+      free_now[s] = slot_valid[s] & (slot_done[s] | slot_failed[s]) & (slot_joins[s] == 8'd0) & ~|member_outstanding[s] & (slot_issued[s] == slot_expected[s]) & ~event_pending[s] & ~(request_valid & (request_slot == 2'(s))) & ~join_here[s] & ~(slot_lookup_valid & key_hit[s]);
     end
+  end
+
+  // A join is counted a cycle after the carve, so that the carve decision ends at these flops.
+  // Until then the slot that the lookup hits is kept from being freed.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      join_held <= 1'b0;
+    end else begin
+      join_held <= slot_join_valid;
+    end
+    join_held_slot <= slot_join_slot;
   end
 
   always_ff @(posedge clk) begin

@@ -422,6 +422,8 @@ module cre_reorder
   logic [6:0]        free_head;
   logic [6:0]        free_tail;
   logic [7:0]        free_linked;
+  logic              free_linked_one;
+  logic              free_linked_several;
   logic [6:0]        free_next;
   logic              free_next_known;
   logic [7:0]        free_count;
@@ -455,7 +457,7 @@ module cre_reorder
   logic              promote;
 
   assign alloc_descriptor = '{host_tag: alloc_host_tag, read_last: alloc_read_last, kind: alloc_kind, lane: alloc_lane, reset_count: reset_count[alloc_lane]};
-  assign alloc_ready = !core_reset && !link_write && !release_pending && (!fresh_block[7] || free_linked == 8'd1 || (free_linked > 8'd1 && free_next_known));
+  assign alloc_ready = !core_reset && !link_write && !release_pending && (!fresh_block[7] || free_linked_one || (free_linked_several && free_next_known));
   assign alloc_block = fresh_block[7] ? free_head : fresh_block[6:0];
   assign alloc_fire = alloc_valid && alloc_ready;
   assign free_blocks = free_count;
@@ -470,7 +472,7 @@ module cre_reorder
   // a freed block waits until no agent describes it any more
   assign release_fire = release_pending && !link_write && !release_held;
 
-  assign prefetch_request = free_linked > 8'd1 && !free_next_known && !prefetch_sent && !prefetch_back;
+  assign prefetch_request = free_linked_several && !free_next_known && !prefetch_sent && !prefetch_back;
   assign walk_direct = !slot_valid[1] && walk_remaining == 8'd1 && !walk_sent && !walk_back;
   assign walk_request = !slot_valid[1] && walk_remaining > 8'd1 && !walk_sent && !walk_back && !link_write;
 
@@ -548,6 +550,8 @@ module cre_reorder
     if (core_reset) begin
       fresh_block <= '0;
       free_linked <= '0;
+      free_linked_one <= 1'b0;
+      free_linked_several <= 1'b0;
       free_next_known <= 1'b0;
       free_count <= 8'(BLOCKS);
       release_pending <= 1'b0;
@@ -562,6 +566,8 @@ module cre_reorder
         end else begin
           free_head <= free_next;
           free_linked <= free_linked - 8'd1;
+          free_linked_one <= free_linked == 8'd2;
+          free_linked_several <= free_linked > 8'd2;
           free_next_known <= 1'b0;
         end
         free_count <= free_count - 8'd1;
@@ -578,6 +584,8 @@ module cre_reorder
         release_pending <= 1'b0;
         free_count <= free_count + 8'd1;
         free_linked <= free_linked + 8'd1;
+        free_linked_one <= free_linked == 8'd0;
+        free_linked_several <= free_linked != 8'd0;
         free_tail <= release_block;
         if (free_linked == 8'd0) begin
           free_head <= release_block;
@@ -794,7 +802,7 @@ module cre_reorder
     .head_zero(head_zero),
     .head_error(head_error),
     .head_done(head_done),
-    .release_ready(!release_pending || release_fire),
+    .release_ready(!release_pending),
     .read_valid(read_valid),
     .read_line(read_line),
     .read_group(read_group),

@@ -45,10 +45,13 @@ module cre_request
   logic [53:0] skid_data;
   logic        skid_valid;
   logic        skid_valid_next;
+  logic        req_open;
   logic        head_pop;
   logic        req_accept;
   logic        unused_request;
 
+  // the reset synchronizer asserts asynchronously, so the port closes as soon as core_rst_n falls
+  assign req_ready = req_open && !reset;
   assign req_accept = req_valid && req_ready;
   assign req_used = {req_data[95:92], req_data[49:0]};
   assign unused_request = ^req_data[91:50];
@@ -66,13 +69,13 @@ module cre_request
     if (reset) begin
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
-      req_ready <= 1'b0;
+      req_open <= 1'b0;
     end else begin
       if (!head_valid || head_pop) begin
         head_valid <= skid_valid || req_accept;
       end
       skid_valid <= skid_valid_next;
-      req_ready <= !skid_valid_next;
+      req_open <= !skid_valid_next;
     end
   end
 
@@ -165,7 +168,7 @@ module cre_request
   always_ff @(posedge clk) begin
     if (reset) begin
       cfg_stripe_width <= 4'd0;
-      cfg_member_limit <= 4'd4;
+      cfg_member_limit <= 4'd3;
       cfg_failed <= '0;
     end else if (write_go) begin
       if (address == CFG_STRIPE) begin

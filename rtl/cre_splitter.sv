@@ -36,6 +36,7 @@ module cre_splitter
   output logic [1:0]  trk_alloc_slot,
   output logic [2:0]  trk_alloc_sector,
 
+  output logic        slot_lookup_valid,
   output logic [39:0] slot_lookup_key,
   input  logic        slot_hit,
   input  logic [1:0]  slot_hit_slot,
@@ -289,6 +290,7 @@ module cre_splitter
   assign trk_alloc_slot = slot_hit ? slot_hit_slot : slot_free_slot;
   assign trk_alloc_sector = carve_sector;
 
+  assign slot_lookup_valid = carve_valid && carve_kind == KIND_REBUILD;
   assign slot_lookup_key = {carve_channel, carve_die, carve_plane, carve_block, carve_page, 8'd0};
   assign slot_alloc_valid = slot_allocate;
   assign slot_join_valid = carve_fire && !needs_command;
@@ -450,16 +452,19 @@ module cre_splitter
   logic [63:0] cmd_skid_data;
   logic        cmd_skid_valid;
   logic        cmd_in_fire;
+  logic        cmd_port_valid;
+  logic        cmd_port_load;
 
   assign cmd_in_ready = !cmd_skid_valid;
   assign cmd_in_fire = cmd_in_valid && cmd_in_ready;
+  assign cmd_port_load = !cmd_port_valid || cmd_ready;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      cmd_valid <= 1'b0;
+      cmd_port_valid <= 1'b0;
       cmd_skid_valid <= 1'b0;
-    end else if (!cmd_valid || cmd_ready) begin
-      cmd_valid <= cmd_skid_valid || cmd_in_fire;
+    end else if (cmd_port_load) begin
+      cmd_port_valid <= cmd_skid_valid || cmd_in_fire;
       cmd_skid_valid <= 1'b0;
     end else if (cmd_in_fire) begin
       cmd_skid_valid <= 1'b1;
@@ -467,12 +472,15 @@ module cre_splitter
   end
 
   always_ff @(posedge clk) begin
-    if (!cmd_valid || cmd_ready) begin
+    if (cmd_port_load) begin
       cmd_data <= cmd_skid_valid ? cmd_skid_data : cmd_in_data;
     end
-    if (cmd_valid && !cmd_ready && cmd_in_fire) begin
+    if (!cmd_skid_valid) begin
       cmd_skid_data <= cmd_in_data;
     end
   end
+
+  // the reset synchronizer asserts asynchronously, so the port closes as soon as core_rst_n falls
+  assign cmd_valid = cmd_port_valid && !reset;
 
 endmodule

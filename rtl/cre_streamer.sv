@@ -34,11 +34,12 @@ module cre_streamer
 );
 
   // Items between the issue and the port: the address stage, the macro
-  // stage, the return register and five output entries. Five credits keep
-  // one line a cycle moving while ret_ready is high, and every issued item
-  // still has an entry when ret_ready stays low.
+  // stage, the return register, three queue entries, the skid register and
+  // the port register. Five credits keep one line a cycle moving while
+  // ret_ready is high, and every issued item still has an entry when
+  // ret_ready stays low.
   localparam int CREDITS = 5;
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 3;
 
   typedef struct packed {
     logic [11:0] tag;
@@ -146,7 +147,7 @@ module cre_streamer
     issue_select = '0;
     if (ack_issue) begin
       issue_select[4] = 1'b1;
-    end else if (read_issue) begin
+    end else if (line_present) begin
       issue_select[{1'b0, read_group}] = 1'b1;
     end
   end
@@ -177,8 +178,10 @@ module cre_streamer
     end
   end
 
+  // The address stage loads on every cycle with room, not on the issue, so the late macro
+  // grant reaches only address_valid. Its fields are used only with address_valid.
   always_ff @(posedge core_clk) begin
-    if (issue) begin
+    if (room) begin
       address_select <= issue_select;
       address_tag <= issue_tag;
       address_payload <= {ack_head.address, ack_head.value};
@@ -218,20 +221,39 @@ module cre_streamer
     end
   end
 
-  // output register and queue
+  // return queue
+  // Entries leave the queue, or the return register when the queue is empty, into the output
+  // skid buffer whenever its skid register is empty, so ret_ready reaches only the port
+  // register and the two valid flags.
   logic [511:0] queue_data [QUEUE_DEPTH];
   logic [15:0]  queue_tag [QUEUE_DEPTH];
   logic [1:0]   queue_write_pointer;
   logic [1:0]   queue_read_pointer;
   logic [2:0]   queue_count;
-  logic         output_load;
-  logic         output_from_queue;
   logic         queue_push;
+  logic         queue_pop;
+  logic         queue_empty;
+  logic         port_in_valid;
+  logic         port_in_fire;
+  logic [511:0] port_in_data;
+  logic [15:0]  port_in_tag;
+  logic         skid_valid;
+  logic [511:0] skid_data;
+  logic [15:0]  skid_tag;
+  logic         port_valid;
+  logic         port_load;
 
-  assign output_pop = ret_valid && ret_ready;
-  assign output_load = !ret_valid || ret_ready;
-  assign output_from_queue = output_load && queue_count != 3'd0;
-  assign queue_push = return_valid && !(output_load && queue_count == 3'd0);
+  assign queue_empty = queue_count == 3'd0;
+  assign port_in_valid = !queue_empty || return_valid;
+  assign port_in_fire = port_in_valid && !skid_valid;
+  assign port_in_data = queue_empty ? return_data : queue_data[queue_read_pointer];
+  assign port_in_tag = queue_empty ? return_tag : queue_tag[queue_read_pointer];
+  assign queue_pop = !queue_empty && !skid_valid;
+  assign queue_push = return_valid && !(queue_empty && !skid_valid);
+
+  function automatic logic [1:0] queue_next(input logic [1:0] pointer);
+    return pointer == 2'(QUEUE_DEPTH - 1) ? 2'd0 : pointer + 2'd1;
+  endfunction
 
   always_ff @(posedge core_clk) begin
     if (queue_push) begin
@@ -247,39 +269,53 @@ module cre_streamer
       queue_count <= '0;
     end else begin
       if (queue_push) begin
-        queue_write_pointer <= queue_write_pointer + 2'd1;
+        queue_write_pointer <= queue_next(queue_write_pointer);
       end
-      if (output_from_queue) begin
-        queue_read_pointer <= queue_read_pointer + 2'd1;
+      if (queue_pop) begin
+        queue_read_pointer <= queue_next(queue_read_pointer);
       end
-      queue_count <= queue_count + {2'b0, queue_push} - {2'b0, output_from_queue};
+      queue_count <= queue_count + {2'b0, queue_push} - {2'b0, queue_pop};
     end
   end
+
+  // output skid buffer
+  assign port_load = !port_valid || ret_ready;
+  assign output_pop = port_valid && ret_ready;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      ret_valid <= 1'b0;
-    end else if (output_load) begin
-      ret_valid <= output_from_queue || return_valid;
+      port_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (port_load) begin
+      port_valid <= skid_valid || port_in_fire;
+      skid_valid <= 1'b0;
+    end else if (port_in_fire) begin
+      skid_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (output_from_queue) begin
-      ret_data <= queue_data[queue_read_pointer];
-    end else if (output_load && return_valid) begin
-      ret_data <= return_data;
+    if (!skid_valid) begin
+      skid_data <= port_in_data;
+      skid_tag <= port_in_tag;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (port_load) begin
+      ret_data <= skid_valid ? skid_data : port_in_data;
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       ret_tag <= '0;
-    end else if (output_from_queue) begin
-      ret_tag <= queue_tag[queue_read_pointer];
-    end else if (output_load && return_valid) begin
-      ret_tag <= return_tag;
+    end else if (port_load) begin
+      ret_tag <= skid_valid ? skid_tag : port_in_tag;
     end
   end
+
+  // the reset synchronizer asserts asynchronously, so the port closes as soon as core_rst_n falls
+  assign ret_valid = port_valid && !core_reset;
 
 endmodule

@@ -190,8 +190,8 @@ module cre_tracker #(
     end
   end
 
-  // A found entry is handed out once, then the two search stages run again
-  // on the updated table before the next alloc is accepted.
+  // A found entry is handed out once, then the write and the two search
+  // stages run on the updated table before the next alloc is accepted.
   logic [GROUPS-1:0]      free_any;
   logic [GROUPS-1:0][3:0] free_index;
   logic [GROUP_BITS-1:0]  free_group;
@@ -226,7 +226,7 @@ module cre_tracker #(
     end else begin
       next_valid <= free_found;
       if (alloc_fire) begin
-        alloc_settle <= 2'd2;
+        alloc_settle <= 2'd3;
       end else if (alloc_settle != 2'd0) begin
         alloc_settle <= alloc_settle - 2'd1;
       end
@@ -236,6 +236,46 @@ module cre_tracker #(
 
   assign trk_alloc_ready = next_valid & (alloc_settle == 2'd0);
   assign alloc_fire = trk_alloc_valid & trk_alloc_ready;
+
+  // allocation register
+  // The entry is written a cycle after the allocation, so that the splitter's carve decision
+  // ends at these flops. Slot state and aborts are sampled at the write, so none is missed.
+  logic                  write_valid;
+  logic [INDEX_BITS-1:0] write_index;
+  logic [6:0]            write_block;
+  logic                  write_rebuild;
+  logic [1:0]            write_lane;
+  logic [1:0]            write_slot;
+  logic [2:0]            write_sector;
+  logic                  write_aborted;
+  logic [SPAN-1:0]       write_here;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= alloc_fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc_fire) begin
+      write_index <= next_index;
+      write_block <= trk_alloc_block;
+      write_rebuild <= trk_alloc_kind == KIND_REBUILD;
+      write_lane <= trk_alloc_lane;
+      write_slot <= trk_alloc_slot;
+      write_sector <= trk_alloc_sector;
+    end
+  end
+
+  assign write_aborted = ~write_rebuild & abort_copy[0][write_lane];
+
+  always_comb begin
+    for (int i = 0; i < SPAN; i++) begin
+      write_here[i] = write_valid & (write_index == INDEX_BITS'(i));
+    end
+  end
 
   // select, first half: lowest due entry of each group
   logic [GROUPS-1:0][15:0] due_first;
@@ -352,10 +392,10 @@ module cre_tracker #(
         entry_valid[i] <= 1'b0;
         entry_due[i] <= 1'b0;
         entry_fail[i] <= 1'b0;
-      end else if (alloc_fire & (next_index == INDEX_BITS'(i))) begin
-        entry_valid[i] <= 1'b1;
-        entry_due[i] <= (trk_alloc_kind == KIND_REBUILD) & (slot_done[trk_alloc_slot] | slot_failed[trk_alloc_slot]);
-        entry_fail[i] <= (trk_alloc_kind == KIND_REBUILD) & slot_failed[trk_alloc_slot];
+      end else if (write_here[i]) begin
+        entry_valid[i] <= ~write_aborted;
+        entry_due[i] <= write_rebuild & (slot_done[write_slot] | slot_failed[write_slot]);
+        entry_fail[i] <= write_rebuild & slot_failed[write_slot];
       end else begin
         if (cpl_match[i] | abort_hit[i] | select_clear[i]) begin
           entry_valid[i] <= 1'b0;
@@ -370,12 +410,12 @@ module cre_tracker #(
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < SPAN; i++) begin
-      if (alloc_fire & (next_index == INDEX_BITS'(i))) begin
-        entry_rebuild[i] <= trk_alloc_kind == KIND_REBUILD;
-        entry_block[i] <= trk_alloc_block;
-        entry_lane[i] <= trk_alloc_lane;
-        entry_slot[i] <= trk_alloc_slot;
-        entry_sector[i] <= trk_alloc_sector;
+      if (write_here[i]) begin
+        entry_rebuild[i] <= write_rebuild;
+        entry_block[i] <= write_block;
+        entry_lane[i] <= write_lane;
+        entry_slot[i] <= write_slot;
+        entry_sector[i] <= write_sector;
       end
     end
   end
