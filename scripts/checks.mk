@@ -1,0 +1,55 @@
+include tools/check.mk
+
+CHECKS_DIR := $(BUILD)/checks
+CHECK_CELLS := $(CHECKS_DIR)/cells.v
+MACRO_MODELS := rtl/models/fakeram_256x64.sv rtl/models/fakeram7_64x28.sv
+
+# the routed layout with its parasitics once it exists, else the placed one
+LANE_TABLE_DEF ?= $(firstword $(wildcard $(BUILD)/flow/final.def) $(BUILD)/flow/place.def)
+LANE_TABLE_SPEF ?= $(if $(wildcard $(BUILD)/flow/final.def),$(BUILD)/flow/final.spef)
+SCAN_NETLIST ?= $(BUILD)/flow/final.v
+SCAN_CHAINS ?= $(BUILD)/flow/chains.txt
+
+.PHONY: lane-table scan-shift xprop xprop-final check-cases
+
+$(CHECK_CELLS): scripts/cell_models
+	mkdir -p $(@D)
+	scripts/cell_models $@
+
+# both run, and the worse status counts
+lane-table:
+	status=0; \
+	scripts/lane_table --def $(LANE_TABLE_DEF) $(if $(LANE_TABLE_SPEF),--spef $(LANE_TABLE_SPEF)) \
+	  --out $(CHECKS_DIR)/lane_table || status=$$?; \
+	scripts/slvt_share $(LANE_TABLE_DEF) || status=$$(( status > 1 ? status : 1 )); \
+	exit $$status
+
+scan-shift: $(CHECK_CELLS)
+	scripts/scan_shift --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --cells $(CHECK_CELLS) \
+	  --models $(MACRO_MODELS) --simulator '$(CHECK_GATE_SIM)' --out $(CHECKS_DIR)/scan_shift
+
+xprop: $(CHECK_CELLS) $(BUILD)/synth/cre.v
+	scripts/xprop_reset --cells $(CHECK_CELLS) --models $(MACRO_MODELS) \
+	  --simulator '$(CHECK_SIM)' --out $(CHECKS_DIR)/xprop/rtl
+	scripts/xprop_reset --netlist $(BUILD)/synth/cre.v --cells $(CHECK_CELLS) --models $(MACRO_MODELS) \
+	  --simulator '$(CHECK_GATE_SIM)' --out $(CHECKS_DIR)/xprop/synth
+
+# the final netlist, where scan_out comes from the last flop of each chain
+xprop-final: $(CHECK_CELLS)
+	scripts/xprop_reset --netlist $(SCAN_NETLIST) --cells $(CHECK_CELLS) --models $(MACRO_MODELS) \
+	  --simulator '$(CHECK_GATE_SIM)' --out $(CHECKS_DIR)/xprop/final
+
+# the checks on their own cases: the good ones pass and each faulty one fails with status 1
+expect_fail = status=0; $(1) || status=$$?; \
+  if [ $$status -ne 1 ]; then echo "expected a failure, got status $$status"; exit 1; fi
+
+check-cases: $(CHECK_CELLS)
+	scripts/scan_shift --netlist tests/cases/scan_chains.v --top scan_block --chains tests/cases/scan_chains.txt \
+	  --cells $(CHECK_CELLS) --simulator '$(CHECK_GATE_SIM)' --out $(CHECKS_DIR)/cases/scan_chains
+	$(call expect_fail,scripts/scan_shift --netlist tests/cases/scan_chains_gated.v --top scan_block_gated \
+	  --cells $(CHECK_CELLS) --simulator '$(CHECK_GATE_SIM)' --out $(CHECKS_DIR)/cases/scan_chains_gated)
+	$(call expect_fail,scripts/scan_shift --netlist tests/cases/scan_chains_skip.v --top scan_block_skip \
+	  --chains tests/cases/scan_chains.txt --cells $(CHECK_CELLS) --simulator '$(CHECK_GATE_SIM)' \
+	  --out $(CHECKS_DIR)/cases/scan_chains_skip)
+	$(call expect_fail,scripts/xprop_reset --design tests/cases/xprop_block.json --outputs req_ready cmd_valid \
+	  --simulator '$(CHECK_SIM)' --out $(CHECKS_DIR)/cases/xprop_block)
