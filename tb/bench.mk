@@ -2,48 +2,75 @@ BENCH_DIR := $(BUILD)/tb
 BENCH_TESTS := workload mix backpressure config resets reset_min r1 r3 r4 l1 l2 l4
 BENCH_PERIOD := 0.6944
 BENCH_SEED ?= 1
+BENCH_STARTS := 1 2 3 ones
 BENCH_SOURCES := $(shell cat tb/files.f)
-BENCH_VERILATOR := verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --x-initial unique \
-  --x-assign unique --top-module cre_tb -f tb/files.f
 
-# a log passes when its last result line says so
-define bench_result
-result=$$(grep -E '^BENCH (PASS|FAIL)$$' $(1) | tail -n 1); \
-echo "$(2): $${result:-no result}"; \
+# the options of the sign-off build, so that a fault of its generated code shows here first
+BENCH_VERILATOR := verilator --cc --main --exe --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique \
+  --x-assign unique --output-groups 4 --output-split-cfuncs 1000 --top-module cre_tb --prefix Vcre_tb -f tb/files.f
+BENCH_COMPILE := $(MAKE) -j 2 OPT_FAST=-O1 OPT_GLOBAL=-O1 -f Vcre_tb.mk
+
+# a fork or a recursive task leaves state that the split build may place out of reach. The sign-off's build fails
+# on it with other files beside the bench, even where this one compiles.
+bench_split_check = @! grep -l -e __Vfork_ -e __VnoInFunc_ $(@D)/*.cpp || \
+  { echo "fork or recursive task in the bench, which the split build of the sign-off can't compile"; exit 1; }
+
+# start state: all ones, or random from a seed
+bench_start = $(if $(filter ones,$(1)),+verilator+rand+reset+1,+verilator+rand+reset+2 +verilator+seed+$(1))
+
+# one run, then its result and time; a log passes when its last result line says so
+define bench_run
+start=$$(date +%s.%N); \
+$(1) +test=$$test +period_ns=$(BENCH_PERIOD) > $(2) 2>&1 || true; \
+seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+result=$$(grep -E '^BENCH (PASS|FAIL)$$' $(2) | tail -n 1 || true); \
+printf '%-14s %-12s %5.1f s\n' "$(3)" "$${result:-no result}" "$$seconds"; \
 [ "$$result" = "BENCH PASS" ] || failed=1
 endef
 
-.PHONY: bench bench-r1 bench-sim
+.PHONY: bench bench-starts bench-r1 bench-sim
 
 $(BENCH_DIR)/verilator/Vcre_tb: tb/files.f $(BENCH_SOURCES)
-	$(BENCH_VERILATOR) -Mdir $(@D) -o Vcre_tb > $(BENCH_DIR)/verilator.log 2>&1
+	mkdir -p $(@D)
+	$(BENCH_VERILATOR) -Mdir $(@D) > $(BENCH_DIR)/verilator.log 2>&1
+	$(BENCH_COMPILE) -C $(@D) >> $(BENCH_DIR)/verilator.log 2>&1
+	$(bench_split_check)
 
 $(BENCH_DIR)/r1/Vcre_tb: tb/files.f $(BENCH_SOURCES)
-	$(BENCH_VERILATOR) +define+CRE_TB_R1 -Mdir $(@D) -o Vcre_tb > $(BENCH_DIR)/verilator_r1.log 2>&1
+	mkdir -p $(@D)
+	$(BENCH_VERILATOR) +define+CRE_TB_R1 -Mdir $(@D) > $(BENCH_DIR)/verilator_r1.log 2>&1
+	$(BENCH_COMPILE) -C $(@D) >> $(BENCH_DIR)/verilator_r1.log 2>&1
+	$(bench_split_check)
 
 bench: $(BENCH_DIR)/verilator/Vcre_tb
 	@failed=0; \
 	for test in $(BENCH_TESTS); do \
-	  $< +verilator+rand+reset+2 +verilator+seed+$(BENCH_SEED) +test=$$test +period_ns=$(BENCH_PERIOD) \
-	    > $(BENCH_DIR)/$$test.log 2>&1 || true; \
-	  $(call bench_result,$(BENCH_DIR)/$$test.log,$$test); \
+	  $(call bench_run,$< $(call bench_start,$(BENCH_SEED)),$(BENCH_DIR)/$$test.log,$$test); \
 	done; \
+	exit $$failed
+
+# the twelve runs from each start state of the sign-off's repeats
+bench-starts: $(BENCH_DIR)/verilator/Vcre_tb
+	@failed=0; \
+	$(foreach start,$(BENCH_STARTS), \
+	  mkdir -p $(BENCH_DIR)/start_$(start); \
+	  for test in $(BENCH_TESTS); do \
+	    $(call bench_run,$< $(call bench_start,$(start)),$(BENCH_DIR)/start_$(start)/$$test.log,$(start) $$test); \
+	  done;) \
 	exit $$failed
 
 # the tracker at its smallest size
 bench-r1: $(BENCH_DIR)/r1/Vcre_tb
 	@failed=0; \
-	$< +verilator+rand+reset+2 +verilator+seed+$(BENCH_SEED) +test=r1 +period_ns=$(BENCH_PERIOD) \
-	  > $(BENCH_DIR)/r1_32.log 2>&1 || true; \
-	$(call bench_result,$(BENCH_DIR)/r1_32.log,r1 with 32 entries); \
+	test=r1; \
+	$(call bench_run,$< $(call bench_start,$(BENCH_SEED)),$(BENCH_DIR)/r1_32.log,r1 with 32 entries); \
 	exit $$failed
 
 bench-sim:
 	@mkdir -p $(BENCH_DIR)/sim; \
 	failed=0; \
 	for test in $(BENCH_TESTS); do \
-	  $(call SIM_RUN,tb/files.f,cre_tb,$(BENCH_SEED),$(BENCH_DIR)/sim/cache,cre) +test=$$test \
-	    +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/sim/$$test.log 2>&1 || true; \
-	  $(call bench_result,$(BENCH_DIR)/sim/$$test.log,$$test); \
+	  $(call bench_run,$(call SIM_RUN,tb/files.f,cre_tb,$(BENCH_SEED),$(BENCH_DIR)/sim/cache,cre),$(BENCH_DIR)/sim/$$test.log,$$test); \
 	done; \
 	exit $$failed

@@ -147,6 +147,18 @@ module cre_tb;
     end
   end
 
+  // scan clock at its own period, with scan_mode low it must not reach the logic
+  real scan_period = 10.0;
+
+  initial begin
+    wait (clocks_set);
+    #(scan_period / 4.0);
+    forever begin
+      #(scan_period / 2.0);
+      scan_clk = ~scan_clk;
+    end
+  end
+
   for (genvar k = 0; k < 4; k++) begin : g_rx_clock
     initial begin
       longint edge_count;
@@ -187,6 +199,8 @@ module cre_tb;
       core_high_edges++;
       if (core_low_edges != 0 && core_high_edges == 1)
         core_low_edges = 0;
+      if (bench_armed && scan_out !== 16'h0)
+        fail($sformatf("scan_out is %04h, not tied low", scan_out));
       if (bench_armed && $isunknown({req_ready, cmd_valid, ret_valid}))
         fail($sformatf("control output unknown after reset: req_ready %b cmd_valid %b ret_valid %b", req_ready,
                        cmd_valid, ret_valid));
@@ -247,15 +261,52 @@ module cre_tb;
     lane_rst_n[lane] = 1'b1;
   endtask
 
+  // reset pulses beside the calling process
+
+  // no fork in the bench: a compiler that splits a long process into functions can lose the state of its join
+  bit core_reset_start = 0;
+  real core_reset_ns = 0.0;
+  bit [3:0] lane_reset_start = '0;
+  real lane_reset_ns[4] = '{default: 0.0};
+
+  initial begin
+    forever begin
+      wait (core_reset_start);
+      pulse_core_reset(core_reset_ns);
+      core_reset_start = 0;
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_lane_reset
+    initial begin
+      forever begin
+        wait (lane_reset_start[k]);
+        pulse_lane_reset(k, lane_reset_ns[k]);
+        lane_reset_start[k] = 0;
+      end
+    end
+  end
+
+  task automatic start_core_reset(real length_ns);
+    core_reset_ns = length_ns;
+    core_reset_start = 1;
+  endtask
+
+  task automatic start_lane_reset(int lane, real length_ns);
+    lane_reset_ns[lane] = length_ns;
+    lane_reset_start[lane] = 1;
+  endtask
+
+  task automatic wait_resets();
+    wait (!core_reset_start && lane_reset_start == '0);
+  endtask
+
   // all resets together
   task automatic pulse_all_resets(real core_ns, real lane_ns[4]);
-    fork
-      pulse_core_reset(core_ns);
-      pulse_lane_reset(0, lane_ns[0]);
-      pulse_lane_reset(1, lane_ns[1]);
-      pulse_lane_reset(2, lane_ns[2]);
-      pulse_lane_reset(3, lane_ns[3]);
-    join
+    start_core_reset(core_ns);
+    for (int k = 0; k < 4; k++)
+      start_lane_reset(k, lane_ns[k]);
+    wait_resets();
   endtask
 
   task automatic core_cycles(int count);
@@ -277,6 +328,15 @@ module cre_tb;
     pulse_all_resets(core_ns, lane_ns);
     wait_flushes(2000.0);
     check_status_at_rest();
+    read_registers();
+  endtask
+
+  task automatic read_registers();
+    send_read_register(8'h00);
+    send_read_register(8'h01);
+    send_read_register(8'h02);
+    for (int n = 0; n < 8; n++)
+      send_read_register(8'h10 + 8'(n));
   endtask
 
   task automatic wait_flushes(real limit_ns);
@@ -305,7 +365,7 @@ module cre_tb;
         fail($sformatf("not drained after %0.0f ns: %0d requests queued, %0d items outstanding (head host tag %03h)",
                        limit_ns, request_queue.size(), outstanding(),
                        outstanding() != 0 ? items[ret_head].host_tag : 12'h0));
-        finish_run();
+        report_run();
       end
       core_cycles(1);
     end
@@ -319,12 +379,22 @@ module cre_tb;
 
   task automatic check_status_at_rest();
     wait_drain(20000.0);
+
+    // every beat read, so each lane is owed exactly its 15 credits
+    for (int k = 0; k < 4; k++)
+      if (lane_credit_total[k] - lane_sent_total[k] != 15)
+        fail($sformatf("lane %0d at rest grants %0d credits beyond its %0d beats sent, not 15", k,
+                       lane_credit_total[k] - lane_sent_total[k], lane_sent_total[k]));
+
     status_quiescent = 1;
     send_read_register(8'h03);
     wait_queue(0);
     status_quiescent = 0;
     wait_drain(2000.0);
   endtask
+
+  // traffic pauses while a process waits for its packets to be taken
+  bit traffic_hold = 0;
 
   // failed planes for the runs that mix kinds
   page_t soft_plane;
@@ -339,7 +409,9 @@ module cre_tb;
     send_write(8'h10, failed_entry(0, 1, soft_plane.die, soft_plane.plane, 8'h0f));
     send_write(8'h11, failed_entry(1, 6, rebuild_plane.die, rebuild_plane.plane, 8'hf0));
     send_write(8'h12, failed_entry(1, 11, wide_plane.die, wide_plane.plane, 8'hff));
+    traffic_hold = 1;
     wait_queue(0);
+    traffic_hold = 0;
   endtask
 
   function automatic page_t on_plane(page_t plane);
@@ -375,7 +447,7 @@ module cre_tb;
 
   task automatic healthy_traffic(real until_ns);
     while ($realtime < until_ns) begin
-      if (request_queue.size() < 4) begin
+      if (request_queue.size() < 4 && !traffic_hold) begin
         send_read(random_page(4 * next_lane + random_range(0, 3)), 0, 8);
         next_lane = (next_lane + 1) % 4;
       end else begin
@@ -388,11 +460,38 @@ module cre_tb;
 
   task automatic mixed_traffic(real until_ns, int healthy_percent);
     while ($realtime < until_ns && !traffic_stop) begin
-      if (request_queue.size() < 2 && outstanding() < 160)
+      if (request_queue.size() < 2 && outstanding() < 160 && !traffic_hold)
         send_mixed_read(healthy_percent);
       else
         core_cycles(1);
     end
+  endtask
+
+  // traffic beside the calling process
+  bit traffic_on = 0;
+  real traffic_until = 0.0;
+  int traffic_healthy_percent = 100;
+
+  initial begin
+    forever begin
+      wait (traffic_on);
+      if (traffic_healthy_percent >= 100)
+        healthy_traffic(traffic_until);
+      else
+        mixed_traffic(traffic_until, traffic_healthy_percent);
+      traffic_on = 0;
+    end
+  end
+
+  task automatic start_traffic(real length_ns, int healthy_percent);
+    traffic_stop = 0;
+    traffic_until = $realtime + length_ns;
+    traffic_healthy_percent = healthy_percent;
+    traffic_on = 1;
+  endtask
+
+  task automatic wait_traffic();
+    wait (!traffic_on);
   endtask
 
   // return rate over a window
@@ -412,11 +511,12 @@ module cre_tb;
     shuffle_channels = 0;
     latency_min = 8;
     latency_max = 40;
-    fork
-      healthy_traffic($realtime + 40000.0);
-      measure_return(2000.0, 36000.0, rate);
-    join
+    start_traffic(40000.0, 100);
+    measure_return(2000.0, 36000.0, rate);
+    wait_traffic();
     $display("FIGURE return_bytes_per_cycle %0.2f", rate);
+    if (rate < 39.5)
+      fail($sformatf("healthy return rate %0.2f bytes per cycle, goal 39.5", rate));
     for (int k = 0; k < 4; k++)
       note($sformatf("lane %0d: %0d rx cycles without credit, %0d with nothing to send", k, unit_stalls[k],
                      lane_idle[k]));
@@ -425,26 +525,63 @@ module cre_tb;
 
   task automatic run_r1();
     real rate;
+    real start;
+    int lines;
     shuffle_channels = 0;
     latency_min = 500;
     latency_max = 600;
-    fork
-      healthy_traffic($realtime + 14000.0);
-      measure_return(3000.0, 10000.0, rate);
-      begin
-        #(4000.0);
-        status_entries_expected = tracker_entries;
-        send_read_register(8'h03);
-        wait_queue(0);
-        status_entries_expected = -1;
-      end
-    join
+    start = $realtime;
+    start_traffic(14000.0, 100);
+    #(3000.0);
+    lines = lines_returned;
+
+    // tracker entries in mid-traffic, judged when the read is accepted
+    #(1000.0);
+    status_entries_expected = tracker_entries;
+    send_read_register(8'h03);
+
+    #(start + 13000.0 - $realtime);
+    rate = 64.0 * (lines_returned - lines) / (10000.0 / core_period);
+    wait_traffic();
     $display("FIGURE return_bytes_per_cycle %0.2f", rate);
     note($sformatf("STATUS gives %0d tracker entries, all free during healthy traffic", tracker_entries));
     if (rate < 39.5)
       fail($sformatf("healthy return rate %0.2f bytes per cycle with %0d tracker entries, goal 39.5", rate,
                      tracker_entries));
     wait_drain(10000.0);
+    subread_load(8000.0);
+  endtask
+
+  // sub-reads on every lane, completed out of order, with rebuilds among them that hold their entries, so that
+  // the tracker fills to its last entries
+  task automatic subread_load(real length_ns);
+    page_t planes[8];
+    int plane_index;
+    real end_time;
+    shuffle_channels = 1;
+    latency_min = 500;
+    latency_max = 900;
+    send_write(8'h01, 32'd3);
+    for (int n = 0; n < 8; n++) begin
+      planes[n] = random_page(2 * n);
+      if (n % 4 == 3)
+        send_write(8'h10 + 8'(n), failed_entry(1, 2 * n, planes[n].die, planes[n].plane, 8'h3c));
+      else
+        send_write(8'h10 + 8'(n), failed_entry(0, 2 * n, planes[n].die, planes[n].plane,
+                                               (n % 2) ? 8'hff : 8'h5a));
+    end
+    wait_queue(0);
+    plane_index = 0;
+    end_time = $realtime + length_ns;
+    while ($realtime < end_time) begin
+      if (request_queue.size() < 4) begin
+        send_read(on_plane(planes[plane_index]), 0, 8);
+        plane_index = (plane_index + 3) % 8;
+      end else begin
+        core_cycles(1);
+      end
+    end
+    wait_drain(30000.0);
   endtask
 
   task automatic run_mix();
@@ -539,28 +676,26 @@ module cre_tb;
     shuffle_channels = 1;
     configure_failed(3);
     for (int round = 0; round < 10; round++) begin
-      fork
-        mixed_traffic($realtime + 600.0, 40);
-        begin
-          #(random_range(200, 500) * 1.0);
-          if (round % 5 == 4) begin
-            @(posedge core_clk);
-            #(random_range(10, 600) / 1000.0);
-            wait_queue(1);
-            if (request_queue.size() == 0)
-              send_mixed_read(50);
-            pulse_core_reset(random_range(8, 40) * core_period + random_range(0, 600) / 1000.0);
-            wait_flushes(3000.0);
-            configure_failed(3);
-          end else begin
-            int lane;
-            lane = round % 5;
-            @(posedge rx_clk[lane]);
-            #(random_range(10, 1100) / 1000.0);
-            pulse_lane_reset(lane, random_range(10, 30) * rx_period + random_range(0, 1100) / 1000.0);
-          end
-        end
-      join
+      start_traffic(600.0, 40);
+      #(random_range(200, 500) * 1.0);
+      if (round % 5 == 4) begin
+        @(posedge core_clk);
+        #(random_range(10, 600) / 1000.0);
+        wait_queue(1);
+        if (request_queue.size() == 0)
+          send_mixed_read(50);
+        pulse_core_reset(random_range(8, 40) * core_period + random_range(0, 600) / 1000.0);
+        wait_flushes(3000.0);
+        read_registers();
+        configure_failed(3);
+      end else begin
+        int lane;
+        lane = round % 5;
+        @(posedge rx_clk[lane]);
+        #(random_range(10, 1100) / 1000.0);
+        pulse_lane_reset(lane, random_range(10, 30) * rx_period + random_range(0, 1100) / 1000.0);
+      end
+      wait_traffic();
     end
     wait_drain(30000.0);
     if (requests_after_reset < 2)
@@ -574,34 +709,31 @@ module cre_tb;
     latency_max = 100;
     shuffle_channels = 1;
     configure_failed(3);
-    fork
-      mixed_traffic($realtime + 100000.0, 40);
-      begin
-        for (int step = 0; step < 24; step++) begin
-          int lane;
-          int kind;
-          lane = step % 4;
-          kind = step % 3;
+    start_traffic(100000.0, 40);
+    for (int step = 0; step < 24; step++) begin
+      int lane;
+      int kind;
+      lane = step % 4;
+      kind = step % 3;
 
-          // reset edge across the rx cycle
-          wait_transfer(lane, -1, 3000.0);
-          #((step / 3) * rx_period / 8.0 + 0.001);
-          for (int k = 0; k < 4; k++)
-            lane_ns[k] = 10.0 * rx_period_of[k];
-          case (kind)
-            0: pulse_lane_reset(lane, lane_ns[lane]);
-            1: pulse_core_reset(8.0 * core_period);
-            default: pulse_all_resets(8.0 * core_period, lane_ns);
-          endcase
-          if (kind != 0) begin
-            wait_flushes(3000.0);
-            configure_failed(3);
-          end
-          #(random_range(150, 350) * 1.0);
-        end
-        traffic_stop = 1;
+      // reset edge across the rx cycle
+      wait_transfer(lane, -1, 3000.0);
+      #((step / 3) * rx_period / 8.0 + 0.001);
+      for (int k = 0; k < 4; k++)
+        lane_ns[k] = 10.0 * rx_period_of[k];
+      case (kind)
+        0: pulse_lane_reset(lane, lane_ns[lane]);
+        1: pulse_core_reset(8.0 * core_period);
+        default: pulse_all_resets(8.0 * core_period, lane_ns);
+      endcase
+      if (kind != 0) begin
+        wait_flushes(3000.0);
+        configure_failed(3);
       end
-    join
+      #(random_range(150, 350) * 1.0);
+    end
+    traffic_stop = 1;
+    wait_traffic();
     wait_drain(30000.0);
   endtask
 
@@ -626,41 +758,37 @@ module cre_tb;
     latency_max = 80;
     shuffle_channels = 1;
     configure_failed(3);
-    fork
-      mixed_traffic($realtime + 100000.0, 50);
-      begin
-        for (int beat = 0; beat < 32; beat++) begin
-          int lane;
-          lane = beat % 4;
-          wait_transfer(lane, beat, 3000.0);
-          pulse_lane_reset(lane, random_range(10, 16) * rx_period);
-          #(random_range(100, 250) * 1.0);
-        end
+    start_traffic(100000.0, 50);
+    for (int beat = 0; beat < 32; beat++) begin
+      int lane;
+      lane = beat % 4;
+      wait_transfer(lane, beat, 3000.0);
+      pulse_lane_reset(lane, random_range(10, 16) * rx_period);
+      #(random_range(100, 250) * 1.0);
+    end
 
-        // member reads that are waiting at cmd_data when their lane is reset
-        for (int round = 0; round < 30; round++) begin
-          int lane;
-          lane = 1 + round % 3;
-          cmd_ready_percent = 0;
-          core_cycles(2);
-          for (int cycle = 0; cycle < 4000; cycle++) begin
-            @(posedge core_clk);
-            if (cmd_valid === 1'b1 && cmd_ready === 1'b0 && cmd_data[63:61] == 3'(OP_MEMBER) &&
-                int'(cmd_data[52:51]) == lane)
-              break;
-            if (cmd_valid === 1'b1 && cmd_ready === 1'b0)
-              cmd_grant_once = 1;
-          end
-          fork
-            pulse_lane_reset(lane, random_range(10, 16) * rx_period);
-          join_none
-          core_cycles(1);
-          cmd_ready_percent = 100;
-          #(random_range(150, 300) * 1.0);
-        end
-        traffic_stop = 1;
+    // member reads that are waiting at cmd_data when their lane is reset
+    for (int round = 0; round < 30; round++) begin
+      int lane;
+      lane = 1 + round % 3;
+      cmd_ready_percent = 0;
+      core_cycles(2);
+      for (int cycle = 0; cycle < 4000; cycle++) begin
+        @(posedge core_clk);
+        if (cmd_valid === 1'b1 && cmd_ready === 1'b0 && cmd_data[63:61] == 3'(OP_MEMBER) &&
+            int'(cmd_data[52:51]) == lane)
+          break;
+        if (cmd_valid === 1'b1 && cmd_ready === 1'b0)
+          cmd_grant_once = 1;
       end
-    join
+      start_lane_reset(lane, random_range(10, 16) * rx_period);
+      core_cycles(1);
+      cmd_ready_percent = 100;
+      #(random_range(150, 300) * 1.0);
+    end
+    traffic_stop = 1;
+    wait_traffic();
+    wait_resets();
     wait_drain(30000.0);
   endtask
 
@@ -669,31 +797,27 @@ module cre_tb;
     latency_min = 8;
     latency_max = 60;
     shuffle_channels = 1;
-    fork
-      healthy_traffic($realtime + 7000.0);
-      begin
-        for (int step = 0; step < 16; step++) begin
-          int lane;
-          lane = step % 4;
-          #(random_range(200, 400) * 1.0);
-          for (int k = 0; k < 4; k++)
-            lane_ns[k] = 10.0 * rx_period_of[k];
-          if (step % 8 == 7) begin
-            pulse_all_resets(8.0 * core_period, lane_ns);
-            wait_flushes(3000.0);
-          end else if (step % 4 == 3) begin
-            fork
-              pulse_lane_reset(lane, lane_ns[lane]);
-              pulse_lane_reset((lane + 2) % 4, lane_ns[(lane + 2) % 4]);
-            join
-          end else begin
-            @(posedge rx_clk[lane]);
-            #(random_range(0, 1100) / 1000.0);
-            pulse_lane_reset(lane, lane_ns[lane]);
-          end
-        end
+    start_traffic(7000.0, 100);
+    for (int step = 0; step < 16; step++) begin
+      int lane;
+      lane = step % 4;
+      #(random_range(200, 400) * 1.0);
+      for (int k = 0; k < 4; k++)
+        lane_ns[k] = 10.0 * rx_period_of[k];
+      if (step % 8 == 7) begin
+        pulse_all_resets(8.0 * core_period, lane_ns);
+        wait_flushes(3000.0);
+      end else if (step % 4 == 3) begin
+        start_lane_reset(lane, lane_ns[lane]);
+        start_lane_reset((lane + 2) % 4, lane_ns[(lane + 2) % 4]);
+        wait_resets();
+      end else begin
+        @(posedge rx_clk[lane]);
+        #(random_range(0, 1100) / 1000.0);
+        pulse_lane_reset(lane, lane_ns[lane]);
       end
-    join
+    end
+    wait_traffic();
     wait_drain(30000.0);
   endtask
 
@@ -795,53 +919,54 @@ module cre_tb;
     end
   endtask
 
-  bit finishing = 0;
-
-  task automatic finish_run();
-    if (!finishing) begin
-      finishing = 1;
-      if (error_count == 0) begin
-        check_status_at_rest();
-        probe_passthrough();
-      end
-    end
+  // summary and verdict
+  function automatic void report_run();
     if (passthrough_samples == 0 && error_count == 0)
       fail("no pass-through sample was taken");
     $display("FIGURE passthrough_cycles %0.1f", passthrough_worst);
     note($sformatf("%0d units (%0d failed), %0d acknowledgements, %0d commands, %0d core and %0d lane resets",
                    units_returned, failed_units_returned, acks_returned, commands_seen, core_resets,
                    lane_resets[0] + lane_resets[1] + lane_resets[2] + lane_resets[3]));
+    if (cut_slots_judged != 0)
+      note($sformatf("%0d rebuild units whose member read a lane reset cut were held to fail", cut_slots_judged));
     if (error_count == 0)
       $display("BENCH PASS");
     else
       $display("BENCH FAIL");
     $finish;
+  endfunction
+
+  task automatic finish_run();
+    if (error_count == 0) begin
+      check_status_at_rest();
+      probe_passthrough();
+    end
+    report_run();
   endtask
 
   // watchdogs
   initial begin
-    int lines;
     real limit;
     limit = 200000.0;
     void'($value$plusargs("limit_ns=%f", limit));
-    fork
-      begin
-        #(limit);
-        fail($sformatf("watchdog: run still going after %0.0f ns", limit));
+    #(limit);
+    fail($sformatf("watchdog: run still going after %0.0f ns", limit));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    int lines;
+    forever begin
+      lines = lines_returned + acks_returned;
+      #(10000.0);
+      if (lines == lines_returned + acks_returned && outstanding() != 0) begin
+        fail($sformatf("watchdog: nothing returned for 10 us with %0d items outstanding (head host tag %03h)",
+                       outstanding(), items[ret_head].host_tag));
         $display("BENCH FAIL");
         $finish;
       end
-      forever begin
-        lines = lines_returned + acks_returned;
-        #(10000.0);
-        if (lines == lines_returned + acks_returned && outstanding() != 0) begin
-          fail($sformatf("watchdog: nothing returned for 10 us with %0d items outstanding (head host tag %03h)",
-                         outstanding(), items[ret_head].host_tag));
-          $display("BENCH FAIL");
-          $finish;
-        end
-      end
-    join
+    end
   end
 
   initial begin

@@ -231,6 +231,7 @@ module cre_tb_lane
 
       credit_total += step;
       credit_last = value;
+      lane_credit_total[LANE] = credit_total;
       if (credit_total - lane_sent_total[LANE] > 15)
         fail($sformatf("lane %0d credit count %0d is more than 15 ahead of %0d beats sent", LANE, credit_total,
                        lane_sent_total[LANE]));

@@ -82,7 +82,7 @@ package cre_tb_pkg;
 
   // configuration in request order
   logic [31:0] cfg_stripe = 32'h0;
-  logic [31:0] cfg_member_limit = 32'h4;
+  logic [31:0] cfg_member_limit = 32'h3;
   logic [31:0] cfg_failed [8] = '{default: 32'h0};
   int tracker_entries = -1;
   int status_entries_expected = -1;
@@ -105,6 +105,7 @@ package cre_tb_pkg;
   int lane_beat[4] = '{default: 0};
   bit lane_holding[4] = '{default: 0};
   int lane_sent_total[4] = '{default: 0};
+  int lane_credit_total[4] = '{default: 0};
 
   // lane reset windows
   bit lane_window[4] = '{default: 0};
@@ -123,6 +124,7 @@ package cre_tb_pkg;
   int units_returned = 0;
   int failed_units_returned = 0;
   int commands_seen = 0;
+  int cut_slots_judged = 0;
   int unit_stalls[4] = '{default: 0};
   int lane_idle[4] = '{default: 0};
   int member_stalls[4] = '{default: 0};
@@ -401,6 +403,7 @@ package cre_tb_pkg;
           end else if (status_entries_expected >= 0) begin
             item.ack_value[15:8] = 8'(status_entries_expected);
             item.ack_mask[15:8] = 8'hff;
+            status_entries_expected = -1;
           end
         end
         default: begin
@@ -423,7 +426,7 @@ package cre_tb_pkg;
     ret_head = items.size();
     ret_line = 0;
     cfg_stripe = 32'h0;
-    cfg_member_limit = 32'h4;
+    cfg_member_limit = 32'h3;
     for (int n = 0; n < 8; n++)
       cfg_failed[n] = 32'h0;
     for (int n = 0; n < 128; n++)
@@ -476,11 +479,41 @@ package cre_tb_pkg;
         tainted_keys[items[i].address] = 1;
       end
     end
+    fail_cut_slots(lane);
     forget_members(lane);
     lane_window[lane] = 1;
     flush_required[lane] = 1;
     flush_required_time[lane] = $realtime;
     passthrough_item = -1;
+  endfunction
+
+  // a member read that the reset cuts off, or that waits behind it, fails its page slot. Only a page that one
+  // rebuild sub-read asked for in the whole run is judged, since that sub-read alone can hold the slot.
+  function automatic void fail_cut_slots(int lane);
+    transfer_t cut[$];
+    cut = lane_queue[lane];
+    if (lane_busy[lane])
+      cut.push_back(lane_current[lane]);
+    foreach (cut[n]) begin
+      page_t key;
+      int count;
+      int index;
+      if (cut[n].opcode != OP_MEMBER || !cut[n].counted)
+        continue;
+      key = cut[n].address;
+      key.channel = 4'((int'(key.channel) + 15 - int'(cut[n].tag[3:0])) % 16);
+      count = 0;
+      index = -1;
+      for (int i = 0; i < items.size(); i++)
+        if (items[i].kind == KIND_REBUILD && items[i].address == key) begin
+          count++;
+          index = i;
+        end
+      if (count == 1 && index >= ret_head && !items[index].expect_error) begin
+        items[index].expect_error = 1;
+        cut_slots_judged++;
+      end
+    end
   endfunction
 
   // a block is freed when its last line leaves the buffer, which may be a few lines ahead of the port
@@ -671,6 +704,8 @@ package cre_tb_pkg;
   // pass-through: from the rx edge that captures beat 3 of a healthy unit that is next in order,
   // with the other lanes quiet, to the core edge that puts its first line on ret_data
 
+  localparam real PASSTHROUGH_LIMIT = 14.0;
+
   function automatic void passthrough_capture(int lane, int index, real capture_time);
     if (index < 0 || index != ret_head || ret_line != 0 || !ret_ready_now || reset_active)
       return;
@@ -692,6 +727,9 @@ package cre_tb_pkg;
       passthrough_samples++;
       if (cycles > passthrough_worst)
         passthrough_worst = cycles;
+      if (cycles > PASSTHROUGH_LIMIT)
+        fail($sformatf("pass-through of host tag %03h took %0.1f core cycles, limit %0.0f", items[index].host_tag,
+                       cycles, PASSTHROUGH_LIMIT));
     end
     passthrough_item = -1;
   endfunction

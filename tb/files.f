@@ -4,6 +4,8 @@ rtl/cre_reset_sync.sv
 rtl/cre_clock_mux.sv
 rtl/cre_clock_gate.sv
 rtl/models/ICGx1_ASAP7_75t_R.sv
+rtl/models/INVx1_ASAP7_75t_L.sv
+rtl/models/AO22x1_ASAP7_75t_L.sv
 rtl/models/fakeram_256x64.sv
 rtl/models/fakeram7_64x28.sv
 rtl/cre_sram_256x64.sv
