@@ -20,6 +20,7 @@ const
   NO_FLUSH_BARRIER : false;
   EARLY_SLOT_FREE : false;
   EARLY_BLOCK_FREE : false;
+  ANY_ANSWER_CLEARS : false;
 
 type
   lane_t : 0..LANES-1;
@@ -533,7 +534,7 @@ ruleset l : lane_t do
     if beat.kind = ANSWER then
       -- an answer that comes before the latest flush was issued belongs to an
       -- earlier flush of this lane and is dropped
-      if lane[l].flush_pending & !lane[l].flush_to_send then
+      if lane[l].flush_pending & (ANY_ANSWER_CLEARS | !lane[l].flush_to_send) then
         lane[l].flush_pending := false;
         for i : slot_t do
           for j : member_t do
@@ -545,6 +546,7 @@ ruleset l : lane_t do
         end;
       else
         cover "stale flush answer dropped" true;
+        cover "answer dropped while a flush is to be sent" lane[l].flush_pending & lane[l].flush_to_send;
       end;
       return;
     end;

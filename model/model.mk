@@ -6,9 +6,11 @@ MODEL_CFLAGS := -O2 -mcx16
 # runs: model file, constants changed (NAME=VALUE), deadlock mode, and the
 # error that the run must report as an extended regular expression (empty
 # for a run that must pass)
-MODEL_RUNS := messages messages_errors messages_early_block_free tracker \
+MODEL_RUNS := messages messages_errors messages_early_block_free messages_any_answer \
+  tracker tracker_direct_write \
   messages_no_flush_barrier messages_early_slot_free \
-  tracker_no_join_bypass tracker_no_done_state tracker_leave_at_select
+  tracker_done_at_event tracker_free_during_readback tracker_leave_at_select \
+  tracker_short_settle tracker_no_lookup_hold
 
 model_file_messages := messages
 model_set_messages :=
@@ -25,10 +27,20 @@ model_set_messages_early_block_free := EARLY_BLOCK_FREE=true
 model_deadlock_messages_early_block_free := stuck
 model_expect_messages_early_block_free :=
 
+model_file_messages_any_answer := messages
+model_set_messages_any_answer := ANY_ANSWER_CLEARS=true
+model_deadlock_messages_any_answer := stuck
+model_expect_messages_any_answer :=
+
 model_file_tracker := tracker
 model_set_tracker :=
-model_deadlock_tracker := off
+model_deadlock_tracker := stuttering
 model_expect_tracker :=
+
+model_file_tracker_direct_write := tracker
+model_set_tracker_direct_write := WRITE_STAGE=false SETTLE=2 JOIN_STAGE=false
+model_deadlock_tracker_direct_write := stuttering
+model_expect_tracker_direct_write :=
 
 model_file_messages_no_flush_barrier := messages
 model_set_messages_no_flush_barrier := NO_FLUSH_BARRIER=true
@@ -40,20 +52,30 @@ model_set_messages_early_slot_free := EARLY_SLOT_FREE=true
 model_deadlock_messages_early_slot_free := stuck
 model_expect_messages_early_slot_free := member completion arrives for a tag that is not outstanding|lands in a reused slot
 
-model_file_tracker_no_join_bypass := tracker
-model_set_tracker_no_join_bypass := NO_JOIN_BYPASS=true
-model_deadlock_tracker_no_join_bypass := off
-model_expect_tracker_no_join_bypass := liveness property "every sub-read is served" violated
+model_file_tracker_done_at_event := tracker
+model_set_tracker_done_at_event := DONE_AT_EVENT=true
+model_deadlock_tracker_done_at_event := stuttering
+model_expect_tracker_done_at_event := deadlock
 
-model_file_tracker_no_done_state := tracker
-model_set_tracker_no_done_state := NO_DONE_STATE=true
-model_deadlock_tracker_no_done_state := off
-model_expect_tracker_no_done_state := liveness property "every sub-read is served" violated
+model_file_tracker_free_during_readback := tracker
+model_set_tracker_free_during_readback := FREE_DURING_READBACK=true
+model_deadlock_tracker_free_during_readback := stuttering
+model_expect_tracker_free_during_readback := invariant "no slot is freed while a sub-read reads it back" failed
 
 model_file_tracker_leave_at_select := tracker
 model_set_tracker_leave_at_select := LEAVE_AT_SELECT=true
-model_deadlock_tracker_leave_at_select := off
-model_expect_tracker_leave_at_select := invariant "a read-back reads its own slot" failed
+model_deadlock_tracker_leave_at_select := stuttering
+model_expect_tracker_leave_at_select := invariant "no slot is freed while a sub-read reads it back" failed
+
+model_file_tracker_short_settle := tracker
+model_set_tracker_short_settle := SETTLE=2
+model_deadlock_tracker_short_settle := stuttering
+model_expect_tracker_short_settle := an allocation overwrites a valid entry
+
+model_file_tracker_no_lookup_hold := tracker
+model_set_tracker_no_lookup_hold := NO_LOOKUP_HOLD=true
+model_deadlock_tracker_no_lookup_hold := stuttering
+model_expect_tracker_no_lookup_hold := invariant "no slot is freed with joins outstanding" failed
 
 .PHONY: model
 
