@@ -257,13 +257,19 @@ module cre_lane_rx #(
     end
   end
 
+  // The count is held inverted because the kit's flops have only an inverted output, so the
+  // pins are driven straight from the flops with no gate after them.
+  logic [3:0] credit_inverted;
+
   always_ff @(posedge core_clk) begin
     if (lane_down) begin
-      lane_credit <= '0;
+      credit_inverted <= '1;
     end else if (credit_step) begin
-      lane_credit <= to_gray(from_gray(lane_credit) + 4'd1);
+      credit_inverted <= ~to_gray(from_gray(lane_credit) + 4'd1);
     end
   end
+
+  assign lane_credit = ~credit_inverted;
 
   // read register
   always_ff @(posedge core_clk) begin
