@@ -4,14 +4,17 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and had only the
 requirements and the plan. Each finding below was shown with a failing case, and the plan was
 fixed. Bench runs are named by their testbench run names, and flow runs by their record in
-``runs/``. The bench and the flow are being built, so no covering test has run yet.
+``runs/``. The twelve bench runs (workload, mix, backpressure, config, resets, reset_min, r1,
+r3, r4, l1, l2 and l4) pass on the RTL as committed. The protocol models give the results
+listed in the specification. The flow has placed and routed the block, and the sign-off timing
+has been run on each routed run up to final-5. The sign-off crossings check has not been run.
 
 Review of the plan
 ------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 30 12 10
+   :widths: 6 30 8 26 14 16
 
    * - ID
      - Failing case
@@ -25,7 +28,7 @@ Review of the plan
      - high
      - Only sub-reads take tracker entries. Healthy units take a reorder block only.
      - bench run r1
-     - in RTL, not run yet
+     - r1 passes, and so does r1 at 32 entries (``make bench-r1``)
    * - R2
      - Four lanes of members bring 40 bytes per core cycle, and each member byte needs a read
        and a write of the 64-byte rebuild store.
@@ -33,7 +36,7 @@ Review of the plan
      - Intake capped at 32 bytes per cycle less read-back, first member written plainly,
        member reads paced by ``MEMBER_LIMIT``
      - bench run mix
-     - in RTL, not run yet
+     - mix passes
    * - R3
      - Two reads on one channel complete out of order, and per-channel block queues freed in
        host order leave a block both in use and free, so it is handed out twice.
@@ -41,7 +44,7 @@ Review of the plan
      - Blocks are taken when the command is sent and linked in host order into one return queue, and freed
        at its head.
      - bench run r3
-     - in RTL, not run yet
+     - r3 passes
    * - R4
      - A rebuild sub-read joins a page slot after its completion event, and waits forever or
        reads back another stripe after the slot is reused.
@@ -49,7 +52,8 @@ Review of the plan
      - Slot done state, a join on a done slot goes to read-back, slot freed when its join
        count is zero, join and event in one stage
      - bench run r4, tracker pipeline model
-     - in RTL, not run yet
+     - r4 passes. The ``tracker`` model run passes, and ``tracker_done_at_event`` gives
+       the counterexample.
    * - R5
      - Two single-port fill-count macros need about 1.25 accesses per cycle, and the return
        rate falls to about 80%.
@@ -57,7 +61,7 @@ Review of the plan
      - Fill count of a block being written kept in registers and written once, streamer
        follows line writes, macros split by the low block bit
      - bench run workload
-     - in RTL, not run yet
+     - workload passes, at least 39.5 bytes per cycle
    * - L1
      - A lane reset at beat 13 of a unit leaves its block short and hangs the return stream,
        or joins the next unit's beats to the partial line with good status.
@@ -65,7 +69,7 @@ Review of the plan
      - Lane reset reaches the core as an abort, partial line dropped, waiting units and slots
        completed in host order with error status
      - bench run l1
-     - in RTL, not run yet
+     - l1 passes
    * - L2
      - Across a lane reset, flushed entries lose their credits, the Gray count jumps by
        several bits, or a beat in the first cycle after reset is dropped.
@@ -73,27 +77,27 @@ Review of the plan
      - Back-end credit receiver reset by the lane reset, credits granted one per core cycle
        after the core sees the lane out of reset
      - bench runs l2, reset_min
-     - in RTL, not run yet
+     - l2 and reset_min pass
    * - L3
      - As R4, found separately.
      - high
      - As R4
      - bench run r4
-     - in RTL, not run yet
+     - r4 passes
    * - L4
      - A unit read and a member read of the same die and page have the same header, so the
        sector is XORed twice and the unit never completes.
      - high
      - Each command carries an 8-bit tag echoed in its completion, and matching is by tag.
      - bench run l4
-     - in RTL, not run yet
+     - l4 passes
    * - L5
      - With the test enable held at 1 the timer passes no edge through a clock gate, so the
        flow leaves shift paths behind gates unrepaired.
      - medium
      - Gate test enable is ``scan_en``, and the flow sets only ``scan_mode`` by case analysis.
      - sign-off shift mode hold at FF
-     - in RTL and constraints, not run yet
+     - Fails in final-5 on paths between clock roots, by 58.7 ps on 621 ends at FF. Open.
    * - B1
      - Thirty-two macros need at least 155 um of the west edge against 120 um for the return
        pins, and cover the request, command and credit pins.
@@ -101,20 +105,21 @@ Review of the plan
      - Array in the south 165 um as facing slice pairs, control logic east of it, pin spans
        set by the floorplan in the frozen order
      - placed floorplan (runs/)
-     - not built yet
+     - Placed and routed (final-5). The array lies in the south 170 um, with 62% utilization
+       and a west edge to depth of 1.20.
    * - B2
      - One stripe page of 16 needs 1,920 store cycles against 1,536 cycles of lane data.
      - medium
      - As R2
      - bench run mix
-     - in RTL, not run yet
+     - mix passes
 
 Review of the reset and timing changes
 --------------------------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 30 12 10
+   :widths: 6 30 8 26 14 16
 
    * - ID
      - Failing case
@@ -128,8 +133,9 @@ Review of the reset and timing changes
      - high
      - Flush command per lane, answered after the last old transfer. Failed blocks and slots
        are withheld until the answer, and no read follows a core reset before it.
-     - bench runs resets, l1, l2
-     - in RTL, not run yet
+     - bench runs resets, l1, l2, model run ``messages_no_flush_barrier``
+     - The bench runs pass. The model run without the barrier gives its counterexample,
+       and ``messages`` passes with it.
    * - C2
      - A member overtakes the first member of its slot at a line, and the plain write of the
        first member erases it.
@@ -137,7 +143,7 @@ Review of the reset and timing changes
      - A written bit per line per slot. The first arrival writes plainly, and later ones
        accumulate.
      - bench run mix with unequal lane pace, r4
-     - in RTL, not run yet
+     - mix and r4 pass
    * - C3
      - ``core_rst_n`` alone clears the credit count that the back-end still holds, so the
        FIFO overflows or the lane hangs.
@@ -145,7 +151,7 @@ Review of the reset and timing changes
      - Only ``laneN_rst_n`` clears FIFO pointers and credits. The FIFO keeps capturing during
        a core reset, and the old beats are drained, discarded and credited afterwards.
      - bench runs resets, reset_min
-     - in RTL, not run yet
+     - resets and reset_min pass
    * - C4
      - A lane reset asserts asynchronously into core-side registers, and the write pointer
        clears while the core reads it.
@@ -153,7 +159,7 @@ Review of the reset and timing changes
      - Core-side lane reset synchronized on assert and release. Write pointer cleared after a
        handshake with the read side.
      - bench run reset_min, sign-off crossings check
-     - in RTL, not run yet
+     - reset_min passes. The crossings check has not been run.
    * - C5
      - Macro clocks 50 ps early use up most of the 60 ps skew, and the plan charges the cost
        to the read path, which in fact gains from it.
@@ -161,4 +167,6 @@ Review of the reset and timing changes
      - Offset of about 20 ps within the skew limit, delay cells at the macro inputs, both
        charged to the address and write-data paths
      - clock tree skew report, sign-off hold at FF
-     - not built yet
+     - The lead spans 70.7 ps, from a 28.5 ps lag to a 42.2 ps lead at SS (final-4), and
+       is not held near 20 ps. Sign-off hold in ``func`` passes at SS and FF (final-4,
+       final-5).

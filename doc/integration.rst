@@ -5,11 +5,19 @@ The engine is one flat hard block, ``cre``, in ASAP7 at 1.44 GHz. All signal pin
 west edge in the neighbours' frozen order, and the clock, reset and scan pins lie on the south
 edge. The ports and their formats are specified in the interface description.
 
+Outline and pins
+----------------
+
+The die is 246.40 um wide and 294.84 um high (run final-5). The outline follows the cell area of
+each synthesis at 62% utilization and can change with the netlist. The pin order file
+``flow/pin_order.txt`` lists one port bit per line under its edge, the west edge north to
+south in the frozen order.
+
 Hand-off views
 --------------
 
-The views are built by make from the routed database of a clean checkout. These targets are
-added with the flow, and no view has been built yet.
+The views are built by make from the routed database of a clean checkout. The LEF and
+Liberty views have no target yet.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +40,7 @@ added with the flow, and no view has been built yet.
      - ``constraints/cre_func.sdc`` and ``constraints/cre_shift.sdc``, which both include
        ``constraints/cre_common.sdc``. Each exception carries its reason.
    * - Pin order
-     - ``flow/pin_order.txt``, west edge north to south, as frozen with the neighbours
+     - ``flow/pin_order.txt`` (see Outline and pins)
    * - Lane table
      - Clock spread, skew span, setup and hold margin per lane at SS and FF, from the routed
        design
@@ -75,25 +83,31 @@ packets in flight as lost. After any reset the back-end receives a flush command
 affected lane and must answer it after the last beat of all transfers that it owed before the
 reset.
 
+A command for lane N can still be accepted up to four core edges after ``laneN_rst_n`` falls,
+while the reset crosses its synchronizer. It goes out ahead of the flush and its unit fails. As
+for every earlier command, its completion must not follow the flush answer.
+
 Credit interface
 ----------------
 
-Each ``laneN_credit[3:0]`` is a Gray count launched from ``core_clk`` registers with no logic
-after them. It arrives at the pins at most 300 ps after the register clock, and its four bits
-within 100 ps of each other. The back-end samples it in its own clock domain through a
-synchronizer. The credit loop of the specification assumes a two-flop synchronizer and a
-one-cycle send decision in the back-end, which leaves 5.9 lane cycles of slack at full rate.
-Each further synchronizer stage in the back-end uses one lane cycle of that slack.
+Each ``laneN_credit[3:0]`` is a Gray count driven from the inverted outputs of ``core_clk``
+flops, which hold the count inverted, through the port buffers alone. It arrives at the pins
+at most 300 ps after the register clock, and its four bits within 100 ps of each other. The
+back-end samples it in its own clock domain through a synchronizer. The credit loop of the
+specification assumes a two-flop synchronizer and a one-cycle send decision in the back-end,
+which leaves 5.9 lane cycles of slack at full rate. Each further synchronizer stage in the
+back-end uses one lane cycle of that slack.
 
 Scan
 ----
 
-The block has 16 scan chains of equal length from ``scan_in[i]`` to ``scan_out[i]``, shifted
-by ``scan_clk`` with ``scan_mode`` and ``scan_en`` high. Chains that cross clock roots do so
-through lockup latches. The reset synchronizers are left out of the chains and are bypassed
-while ``scan_mode`` is high, so the reset ports control the resets directly in test. The
-macros are disabled while ``scan_en`` is high. In shift all ports are held to 0 to 3.0 ns of
-the 10 ns scan clock. Only the functional and shift modes are constrained.
+The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, shifted by ``scan_clk``
+with ``scan_mode`` and ``scan_en`` high. In final-5 they hold 1,635 or 1,636 registers each,
+and four lockup latches join the chains where they cross clock roots. The reset
+synchronizers are left out of the chains and are bypassed while ``scan_mode`` is high, so the
+reset ports control the resets directly in test. The macros are disabled while ``scan_en`` is
+high. In shift all ports are held to 0 to 3.0 ns of the 10 ns scan clock. Only the functional
+and shift modes are constrained.
 
 Power
 -----
@@ -110,6 +124,6 @@ its own drop to the block's supply connections within the remainder.
 Status
 ------
 
-Sign-off has not passed. The figures of the latest runs, and the misses still pending, are
-kept in ``runs/`` and in ``signoff/pending``, and the README gives the targets against the
+Sign-off has not passed yet. The latest routed run, final-5, misses hold in ``shift``. For the
+verdict of the whole sign-off run, see ``runs/``. The README gives the targets against the
 measured results.

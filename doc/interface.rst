@@ -50,7 +50,8 @@ Port                         Width  Dir  Clock         Timing budget
 ===========================  =====  ===  ============  =================================================
 
 Lane data is SDR and is captured on the rising edge of ``rx_clkN`` after the one that launched
-it. The bits of one ``laneN_credit`` count arrive at the pins within 100 ps of each other.
+it. Each ``laneN_credit`` bit comes straight from a flop that holds it inverted, and the bits
+of one count arrive at the pins within 100 ps of each other.
 ``laneN_rst_n`` also resets the back-end's credit receiver of lane N.
 
 In shift mode all inputs and outputs are held to 0 to 3.0 ns of the 10 ns scan clock. The
@@ -155,7 +156,7 @@ them are ignored. The reset values apply after ``core_rst_n``.
      - RO
      - [7:0] free reorder blocks, [15:8] free tracker entries, [19:16] busy page slots (bit
        16 is slot 0), [23:20] flush pending (bit 20 is lane 0)
-     - 128 blocks, ``TRACKER_ENTRIES`` entries, no slot, 0xF
+     - 128 blocks, 64 entries (``TRACKER_ENTRIES``), no slot, 0xF
    * - 0x10 to 0x17
      - ``FAILED0`` to ``FAILED7``
      - RW
@@ -247,7 +248,9 @@ differs from the credit count that it has synchronized. At most 15 beats are the
 outstanding, and the 16-entry FIFO of the lane cannot overflow. Both counts start at zero
 under the lane reset. After the lane reset ends and the core sees the lane side out of reset,
 the credit count steps once per core cycle until it has granted 15 credits, and then once for
-each FIFO entry read.
+each FIFO entry read. For up to three core edges after ``laneN_rst_n`` falls, before the core
+sees the reset, the count can still step. The back-end's credit receiver is then already in
+reset and ignores these steps.
 
 Return
 ------
@@ -312,15 +315,16 @@ says that the order is free, a checker must accept any order.
      - The order is free. The return port restores host order.
    * - Commands to different lanes
      - The order is free, except that the flush of a lane precedes any other command to
-       that lane after its reset.
+       that lane that is accepted after the core has seen its reset.
 
 Resets
 ------
 
 Both resets are active low and asynchronous, and each is synchronized inside the engine. No
-port accepts a transfer while the logic behind it is in reset. During ``core_rst_n``,
-``req_ready``, ``cmd_valid`` and ``ret_valid`` are low and no credit is granted. During
-``laneN_rst_n``, lane N grants no credit and ignores its inputs.
+port accepts a transfer while the logic behind it is in reset. ``req_ready``, ``cmd_valid`` and
+``ret_valid`` fall with ``core_rst_n`` itself and stay low during the core reset, so no port
+accepts a transfer in its first cycle, and no credit is granted. During ``laneN_rst_n``, lane N
+ignores its inputs and, once the core has seen the reset, grants no credit.
 
 .. list-table::
    :header-rows: 1
@@ -363,17 +367,23 @@ that lane is marked failed and completes in host order as a failed unit. The cre
 rises again only after the core sees the lane side out of reset. Other lanes and the request,
 command and return ports keep working.
 
+The core sees ``laneN_rst_n`` through a two-flop synchronizer on ``core_clk``. A command for
+lane N can therefore still be accepted up to four core edges after ``laneN_rst_n`` falls, and
+it is sent ahead of the lane's flush. Such a command counts as issued before the reset, and its
+unit, or the page slot of a member read, fails.
+
 Each unit records the reset count of its lane when it is issued. A unit whose lane has been
 reset 16 times while it waits is outside the specification.
 
 Flush barrier
 ~~~~~~~~~~~~~
 
-After ``laneN_rst_n``, lane N has a flush pending (``STATUS`` bit 20 + N), and after
-``core_rst_n`` every lane has one. The engine sends a flush command for the lane before any
-other command to it, and sends no other command to it until the flush answer arrives. Beats
-that arrive on the lane before the answer are discarded, and their credits are returned.
-Failed blocks and page slots of the lane are withheld until the answer.
+After ``laneN_rst_n``, lane N has a flush to send and a flush pending (``STATUS`` bit
+20 + N), and after ``core_rst_n`` every lane has both. The engine sends a flush command for the
+lane before any other command that it accepts after the core has seen the reset, and sends no
+other command to the lane until the flush has been sent and a flush answer has arrived. Beats
+that arrive on the lane while the flush is pending are discarded, and their credits are
+returned. Failed blocks and page slots of the lane are withheld until the answer.
 
 The back-end must keep the following rules for each lane.
 
@@ -381,6 +391,11 @@ The back-end must keep the following rules for each lane.
   precedes every completion of a command issued later.
 * A transfer that a lane reset cuts off is never resumed.
 
-The engine drops a flush answer that arrives while a flush for the lane is still to be sent,
-or while no flush is pending. Such an answer belongs to an earlier flush, as after a core
-reset that follows a lane reset, or after two resets of one lane.
+Any flush answer clears the lane's flush pending state, and an answer that arrives with none
+pending has no effect. After a core reset that follows a lane reset, or after two resets of one
+lane, the answer to the earlier flush can arrive while the newer flush is still to be sent. It
+then clears the pending state, and ``STATUS`` shows none, but the lane receives no command
+until the newer flush has been sent. The lane then opens without waiting for the newer answer,
+which arrives with none pending. The lane receives no command between the two flushes, so with
+a back-end that keeps the rules above no completion of an earlier command follows the earlier
+answer.

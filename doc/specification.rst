@@ -24,7 +24,8 @@ Units and data flow
    * - Lane receiver (4)
      - ``cre_lane_rx``
      - 144-bit capture bank on ``rx_clkN``, 16-entry elastic FIFO with Gray pointers and
-       two-flop synchronizers, credit counter, line assembler with two line buffers
+       two-flop synchronizers, credit counter, line assembler with a line buffer and a line
+       output register
    * - Request decoder
      - ``cre_request``
      - Request skid buffer, configuration registers and acknowledgements, host read decode
@@ -44,7 +45,7 @@ Units and data flow
    * - Return streamer
      - ``cre_streamer``
      - Walks the return queue in host order, selects the group, inserts acknowledgements,
-       drives ``ret_*`` through an output queue
+       drives ``ret_*`` through a three-entry queue, a skid register and the port register
 
 SRAMs, clock gates, clock multiplexers and synchronizers are used only through the wrappers
 ``cre_sram_256x64``, ``cre_sram_64x28``, ``cre_clock_gate``, ``cre_clock_mux``, ``cre_sync``
@@ -57,7 +58,7 @@ failed-plane entries and carves it into one unit per sector. The splitter takes 
 the free list for each unit and appends it to the return queue in host order, so each unit
 owns its buffer space from command to return and the buffer cannot deadlock. A sub-read also
 takes a tracker entry. Healthy units take none, so the entry count bounds the outstanding
-sub-reads and not the return rate. A unit read or soft-decode read is issued as one command.
+sub-reads only, not the return rate. A unit read or soft-decode read is issued as one command.
 A rebuild sub-read takes or joins a page slot, whose member page reads the splitter issues
 separately.
 
@@ -123,9 +124,21 @@ write, and forwards the word being written to a following member line of the sam
 Sub-read tracker
 ----------------
 
-The tracker holds ``TRACKER_ENTRIES`` entries (planned 128, allowed 32 to 128), each with a
-block pointer, lane, kind, page slot and sector, and valid, due and failed bits. The entries
-are arranged in groups of 16, and every input is copied once per group before the compare.
+The tracker holds ``TRACKER_ENTRIES`` entries, each with a block pointer, lane, kind, page slot
+and sector, and valid, due and failed bits. The entries are arranged in groups of 16, and every
+input is copied once per group before the compare. The entry count is 64, chosen within the
+allowed 32 to 128 from trial syntheses of the whole block. It bounds the outstanding sub-reads
+only, because healthy units take no entry.
+
+=======  ======================================
+Entries  Cells with the 44 macros, trial synthesis
+=======  ======================================
+32       77,388
+64       78,977
+128      85,822
+=======  ======================================
+
+The synthesis of the RTL as it now stands gives 79,168 cells at 64 entries.
 
 .. list-table::
    :header-rows: 1
@@ -135,9 +148,10 @@ are arranged in groups of 16, and every input is copied once per group before th
      - Cycles
      - Work
    * - Allocation
-     - 1
-     - The lowest entry that the search found free is written. The search is registered in
-       two stages, so the next allocation waits two further cycles for it to see the new
+     - 2
+     - The carve loads the allocation register with the lowest entry that the search found
+       free, and the entry is written from it in the next cycle. The search is registered in
+       two stages, so the next allocation waits three settle cycles for it to see the new
        table.
    * - Unit completion
      - 3
@@ -154,6 +168,7 @@ are arranged in groups of 16, and every input is copied once per group before th
    * - Lane abort
      - 2
      - The abort is registered, and the plain and soft-decode entries of the lane are freed.
+       Such an entry written in that cycle is written free.
 
 The tracker has the following stalls.
 
@@ -161,24 +176,24 @@ The tracker has the following stalls.
   outputs are both empty. At most one sub-read leaves every three cycles, so a slot event
   with k waiting entries releases them over at least 3k cycles. Unit completions are matched
   meanwhile.
-* After an allocation the tracker is not ready for two cycles, so sub-reads are carved at
-  most once every three cycles. An entry freed in one cycle can be allocated from the third
+* After an allocation the tracker is not ready for three cycles, so sub-reads are carved at
+  most once every four cycles. An entry freed in one cycle can be allocated from the third
   cycle after it. Healthy units take no entry and are not slowed.
-* After the marking cycle of an event the tracker takes a new event, and the rebuild unit
-  presents its next event one cycle after the handshake, so events follow at most one every
-  four cycles.
+* After the marking cycle of an event the rebuild unit presents no event for one cycle, so
+  events are marked at most once every four cycles.
 
 A rebuild sub-read that joins a slot reads the slot's done and failed bits when its entry is
-allocated. If either is set, the entry is due at once, and otherwise it waits for the slot's
-event. Every join must be either in the event's match or due on entry. The rebuild unit sets
-the done or failed bit before it presents the event, and the tracker matches the event no
-earlier than two cycles after the bit is set. An entry allocated before the bit is set is
-therefore valid at the match, and an entry allocated later is due on entry.
+written, a cycle after the carve. If either is set, the entry is due at once, and otherwise it
+waits for the slot's event. Every join must be either in the event's match or due on entry. The
+rebuild unit sets the done or failed bit before it presents the event, and the tracker matches
+the event no earlier than two cycles after the bit is set. An entry written before the bit is
+set is therefore valid at the match, and an entry written later is due on entry.
 
-A slot is freed when it is done or failed, its join count is zero, all its member reads have
-been issued and none is outstanding, and no event or read-back of it is pending. A joined
-sub-read leaves the slot when its read-back has read the sector from the store, or when its
-failure has been accepted, so a slot is never freed and reused while a read-back reads it.
+The rebuild unit counts a join in the cycle after the carve. A slot is freed when it is done or
+failed, its join count is zero, all its member reads have been issued and none is outstanding,
+and no event of it is pending. It is also kept while a read-back of it is active, while a join
+for it is held and while the carve's lookup hits it. A joined sub-read leaves the slot when the
+rebuild unit accepts its read-back, or when its failure has been accepted.
 
 Clocks and resets
 -----------------
@@ -225,7 +240,11 @@ Core reset alone
 
 ``core_rst_n`` clears the request decoder, the configuration, the splitter, the tracker, the
 rebuild unit, the reorder buffer and the streamer, and sets the flush pending state of all
-lanes. It does not clear a lane's FIFO pointers or credit count. The back-end's credit
+lanes. The reset synchronizer's output rises as soon as ``core_rst_n`` falls, and it gates
+``req_ready``, ``cmd_valid``, ``ret_valid`` and the credit steps. These therefore stop with
+``core_rst_n`` itself, and no port accepts a transfer in the first cycle of a reset.
+
+The core reset does not clear a lane's FIFO pointers or credit count. The back-end's credit
 receiver sees only the lane reset, so clearing the credit count under the core reset alone
 would break the count that both sides keep. During the core reset the FIFO keeps capturing
 the beats already credited and no further credit is granted. After the release these beats
@@ -243,17 +262,25 @@ the lane domain, and an acknowledgement returns through a synchronizer before th
 starts again. The read side therefore does not see the write pointer jump. The credit count then
 steps once per core cycle to grant 15 credits, and no beat can arrive before that.
 
+The core side sees ``laneN_rst_n`` through a two-flop synchronizer on ``core_clk``, up to three
+core edges after the fall. The credit count can still step at those edges, and the back-end's
+credit receiver, already in reset, ignores the steps. The splitter can still accept a command
+for the lane at those edges and at the next one, which ends the abort cycle, so up to four core
+edges after the fall. Such a command goes out ahead of the flush.
+
 Units in flight on a reset lane
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The abort increments the lane's 4-bit reset count and gives the lane a flush to send. The
-tracker frees the entries of plain and soft-decode sub-reads on the lane. The unit whose
-transfer was cut off is closed with the count of lines it received and marked in error. A unit
-on the lane that has received no line is failed when it reaches the head of the return queue,
-by comparing the reset count recorded when it was sent with the current one. A page slot with
-a member outstanding on the lane fails, and its rebuild sub-reads fail with it. Failed units
-are returned in host order with their missing lines as zeros and the error bit on the last
-line.
+The abort increments the lane's 4-bit reset count and gives the lane a flush to send. A
+command accepted before the abort takes effect counts as issued before the reset and fails like
+the others, because its unit has recorded the old reset count and its member read is
+outstanding on the lane or issued in the abort cycle. The tracker frees the entries of plain
+and soft-decode sub-reads on the lane. The unit whose transfer was cut off is closed with the
+count of lines it received and marked in error. A unit on the lane that has received no line
+is failed when it reaches the head of the return queue, by comparing the reset count recorded
+when it was sent with the current one. A page slot with a member outstanding on the lane
+fails, and its rebuild sub-reads fail with it. Failed units are returned in host order with
+their missing lines as zeros and the error bit on the last line.
 
 A rebuild sub-read of a page whose slot has failed allocates a new slot and never joins the
 failed one, so a read issued after a reset is not failed by it. Each page has at most one live
@@ -264,18 +291,22 @@ Flush barrier
 
 A reset leaves the back-end free to complete transfers that it owed before the reset, and
 their tags may have been issued again. After each ``laneN_rst_n`` the lane therefore has a
-flush to send, and after ``core_rst_n`` every lane has one, because the back-end and the lane
-FIFOs keep the completions of commands that the core reset forgot. The splitter sends a flush
-command (tag 0xFF) on the lane before any other command to it, and the lane then has a flush
-pending until the answer. While a lane has a flush to send or pending, it receives no other
-command, and every beat on it except the flush answer is discarded.
+flush to send and a flush pending, and after ``core_rst_n`` every lane has both, because the
+back-end and the lane FIFOs keep the completions of commands that the core reset forgot. The
+splitter sends a flush command (tag 0xFF) on the lane before any other command that it accepts
+once the reset is seen. The flush to send is cleared when the flush command is accepted, and
+the flush pending when a flush answer arrives. While a lane has either, it receives no other
+command, and while it has a flush pending every beat on it except a flush answer is discarded.
 
 The flush is a barrier on its lane. The back-end sends the answer after every completion of a
 command issued earlier on that lane and before any completion of a command issued later, and a
-transfer that a lane reset cuts off is never resumed. An answer clears the flush pending only
-when the latest flush of the lane has been issued. An answer that arrives while a flush is
-still to be sent, or while no flush is pending, belongs to an earlier flush and is dropped.
-This happens after a core reset that follows a lane reset, and after two resets of one lane.
+transfer that a lane reset cuts off is never resumed. Any flush answer clears the lane's flush
+pending state, and an answer with none pending has no effect. After a core reset that follows a
+lane reset, or after two resets of one lane, the answer to the earlier flush can arrive while
+the newer flush is still to be sent. It clears the pending state, but the lane stays closed
+until the newer flush is sent, and the newer answer later arrives with none pending. The lane
+has received no command since the earlier flush, so no completion of an earlier command can
+follow that answer. The model run ``messages_any_answer`` checks this rule.
 
 A member read on a reset lane stays outstanding until it completes or the lane's flush answer
 arrives, so its slot and tag are not reused before then. The block of a failed unit is also
@@ -318,9 +349,9 @@ Modes
 -----
 
 ``func`` is the mission mode. ``shift`` holds ``scan_mode`` and ``scan_en`` at 1. Every
-register is then clocked by ``scan_clk`` and shifts through 16 chains of equal length from
-``scan_in[i]`` to ``scan_out[i]``. A chain that passes from one clock root to another does so
-through a lockup latch. The macros' chip enables are held low while ``scan_en`` is high, and
+register is then clocked by ``scan_clk`` and shifts through 16 chains of equal length (within
+one register) from ``scan_in[i]`` to ``scan_out[i]``. A chain that passes from one clock root
+to another does so through a lockup latch. The macros' chip enables are held low while ``scan_en`` is high, and
 the test enable of each clock gate is ``scan_en``.
 
 The flow's constraints set only ``scan_mode`` by case analysis and leave ``scan_en`` free. With
@@ -335,22 +366,28 @@ Pass-through
 ~~~~~~~~~~~~
 
 A healthy unit that is next in order has its first 64 bytes at the return pins within 14 core
-cycles of the lane edge that captures their last beat. The count below gives 11.6 cycles.
+cycles of the lane edge that captures their last beat. The count below gives at most 12.6
+cycles, of which one is a synchronizer edge lost to metastability. The testbench measures 11.0
+to 11.8 cycles over its twelve runs (commit 298747d).
 
 =========================================================  ===========
 Step                                                       Core cycles
 =========================================================  ===========
 FIFO write and write-pointer update on the next lane edge  1.6
-Wait for a core edge, two-flop synchronizer                3
-FIFO read into the assembler                               1
-Tag match, block pointer                                   1
-Line write into the reorder macro                          1
-Fill state seen by the streamer                            1
-Streamer read address                                      1
-Macro read, group select, return register                  1
-Output register at the pins                                1
-Total, against 14                                          11.6
+Wait for a core edge, two-flop synchronizer, lost edge     3
+FIFO read into the beat register                           1
+Line closed into the line output register                  1
+Write registers of the reorder group                       1
+Macro write, fill count seen at the head of the queue      1
+Streamer read address register                             1
+Macro read                                                 1
+Group select into the return register                      1
+Port register at the pins                                  1
+Total, against 14                                          12.6
 =========================================================  ===========
+
+With the port idle the return queue and the skid register are empty, and the line passes from
+the return register straight into the port register.
 
 Credit loop
 ~~~~~~~~~~~
@@ -365,7 +402,7 @@ Step                                                        Lane cycles  Core cy
 Beat launched, captured, written into the FIFO              2
 Write pointer synchronized into the core (wait, two flops)               3
 Entry read, credit owed                                                  1
-Credit count register updated                                            1
+Credit count flops updated, which drive the pins                         1
 Credit synchronized in the back-end (wait, two flops)       3
 Next beat launched                                          1
 Round trip (6 lane cycles and 5 core cycles, 10.1 ns)       9.1          14.6
@@ -384,10 +421,10 @@ Four lanes bring 4 x 16 bytes per lane cycle, which is 40 bytes per core cycle. 
 its 512-byte block from its command to the return of its last line, so the 64 KiB buffer
 covers 65,536 / 40 = 1,638 core cycles (1.14 us) from command to return at full rate. Full rate
 therefore needs a back-end latency, from command to last beat, below 1.14 us less the
-pass-through. A sub-read also holds a tracker entry for that time. At 32 entries the
-sub-reads alone cover 16 KiB, which the return path empties in 410 core cycles, so with
-32 entries a workload of sub-reads alone reaches full rate only if the back-end answers
-within that time. Healthy traffic is not limited by the entries.
+pass-through. A sub-read also holds a tracker entry for that time. The 64 entries cover
+32 KiB of sub-reads, which the return path empties in 819 core cycles (0.57 us), so a workload
+of sub-reads alone reaches full rate only if the back-end answers within that time. Healthy
+traffic is not limited by the entries.
 
 Rebuild intake
 ~~~~~~~~~~~~~~
@@ -425,10 +462,11 @@ The macros have a typical view only and carry a 10% derate, so the reorder read 
      - 694 - 21 - 240 = 433 ps for the 4:1 group select, wire and register setup. The select
        and the return register bits sit beside the macros that feed them.
    * - Macro inputs
-     - The macros need 50 ps of hold (55 ps derated). Their clock pins are placed about
+     - The macros need 50 ps of hold (55 ps derated). Their clock pins are aimed about
        20 ps ahead of the registers that drive them, within the 60 ps skew limit, and delay
        cells on the address and write-data paths provide the rest. Both costs are charged to
-       the setup of those paths. The read path gains the 20 ps and does not count on it.
+       the setup of those paths. The read path does not count on the lead. The lead reached
+       in layout is given under Layout.
    * - Tracker match
      - The completion tag is registered and copied per group of 16 entries before the
        compare, so each copy drives 16 comparators.
@@ -439,7 +477,8 @@ The macros have a typical view only and carry a 10% derate, so the reorder read 
    * - Lane FIFO read
      - 16:1 read multiplexer into a core register
    * - Core ports
-     - Every ``*_ready`` input and ``*_valid`` output passes through a skid register
+     - Every ``*_ready`` input and ``*_valid`` output passes through a skid register.
+       ``ret_ready`` loads only the port register and the two valid flags.
    * - Lane capture
      - Setup slack is 1,111 - 560 - 33 = 518 ps less the flop setup and less d, and hold
        slack is 420 - 8 = 412 ps less the flop hold and plus d, where d is the data pin-to-D
@@ -456,20 +495,20 @@ The core is a rectangle with the west edge (height) to depth between 1:1 and 1.4
 1.2:1. Utilization counts standard cells and macros over the core area and starts at 62%, so
 the core area is (macro area + cell area) / 0.62. The estimate of this plan is 40 x 702 um2 +
 4 x 88 um2 = 28,400 um2 of macros and about 16,000 um2 of cells, which gives
-44,400 / 0.62 = 71,600 um2, or about 293 um high by 244 um deep at 1.2:1. The figures of the
-first synthesis replace this estimate and are kept in the run record.
+44,400 / 0.62 = 71,600 um2, or about 293 um high by 244 um deep at 1.2:1. The flow computes the
+core from the synthesized netlist in the same way, and the section Layout gives the result.
 
 * A band along the west edge holds each lane's capture bank beside its pins, the credit
   registers, and the command, request and return port registers.
-* The south part, from the south edge to about 165 um, holds the 32 reorder macros as eight
-  bit slices in four rows of facing slice pairs, from about 10 um to 180 um east. Slice k
-  holds macro k of each group (bits 64k to 64k+63) with its 4:1 group select and 64 return
-  register bits in the channel between its macros, so no select path crosses the array. The
-  return pins spread along the array's west side.
+* The south part, from the south edge to about 170 um, holds the 32 reorder macros as eight
+  bit slices in two rows of four, from 10 um to about 192 um east of the core edge. Slice k
+  holds macro k of each group (bits 64k to 64k+63) as a block of two facing pairs, with its
+  4:1 group select and 64 return register bits in the 12 um channel between them, so no
+  select path crosses the array. The return pins spread along the array's west side.
 * East of the array lie the tracker, the splitter, the request decoder and the descriptor
   macros. Only the command and request skid registers sit in the west band by their pins.
 * The north part holds the lane FIFOs east of their capture banks, then the eight rebuild
-  macros.
+  macros as two blocks of four in the north-east corner.
 
 Macro pins face the logic they serve, with routing channels at each pin edge. The pin order on
 the west edge is frozen, and the floorplan sets the span of each interface so that the return
@@ -481,9 +520,11 @@ Clocking
 
 The core clock is a designed structure, because a stock tree misses the 380 ps insertion
 target at this size. Its root multiplexer on the south edge feeds a trunk and balanced
-branches built by script. The macro clock pins are hung on this tree about 20 ps ahead of
-their input registers. Each lane clock is a short balanced spine from its pin through its
-root multiplexer to its capture bank, within 150 ps and a 25 ps spread.
+branches built by script, with the trunk and branches as lines of buffers at most 150 um
+apart. The taps are evened out by the middle of their registers' arrivals, and each macro clock
+pin is then joined, through a buffer of its own, to a net of the register tree that arrives
+about 20 ps ahead of its input registers. Each lane clock is a short balanced spine from its
+pin through its root multiplexer to its capture bank, within 150 ps and a 25 ps spread.
 
 Power
 ~~~~~
@@ -493,80 +534,75 @@ M5 and above reach their M4 supply pins. Static IR drop must stay within 2.5% pe
 workload's power, with 2.0 mW for each 256x64 macro and 0.4 mW for each 64x28 macro, which is
 40 x 2.0 + 4 x 0.4 = 81.6 mW for the macros.
 
+Layout
+~~~~~~
+
+The figures come from the layout runs in ``runs/``, named by their records.
+
+=========================  ==========================================================  =======
+Item                       Result                                                      Run
+=========================  ==========================================================  =======
+Die                        246.40 x 294.84 um                                          final-5
+Core                       242.08 x 290.52 um (70,330 um2), west edge to depth 1.20    final-5
+Utilization                62% at the floorplan, 67% routed (47,068 um2)               final-5
+Reorder array              x 12.16 to 193.92 um, y 2.16 to 172.32 um from the die      final-5
+                           origin
+``core_clk`` registers     305.2 to 360.2 ps at SS, spread 55.0 ps                     final-5
+Capture banks              latest 123.7 ps, spread at most 3.9 ps, at SS               final-5
+``core_clk`` at FF         259.2 ps latest, spread 48.0 ps                             final-4
+Capture banks at FF        latest 76.2 ps, spread at most 4.5 ps                       final-4
+Macro lead                 -28.5 to 42.2 ps at SS, -33.6 to 30.1 ps at FF              final-4
+Scan chains                16 chains of 1,635 or 1,636 registers, four lockup latches  final-5
+=========================  ==========================================================  =======
+
+The macro lead is the time by which a macro clock pin is ahead of its input registers. It
+spans 70.7 ps at SS instead of sitting near 20 ps, and the macro input hold rests on the delay
+cells. Sign-off hold in ``func`` passes at SS and FF (final-4, final-5). The FIFO registers
+behind their clock gates are clocked up to 170 ps after the capture bank, and the
+capture-to-FIFO paths take most of the hold delay cells (final-4). The capture registers are
+held to an 8 um band beside their lane's pins. The placer draws the tracker, the splitter and
+the request decoder north towards the lanes rather than east of the array (place-4).
+
 Protocol models
 ---------------
 
 The rules of the flush barrier and of the page slots were found and checked with two Murphi
 models in ``model/``, which ``make model`` runs with rumur. Each run fails on an error, a
-deadlock, a liveness violation or a time-out of 300 s. The target also runs variants with one
-rule of the design changed by a switch, five of which must report a counterexample and one of
-which must pass. The runs are not part of CI. The results below are those recorded in the
-section Results of *Protocol models*, the README of ``model/``. A run that reports a
-counterexample stops at its first error, so its state count covers only the states explored
-until then.
+deadlock or a time-out of 300 s. The target also runs variants with one rule of the design
+changed by a switch, seven of which must report a counterexample and three of which must pass.
+The runs are not part of CI. The results below are those recorded in the section Results of
+*Protocol models*, the README of ``model/``. A run that reports a counterexample stops at its
+first error, so its state count covers only the states explored until then.
 
 The message model follows host reads, commands, lane completions, lane and core resets,
 flushes and back-end errors as atomic messages, with 2 lanes, 3 reorder blocks, 2 tracker
 entries, 2 page slots, a stripe of width 3 and 4 units in 2 host reads. It leaves out the eight
 lines of a unit, the XOR data, the command port and credits, configuration packets, the
 synchronizer delay of a lane reset and the wrap of the reset count, and it does not combine
-back-end errors with a core reset. The tracker model follows the match and update stages cycle
-by cycle, with 3 entries, 2 page slots and 5 sub-reads. It leaves out lane aborts, failed slots
-and the fail path, the length of a read-back and the free entry count. It models a one-cycle
-select and update with the join decided beside the event, not the timing given in the section
-Sub-read tracker, which was neither modelled nor simulated.
+back-end errors with a core reset. By default only an answer with no flush still to be sent
+clears the pending state, and ``ANY_ANSWER_CLEARS`` lets any answer clear it, as the RTL does.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 34 24 18 14 10
+The tracker model follows the tracker and the slot logic of the rebuild unit cycle by cycle,
+at the timing of the section Sub-read tracker, with 3 entries, 2 page slots, 5 sub-reads and
+one slot failure. It leaves out lane aborts, the member reads, the slot key compare, the length
+of a read-back, the groups of 16 and the free entry count. The run ``tracker_direct_write``
+checks the entry written in the carve cycle with two settle cycles and the join counted at once.
 
-   * - Run
-     - Design switch
-     - Result
-     - States
-     - Time
-   * - ``messages``
-     -
-     - no error
-     - 3,765,019
-     - 46 s
-   * - ``messages_errors``
-     -
-     - no error
-     - 6,737,822
-     - 85 s
-   * - ``messages_early_block_free``
-     - ``EARLY_BLOCK_FREE``
-     - no error
-     - 4,281,293
-     - 54 s
-   * - ``tracker``
-     -
-     - no error
-     - 124,024
-     - 5 s
-   * - ``messages_no_flush_barrier``
-     - ``NO_FLUSH_BARRIER``
-     - counterexample
-     - 835
-     - 0 s
-   * - ``messages_early_slot_free``
-     - ``EARLY_SLOT_FREE``
-     - counterexample
-     - 51,591
-     - 1 s
-   * - ``tracker_no_join_bypass``
-     - ``NO_JOIN_BYPASS``
-     - counterexample
-     - 153,418
-     - 10 s
-   * - ``tracker_no_done_state``
-     - ``NO_DONE_STATE``
-     - counterexample
-     - 137,872
-     - 10 s
-   * - ``tracker_leave_at_select``
-     - ``LEAVE_AT_SELECT``
-     - counterexample
-     - 81
-     - 0 s
+==================================  ====================================  ==============  =========  =====
+Run                                 Design switch                         Result          States     Time
+==================================  ====================================  ==============  =========  =====
+``messages``                                                              no error        3,765,019  46 s
+``messages_errors``                 ``ERRORS=1``, ``CORE_RESETS=0``       no error        6,737,822  88 s
+``messages_early_block_free``       ``EARLY_BLOCK_FREE``                  no error        4,281,293  62 s
+``messages_any_answer``             ``ANY_ANSWER_CLEARS``                 no error        3,777,382  50 s
+``tracker``                                                               no error        3,132,764  158 s
+``tracker_direct_write``            ``WRITE_STAGE=false``, ``SETTLE=2``,  no error        2,511,843  120 s
+                                    ``JOIN_STAGE=false``
+``messages_no_flush_barrier``       ``NO_FLUSH_BARRIER``                  counterexample  835        0 s
+``messages_early_slot_free``        ``EARLY_SLOT_FREE``                   counterexample  51,591     1 s
+``tracker_done_at_event``           ``DONE_AT_EVENT``                     counterexample  777,343    54 s
+``tracker_free_during_readback``    ``FREE_DURING_READBACK``              counterexample  2,448      0 s
+``tracker_leave_at_select``         ``LEAVE_AT_SELECT``                   counterexample  1,074      0 s
+``tracker_short_settle``            ``SETTLE=2``                          counterexample  56         0 s
+``tracker_no_lookup_hold``          ``NO_LOOKUP_HOLD``                    counterexample  5,313      0 s
+==================================  ====================================  ==============  =========  =====
