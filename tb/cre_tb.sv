@@ -23,6 +23,7 @@ module cre_tb;
   logic [15:0]  ret_tag;
   logic         ret_valid;
   logic         ret_ready;
+  logic         scan_mode = 1'b0;
   logic [15:0]  scan_out;
 
   // design under test
@@ -66,7 +67,7 @@ module cre_tb;
     .ret_valid(ret_valid),
     .ret_ready(ret_ready),
     .scan_clk(scan_clk),
-    .scan_mode(1'b0),
+    .scan_mode(scan_mode),
     .scan_en(1'b0),
     .scan_in(16'h0),
     .scan_out(scan_out)
@@ -114,6 +115,9 @@ module cre_tb;
   real rx_period_of[4];
   bit clocks_set = 0;
 
+  // functional clocks stop low while held, so that scan_clk alone reaches the logic
+  bit clocks_held = 0;
+
   initial begin
     real period;
     int seed;
@@ -138,11 +142,12 @@ module cre_tb;
     edge_count = 0;
     forever begin
       #(edge_count * core_period / 2.0 + core_period / 2.0 - $realtime);
-      if (!core_clk) begin
+      if (!core_clk && !clocks_held) begin
         last_core_edge = $realtime;
         next_core_edge = $realtime + core_period;
       end
-      core_clk = ~core_clk;
+      if (core_clk || !clocks_held)
+        core_clk = ~core_clk;
       edge_count++;
     end
   end
@@ -167,7 +172,8 @@ module cre_tb;
       #(rx_phase[k]);
       forever begin
         #(rx_phase[k] + (edge_count + 1) * rx_period_of[k] / 2.0 - $realtime);
-        rx_clk[k] = ~rx_clk[k];
+        if (rx_clk[k] || !clocks_held)
+          rx_clk[k] = ~rx_clk[k];
         edge_count++;
       end
     end
@@ -504,6 +510,39 @@ module cre_tb;
     rate = 64.0 * (lines_returned - lines) / (window_ns / core_period);
   endtask
 
+  // scan_mode with scan_en low, functional clocks stopped
+  localparam int SCAN_SETTLE_CYCLES = 60;
+
+  task automatic scan_clock_check();
+    wait_drain(20000.0);
+    clocks_held = 1;
+    #(2.0 * rx_period);
+    bench_armed = 0;
+    core_rst_n = 1'b0;
+    lane_rst_n = '0;
+    scan_mode = 1'b1;
+    repeat (12) @(posedge scan_clk);
+    #(scan_period / 4.0);
+    core_rst_n = 1'b1;
+    lane_rst_n = '1;
+    repeat (SCAN_SETTLE_CYCLES) @(posedge scan_clk);
+    #(scan_period / 4.0);
+    for (int k = 0; k < 4; k++)
+      if (lane_credit[k] !== 4'b1000)
+        fail($sformatf("lane %0d credit is %b after %0d scan_clk cycles out of reset in scan_mode, not 15 credits", k,
+                       lane_credit[k], SCAN_SETTLE_CYCLES));
+    if (req_ready !== 1'b1)
+      fail($sformatf("req_ready is %b after %0d scan_clk cycles out of reset in scan_mode", req_ready,
+                     SCAN_SETTLE_CYCLES));
+    core_rst_n = 1'b0;
+    lane_rst_n = '0;
+    repeat (4) @(posedge scan_clk);
+    #(scan_period / 4.0);
+    scan_mode = 1'b0;
+    clocks_held = 0;
+    note("scan_mode phase done, engine reset again");
+  endtask
+
   // runs
 
   task automatic run_workload();
@@ -550,6 +589,61 @@ module cre_tb;
                      tracker_entries));
     wait_drain(10000.0);
     subread_load(8000.0);
+
+    // the joins come in bursts of a few, so each fill starts them at another entry
+    for (int skip = 0; skip < 3; skip++)
+      tracker_fill(skip);
+  endtask
+
+  // every tracker entry on one held page slot
+  localparam real TRACKER_FILL_LIMIT_NS = 3000.0;
+
+  task automatic wait_taken(real limit_ns, string what);
+    real start;
+    start = $realtime;
+    while (request_queue.size() != 0 && $realtime - start < limit_ns)
+      core_cycles(1);
+    if (request_queue.size() != 0)
+      fail($sformatf("%s not taken within %0.0f ns, with tracker entries and blocks free", what, limit_ns));
+  endtask
+
+  task automatic tracker_fill(int skip);
+    page_t plane;
+    page_t address;
+    int reads;
+    int returned;
+    shuffle_channels = 0;
+    latency_min = 20;
+    latency_max = 40;
+    reads = (tracker_entries < REORDER_BLOCKS ? tracker_entries : REORDER_BLOCKS) / 8;
+    plane = random_page(0);
+    send_write(8'h10, failed_entry(1, 0, plane.die, plane.plane, 8'hff));
+    wait_queue(0);
+    address = fresh_page(0, plane.die, plane.plane);
+    hold_member_last = 1;
+    member_slot_seen = -1;
+    repeat (reads)
+      send_read(address, 0, 8);
+    wait_taken(TRACKER_FILL_LIMIT_NS, $sformatf("%0d rebuild sub-reads of one page", 8 * reads));
+
+    // status once the counts have settled
+    core_cycles(200);
+    status_expected_value = {8'h00, 4'h0, 4'h1 << (member_slot_seen < 0 ? 0 : member_slot_seen),
+                             8'(tracker_entries - 8 * reads), 8'(REORDER_BLOCKS - 8 * reads)};
+    status_expected_mask = 32'h00ff_ffff;
+    send_read_register(8'h03);
+    wait_taken(TRACKER_FILL_LIMIT_NS, "STATUS read behind them");
+    core_cycles(200);
+    hold_member_last = 0;
+
+    // one join per unit returned, so that a lower group turns due again while a higher one is part-way through
+    returned = units_returned + skip;
+    for (int late = 0; late < 8 * reads; late++) begin
+      wait (units_returned > returned);
+      returned = units_returned;
+      send_read(address, random_range(0, 7), 1);
+    end
+    wait_drain(30000.0);
   endtask
 
   // sub-reads on every lane, completed out of order, with rebuilds among them that hold their entries, so that
@@ -604,6 +698,21 @@ module cre_tb;
         fail($sformatf("lane %0d stalled %0d rx cycles without credit during member transfers", k,
                        member_stalls[k]));
     end
+    member_congestion();
+  endtask
+
+  // member lines on four lanes, more than the store takes
+  task automatic member_congestion();
+    page_t plane;
+    error_permille = 0;
+    send_write(8'h01, 32'd0);
+    send_write(8'h02, 32'd15);
+    plane = random_page(5);
+    send_write(8'h13, failed_entry(1, 5, plane.die, plane.plane, 8'hff));
+    wait_queue(0);
+    for (int count = 0; count < 6; count++)
+      send_read(fresh_page(5, plane.die, plane.plane), 0, 8);
+    wait_drain(30000.0);
   endtask
 
   task automatic run_backpressure();
@@ -649,6 +758,13 @@ module cre_tb;
         send_read(random_page(random_range(0, 15)), random_range(0, 7), random_range(1, 8));
       core_cycles(random_range(0, 40));
     end
+
+    // a stripe width of 1 is taken as 2
+    send_write(8'h01, 32'd1);
+    send_write(8'h10, failed_entry(1, int'(plane.channel), plane.die, plane.plane, 8'hff));
+    repeat (3)
+      send_read(on_plane(plane), random_range(0, 7), random_range(1, 8));
+    send_read_register(8'h01);
 
     // registers and error packets
     send_write(8'h02, 32'hffff_fff3);
@@ -794,6 +910,8 @@ module cre_tb;
 
   task automatic run_l2();
     real lane_ns[4];
+    scan_clock_check();
+    start_up(0);
     latency_min = 8;
     latency_max = 60;
     shuffle_channels = 1;
@@ -841,7 +959,7 @@ module cre_tb;
     wait_drain(40000.0);
   endtask
 
-  // joins around the completion event
+  // joins around the completion event, then around the slot's failure
   task automatic run_r4();
     page_t plane;
     latency_min = 20;
@@ -850,9 +968,16 @@ module cre_tb;
     send_write(8'h01, 32'd3);
     send_write(8'h10, failed_entry(1, 2, plane.die, plane.plane, 8'hff));
     wait_queue(0);
+    join_sweep(plane, 0);
+    join_sweep(plane, 1);
+  endtask
+
+  task automatic join_sweep(page_t plane, bit member_error);
     for (int offset = -12; offset <= 24; offset++) begin
       page_t address;
       address = fresh_page(2, plane.die, plane.plane);
+      if (member_error)
+        forced_member_errors[member_page(address, 0)] = 1;
       hold_member_last = 1;
       send_read(address, random_range(0, 7), 1);
       wait (lane_holding[0] && lane_holding[1]);

@@ -87,6 +87,9 @@ package cre_tb_pkg;
   int tracker_entries = -1;
   int status_entries_expected = -1;
   bit status_quiescent = 0;
+  logic [31:0] status_expected_value = '0;
+  logic [31:0] status_expected_mask = '0;
+  int member_slot_seen = -1;
 
   // expected return stream
   item_t items[$];
@@ -218,7 +221,11 @@ package cre_tb_pkg;
   endfunction
 
   // the back-end reports an uncorrectable read for a fixed set of addresses
+  bit forced_member_errors[page_t];
+
   function automatic bit backend_error(page_t address, logic [2:0] sector, bit member);
+    if (member && forced_member_errors.exists(address))
+      return 1;
     if (error_permille == 0)
       return 0;
     return int'(pattern_word(address, sector, member ? 127 : 126) % 1000) < error_permille;
@@ -400,6 +407,10 @@ package cre_tb_pkg;
             end else begin
               item.learn_entries = 1;
             end
+          end else if (status_expected_mask != '0) begin
+            item.ack_value = status_expected_value;
+            item.ack_mask = status_expected_mask;
+            status_expected_mask = '0;
           end else if (status_entries_expected >= 0) begin
             item.ack_value[15:8] = 8'(status_entries_expected);
             item.ack_mask[15:8] = 8'hff;
@@ -579,6 +590,7 @@ package cre_tb_pkg;
       fail($sformatf("member command tag %02h is not {1, slot, 0, member 0 to 14}", tag));
     if (sector != 3'd0)
       fail($sformatf("member command for %s has sector %0d", page_text(address), sector));
+    member_slot_seen = int'(tag[6:5]);
     key = address;
     key.channel = 4'((int'(address.channel) + 15 - member) % 16);
     if (rebuild_widths.exists(key)) begin
