@@ -23,7 +23,7 @@ all: place
 
 # sign-off groups that need only the sources
 function:
-	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # constraints and taps of the placed design
 early: place
