@@ -1,17 +1,34 @@
 FLOW_DIR := $(BUILD)/flow
 NETLIST ?= $(BUILD)/synth/cre.v
+PYTHON_EXE ?= python3
 export FLOW_HOME
 
 FLOW_CONSTRAINTS := constraints/cre_func.sdc constraints/cre_common.sdc
-FLOORPLAN_INPUTS := $(NETLIST) $(FLOW_CONSTRAINTS) flow/settings.tcl flow/floorplan.tcl flow/scan.tcl \
-  flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/pin_order.txt tools/pnr.mk
-PLACE_INPUTS := $(FLOW_DIR)/floorplan.odb $(FLOW_CONSTRAINTS) flow/settings.tcl flow/placement.tcl tools/pnr.mk
+FLOW_SETTINGS := $(FLOW_CONSTRAINTS) flow/settings.tcl tools/pnr.mk
+FLOORPLAN_INPUTS := $(NETLIST) $(FLOW_SETTINGS) flow/floorplan.tcl flow/scan.tcl flow/macros.tcl flow/pins.tcl \
+  flow/pdn.tcl flow/pin_order.txt
+PLACE_INPUTS := $(FLOW_DIR)/floorplan.odb $(FLOW_SETTINGS) flow/placement.tcl
+STITCH_INPUTS := $(FLOW_DIR)/place.odb $(FLOW_SETTINGS) flow/stitch.tcl
+CTS_INPUTS := $(FLOW_DIR)/scan.odb $(FLOW_SETTINGS) flow/clock.tcl
+SHIFT_INPUTS := $(FLOW_DIR)/cts.odb $(FLOW_SETTINGS) constraints/cre_shift.sdc flow/shift.tcl
+GROUTE_INPUTS := $(FLOW_DIR)/shift.odb $(FLOW_SETTINGS) flow/groute.tcl
+ROUTE_INPUTS := $(FLOW_DIR)/groute.odb $(FLOW_SETTINGS) flow/route.tcl
+SHIFT_ECO_INPUTS := $(FLOW_DIR)/route.odb $(FLOW_SETTINGS) constraints/cre_shift.sdc flow/shift_eco.tcl
+FINAL_INPUTS := $(FLOW_DIR)/shift_eco.odb $(FLOW_SETTINGS) flow/eco.tcl
 
-.PHONY: floorplan place picture check FORCE
+.PHONY: floorplan place stitch cts shift groute route shift_eco final gds picture check FORCE
 
 floorplan: $(FLOW_DIR)/floorplan.odb
 place: $(FLOW_DIR)/place.odb
-picture: $(FLOW_DIR)/place.png
+stitch: $(FLOW_DIR)/scan.odb
+cts: $(FLOW_DIR)/cts.odb
+shift: $(FLOW_DIR)/shift.odb
+groute: $(FLOW_DIR)/groute.odb
+route: $(FLOW_DIR)/route.odb
+shift_eco: $(FLOW_DIR)/shift_eco.odb
+final: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
+gds: $(FLOW_DIR)/final.gds
+picture: $(FLOW_DIR)/place.png $(FLOW_DIR)/final.png
 
 # A stage reruns when the content of its inputs changes, not their time: the sum file is rewritten
 # only when a hash differs.
@@ -21,21 +38,62 @@ define content_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(FLOW_DIR)/floorplan.sum: $(FLOORPLAN_INPUTS) FORCE
+$(FLOW_DIR)/%.sum: FORCE
 	$(content_sum)
 
-$(FLOW_DIR)/place.sum: $(PLACE_INPUTS) FORCE
-	$(content_sum)
+$(FLOW_DIR)/floorplan.sum: $(FLOORPLAN_INPUTS)
+$(FLOW_DIR)/place.sum: $(PLACE_INPUTS)
+$(FLOW_DIR)/scan.sum: $(STITCH_INPUTS)
+$(FLOW_DIR)/cts.sum: $(CTS_INPUTS)
+$(FLOW_DIR)/shift.sum: $(SHIFT_INPUTS)
+$(FLOW_DIR)/groute.sum: $(GROUTE_INPUTS)
+$(FLOW_DIR)/route.sum: $(ROUTE_INPUTS)
+$(FLOW_DIR)/shift_eco.sum: $(SHIFT_ECO_INPUTS)
+$(FLOW_DIR)/final.sum: $(FINAL_INPUTS)
+
+# stage SCRIPT NAME: runs the script and keeps its log beside the database
+define stage
+	RESULTS=$(FLOW_DIR) NETLIST=$(NETLIST) $(PNR) $(1) 2>&1 | tee $(FLOW_DIR)/$(2).log
+endef
 
 $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/floorplan.def &: $(FLOW_DIR)/floorplan.sum
-	RESULTS=$(FLOW_DIR) NETLIST=$(NETLIST) $(PNR) flow/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/floorplan.log
+	$(call stage,flow/floorplan.tcl,floorplan)
 
 $(FLOW_DIR)/place.odb $(FLOW_DIR)/place.def &: $(FLOW_DIR)/place.sum
-	RESULTS=$(FLOW_DIR) $(PNR) flow/placement.tcl 2>&1 | tee $(FLOW_DIR)/place.log
+	$(call stage,flow/placement.tcl,place)
+
+$(FLOW_DIR)/scan.odb $(FLOW_DIR)/scan.def $(FLOW_DIR)/chains.txt &: $(FLOW_DIR)/scan.sum
+	$(call stage,flow/stitch.tcl,scan)
+
+$(FLOW_DIR)/cts.odb $(FLOW_DIR)/cts.def &: $(FLOW_DIR)/cts.sum
+	$(call stage,flow/clock.tcl,cts)
+
+$(FLOW_DIR)/shift.odb $(FLOW_DIR)/shift.def &: $(FLOW_DIR)/shift.sum
+	$(call stage,flow/shift.tcl,shift)
+
+$(FLOW_DIR)/groute.odb $(FLOW_DIR)/groute.def &: $(FLOW_DIR)/groute.sum
+	$(call stage,flow/groute.tcl,groute)
+
+$(FLOW_DIR)/route.odb $(FLOW_DIR)/route.def &: $(FLOW_DIR)/route.sum
+	$(call stage,flow/route.tcl,route)
+
+$(FLOW_DIR)/shift_eco.odb $(FLOW_DIR)/shift_eco.def &: $(FLOW_DIR)/shift_eco.sum
+	$(call stage,flow/shift_eco.tcl,shift_eco)
+
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/final.sum
+	$(call stage,flow/eco.tcl,final)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $< $@ 2>&1 | tee $(FLOW_DIR)/gds.log
 
 $(FLOW_DIR)/place.png: $(FLOW_DIR)/place.def flow/picture.tcl
 	RESULTS=$(FLOW_DIR) PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -gui flow/picture.tcl 2>&1 | tee $(FLOW_DIR)/picture.log
+	test -s $@
+
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def flow/picture.tcl
+	RESULTS=$(FLOW_DIR) PICTURE_DEF=$< PICTURE=$@ PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash -gui flow/picture.tcl 2>&1 | tee $(FLOW_DIR)/final_picture.log
 	test -s $@
 
 check: $(FLOW_DIR)/place.def

@@ -18,8 +18,9 @@ proc interface_of {pin} {
   return [lindex [split $pin _] 0]
 }
 
-# South pins on the horizontal layers sit on the layer's first track, flush with the die edge, and on
-# one of its vertical tracks so that a via from above can reach them.
+# South pins on the horizontal layers reach from the die edge over the layer's first two tracks,
+# centred on the second, and sit on one of its vertical tracks, so that a via from above or below
+# lands inside the die.
 proc on_track {grid value} {
   set offset [lindex $grid 0]
   set pitch [expr {[lindex $grid 1] - $offset}]
@@ -40,8 +41,9 @@ proc place_pin_row {pins edge from to layers} {
     } else {
       set tracks [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
       set x [on_track [$tracks getGridX] [ord::microns_to_dbu $along]]
-      set y [lindex [$tracks getGridY] 0]
-      place_pin -pin_name $pin -layer $layer -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      set y [ord::dbu_to_microns [lindex [$tracks getGridY] 1]]
+      place_pin -pin_name $pin -layer $layer -location [list [ord::dbu_to_microns $x] $y] \
+        -pin_size [list 0.084 [expr {2 * $y}]]
     }
     incr index
   }

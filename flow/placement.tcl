@@ -8,6 +8,39 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 
+# Every port that switches gets a buffer of its own, so that the neighbour sees one driver or load.
+# The buffers are kept from the repairs, which would otherwise take some of them out again.
+buffer_ports
+set block [ord::get_db_block]
+foreach port [$block getBTerms] {
+  set iterms [[$port getNet] getITerms]
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    [[lindex $iterms 0] getInst] setDoNotTouch 1
+  }
+}
+
+# capture banks
+# Each lane's capture registers are held to a band along the west edge beside the lane's pins, so
+# that every bit has a short way from its pin to its register.
+set core [$block getCoreArea]
+foreach lane {0 1 2 3} {
+  set pin_ys {}
+  foreach port [$block getBTerms] {
+    if {[regexp "^lane${lane}_(data|sideband)\\\[" [$port getName]]} {
+      lappend pin_ys [[$port getBBox] yCenter]
+    }
+  }
+  set pin_ys [lsort -integer $pin_ys]
+  set region [odb::dbRegion_create $block capture_bank_$lane]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [$core xMin] [lindex $pin_ys 0] \
+    [expr {[$core xMin] + [ord::microns_to_dbu $capture_band]}] [lindex $pin_ys end]
+  set group [odb::dbGroup_create $region capture_bank_$lane]
+  foreach clock_pin [capture_registers $lane] {
+    $group addInst [$clock_pin getInst]
+  }
+}
+
 global_placement -timing_driven -density $place_density
 
 estimate_parasitics -placement
@@ -51,10 +84,7 @@ foreach clock [get_clocks *] {
 close $clock_report
 puts [read [open $reports/clocks.rpt]]
 
-# failing paths by register, last since it prices the best wires
-report_failing_paths -format tsv -max_count 200 -file $reports/failing.tsv
-
-check_routability -report_file $reports/congestion.rpt
+report_checks -path_delay max -group_path_count 200 -format end > $reports/failing.rpt
 
 write_db $results/place.odb
 write_def $results/place.def

@@ -4,17 +4,20 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set results $::env(RESULTS)
 
 # libraries
-# Setup is judged at the slow corner. The macros have a typical view only, and the SDC derates it.
+# Setup is judged at the slow corner and hold at both. The macros have a typical view only, which
+# serves both corners, and the SDC derates it.
 set lib_dir $platform/lib/NLDM
-set liberty_files {}
-foreach vt {LVT SLVT RVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    lappend liberty_files {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
-  }
-}
 set macro_masters {fakeram_256x64 fakeram7_64x28}
-foreach macro $macro_masters {
-  lappend liberty_files $lib_dir/$macro.lib
+foreach {corner process} {slow SS fast FF} {
+  dict set liberty_files $corner {}
+  foreach vt {LVT SLVT RVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      dict lappend liberty_files $corner {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*]
+    }
+  }
+  foreach macro $macro_masters {
+    dict lappend liberty_files $corner $lib_dir/$macro.lib
+  }
 }
 
 set lef_files [list $platform/lef/asap7_tech_1x_201209.lef]
@@ -26,6 +29,7 @@ foreach macro $macro_masters {
 }
 
 set sdc_file constraints/cre_func.sdc
+set shift_sdc_file constraints/cre_shift.sdc
 
 # floorplan
 set core_utilization 0.62
@@ -51,17 +55,120 @@ set rail_pitch 0.54
 
 # placement
 set place_density 0.70
+set capture_band 8.0
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* ICG* SDFL* *_ASAP7_75t_R}
 set signal_layers M2-M7
 set clock_layers M4-M7
 
-proc read_platform {} {
+# scan
+# Chains take the roots in this order, so each changes root at most where one root's registers end.
+set clock_ports {rx_clk0 rx_clk1 rx_clk2 rx_clk3 core_clk}
+set lockup_cell DLLx1_ASAP7_75t_L
+set scan_buffer_cell BUFx2_ASAP7_75t_L
+
+# clock trees
+# The platform prices clock wires at 51 ohm/um, and the trunks are routed on M5 at 19. Clock
+# buffers are SLVT, since LVT ones left the core tree about 40 ps over its insertion limit.
+set clock_wire_layer M5
+set clock_trunk_cell BUFx16f_ASAP7_75t_SL
+set clock_tap_cell BUFx16f_ASAP7_75t_SL
+set clock_leaf_cell BUFx12_ASAP7_75t_SL
+set clock_repeater_spacing 150
+set clock_tree_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_cluster_size 32
+set clock_cluster_diameter 50
+set lane_capture_latency 128
+set clock_pad_cell BUFx4_ASAP7_75t_SL
+set clock_pad_delay 25
+set clock_macro_cell BUFx12_ASAP7_75t_SL
+set macro_clock_pin clk
+set macro_clock_lead 20
+set macro_clock_reach 40
+set macro_clock_tolerance 10
+
+# routing
+# Each Vt has its own fill, since a row takes the implant of the cells beside the gap.
+set fill_cells {DECAPx10_* DECAPx6_* DECAPx4_* DECAPx2_* DECAPx1_* FILLER_* FILLERxp5_*}
+set eco_fill_cells {FILLER_* FILLERxp5_*}
+
+# timing repair, in ps
+# The platform bars the HB delay cells, which hold repair needs before the macro inputs and on the
+# scan links.
+set setup_margin 5
+set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+proc read_platform {{corners slow}} {
   foreach lef $::lef_files {
     read_lef $lef
   }
-  foreach lib $::liberty_files {
-    read_liberty $lib
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [dict get $::liberty_files $corner] {
+      read_liberty -corner $corner $lib
+    }
   }
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc location_of {inst} {
+  set box [$inst getBBox]
+  return [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+}
+
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# A lane's capture registers are those whose D input its data and sideband ports reach through at
+# most three cells.
+proc capture_registers {lane} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach port [$block getBTerms] {
+    if {![regexp "^lane${lane}_(data|sideband)\\\[" [$port getName]]} {
+      continue
+    }
+    set nets [list [$port getNet]]
+    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [loads_of $net] {
+          set inst [$iterm getInst]
+          if {[[$inst getMaster] isBlock]} {
+            continue
+          }
+          if {[$inst findITerm CLK] ne "NULL"} {
+            if {[[$iterm getMTerm] getName] eq "D"} {
+              dict set found [$inst getName] [$inst findITerm CLK]
+            }
+            continue
+          }
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return [dict values $found]
 }
 
 proc set_wire_values {} {

@@ -2,9 +2,13 @@ Runs
 ====
 
 Each run that decided something has a record of its own. Timing is at SS (0.63 V, 100 C) with 5%
-OCV, the macros' 10% derate and ideal clocks. Utilization counts cells, taps and macros over the
-core. Overflow is the global router's estimate for the most crowded spot, as a share of what
-detailed routing fills with ease. In every run below, no measurable share of the die was over 100%.
+OCV and the macros' 10% derate, and hold is the worse of SS and FF. The placement runs have ideal
+clocks, the clock tree and global route runs propagated clocks on estimated wires, and the routed
+runs extracted wires. Utilization counts cells, taps and macros over the core. For placement,
+overflow is the global router's estimate for the most crowded spot, as a share of what detailed
+routing fills with ease, and no measurable share of the die was over 100% in any run. For the
+later runs it is the number of tracks by which gcell edges exceed the capacity left after the
+router's 25% reduction for detailed routing. No edge exceeded its full capacity in any run.
 
 =========  =========  ========  ==========  =========  ===========  =====  ===================
 run        stage      WNS ps    TNS ps      hold       overflow     DRC    area um2 (util.)
@@ -13,7 +17,20 @@ place-1    placement  -388.8    -146,179.8  not run    106% peak    --     46,25
 place-2    placement  -101.4    -2,719.1    not run    106% peak    --     46,268 (64%)
 place-3    placement  -16.4     -674.4      not run    108% peak    --     46,227 (64%)
 place-4    placement  -13.1     -194.2      not run    107% peak    --     46,228 (64%)
+cts-1      tree       -73.1     -48,072.9   -11.7      not run      --     48,822 (67%)
+route-1    routing    --        --          --         not judged   41     --
+final-1    routed     +20.5     0.0         +3.1       137 tracks   0      49,677 (68%)
+final-2    routed     +10.2     0.0         +8.0       118 tracks   0      48,625 (67%)
+final-3    routed     +23.0     0.0         +5.9       130 tracks   0      48,570 (67%)
+eco-1      ECO        +0.7      0.0         +9.0       236 tracks   0      47,167 (67%)
+final-4    ECO        +3.5      0.0         +9.6       167 tracks   0      47,144 (67%)
+final-5    routed     +8.7      0.0         +5.4       229 tracks   0      47,068 (67%)
+final-6    ECO        +0.5      0.0         +9.6       167 tracks   0      47,156 (67%)
 =========  =========  ========  ==========  =========  ===========  =====  ===================
+
+From final-1 on, the routed runs start from the netlist with the return skid stage, and eco-1 from
+a later one with 16,613 core registers. The sign-off figures of each routed run are in its
+record.
 
 Note that place-1 and place-2 printed their slack by clock after the list of failing paths, whose
 pricing of the best wires can leave the estimates optimistic. Their WNS agrees with that list, and

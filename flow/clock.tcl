@@ -1,0 +1,440 @@
+source flow/settings.tcl
+
+read_platform {slow fast}
+read_db $results/scan.odb
+read_sdc $sdc_file
+set_wire_values
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+
+proc add_clock_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+# A line of buffers from the end of a net towards a point, one every clock_repeater_spacing, the
+# first at the start. The net of the last buffer reaches the point.
+proc clock_line {name cell input x0 y0 x1 y1} {
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(1, int(ceil($length / $::clock_repeater_spacing)))}]
+  set net $input
+  for {set index 0} {$index < $count} {incr index} {
+    set x [expr {$x0 + ($x1 - $x0) * $index / $count}]
+    set y [expr {$y0 + ($y1 - $y0) * $index / $count}]
+    set net [add_clock_buffer ${name}_$index $cell $x $y $net]
+    lappend ::trunk_nets $net
+  }
+  return $net
+}
+
+proc move_sinks {sinks net} {
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $net
+  }
+}
+
+proc centroid {sinks} {
+  set x 0.0
+  set y 0.0
+  foreach sink $sinks {
+    lassign [location_of [$sink getInst]] sink_x sink_y
+    set x [expr {$x + $sink_x}]
+    set y [expr {$y + $sink_y}]
+  }
+  return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
+}
+
+# Sinks are halved at the median of the longer side of their bounding box, so every group holds
+# the same number of sinks whatever their density.
+proc split_sinks {sinks parts} {
+  if {$parts == 1} {
+    return [list $sinks]
+  }
+  set keyed {}
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [location_of [$sink getInst]] x y
+    lappend keyed [list $x $y $sink]
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -real $xs]
+  set ys [lsort -real $ys]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] > [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted {}
+  foreach item [lsort -real -index $axis $keyed] {
+    lappend sorted [lindex $item 2]
+  }
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 $half-1] [expr {$parts / 2}]] \
+            [split_sinks [lrange $sorted $half end] [expr {$parts / 2}]]]
+}
+
+# roots
+# Each root multiplexer goes right beside its clock pin, the core's on the south edge and the
+# lanes' on the west edge.
+set roots {}
+foreach port $clock_ports {
+  set pin [[$block findBTerm $port] getBBox]
+  set pin_x [ord::dbu_to_microns [$pin xCenter]]
+  set pin_y [ord::dbu_to_microns [$pin yCenter]]
+  set mux [[lindex [[$block findNet $port] getITerms] 0] getInst]
+  if {$port eq "core_clk"} {
+    set location [list $pin_x [expr {$core_bottom + 1.0}]]
+  } else {
+    set location [list [expr {$core_left + 1.0}] $pin_y]
+  }
+  $mux setLocation {*}[lmap value $location {ord::microns_to_dbu $value}]
+  $mux setPlacementStatus PLACED
+  foreach iterm [$mux getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set roots $port [$iterm getNet]
+    }
+  }
+}
+
+# scan clock
+# scan_clk reaches each root multiplexer over a line of its own from the port's buffer, in place of
+# the buffers that placement put on it while it was timed as data.
+proc scan_clock_inputs {net} {
+  set inputs {}
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    if {[$inst findITerm A] ne "NULL" && [$inst findITerm Y] ne "NULL"} {
+      set output [[$inst findITerm Y] getNet]
+      lappend inputs {*}[scan_clock_inputs $output]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    } else {
+      lappend inputs $iterm
+    }
+  }
+  return $inputs
+}
+
+set scan_buffer [[lindex [[[$block findBTerm scan_clk] getNet] getITerms] 0] getInst]
+set scan_source [[$scan_buffer findITerm Y] getNet]
+lassign [location_of $scan_buffer] scan_x scan_y
+foreach input [scan_clock_inputs $scan_source] {
+  set mux [$input getInst]
+  lassign [location_of $mux] x y
+  $input disconnect
+  $input connect [clock_line [$mux getName]_scan $clock_tap_cell $scan_source $scan_x $scan_y $x $y]
+}
+
+# macro clock pins off
+# The macros join the register tree once it is built, so that the tree builder does not give them
+# a tree of their own.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set clock_pin [$inst findITerm $macro_clock_pin]
+    lappend macros $inst
+    $clock_pin disconnect
+  }
+}
+
+# core clock
+# From the root multiplexer a trunk runs to the middle of the registers. There four drivers each
+# run a line to the middle of a quarter of the registers, where four more run lines to sixteen
+# taps, each at the middle of an equal share. The tree builder then builds each tap's own tree.
+set core_root [dict get $roots core_clk]
+set trunk_nets {}
+set core_sinks [loads_of $core_root]
+lassign [centroid $core_sinks] centre_x centre_y
+lassign [location_of [driver_of $core_root]] x y
+set trunk [clock_line core_clock_trunk $clock_trunk_cell $core_root $x $y $centre_x $centre_y]
+set core_taps {}
+set branch 0
+foreach branch_sinks [split_sinks $core_sinks 4] {
+  lassign [centroid $branch_sinks] branch_x branch_y
+  set branch_net [clock_line core_clock_branch_$branch $clock_trunk_cell $trunk \
+    $centre_x $centre_y $branch_x $branch_y]
+  set tap 0
+  foreach tap_sinks [split_sinks $branch_sinks 4] {
+    lassign [centroid $tap_sinks] x y
+    set tap_net [clock_line core_clock_tap_${branch}_$tap $clock_tap_cell $branch_net \
+      $branch_x $branch_y $x $y]
+    move_sinks $tap_sinks $tap_net
+    lappend core_taps $tap_net
+    incr tap
+  }
+  incr branch
+}
+
+# lane clocks
+# A spine buffer beside each root multiplexer drives four taps along the capture bank and one
+# beside the fifo, each wired straight to its registers and clock gates.
+set gates {}
+set capture_taps {}
+foreach lane {0 1 2 3} {
+  set root [dict get $roots rx_clk$lane]
+  set sinks [loads_of $root]
+  set capture [capture_registers $lane]
+  lassign [location_of [driver_of $root]] x y
+  set spine [add_clock_buffer rx_clk${lane}_spine $clock_trunk_cell [expr {$x + 1.0}] $y $root]
+  set tap 0
+  foreach tap_sinks [split_sinks $capture 4] {
+    lassign [centroid $tap_sinks] x y
+    set capture_net [add_clock_buffer rx_clk${lane}_capture_$tap $clock_tap_cell $x $y $spine]
+    move_sinks $tap_sinks $capture_net
+    lappend capture_taps $capture_net
+    incr tap
+  }
+  set rest {}
+  foreach sink $sinks {
+    if {[lsearch -exact $capture $sink] < 0} {
+      lappend rest $sink
+    }
+  }
+  lassign [centroid $rest] x y
+  move_sinks $rest [add_clock_buffer rx_clk${lane}_fifo $clock_tap_cell $x $y $spine]
+  foreach sink $rest {
+    set gate [$sink getInst]
+    if {[$gate findITerm GCLK] ne "NULL"} {
+      lappend gates $gate
+    }
+  }
+  puts "rx_clk$lane: [llength $capture] capture registers, [llength $rest] other sinks"
+}
+
+# The core clock's lines, from the trunk to the taps, are routed at twice the width and spacing,
+# for half the resistance.
+create_ndr -name clock_trunk -width {M4:M5 0.048 M6:M7 0.064} -spacing {M4:M5 0.048 M6:M7 0.064}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# gated branches
+# Behind each fifo clock gate a driver feeds four leaf buffers, each wired to a quarter of the
+# entry's registers. Two levels keep the fifo's clock close to the capture bank's, which the tree
+# builder's deeper trees did not.
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks [loads_of $gated]
+  lassign [location_of $gate] x y
+  set driver [add_clock_buffer [$gated getName]_driver $clock_tap_cell $x $y $gated]
+  set leaf 0
+  foreach leaf_sinks [split_sinks $sinks 4] {
+    lassign [centroid $leaf_sinks] x y
+    set leaf_net [add_clock_buffer [$gated getName]_leaf_$leaf $clock_leaf_cell $x $y $driver]
+    move_sinks $leaf_sinks $leaf_net
+    incr leaf
+  }
+}
+
+detailed_placement
+
+# tap trees
+clock_tree_synthesis -clk_nets [lmap net $core_taps {$net getName}] \
+  -buf_list $clock_tree_cells -root_buf $clock_tap_cell -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none
+
+# Arrivals are judged on global routes, which price the trunks well above the placement estimate.
+proc update_estimates {} {
+  detailed_placement
+  global_route
+  estimate_parasitics -global_routing
+}
+
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_global_routing_layer_adjustment $signal_layers 0.25
+update_estimates
+
+proc clock_arrival {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  return [get_property $pin arrival_max_rise]
+}
+
+proc tree_sinks {net} {
+  set sinks {}
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    if {[$inst findITerm A] ne "NULL" && [$inst findITerm Y] ne "NULL"} {
+      lappend sinks {*}[tree_sinks [[$inst findITerm Y] getNet]]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# A tap is judged by the middle of its registers' arrivals, so that its own spread sits evenly
+# about the target.
+proc tap_arrival {net} {
+  set arrivals [lsort -real [lmap sink [tree_sinks $net] {clock_arrival $sink}]]
+  return [expr {([lindex $arrivals 0] + [lindex $arrivals end]) / 2}]
+}
+
+# Delay buffers go ahead of the driver of each tap whose registers are clocked earlier than the
+# target, two rounds so that the second corrects the estimate of the first.
+proc pad_taps {nets target round} {
+  foreach net $nets {
+    set steps [expr {($target - [tap_arrival $net]) / $::clock_pad_delay}]
+    set count [expr {int($round == 1 ? $steps : round($steps))}]
+    set driver [driver_of $net]
+    set input [$driver findITerm A]
+    lassign [location_of $driver] x y
+    for {set pad 0} {$pad < $count} {incr pad} {
+      set name [$net getName]_pad_${round}_$pad
+      set padded [add_clock_buffer $name $::clock_pad_cell $x $y [$input getNet]]
+      $input disconnect
+      $input connect $padded
+    }
+  }
+  update_estimates
+}
+
+proc arrival_range {nets} {
+  set arrivals [lmap net $nets {tap_arrival $net}]
+  return [format "%.1f to %.1f ps" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+# tap balance
+# The core taps are evened out to the latest of them. The capture taps are set to
+# lane_capture_latency, which brings the capture bank closer to the fifo behind its clock gates
+# and keeps it inside the lane's insertion limit.
+puts "core taps: [arrival_range $core_taps]"
+puts "capture taps: [arrival_range $capture_taps]"
+foreach round {1 2} {
+  pad_taps $core_taps [tcl::mathfunc::max {*}[lmap net $core_taps {tap_arrival $net}]] $round
+  pad_taps $capture_taps $lane_capture_latency $round
+}
+puts "core taps, balanced: [arrival_range $core_taps]"
+puts "capture taps, balanced: [arrival_range $capture_taps]"
+
+# macro clock pins on the register tree
+# Each macro gets a buffer of its own beside its clock pin, driven from the net of the register
+# tree, among those whose driver lies within macro_clock_reach, that brings the macro closest to
+# macro_clock_lead ahead of the registers that drive its inputs. A second choice corrects the
+# buffer's delay by the one found. Delay cells on the inputs give the rest of the macro's hold time.
+proc input_register_arrival {macro} {
+  set block [ord::get_db_block]
+  set inputs [get_pins -of_objects [get_cells [$macro getName]] -filter "direction == input"]
+  set arrivals {}
+  foreach start [get_fanin -to $inputs -flat -startpoints_only] {
+    set name [get_full_name [get_cells -quiet -of_objects $start]]
+    set register [$block findInst [string map {\[ \\[ \] \\]} $name]]
+    if {$register ne "NULL" && [$register findITerm CLK] ne "NULL"} {
+      lappend arrivals [clock_arrival [$register findITerm CLK]]
+    }
+  }
+  if {![llength $arrivals]} {
+    error "no registers found before the inputs of [$macro getName]"
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc tree_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkbuf_* [$inst getName]]} {
+      set output [$inst findITerm Y]
+      dict set nets [$output getNet] [list {*}[location_of $inst] [clock_arrival $output]]
+    }
+  }
+  return $nets
+}
+
+# The reach doubles, up to four times, while no net within it comes within macro_clock_tolerance of
+# the target.
+proc choose_source {macro target} {
+  lassign [location_of [driver_of [[$macro findITerm $::macro_clock_pin] getNet]]] x y
+  set best ""
+  set best_error 0.0
+  for {set reach $::macro_clock_reach} \
+      {$best eq "" || ($best_error > $::macro_clock_tolerance && $reach <= 4 * $::macro_clock_reach)} \
+      {set reach [expr {2 * $reach}]} {
+    dict for {net place} $::candidates {
+      lassign $place net_x net_y arrival
+      if {abs($net_x - $x) + abs($net_y - $y) > $reach} {
+        continue
+      }
+      set error [expr {abs($arrival - $target)}]
+      if {$best eq "" || $error < $best_error} {
+        set best $net
+        set best_error $error
+      }
+    }
+  }
+  return $best
+}
+
+# The buffers hang on the root until their source is chosen.
+set candidates [tree_nets]
+set buffer_delay {}
+foreach macro $macros {
+  set clock_pin [$macro findITerm $macro_clock_pin]
+  set pin_box [$clock_pin getBBox]
+  set x [ord::dbu_to_microns [$pin_box xCenter]]
+  set y [ord::dbu_to_microns [$pin_box yCenter]]
+  set local [add_clock_buffer [$macro getName]_clock $clock_macro_cell $x $y $core_root]
+  $clock_pin connect $local
+  dict set buffer_delay $macro $clock_pad_delay
+}
+foreach round {1 2} {
+  foreach macro $macros {
+    set delay [dict get $buffer_delay $macro]
+    set target [expr {[input_register_arrival $macro] - $macro_clock_lead - $delay}]
+    set source [choose_source $macro $target]
+    set input [[driver_of [[$macro findITerm $macro_clock_pin] getNet]] findITerm A]
+    $input disconnect
+    $input connect $source
+  }
+  update_estimates
+  set candidates [tree_nets]
+  foreach macro $macros {
+    set input [[driver_of [[$macro findITerm $macro_clock_pin] getNet]] findITerm A]
+    set source_arrival [lindex [dict get $candidates [$input getNet]] 2]
+    set arrival [clock_arrival [$macro findITerm $macro_clock_pin]]
+    dict set buffer_delay $macro [expr {$arrival - $source_arrival}]
+  }
+}
+
+set leads {}
+foreach macro $macros {
+  set arrival [clock_arrival [$macro findITerm $macro_clock_pin]]
+  lappend leads [expr {[input_register_arrival $macro] - $arrival}]
+}
+puts [format "macro clock lead: %.1f to %.1f ps" [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+
+# timing repair
+# The constraints are read again, since the port delays count from the mean arrival at the registers.
+read_sdc $sdc_file
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $dont_use_cells
+update_estimates
+check_placement
+
+set reports $results/clock
+file mkdir $reports
+report_clock_latency -digits 1 > $reports/latency.rpt
+report_worst_slack -max > $reports/wns.rpt
+report_worst_slack -min > $reports/hold.rpt
+report_tns > $reports/tns.rpt
+report_design_area > $reports/area.rpt
+foreach file {wns hold tns area} {
+  puts [string trim [read [open $reports/$file.rpt]]]
+}
+
+write_db $results/cts.odb
+write_def $results/cts.def

@@ -1,0 +1,50 @@
+source flow/settings.tcl
+
+read_platform {slow fast}
+read_db $results/route.odb
+set ::clock_tree_built 1
+read_sdc $shift_sdc_file
+set_wire_values
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
+
+# Extraction drops the router's patches, so the routed design is written first.
+write_db $results/shift_eco.odb
+write_def $results/shift_eco.def
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/shift_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $results/shift_eco.spef
+}
+report_worst_slack -min
+set hold_failing [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+  -slack_max 0]]
+puts "failing hold ends in shift on the routed design: $hold_failing"
+
+# hold in scan shift
+# The repairs in func after the shift stage can take back some of its hold margin on the paths
+# between roots, which only this mode times, so they are repaired again on extracted wires.
+if {$hold_failing} {
+  remove_fillers
+  global_route -start_incremental
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin 0
+  set_dont_use $dont_use_cells
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $results/shift_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+    -verbose 1
+  filler_placement $eco_fill_cells
+  global_connect
+  check_placement
+  write_db $results/shift_eco.odb
+  write_def $results/shift_eco.def
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $results/shift_eco.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $results/shift_eco.spef
+  }
+  report_worst_slack -min
+}

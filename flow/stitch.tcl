@@ -1,0 +1,207 @@
+source flow/settings.tcl
+
+read_platform
+read_db $results/place.odb
+read_sdc $sdc_file
+set_wire_values
+set_dont_use $dont_use_cells
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# clock roots
+# A root is the multiplexer that a clock port drives. A register's root is found by walking back
+# through buffers and clock gates from its clock pin.
+set root_of_net {}
+foreach port $clock_ports {
+  foreach iterm [[$block findNet $port] getITerms] {
+    set mux [$iterm getInst]
+    foreach pin [$mux getITerms] {
+      if {[$pin isOutputSignal]} {
+        dict set root_of_net [[$pin getNet] getName] $port
+      }
+    }
+  }
+}
+
+proc root_of {net} {
+  set name [$net getName]
+  if {[dict exists $::root_of_net $name]} {
+    return [dict get $::root_of_net $name]
+  }
+  set driver [driver_of $net]
+  set root ""
+  if {$driver ne ""} {
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs $iterm
+      }
+    }
+    set clock_input [$driver findITerm CLK]
+    if {$clock_input ne "NULL" && [$clock_input getNet] ne "NULL"} {
+      set root [root_of [$clock_input getNet]]
+    } elseif {[llength $inputs] == 1} {
+      set root [root_of [[lindex $inputs 0] getNet]]
+    }
+  }
+  dict set ::root_of_net $name $root
+  return $root
+}
+
+# scan registers by root
+# The reset synchronizers keep their asynchronous flops and stay out of the chains.
+set registers {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match *reset_sync* [$inst getName]]} {
+    continue
+  }
+  set root [root_of [[$inst findITerm CLK] getNet]]
+  if {$root eq ""} {
+    error "no clock root found for [$inst getName]"
+  }
+  dict lappend registers $root $inst
+}
+dict for {root insts} $registers {
+  puts "scan registers on $root: [llength $insts]"
+}
+
+# order by location
+# Each root's registers are walked in rows of strip_height, alternately east and west, and the
+# roots follow one another, so a chain changes root at most where one root's registers end.
+set strip_height 8.0
+set order {}
+foreach root $clock_ports {
+  if {![dict exists $registers $root]} {
+    continue
+  }
+  set keyed {}
+  foreach inst [dict get $registers $root] {
+    lassign [location_of $inst] x y
+    set strip [expr {int($y / $strip_height)}]
+    set along [expr {$strip % 2 ? -$x : $x}]
+    lappend keyed [list $strip $along $inst $root]
+  }
+  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend order [lrange $item 2 3]
+  }
+}
+
+# cut into chains of equal length
+set chain_count 16
+set total [llength $order]
+set chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set first [expr {$chain * $total / $chain_count}]
+  set last [expr {($chain + 1) * $total / $chain_count - 1}]
+  lappend chains [lrange $order $first $last]
+}
+
+# No chain may end on the first stage of a synchronizer, whose scan output would then leave the
+# block unsynchronized: such an end trades places with the nearest register before it.
+proc first_stage {inst} {
+  return [regexp {_sync\.stage1[\[$]} [$inst getName]]
+}
+set reordered {}
+foreach members $chains {
+  set end [expr {[llength $members] - 1}]
+  set swap $end
+  while {[first_stage [lindex $members $swap 0]]} {
+    incr swap -1
+  }
+  if {$swap != $end} {
+    set tail [lindex $members $end]
+    lset members $end [lindex $members $swap]
+    lset members $swap $tail
+  }
+  lappend reordered $members
+}
+set chains $reordered
+
+# stitch
+# SDFH has only QN, so every register inverts the shifted bit. A lockup latch, open while the
+# launching clock is low, sits wherever a chain passes from one root to another.
+set lockup_master [$db findMaster $lockup_cell]
+set port_buffer [$db findMaster $scan_buffer_cell]
+set chain_file [open $results/chains.txt w]
+puts $chain_file "# chain position instance root (every register inverts; lockup latches do not)"
+set lockups 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set scan_in [$block findNet "scan_in\[$chain\]"]
+  set buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$chain"]
+  set previous [odb::dbNet_create $block "scan_chain_${chain}_in"]
+  [$buffer findITerm A] connect $scan_in
+  [$buffer findITerm Y] connect $previous
+  lassign [location_of [lindex $chains $chain 0 0]] x y
+  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $buffer setPlacementStatus PLACED
+  set previous_root ""
+  set previous_clock ""
+  set position 0
+  foreach member [lindex $chains $chain] {
+    lassign $member inst root
+    if {$previous_root ne "" && $root ne $previous_root} {
+      set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$position"]
+      set latched [odb::dbNet_create $block "scan_lockup_${chain}_${position}_q"]
+      [$latch findITerm D] connect $previous
+      [$latch findITerm CLK] connect $previous_clock
+      [$latch findITerm Q] connect $latched
+      lassign [location_of $inst] x y
+      $latch setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+      $latch setPlacementStatus PLACED
+      puts $chain_file "$chain $position [$latch getName] $previous_root>$root"
+      set previous $latched
+      incr lockups
+    }
+    [$inst findITerm SI] connect $previous
+    puts $chain_file "$chain $position [$inst getName] $root"
+    set previous [[$inst findITerm QN] getNet]
+    set previous_root $root
+    set previous_clock [[$inst findITerm CLK] getNet]
+    incr position
+  }
+
+  # The scan output was tied low until now: its buffer is moved from the tie to the chain end.
+  set scan_out [$block findNet "scan_out\[$chain\]"]
+  set driver [driver_of $scan_out]
+  if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+    error "scan_out\[$chain\] is not driven by a buffer"
+  }
+  # The port's own buffer is kept from the repairs and is freed for the change.
+  set old_net [[$driver findITerm A] getNet]
+  $driver setDoNotTouch 0
+  [$driver findITerm A] disconnect
+  [$driver findITerm A] connect $previous
+  $driver setDoNotTouch 1
+
+  # what drove it only for this port, back to the tie cell, goes
+  while {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1} {
+    set cell [driver_of $old_net]
+    odb::dbNet_destroy $old_net
+    set old_net "NULL"
+    if {$cell ne ""} {
+      if {[$cell findITerm A] ne "NULL"} {
+        set old_net [[$cell findITerm A] getNet]
+      }
+      odb::dbInst_destroy $cell
+    }
+  }
+  puts "chain $chain: $position registers"
+}
+close $chain_file
+puts "lockup latches: $lockups"
+
+# legalize and buffer the new links
+detailed_placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_design_area
+
+write_db $results/scan.odb
+write_def $results/scan.def
