@@ -3,11 +3,13 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and had only the
 requirements and the plan. Each finding below was shown with a failing case, and the plan was
-fixed. Bench runs are named by their testbench run names, and flow runs by their record in
-``runs/``. The twelve bench runs (workload, mix, backpressure, config, resets, reset_min, r1,
-r3, r4, l1, l2 and l4) pass on the RTL as committed. The protocol models give the results
-listed in the specification. The flow has placed and routed the block, and the sign-off timing
-has been run on each routed run up to final-5. The sign-off crossings check has not been run.
+fixed. The later changes to the design got the same review, in two rounds. Bench runs are named
+by their testbench run names, and flow runs by their record in ``runs/``. The twelve bench runs
+(workload, mix, backpressure, config, resets, reset_min, r1, r3, r4, l1, l2 and l4) pass on the
+RTL without the fixes of D1 and D2, and have not yet been run with them. The protocol models
+give the results listed in the specification. The flow has placed and routed the block, and the
+sign-off timing has been run on each routed run up to final-5. The sign-off crossings check has
+not been run.
 
 Review of the plan
 ------------------
@@ -24,7 +26,7 @@ Review of the plan
      - Status
    * - R1
      - With 32 tracker entries and an entry per unit, only 16 KiB are in flight, which the
-       return path empties in 410 core cycles, so healthy reads are held below full rate.
+       four lanes bring in 410 core cycles, so healthy reads are held below full rate.
      - high
      - Only sub-reads take tracker entries. Healthy units take a reorder block only.
      - bench run r1
@@ -170,3 +172,81 @@ Review of the reset and timing changes
      - The lead spans 70.7 ps, from a 28.5 ps lag to a 42.2 ps lead at SS (final-4), and
        is not held near 20 ps. Sign-off hold in ``func`` passes at SS and FF (final-4,
        final-5).
+
+Review of the later changes
+---------------------------
+
+This review covered the changes made since the earlier reviews: 64 tracker entries, the
+allocation register, the line output register of the lane receiver, the return skid register,
+the rule by which any flush answer cleared the pending state, the gating of the port valids and
+readies by the core reset, a ``MEMBER_LIMIT`` reset value of 3, and the window in which a
+command is still accepted for a lane being reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 14 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - D1
+     - One lane gets three flushes, with a command sent between the second and the third. The
+       stale answer to the second flush opens the lane, and an old completion of that command
+       lands in a block that has been reused.
+     - high
+     - The flush tag carries a 4-bit sequence per lane and the answer echoes it. Only the
+       answer to the latest flush sent clears the pending state, and others are dropped.
+     - bench runs resets and l1 (phases added), message model
+     - Fixed in the design, bench run pending
+   * - D2
+     - Commands that wait at the command port under back-pressure when the core sees a lane
+       reset escape the abort. They are not failed, but their completions precede the flush
+       answer and are discarded.
+     - high
+     - Commands held at the port are sent ahead of the flush and count as issued before the
+       reset. Their units fail, and a member read among them fails its slot and stays
+       outstanding until the flush answer.
+     - bench runs resets and l1 (phases added)
+     - Fixed in the design, bench run pending
+   * - D3
+     - The ports were said to stop with ``core_rst_n`` itself, but a transfer at the first
+       core edge after the fall can still complete.
+     - low
+     - The specification allows that transfer and counts it as lost, and a
+       ``set_max_delay`` bounds the path from ``core_rst_n`` to the pins.
+     - constraint on ``core_rst_n`` to the port valids
+     - Settled in the specification
+   * - D4
+     - A rebuilt page that is read twice in all 8 sectors needs 16 read-backs and 2,048 store
+       cycles, an intake of 30.0 bytes per cycle with no margin over three lanes. Three reads
+       give 29.1 bytes per cycle, and the member lanes are slowed by the credits.
+     - low
+     - The intake claim is qualified by the number of read-backs per slot.
+     - specification
+     - Settled in the specification
+   * - D5
+     - The choice of 64 entries gives no rule and no supported latency, and its 819-cycle
+       figure is labelled as the return path while it is the lane intake of 32 KiB.
+     - low
+     - The rule (the size nearest 80,000 cells at the trial synthesis) and the back-end
+       latency that it supports are stated, and the figure is relabelled.
+     - specification
+     - Settled in the specification
+   * - D6
+     - The free-entry field of ``STATUS`` can lag a carve by up to four core cycles, which the
+       register description does not state.
+     - low
+     - The lag is stated.
+     - bench run r1 (``STATUS`` window)
+     - Settled in the specification
+   * - D7
+     - "Lines already received are returned as received" cannot be checked once lines wait in
+       the lane receiver's line output register.
+     - low
+     - The window in which received lines are returned as received is defined, and such
+       lines form a prefix of the unit.
+     - specification
+     - Settled in the specification

@@ -83,9 +83,12 @@ packets in flight as lost. After any reset the back-end receives a flush command
 affected lane and must answer it after the last beat of all transfers that it owed before the
 reset.
 
-A command for lane N can still be accepted up to four core edges after ``laneN_rst_n`` falls,
-while the reset crosses its synchronizer. It goes out ahead of the flush and its unit fails. As
-for every earlier command, its completion must not follow the flush answer.
+Commands for lane N that wait at the command port when the core sees ``laneN_rst_n``,
+including those held back by ``cmd_ready``, still go out ahead of the lane's flush, and their
+units fail. As for every earlier command, their completions must not follow the flush answer.
+Each flush carries a 4-bit sequence in its tag, and the back-end must echo that tag in its
+answer, because the engine takes only the answer to the latest flush of a lane as the end of
+the barrier.
 
 Credit interface
 ----------------

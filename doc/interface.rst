@@ -166,6 +166,8 @@ them are ignored. The reset values apply after ``core_rst_n``.
 
 The members of a rebuild of a page on channel c are the same die, plane, block and page on
 channels (c + m + 1) mod 16 for m = 0 to W-2. ``STATUS`` is sampled when the packet is applied.
+Its free tracker entry field can lag a carve by up to four core cycles, so it may not yet
+count the entry taken by the last sub-read carved before the packet.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -202,14 +204,18 @@ Command                      Tag [7:0]                       Other fields
 ===========================  ==============================  =======================================
 unit read, soft-decode read  {0, block[6:0]}                 address of the sector
 member page read             {1, slot[1:0], 0, member[3:0]}  address of the member page, sector zero
-flush                        0xFF                            channel 4N for lane N, the rest zero
+flush                        {4'hF, sequence[3:0]}           channel 4N for lane N, the rest zero
 ===========================  ==============================  =======================================
 
 A unit's tag names its reorder block, and a member tag names its page slot (0 to 3) and member
-(0 to 14). The lane of a command is its channel divided by four, so channels 0 to 3 use lane 0.
-The back-end must answer each command on that lane. Commands to different lanes may be sent in
-any order relative to host order. A page slot serves one 4 KiB stripe page, and sends W-1
-member page reads, of which at most ``MEMBER_LIMIT`` are in flight at a time.
+(0 to 14). Unit tags (0x00 to 0x7F) and member tags (0x80 to 0xEF) never take a flush tag (0xF0
+to 0xFF). The sequence of a flush is a 4-bit count kept per lane, which advances by one with
+each flush sent on the lane and is cleared only when ``core_rst_n`` and ``laneN_rst_n`` are
+asserted together, as at power-up. The lane of a command is its channel divided by four, so
+channels 0 to 3 use lane 0. The back-end must answer each command on that lane. Commands to
+different lanes may be sent in any order relative to host order. A page slot serves one 4 KiB
+stripe page, and sends W-1 member page reads, of which at most ``MEMBER_LIMIT`` are in flight at
+a time.
 
 Lane transfers
 --------------
@@ -235,9 +241,9 @@ Sideband  Meaning
 Four beats make a 64-byte line. Beat k of a line holds bytes 16k to 16k+15 of the line and
 appears at ``ret_data[128k+127:128k]``. Line l of a unit is beats 4l to 4l+3, and lines 8s to
 8s+7 of a member page hold its sector s. A flush answer is one beat with sideband bits 0, 1, 2
-and 4 set and tag 0xFF. Its data is ignored. A conforming back-end never sends a completion
-whose tag is not outstanding. The engine drops one, but this does not protect a tag that has
-been issued again.
+and 4 set and the tag of the flush command that it answers. Its data is ignored. A conforming
+back-end never sends a completion whose tag is not outstanding. The engine drops one, but this
+does not protect a tag that has been issued again.
 
 Credits
 -------
@@ -275,8 +281,13 @@ on ``ret_data[39:32]`` and zeros above.
 
 A unit fails when its lane is reset before its last line arrives, when the back-end sets the
 error bit in its completion, or when the page slot of a rebuild sub-read fails. A failed unit
-still returns all eight lines in order. Lines already received are returned as received, the
-missing lines as zeros, and the error bit is set on its last line.
+still returns all eight lines in order, with the error bit on its last line. Lines that the
+engine has received are returned as received, and the others as zeros.
+
+For a unit cut off by ``laneN_rst_n``, every line whose last beat was captured at least 14 core
+cycles before ``laneN_rst_n`` fell has been received. A line captured later can be returned as
+received or as zeros, because it can still be waiting in the lane receiver when the core sees
+the reset. The lines returned as received always form a prefix of the unit.
 
 Requests that meet
 ------------------
@@ -314,17 +325,19 @@ says that the order is free, a checker must accept any order.
    * - Completions on different lanes
      - The order is free. The return port restores host order.
    * - Commands to different lanes
-     - The order is free, except that the flush of a lane precedes any other command to
-       that lane that is accepted after the core has seen its reset.
+     - The order is free. On one lane, the flush follows the commands that the command
+       port holds when the core sees the reset and precedes every later command.
 
 Resets
 ------
 
-Both resets are active low and asynchronous, and each is synchronized inside the engine. No
-port accepts a transfer while the logic behind it is in reset. ``req_ready``, ``cmd_valid`` and
-``ret_valid`` fall with ``core_rst_n`` itself and stay low during the core reset, so no port
-accepts a transfer in its first cycle, and no credit is granted. During ``laneN_rst_n``, lane N
-ignores its inputs and, once the core has seen the reset, grants no credit.
+Both resets are active low and asynchronous, and each is synchronized inside the engine.
+``core_rst_n`` gates ``req_ready``, ``cmd_valid`` and ``ret_valid`` at the pins, and they stay
+low during the core reset. A transfer at the first rising ``core_clk`` edge after
+``core_rst_n`` falls can still complete, and it is lost like the other transfers in flight. No
+transfer completes at a later edge of the reset, and no credit is granted. During
+``laneN_rst_n``, lane N ignores its inputs and, once the core has seen the reset, grants no
+credit.
 
 .. list-table::
    :header-rows: 1
@@ -361,16 +374,18 @@ Lane reset alone
 ~~~~~~~~~~~~~~~~
 
 ``laneN_rst_n`` clears the capture bank, both sides of the FIFO, the line assembler and the
-credit count of lane N, and the back-end's credit receiver of that lane. It reaches the core
-as an abort. The assembler drops its partial line, and each unit and page slot waiting on
-that lane is marked failed and completes in host order as a failed unit. The credit count
-rises again only after the core sees the lane side out of reset. Other lanes and the request,
-command and return ports keep working.
+credit count of lane N, and the back-end's credit receiver of that lane. It reaches the core as
+an abort. The lane receiver drops its partial line and the lines still waiting in it, and each
+unit and page slot waiting on that lane is marked failed and completes in host order as a failed
+unit. The credit count rises again only after the core sees the lane side out of reset. Other
+lanes and the request, command and return ports keep working.
 
-The core sees ``laneN_rst_n`` through a two-flop synchronizer on ``core_clk``. A command for
-lane N can therefore still be accepted up to four core edges after ``laneN_rst_n`` falls, and
-it is sent ahead of the lane's flush. Such a command counts as issued before the reset, and its
-unit, or the page slot of a member read, fails.
+The core sees ``laneN_rst_n`` through a two-flop synchronizer on ``core_clk``, up to three
+core edges after the fall. The commands for lane N that the command port holds at the end of
+the first cycle in which the core sees the reset, in its port register or skid register, are
+sent ahead of the lane's flush whenever ``cmd_ready`` allows, however long ``cmd_ready`` stays
+low. They count as issued before the reset. Their units fail, and a member page read among them
+fails its page slot and stays outstanding until the flush answer.
 
 Each unit records the reset count of its lane when it is issued. A unit whose lane has been
 reset 16 times while it waits is outside the specification.
@@ -379,23 +394,20 @@ Flush barrier
 ~~~~~~~~~~~~~
 
 After ``laneN_rst_n``, lane N has a flush to send and a flush pending (``STATUS`` bit
-20 + N), and after ``core_rst_n`` every lane has both. The engine sends a flush command for the
-lane before any other command that it accepts after the core has seen the reset, and sends no
-other command to the lane until the flush has been sent and a flush answer has arrived. Beats
-that arrive on the lane while the flush is pending are discarded, and their credits are
-returned. Failed blocks and page slots of the lane are withheld until the answer.
+20 + N), and after ``core_rst_n`` every lane has both. The engine sends the lane's flush after
+the commands held at the command port and before any other command to the lane. The flush
+carries the lane's sequence in its tag. Sending a flush leaves the lane's flush pending until
+the answer with that flush's tag arrives, and the lane receives no other command until then.
+Beats that arrive on the lane while a flush is pending are discarded, and their credits are
+returned. A flush answer with any other tag answers an earlier flush and is dropped. Failed
+blocks and page slots of the lane are withheld until the answer to its latest flush.
 
 The back-end must keep the following rules for each lane.
 
+* The flush answer carries the tag of the flush command that it answers.
 * The flush answer follows every completion of a command issued earlier on that lane and
   precedes every completion of a command issued later.
 * A transfer that a lane reset cuts off is never resumed.
 
-Any flush answer clears the lane's flush pending state, and an answer that arrives with none
-pending has no effect. After a core reset that follows a lane reset, or after two resets of one
-lane, the answer to the earlier flush can arrive while the newer flush is still to be sent. It
-then clears the pending state, and ``STATUS`` shows none, but the lane receives no command
-until the newer flush has been sent. The lane then opens without waiting for the newer answer,
-which arrives with none pending. The lane receives no command between the two flushes, so with
-a back-end that keeps the rules above no completion of an earlier command follows the earlier
-answer.
+A flush whose answer is still owed when 16 more flushes have been sent on its lane is outside
+the specification.

@@ -126,9 +126,10 @@ Sub-read tracker
 
 The tracker holds ``TRACKER_ENTRIES`` entries, each with a block pointer, lane, kind, page slot
 and sector, and valid, due and failed bits. The entries are arranged in groups of 16, and every
-input is copied once per group before the compare. The entry count is 64, chosen within the
-allowed 32 to 128 from trial syntheses of the whole block. It bounds the outstanding sub-reads
-only, because healthy units take no entry.
+input is copied once per group before the compare. The entry count is the size within the
+allowed 32 to 128 whose trial synthesis of the whole block came nearest to 80,000 cells, which
+is 64. It bounds the outstanding sub-reads only, because healthy units take no entry, and the
+back-end latency that it supports is derived under Buffer and latency.
 
 =======  ======================================
 Entries  Cells with the 44 macros, trial synthesis
@@ -241,15 +242,16 @@ Core reset alone
 ``core_rst_n`` clears the request decoder, the configuration, the splitter, the tracker, the
 rebuild unit, the reorder buffer and the streamer, and sets the flush pending state of all
 lanes. The reset synchronizer's output rises as soon as ``core_rst_n`` falls, and it gates
-``req_ready``, ``cmd_valid``, ``ret_valid`` and the credit steps. These therefore stop with
-``core_rst_n`` itself, and no port accepts a transfer in the first cycle of a reset.
+``req_ready``, ``cmd_valid``, ``ret_valid`` and the credit steps. The path from ``core_rst_n``
+to these pins is bounded by a ``set_max_delay`` of one core period (694.4 ps), which gives the
+window stated in the interface description.
 
 The core reset does not clear a lane's FIFO pointers or credit count. The back-end's credit
 receiver sees only the lane reset, so clearing the credit count under the core reset alone
 would break the count that both sides keep. During the core reset the FIFO keeps capturing
 the beats already credited and no further credit is granted. After the release these beats
-are read, discarded under the pending flush and credited again. A lane's reset count is
-cleared only while the core and the lane are both in reset, as at power-up.
+are read, discarded under the pending flush and credited again. A lane's reset count and
+flush sequence are cleared only while the core and the lane are both in reset, as at power-up.
 
 Lane reset alone
 ~~~~~~~~~~~~~~~~
@@ -264,19 +266,22 @@ steps once per core cycle to grant 15 credits, and no beat can arrive before tha
 
 The core side sees ``laneN_rst_n`` through a two-flop synchronizer on ``core_clk``, up to three
 core edges after the fall. The credit count can still step at those edges, and the back-end's
-credit receiver, already in reset, ignores the steps. The splitter can still accept a command
-for the lane at those edges and at the next one, which ends the abort cycle, so up to four core
-edges after the fall. Such a command goes out ahead of the flush.
+credit receiver, already in reset, ignores the steps. The splitter can still pass commands for
+the lane to the command port until the end of the abort cycle, the first cycle in which the core
+sees the reset. The commands for the lane that the port then holds, in its port register or
+skid register, are sent ahead of the lane's flush as soon as ``cmd_ready`` allows, however long
+the back-end holds the port back. They count as issued before the reset.
 
 Units in flight on a reset lane
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The abort increments the lane's 4-bit reset count and gives the lane a flush to send. A
-command accepted before the abort takes effect counts as issued before the reset and fails like
-the others, because its unit has recorded the old reset count and its member read is
-outstanding on the lane or issued in the abort cycle. The tracker frees the entries of plain
-and soft-decode sub-reads on the lane. The unit whose transfer was cut off is closed with the
-count of lines it received and marked in error. A unit on the lane that has received no line
+The abort increments the lane's 4-bit reset count and gives the lane a flush to send. Commands
+held at the command port fail like those already sent. Their units have recorded the old reset
+count and fail through it, and a member read among them fails its slot and stays outstanding
+until the flush answer. The tracker frees the entries of plain and soft-decode sub-reads on the
+lane. The lane receiver drops its partial line and the whole lines still waiting in its line
+buffer and line output register. The unit whose transfer was cut off is closed with the count
+of lines written to its block and marked in error. A unit on the lane that has received no line
 is failed when it reaches the head of the return queue, by comparing the reset count recorded
 when it was sent with the current one. A page slot with a member outstanding on the lane
 fails, and its rebuild sub-reads fail with it. Failed units are returned in host order with
@@ -293,28 +298,31 @@ A reset leaves the back-end free to complete transfers that it owed before the r
 their tags may have been issued again. After each ``laneN_rst_n`` the lane therefore has a
 flush to send and a flush pending, and after ``core_rst_n`` every lane has both, because the
 back-end and the lane FIFOs keep the completions of commands that the core reset forgot. The
-splitter sends a flush command (tag 0xFF) on the lane before any other command that it accepts
-once the reset is seen. The flush to send is cleared when the flush command is accepted, and
-the flush pending when a flush answer arrives. While a lane has either, it receives no other
-command, and while it has a flush pending every beat on it except a flush answer is discarded.
+flush command follows the commands that the command port holds for the lane and precedes any
+other command to it. The flush to send is cleared when the flush command is accepted. While a
+lane has a flush to send or a flush pending, it receives no other command, and while it has a
+flush pending every beat on it except the answer to its latest flush is discarded.
+
+Each lane keeps a 4-bit flush sequence, which advances by one with each flush sent on the lane.
+A flush command carries the tag {4'hF, sequence}, and the back-end echoes that tag in its
+answer. Sending a flush leaves the lane's flush pending until the answer with that flush's tag
+arrives. A flush answer with any other tag answers an earlier flush, and it is dropped as
+stale.
 
 The flush is a barrier on its lane. The back-end sends the answer after every completion of a
 command issued earlier on that lane and before any completion of a command issued later, and a
-transfer that a lane reset cuts off is never resumed. Any flush answer clears the lane's flush
-pending state, and an answer with none pending has no effect. After a core reset that follows a
-lane reset, or after two resets of one lane, the answer to the earlier flush can arrive while
-the newer flush is still to be sent. It clears the pending state, but the lane stays closed
-until the newer flush is sent, and the newer answer later arrives with none pending. The lane
-has received no command since the earlier flush, so no completion of an earlier command can
-follow that answer. The model run ``messages_any_answer`` checks this rule.
+transfer that a lane reset cuts off is never resumed. The answer to the latest flush therefore
+follows every completion that the lane still owed, and no later completion can carry a tag
+that has been issued again. An earlier answer bounds only the commands issued before its own
+flush, so the lane never opens on it.
 
-A member read on a reset lane stays outstanding until it completes or the lane's flush answer
-arrives, so its slot and tag are not reused before then. The block of a failed unit is also
-withheld until the answer. This rule is kept as a margin. It only delays the return stream and
-is not needed for data integrity, because every beat on the lane is discarded until the
-answer. With the barrier, a conforming back-end never sends a completion whose tag is not
-outstanding. The engine drops such a completion, which guards against a faulty back-end only
-and does not protect a tag that has been issued again.
+A member read on a reset lane stays outstanding until it completes or the answer to the lane's
+latest flush arrives, so its slot and tag are not reused before then. The block of a failed unit
+is also withheld until that answer. This rule is kept as a margin. It only delays the return
+stream and is not needed for data integrity, because every beat on the lane is discarded until
+the answer. With the barrier, a conforming back-end never sends a completion whose tag is not
+outstanding. The engine drops such a completion, which guards against a faulty back-end only and
+does not protect a tag that has been issued again.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -421,10 +429,15 @@ Four lanes bring 4 x 16 bytes per lane cycle, which is 40 bytes per core cycle. 
 its 512-byte block from its command to the return of its last line, so the 64 KiB buffer
 covers 65,536 / 40 = 1,638 core cycles (1.14 us) from command to return at full rate. Full rate
 therefore needs a back-end latency, from command to last beat, below 1.14 us less the
-pass-through. A sub-read also holds a tracker entry for that time. The 64 entries cover
-32 KiB of sub-reads, which the return path empties in 819 core cycles (0.57 us), so a workload
-of sub-reads alone reaches full rate only if the back-end answers within that time. Healthy
-traffic is not limited by the entries.
+pass-through.
+
+A sub-read holds its tracker entry through its issue, the back-end latency, the pass-through to
+its last line, its completion and the reallocation of the entry, which add about 20 core cycles
+to the back-end latency. The 64 entries hold 32 KiB of sub-reads, which the four lanes bring in
+32,768 / 40 = 819 core cycles at full rate, so every entry must be free again within 819 cycles.
+Traffic of sub-reads alone therefore runs at full lane rate only up to about 800 core cycles
+(0.56 us) of back-end latency. Beyond that its rate falls with the life of an entry, to about
+56% of the lane rate at 1.0 us. Healthy units take no entry and are not affected.
 
 Rebuild intake
 ~~~~~~~~~~~~~~
@@ -433,17 +446,26 @@ A lane carries 16 bytes per lane cycle, 10 bytes per core cycle. The rebuild sto
 64-byte access per cycle. Each member line takes a read and a write, and the accumulate
 pipeline takes one member line each two cycles, so member intake is capped at 32 bytes per
 core cycle less read-back. For a stripe of 16, one stripe page has 15 member pages of 64 lines
-(1,920 store cycles) and at most 8 sectors read back at 8 lines each (64 cycles), so 60 KiB of
-members take 1,984 store cycles, an intake of 31 bytes per core cycle.
+(60 KiB), which take 1,920 store cycles. Each read-back of a sector takes 8 more. Every rebuild
+sub-read that joins a slot is read back separately, so a sector that is read twice while its
+page is rebuilt is read back twice.
 
-Member traffic on three lanes (30 bytes per cycle) therefore does not stall a lane, and on four
-lanes (40 bytes per cycle) it is slowed by the credits to the store's rate. The splitter keeps
-at most ``MEMBER_LIMIT`` member page reads in flight, and issues the members of one slot in
-channel order. With four reads in flight, the reads of two slots could overlap on four lanes
-(40 bytes per cycle), over the store's rate. The reset value of 3 keeps member traffic on three
-lanes or fewer, so no lane is stalled by member intake. The
-rebuild runs of the testbench report the member rate (``rebuild_bytes_per_cycle``) as a
-separate figure.
+======================  ============  ===========================
+Read-backs per slot     Store cycles  Member intake (bytes/cycle)
+======================  ============  ===========================
+8 (each sector once)    1,984         31.0
+16 (each sector twice)  2,048         30.0
+24 (three times)        2,112         29.1
+======================  ============  ===========================
+
+The splitter keeps at most ``MEMBER_LIMIT`` member page reads in flight, and issues the
+members of one slot in channel order. With four reads in flight, the reads of two slots could
+overlap on four lanes (40 bytes per cycle), over the store's rate. The reset value of 3 keeps
+member traffic on three lanes or fewer (30 bytes per cycle). With up to 8 read-backs per slot
+no lane is then stalled by member intake. At 16 the store keeps up with no margin, and with
+more the member lanes are slowed by the credits to the store's rate, as member traffic on four
+lanes always is. The rebuild runs of the testbench report the member rate
+(``rebuild_bytes_per_cycle``) as a separate figure.
 
 Timing plan
 -----------
@@ -579,8 +601,12 @@ flushes and back-end errors as atomic messages, with 2 lanes, 3 reorder blocks, 
 entries, 2 page slots, a stripe of width 3 and 4 units in 2 host reads. It leaves out the eight
 lines of a unit, the XOR data, the command port and credits, configuration packets, the
 synchronizer delay of a lane reset and the wrap of the reset count, and it does not combine
-back-end errors with a core reset. By default only an answer with no flush still to be sent
-clears the pending state, and ``ANY_ANSWER_CLEARS`` lets any answer clear it, as the RTL does.
+back-end errors with a core reset. In the runs below a flush answer carries no tag, so the
+design's rule, by which only the answer to the latest flush clears the pending state, is not
+among them. By default only an answer with no flush still to be sent clears the pending state,
+and ``ANY_ANSWER_CLEARS`` lets any answer clear it. The second rule passes at these sizes, but
+it opens a lane on a stale answer after three flushes on one lane with a command between the
+second and the third, which one lane reset and one core reset cannot reach.
 
 The tracker model follows the tracker and the slot logic of the rebuild unit cycle by cycle,
 at the timing of the section Sub-read tracker, with 3 entries, 2 page slots, 5 sub-reads and
