@@ -13,7 +13,8 @@ const
   LANE_RESETS : 1;
   CORE_RESETS : 1;
   ERRORS : 0;
-  FLUSHES : 3;
+  FLUSHES : LANE_RESETS + CORE_RESETS + 1;
+  SEQUENCES : 16;
   TAGS : 7;
 
   -- design switches, all false in the specified design
@@ -21,6 +22,8 @@ const
   EARLY_SLOT_FREE : false;
   EARLY_BLOCK_FREE : false;
   ANY_ANSWER_CLEARS : false;
+  UNTAGGED_ANSWER : false;
+  TAG_ONLY : false;
 
 type
   lane_t : 0..LANES-1;
@@ -31,6 +34,7 @@ type
   unit_t : 0..UNITS-1;
   tag_t : 0..TAGS-1;
   flush_count_t : 0..FLUSHES;
+  sequence_t : 0..SEQUENCES-1;
 
   unit_kind_t : enum { HEALTHY, SUB, REBUILD };
   block_state_t : enum { FREE, WAITING, COMPLETE, FAILED };
@@ -62,6 +66,7 @@ type
     data : array [tag_t] of unit_t;
     held : array [tag_t] of flush_count_t;
     flushes : flush_count_t;
+    answered : sequence_t;
     busy : boolean;
     tag : tag_t;
   end;
@@ -71,12 +76,14 @@ type
     kind : beat_kind_t;
     tag : tag_t;
     data : unit_t;
+    sequence : sequence_t;
     failed : boolean;
   end;
 
   lane_rec : record
     flush_to_send : boolean;
     flush_pending : boolean;
+    sequence : sequence_t;
     in_transfer : boolean;
   end;
 
@@ -268,10 +275,12 @@ begin
       backend[l].pending[t] := false;
     end;
     backend[l].flushes := 0;
+    backend[l].answered := 0;
     backend[l].busy := false;
     clear_beat(l);
     lane[l].flush_to_send := false;
     lane[l].flush_pending := false;
+    lane[l].sequence := 0;
     lane[l].in_transfer := false;
   end;
   lane_resets := 0;
@@ -385,6 +394,7 @@ ruleset l : lane_t do
   ==>
   begin
     lane[l].flush_to_send := false;
+    lane[l].sequence := (lane[l].sequence + 1) % SEQUENCES;
     backend[l].flushes := backend[l].flushes + 1;
   end;
 end;
@@ -437,6 +447,7 @@ ruleset l : lane_t do
   ==>
   begin
     backend[l].flushes := backend[l].flushes - 1;
+    backend[l].answered := (backend[l].answered + 1) % SEQUENCES;
     for t : tag_t do
       if backend[l].pending[t] then
         backend[l].held[t] := backend[l].held[t] - 1;
@@ -446,6 +457,7 @@ ruleset l : lane_t do
     link[l].kind := ANSWER;
     undefine link[l].tag;
     undefine link[l].data;
+    link[l].sequence := backend[l].answered;
     link[l].failed := false;
   end;
 end;
@@ -532,9 +544,12 @@ ruleset l : lane_t do
     clear_beat(l);
 
     if beat.kind = ANSWER then
-      -- an answer that comes before the latest flush was issued belongs to an
-      -- earlier flush of this lane and is dropped
-      if lane[l].flush_pending & (ANY_ANSWER_CLEARS | !lane[l].flush_to_send) then
+      -- only the answer to the latest flush ends the barrier, and only when
+      -- no reset has come since that flush was sent
+      if lane[l].flush_pending
+         & (ANY_ANSWER_CLEARS
+            | ((UNTAGGED_ANSWER | beat.sequence = lane[l].sequence)
+               & (TAG_ONLY | !lane[l].flush_to_send))) then
         lane[l].flush_pending := false;
         for i : slot_t do
           for j : member_t do
@@ -546,7 +561,8 @@ ruleset l : lane_t do
         end;
       else
         cover "stale flush answer dropped" true;
-        cover "answer dropped while a flush is to be sent" lane[l].flush_pending & lane[l].flush_to_send;
+        cover "earlier answer dropped after a later flush" lane[l].flush_pending & !lane[l].flush_to_send;
+        cover "latest answer dropped while a flush is to be sent" beat.sequence = lane[l].sequence & lane[l].flush_to_send;
       end;
       return;
     end;

@@ -6,9 +6,10 @@ MODEL_CFLAGS := -O2 -mcx16
 # runs: model file, constants changed (NAME=VALUE), deadlock mode, and the
 # error that the run must report as an extended regular expression (empty
 # for a run that must pass)
-MODEL_RUNS := messages messages_errors messages_early_block_free messages_any_answer \
+MODEL_RUNS := messages messages_errors messages_three_flushes messages_early_block_free \
   tracker tracker_direct_write \
   messages_no_flush_barrier messages_early_slot_free \
+  messages_any_answer messages_untagged_answer messages_tag_only \
   tracker_done_at_event tracker_free_during_readback tracker_leave_at_select \
   tracker_short_settle tracker_no_lookup_hold
 
@@ -22,15 +23,16 @@ model_set_messages_errors := ERRORS=1 CORE_RESETS=0
 model_deadlock_messages_errors := stuck
 model_expect_messages_errors :=
 
+model_file_messages_three_flushes := messages
+model_set_messages_three_flushes := CORE_RESETS=2 UNITS=3
+model_cover_messages_three_flushes := yes
+model_deadlock_messages_three_flushes := stuck
+model_expect_messages_three_flushes :=
+
 model_file_messages_early_block_free := messages
 model_set_messages_early_block_free := EARLY_BLOCK_FREE=true
 model_deadlock_messages_early_block_free := stuck
 model_expect_messages_early_block_free :=
-
-model_file_messages_any_answer := messages
-model_set_messages_any_answer := ANY_ANSWER_CLEARS=true
-model_deadlock_messages_any_answer := stuck
-model_expect_messages_any_answer :=
 
 model_file_tracker := tracker
 model_set_tracker :=
@@ -51,6 +53,21 @@ model_file_messages_early_slot_free := messages
 model_set_messages_early_slot_free := EARLY_SLOT_FREE=true
 model_deadlock_messages_early_slot_free := stuck
 model_expect_messages_early_slot_free := member completion arrives for a tag that is not outstanding|lands in a reused slot
+
+model_file_messages_any_answer := messages
+model_set_messages_any_answer := CORE_RESETS=2 UNITS=3 ANY_ANSWER_CLEARS=true
+model_deadlock_messages_any_answer := stuck
+model_expect_messages_any_answer := unit completion arrives for a tag that is not outstanding|lands in a reused block|tag is issued twice
+
+model_file_messages_untagged_answer := messages
+model_set_messages_untagged_answer := CORE_RESETS=2 UNITS=3 UNTAGGED_ANSWER=true
+model_deadlock_messages_untagged_answer := stuck
+model_expect_messages_untagged_answer := unit completion arrives for a tag that is not outstanding|lands in a reused block|tag is issued twice
+
+model_file_messages_tag_only := messages
+model_set_messages_tag_only := CORE_RESETS=2 UNITS=3 TAG_ONLY=true
+model_deadlock_messages_tag_only := stuck
+model_expect_messages_tag_only := unit completion arrives for a tag that is not outstanding|lands in a reused block|tag is issued twice
 
 model_file_tracker_done_at_event := tracker
 model_set_tracker_done_at_event := DONE_AT_EVENT=true
@@ -83,7 +100,8 @@ model: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.pass)
 	@echo "model: $(words $(MODEL_RUNS)) runs as expected"
 
 # a changed constant must exist in the model, and the cover statements of the
-# specified design are left out of its variants, which would not reach them.
+# specified design are left out of its variants, which would not reach them,
+# unless the run changes sizes only and sets model_cover.
 # a run that must fail uses one thread, so that its counterexample is the
 # shortest and the same in every run.
 $(MODEL_BUILD)/%.pass: model/messages.m model/tracker.m model/model.mk
@@ -96,7 +114,7 @@ $(MODEL_BUILD)/%.pass: model/messages.m model/tracker.m model/model.mk
 	  grep -q "^  $$name : " $(MODEL_BUILD)/$*.m || { echo "model: $* has no constant $$name" >&2; exit 1; }; \
 	  sed -i "s/^  $$name : .*;/  $$name : $${setting#*=};/" $(MODEL_BUILD)/$*.m; \
 	done
-	if [ -n "$(model_set_$*)" ]; then sed -i '/^ *cover /d' $(MODEL_BUILD)/$*.m; fi
+	if [ -n "$(model_set_$*)" ] && [ -z "$(model_cover_$*)" ]; then sed -i '/^ *cover /d' $(MODEL_BUILD)/$*.m; fi
 	rumur --threads $(if $(model_expect_$*),1,$(MODEL_THREADS)) --deadlock-detection $(model_deadlock_$*) \
 	  --output $(MODEL_BUILD)/$*.c $(MODEL_BUILD)/$*.m
 	cc $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$* $(MODEL_BUILD)/$*.c -lpthread
