@@ -95,6 +95,9 @@ module cre
   logic [3:0][3:0]       reset_count;
   logic [3:0]            flush_pending;
   logic [3:0]            lane_ready;
+  logic [3:0][3:0]       flush_sequence;
+  logic [3:0]            flush_owed;
+  logic [3:0]            flush_sent;
 
   assign lane_rst_n = {lane3_rst_n, lane2_rst_n, lane1_rst_n, lane0_rst_n};
   assign lane_data = {lane3_data, lane2_data, lane1_data, lane0_data};
@@ -119,6 +122,8 @@ module cre
       .lane_credit(lane_credit[k]),
       .line_valid(line_valid[k]),
       .line_ready(line_ready[k]),
+      .flush_owed(flush_owed[k]),
+      .flush_sent(flush_sent[k]),
       .line_data(line_data[k]),
       .line_tag(line_tag[k]),
       .line_index(line_index[k]),
@@ -128,6 +133,7 @@ module cre
       .abort(abort[k]),
       .reset_count(reset_count[k]),
       .flush_pending(flush_pending[k]),
+      .flush_sequence(flush_sequence[k]),
       .lane_ready(lane_ready[k])
     );
   end
@@ -380,6 +386,9 @@ module cre
     .abort(abort),
     .flush_pending(flush_pending),
     .lane_ready(lane_ready),
+    .flush_sequence(flush_sequence),
+    .flush_owed(flush_owed),
+    .flush_sent(flush_sent),
     .cmd_data(cmd_data),
     .cmd_valid(cmd_valid),
     .cmd_ready(cmd_ready)

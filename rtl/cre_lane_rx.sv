@@ -10,6 +10,8 @@ module cre_lane_rx #(
   input  logic [127:0] lane_data,
   input  logic [15:0]  lane_sideband,
   input  logic         line_ready,
+  input  logic         flush_owed,
+  input  logic         flush_sent,
   output logic [3:0]   lane_credit,
   output logic         line_valid,
   output logic [511:0] line_data,
@@ -21,6 +23,7 @@ module cre_lane_rx #(
   output logic         abort,
   output logic [3:0]   reset_count,
   output logic         flush_pending,
+  output logic [3:0]   flush_sequence,
   output logic         lane_ready
 );
 
@@ -79,6 +82,8 @@ module cre_lane_rx #(
   logic                   beat_valid;
   logic [ENTRY_WIDTH-1:0] beat;
   logic                   flush_answer;
+  logic                   flush_match;
+  logic [3:0]             flush_latest;
   logic                   beat_accept;
   logic [1:0]             beat_position;
   logic [1:0]             place;
@@ -286,13 +291,29 @@ module cre_lane_rx #(
     end
   end
 
+  // flush sequence
+  // The sequence is cleared with the reset count and, like it, survives a core reset alone, so
+  // an answer to a flush sent before the core reset is still told from the latest one.
+  always_ff @(posedge core_clk) begin
+    if (lane_reset && core_reset) begin
+      flush_sequence <= '0;
+    end else if (flush_sent) begin
+      flush_sequence <= flush_sequence + 4'd1;
+    end
+  end
+
+  assign flush_latest = flush_sequence - 4'd1;
+
   // flush state
-  assign flush_answer = beat[FIELD_FLUSH] && beat[FIELD_TAG +: 8] == cre_pkg::FLUSH_TAG;
+  // Only the answer to the latest flush sent ends the flush, and none while another flush is
+  // still owed. Any other flush answer is stale and is dropped like a beat.
+  assign flush_answer = beat[FIELD_FLUSH];
+  assign flush_match = flush_answer && !flush_owed && beat[FIELD_TAG +: 8] == {cre_pkg::FLUSH_PREFIX, flush_latest};
 
   always_ff @(posedge core_clk) begin
     if (lane_down || core_reset) begin
       flush_pending <= 1'b1;
-    end else if (beat_valid && flush_answer) begin
+    end else if (beat_valid && flush_match) begin
       flush_pending <= 1'b0;
     end
   end

@@ -11,7 +11,8 @@ package cre_pkg;
   localparam logic [2:0] CMD_MEMBER_READ = 3'd2;
   localparam logic [2:0] CMD_FLUSH = 3'd3;
 
-  localparam logic [7:0] FLUSH_TAG = 8'hFF;
+  // flush tags are {FLUSH_PREFIX, sequence}, above every unit and member tag
+  localparam logic [3:0] FLUSH_PREFIX = 4'hF;
 
   // sideband bits
   localparam int SB_VALID = 0;

@@ -55,6 +55,9 @@ module cre_splitter
   input  logic [3:0]  abort,
   input  logic [3:0]  flush_pending,
   input  logic [3:0]  lane_ready,
+  input  logic [3:0][3:0] flush_sequence,
+  output logic [3:0]  flush_owed,
+  output logic [3:0]  flush_sent,
 
   output logic [63:0] cmd_data,
   output logic        cmd_valid,
@@ -225,6 +228,7 @@ module cre_splitter
 
   assign flush_candidates = flush_to_send & lane_ready;
   assign flush_request = |flush_candidates;
+  assign flush_owed = flush_to_send;
 
   always_comb begin
     flush_lane = 2'd0;
@@ -233,6 +237,11 @@ module cre_splitter
         flush_lane = 2'(l);
       end
     end
+  end
+
+  always_comb begin
+    flush_sent = 4'd0;
+    flush_sent[flush_lane] = flush_request && cmd_in_ready && !reset;
   end
 
   always_ff @(posedge clk) begin
@@ -430,7 +439,7 @@ module cre_splitter
     cmd_in_data = 64'd0;
     if (flush_request) begin
       cmd_in_valid = 1'b1;
-      cmd_in_data = {CMD_FLUSH, FLUSH_TAG, flush_lane, 2'd0, 49'd0};
+      cmd_in_data = {CMD_FLUSH, FLUSH_PREFIX, flush_sequence[flush_lane], flush_lane, 2'd0, 49'd0};
     end else if (member_request) begin
       cmd_in_valid = 1'b1;
       cmd_in_data = member_cmd_data;
