@@ -245,6 +245,9 @@ module cre_tb;
     core_rst_n = 1'b0;
     reset_active = 1;
     core_resets++;
+    for (int k = 0; k < 4; k++)
+      if (!lane_rst_n[k])
+        model_power_up(k);
     if (trace)
       note($sformatf("core reset for %0.3f ns", length_ns));
     model_core_reset();
@@ -260,6 +263,8 @@ module cre_tb;
       #(0.02);
     lane_rst_n[lane] = 1'b0;
     lane_resets[lane]++;
+    if (!core_rst_n)
+      model_power_up(lane);
     if (trace)
       note($sformatf("lane %0d reset for %0.3f ns", lane, length_ns));
     model_lane_reset(lane);
@@ -345,14 +350,14 @@ module cre_tb;
       send_read_register(8'h10 + 8'(n));
   endtask
 
-  task automatic wait_flushes(real limit_ns);
+  task automatic wait_flushes(real limit_ns, bit [3:0] lanes = 4'hf);
     real start;
     start = $realtime;
     while ($realtime - start < limit_ns) begin
       bit done;
       done = 1;
       for (int k = 0; k < 4; k++)
-        if (flush_required[k] || flush_commands[k] != flush_answers[k])
+        if (lanes[k] && (flush_required[k] || !flush_answered[k]))
           done = 0;
       if (done)
         return;
@@ -598,6 +603,9 @@ module cre_tb;
   // every tracker entry on one held page slot
   localparam real TRACKER_FILL_LIMIT_NS = 3000.0;
 
+  // core cycles, at most one carve each, by which STATUS may lag the free entry count
+  localparam int STATUS_ENTRIES_LAG = 4;
+
   task automatic wait_taken(real limit_ns, string what);
     real start;
     start = $realtime;
@@ -624,6 +632,12 @@ module cre_tb;
     member_slot_seen = -1;
     repeat (reads)
       send_read(address, 0, 8);
+
+    // straight behind the reads the free entry count may still lag the last carves
+    status_expected_value = {12'h000, 4'h0, 8'(tracker_entries - 8 * reads), 8'(REORDER_BLOCKS - 8 * reads)};
+    status_expected_mask = 32'h00f0_00ff;
+    status_entries_slack = STATUS_ENTRIES_LAG;
+    send_read_register(8'h03);
     wait_taken(TRACKER_FILL_LIMIT_NS, $sformatf("%0d rebuild sub-reads of one page", 8 * reads));
 
     // status once the counts have settled
@@ -814,9 +828,136 @@ module cre_tb;
       wait_traffic();
     end
     wait_drain(30000.0);
+    for (int variant = 0; variant < 4; variant++)
+      stale_answer_phase(variant);
     if (requests_after_reset < 2)
       fail($sformatf("a request was held into the first cycle after only %0d of 2 core resets",
                      requests_after_reset));
+  endtask
+
+  // flush answers held back by the back-end
+
+  localparam real FLUSH_WAIT_NS = 2000.0;
+
+  task automatic wait_flush_sent(int lane, int count);
+    real start;
+    start = $realtime;
+    while (flush_commands[lane] < count) begin
+      if ($realtime - start > FLUSH_WAIT_NS) begin
+        fail($sformatf("lane %0d sent %0d flushes, not %0d, within %0.0f ns", lane, flush_commands[lane], count,
+                       FLUSH_WAIT_NS));
+        return;
+      end
+      core_cycles(1);
+    end
+  endtask
+
+  // the oldest held answer goes out, later ones stay held
+  task automatic release_flush_answer(int lane);
+    int count;
+    real start;
+    count = flush_answers[lane];
+    start = $realtime;
+    flush_answer_allowance[lane] = 1;
+    while (flush_answers[lane] == count) begin
+      if ($realtime - start > FLUSH_WAIT_NS) begin
+        fail($sformatf("lane %0d sent no held flush answer within %0.0f ns", lane, FLUSH_WAIT_NS));
+        break;
+      end
+      core_cycles(1);
+    end
+    flush_answer_allowance[lane] = 0;
+  endtask
+
+  task automatic wait_returned(real limit_ns);
+    real start;
+    start = $realtime;
+    while (request_queue.size() != 0 || outstanding() != 0) begin
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("%0d requests queued and %0d items outstanding after %0.0f ns", request_queue.size(),
+                       outstanding(), limit_ns));
+        return;
+      end
+      core_cycles(1);
+    end
+  endtask
+
+  function automatic void send_lane_reads(int lane, int count);
+    for (int n = 0; n < count; n++) begin
+      send_read(random_page(4 * lane + random_range(0, 3)), 0, 8);
+      if (n % 3 == 2)
+        send_read(random_page(4 * ((lane + random_range(1, 3)) % 4) + random_range(0, 3)), random_range(0, 7), 2);
+    end
+  endfunction
+
+  // older flush answers after a newer flush: lane resets in place of core resets in variant 1, a member read in
+  // variant 2, and the second answer after the third flush in variant 3
+  task automatic stale_answer_phase(int variant);
+    page_t plane;
+    int flushes;
+    wait_drain(20000.0);
+    shuffle_channels = 1;
+    latency_min = 8;
+    latency_max = 40;
+    plane = random_page(3);
+    flushes = flush_commands[1];
+    flush_answer_allowance[1] = 0;
+    if (trace)
+      note($sformatf("stale flush answers, variant %0d", variant));
+
+    // two flushes, the first answer held
+    pulse_lane_reset(1, 12.0 * rx_period);
+    wait_flush_sent(1, flushes + 1);
+    core_cycles(20);
+    if (variant == 1) begin
+      pulse_lane_reset(1, 12.0 * rx_period);
+    end else begin
+      pulse_core_reset(random_range(8, 20) * core_period);
+      wait_flushes(FLUSH_WAIT_NS, 4'b1101);
+    end
+    wait_flush_sent(1, flushes + 2);
+
+    // the stale answer, then a read for the closed lane
+    release_flush_answer(1);
+    core_cycles(40);
+    if (variant == 2) begin
+      send_write(8'h01, 32'd2);
+      send_write(8'h10, failed_entry(1, 3, plane.die, plane.plane, 8'hff));
+    end
+    status_expected_value = {8'h00, 4'b0010, 4'h0, 8'(tracker_entries), 8'(REORDER_BLOCKS)};
+    status_expected_mask = 32'h00ff_ffff;
+    send_read_register(8'h03);
+    wait_returned(FLUSH_WAIT_NS);
+    if (variant == 2)
+      send_read(fresh_page(3, plane.die, plane.plane), random_range(0, 7), 1);
+    else
+      send_read(random_page(4 + random_range(0, 3)), 0, 8);
+    core_cycles(300);
+
+    // the third flush, with the second answer during its reset or after the flush
+    units_may_fail = 1;
+    if (variant == 1) begin
+      pulse_lane_reset(1, 12.0 * rx_period);
+      send_lane_reads(1, 6);
+    end else begin
+      start_core_reset(random_range(12, 24) * core_period);
+      wait (!core_rst_n);
+      if (variant == 2) begin
+        send_write(8'h01, 32'd2);
+        send_write(8'h10, failed_entry(1, 3, plane.die, plane.plane, 8'hff));
+        send_read(fresh_page(3, plane.die, plane.plane), random_range(0, 7), 1);
+      end
+      send_lane_reads(1, 6);
+    end
+    if (variant == 3)
+      wait_flush_sent(1, flushes + 3);
+    release_flush_answer(1);
+    wait_resets();
+    wait_flush_sent(1, flushes + 3);
+    core_cycles(200);
+    flush_answer_allowance[1] = -1;
+    wait_drain(20000.0);
+    units_may_fail = 0;
   endtask
 
   task automatic run_reset_min();
@@ -870,6 +1011,7 @@ module cre_tb;
   endtask
 
   task automatic run_l1();
+    page_t plane;
     latency_min = 8;
     latency_max = 80;
     shuffle_channels = 1;
@@ -906,6 +1048,68 @@ module cre_tb;
     wait_traffic();
     wait_resets();
     wait_drain(30000.0);
+
+    // a member read and a unit read for lane 1 held at the port and in its skid register
+    plane = random_page(3);
+    send_write(8'h01, 32'd2);
+    send_write(8'h13, failed_entry(1, 3, plane.die, plane.plane, 8'hff));
+    wait_queue(0);
+    latency_min = 1;
+    latency_max = 30;
+    for (int round = 0; round < 8; round++)
+      held_command_phase(plane, round % 2 == 0, round >= 4);
+  endtask
+
+  task automatic wait_port(int opcode, int lane);
+    real start;
+    start = $realtime;
+    forever begin
+      @(posedge core_clk);
+      if (cmd_valid === 1'b1 && cmd_data[63:61] == 3'(opcode) && int'(cmd_data[52:51]) == lane)
+        return;
+      if ($realtime - start > FLUSH_WAIT_NS) begin
+        fail($sformatf("no command of opcode %0d for lane %0d at the port within %0.0f ns", opcode, lane,
+                       FLUSH_WAIT_NS));
+        return;
+      end
+    end
+  endtask
+
+  // held commands go out ahead of the flush and fail
+  task automatic held_command_phase(page_t plane, bit member_first, bit long_hold);
+    page_t address;
+    page_t unit;
+    int held;
+    address = fresh_page(3, plane.die, plane.plane);
+    unit = random_page(4 + random_range(0, 1));
+    cmd_ready_percent = 0;
+    core_cycles(4);
+
+    // a unit read of more than one sector would fill the skid register itself
+    if (member_first) begin
+      send_read(address, random_range(0, 7), random_range(1, 8));
+      wait_port(OP_MEMBER, 1);
+      send_read(unit, 0, 8);
+    end else begin
+      send_read(unit, random_range(0, 7), 1);
+      wait_port(OP_UNIT, 1);
+      send_read(address, random_range(0, 7), random_range(1, 8));
+    end
+    wait_queue(0);
+    core_cycles(40);
+    for (int i = ret_head; i < items.size(); i++)
+      if (items[i].kind == KIND_REBUILD && items[i].address == address)
+        items[i].expect_error = 1;
+    held = held_commands[1];
+    start_lane_reset(1, 10.0 * rx_period_of[1]);
+    core_cycles(long_hold ? random_range(300, 600) : random_range(0, 24));
+    cmd_ready_percent = 100;
+    wait_resets();
+    wait_flushes(FLUSH_WAIT_NS);
+    if (held_commands[1] - held < 2)
+      fail($sformatf("%0d of the 2 commands held at the port went out ahead of the flush of lane 1",
+                     held_commands[1] - held));
+    wait_drain(20000.0);
   endtask
 
   task automatic run_l2();
@@ -1052,6 +1256,9 @@ module cre_tb;
     note($sformatf("%0d units (%0d failed), %0d acknowledgements, %0d commands, %0d core and %0d lane resets",
                    units_returned, failed_units_returned, acks_returned, commands_seen, core_resets,
                    lane_resets[0] + lane_resets[1] + lane_resets[2] + lane_resets[3]));
+    if (stale_answers.sum() != 0 || held_commands.sum() != 0)
+      note($sformatf("%0d stale flush answers, %0d commands held at the port across a lane reset", stale_answers.sum(),
+                     held_commands.sum()));
     if (cut_slots_judged != 0)
       note($sformatf("%0d rebuild units whose member read a lane reset cut were held to fail", cut_slots_judged));
     if (error_count == 0)

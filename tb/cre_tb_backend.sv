@@ -15,14 +15,25 @@ module cre_tb_backend
   logic [63:0] held_command = '0;
   bit was_in_reset = 0;
   real presented_time = 0.0;
+  real taken_time = -1.0;
+  real taken_presented_time = 0.0;
   initial cmd_ready = 1'b0;
 
+  // commands held at the port or in its skid register when the core sees a reset may go out ahead of the flush.
+  // The skid register's command shows at the port in the cycle after the port's command is taken.
   function automatic void check_lane_order(int lane, string what);
-    // a command already presented when the reset arrived may still go out ahead of the flush
-    if (flush_required[lane] && presented_time > flush_required_time[lane] + 4.0 * core_period)
+    real seen;
+    bit held;
+    seen = flush_required_time[lane] + 4.0 * core_period;
+    held = presented_time <= seen ||
+           (taken_presented_time <= seen && presented_time - taken_time < 1.5 * core_period);
+    if (flush_required[lane] && !held)
       fail($sformatf("%s on lane %0d before the flush that follows its reset", what, lane));
-    if (flush_commands[lane] != flush_answers[lane])
-      fail($sformatf("%s on lane %0d before the back-end sent its flush answer", what, lane));
+    else if (flush_required[lane])
+      held_commands[lane]++;
+    else if (!flush_answered[lane])
+      fail($sformatf("%s on lane %0d before the back-end sent the answer to its latest flush (tag %02h)", what, lane,
+                     flush_latest_tag[lane]));
   endfunction
 
   function automatic void accept(logic [63:0] command);
@@ -38,6 +49,7 @@ module cre_tb_backend
     transfer.sector = command[20:18];
     transfer.item = -1;
     transfer.beats = 32;
+    transfer.flush = 0;
     transfer.counted = 0;
     transfer.error = 0;
     transfer.ready_time = $realtime + random_range(latency_min, latency_max) * core_period;
@@ -69,15 +81,18 @@ module cre_tb_backend
                          member_limit()));
       end
       OP_FLUSH: begin
-        if (transfer.tag != 8'hff || transfer.address.channel[1:0] != 2'b00 || command[48:18] != '0)
-          fail($sformatf("flush command %016h is not opcode 3, tag ff, channel 4 x lane, zero address", command));
+        if (transfer.address.channel[1:0] != 2'b00 || command[48:18] != '0)
+          fail($sformatf("flush command %016h is not channel 4 x lane with a zero address", command));
         transfer.beats = 1;
         transfer.ready_time = $realtime;
-        model_flush_command(lane);
+        model_flush_command(lane, transfer.tag);
+        transfer.flush = flush_commands[lane];
       end
       default: fail($sformatf("command %016h has opcode %0d", command, transfer.opcode));
     endcase
     lane_queue[lane].push_back(transfer);
+    taken_time = $realtime;
+    taken_presented_time = presented_time;
   endfunction
 
   always @(posedge core_clk) begin

@@ -71,6 +71,10 @@ module cre_tb_lane
         break;
       end
     if (barrier == 0) begin
+      if (flush_answer_allowance[LANE] == 0)
+        return;
+      if (flush_answer_allowance[LANE] > 0)
+        flush_answer_allowance[LANE]--;
       pick = 0;
     end else begin
       for (int i = 0; i < barrier; i++)
@@ -114,8 +118,6 @@ module cre_tb_lane
       sideband = 16'($urandom);
     end else if (!lane_rst_n) begin
       // the transfer in progress is lost with the link, queued commands stay
-      if (lane_busy[LANE] && lane_current[LANE].opcode == OP_FLUSH)
-        flush_answers[LANE]++;
       lane_busy[LANE] = 0;
       lane_holding[LANE] = 0;
       lane_sent_total[LANE] = 0;
@@ -151,7 +153,7 @@ module cre_tb_lane
             member_last_time = $realtime;
           end
           if (transfer.opcode == OP_FLUSH)
-            flush_answers[LANE]++;
+            model_flush_answer(LANE, transfer.flush, transfer.tag);
           lane_sent_total[LANE]++;
           lane_beat[LANE]++;
           if (last)

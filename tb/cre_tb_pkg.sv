@@ -44,6 +44,8 @@ package cre_tb_pkg;
     logic [31:0] ack_value;
     logic [31:0] ack_mask;
     bit learn_entries;
+    int entries_low;
+    int entries_high;
     bit command_seen;
   } item_t;
 
@@ -55,6 +57,7 @@ package cre_tb_pkg;
     real ready_time;
     int item;
     int beats;
+    int flush;
     bit counted;
     bit error;
   } transfer_t;
@@ -77,6 +80,7 @@ package cre_tb_pkg;
   bit bench_armed = 0;
   bit measure_members = 0;
   bit check_member_limit = 1;
+  bit units_may_fail = 0;
   int members_in_flight = 0;
   bit trace = 0;
 
@@ -89,6 +93,7 @@ package cre_tb_pkg;
   bit status_quiescent = 0;
   logic [31:0] status_expected_value = '0;
   logic [31:0] status_expected_mask = '0;
+  int status_entries_slack = 0;
   int member_slot_seen = -1;
 
   // expected return stream
@@ -119,6 +124,14 @@ package cre_tb_pkg;
   int lane_resets[4] = '{default: 0};
   int flush_commands[4] = '{default: 0};
   int flush_answers[4] = '{default: 0};
+  int stale_answers[4] = '{default: 0};
+  int held_commands[4] = '{default: 0};
+
+  // flush tags and answers
+  int flush_sequence_next[4] = '{default: -1};
+  logic [7:0] flush_latest_tag[4] = '{default: 8'h00};
+  bit flush_answered[4] = '{default: 0};
+  int flush_answer_allowance[4] = '{default: -1};
 
   // figures and counters
   int error_count = 0;
@@ -296,6 +309,8 @@ package cre_tb_pkg;
     item.ack_value = '0;
     item.ack_mask = '0;
     item.learn_entries = 0;
+    item.entries_low = -1;
+    item.entries_high = -1;
     item.command_seen = 0;
     return item;
   endfunction
@@ -355,6 +370,10 @@ package cre_tb_pkg;
       end else begin
         item.expect_error = backend_error(address, 3'(sector), 0);
       end
+      if (units_may_fail) begin
+        item.may_fail = 1;
+        item.zero_ok = 1;
+      end
       items.push_back(item);
     end
   endfunction
@@ -410,7 +429,13 @@ package cre_tb_pkg;
           end else if (status_expected_mask != '0) begin
             item.ack_value = status_expected_value;
             item.ack_mask = status_expected_mask;
+            if (status_entries_slack > 0) begin
+              item.ack_mask[15:8] = 8'h00;
+              item.entries_low = int'(status_expected_value[15:8]);
+              item.entries_high = item.entries_low + status_entries_slack;
+            end
             status_expected_mask = '0;
+            status_entries_slack = 0;
           end else if (status_entries_expected >= 0) begin
             item.ack_value[15:8] = 8'(status_entries_expected);
             item.ack_mask[15:8] = 8'hff;
@@ -498,33 +523,40 @@ package cre_tb_pkg;
     passthrough_item = -1;
   endfunction
 
-  // a member read that the reset cuts off, or that waits behind it, fails its page slot. Only a page that one
-  // rebuild sub-read asked for in the whole run is judged, since that sub-read alone can hold the slot.
+  // a member read that the reset cuts off, that waits behind it, or that goes out after it fails its page slot.
+  // Only a page that one rebuild sub-read asked for in the whole run is judged, since that sub-read alone can hold
+  // the slot.
+  function automatic void fail_slot(page_t key);
+    int count;
+    int index;
+    count = 0;
+    index = -1;
+    for (int i = 0; i < items.size(); i++)
+      if (items[i].kind == KIND_REBUILD && items[i].address == key) begin
+        count++;
+        index = i;
+      end
+    if (count == 1 && index >= ret_head && !items[index].expect_error) begin
+      items[index].expect_error = 1;
+      cut_slots_judged++;
+    end
+  endfunction
+
+  function automatic page_t member_key(page_t address, logic [7:0] tag);
+    page_t key;
+    key = address;
+    key.channel = 4'((int'(address.channel) + 15 - int'(tag[3:0])) % 16);
+    return key;
+  endfunction
+
   function automatic void fail_cut_slots(int lane);
     transfer_t cut[$];
     cut = lane_queue[lane];
     if (lane_busy[lane])
       cut.push_back(lane_current[lane]);
-    foreach (cut[n]) begin
-      page_t key;
-      int count;
-      int index;
-      if (cut[n].opcode != OP_MEMBER || !cut[n].counted)
-        continue;
-      key = cut[n].address;
-      key.channel = 4'((int'(key.channel) + 15 - int'(cut[n].tag[3:0])) % 16);
-      count = 0;
-      index = -1;
-      for (int i = 0; i < items.size(); i++)
-        if (items[i].kind == KIND_REBUILD && items[i].address == key) begin
-          count++;
-          index = i;
-        end
-      if (count == 1 && index >= ret_head && !items[index].expect_error) begin
-        items[index].expect_error = 1;
-        cut_slots_judged++;
-      end
-    end
+    foreach (cut[n])
+      if (cut[n].opcode == OP_MEMBER && cut[n].counted)
+        fail_slot(member_key(cut[n].address, cut[n].tag));
   endfunction
 
   // a block is freed when its last line leaves the buffer, which may be a few lines ahead of the port
@@ -591,8 +623,7 @@ package cre_tb_pkg;
     if (sector != 3'd0)
       fail($sformatf("member command for %s has sector %0d", page_text(address), sector));
     member_slot_seen = int'(tag[6:5]);
-    key = address;
-    key.channel = 4'((int'(address.channel) + 15 - member) % 16);
+    key = member_key(address, tag);
     if (rebuild_widths.exists(key)) begin
       for (int width = 2; width <= 16; width++)
         if (rebuild_widths[key][width - 1] && member <= width - 2)
@@ -605,13 +636,41 @@ package cre_tb_pkg;
       for (int i = ret_head; i < items.size(); i++)
         if (items[i].kind == KIND_REBUILD && items[i].address == key)
           items[i].may_fail = 1;
+      fail_slot(key);
     end
   endfunction
 
-  function automatic void model_flush_command(int lane);
+  // flush tags are {f, sequence}, the sequence stepping once per flush on the lane from zero at power-up
+  function automatic void model_power_up(int lane);
+    flush_sequence_next[lane] = 0;
+  endfunction
+
+  function automatic void model_flush_command(int lane, logic [7:0] tag);
+    if (tag[7:4] != 4'hf)
+      fail($sformatf("flush on lane %0d has tag %02h, outside f0 to ff", lane, tag));
+    else if (flush_sequence_next[lane] >= 0 && tag[3:0] != 4'(flush_sequence_next[lane]))
+      fail($sformatf("flush on lane %0d has tag %02h, expected %02h", lane, tag,
+                     {4'hf, 4'(flush_sequence_next[lane])}));
+    flush_sequence_next[lane] = (int'(tag[3:0]) + 1) % 16;
+    flush_latest_tag[lane] = tag;
+    flush_answered[lane] = 0;
     lane_window[lane] = 0;
     flush_required[lane] = 0;
     flush_commands[lane]++;
+  endfunction
+
+  // only the answer to the latest flush opens the lane
+  function automatic void model_flush_answer(int lane, int flush, logic [7:0] tag);
+    flush_answers[lane]++;
+    if (flush == flush_commands[lane]) begin
+      flush_answered[lane] = 1;
+      if (trace)
+        note($sformatf("lane %0d flush answer %02h", lane, tag));
+    end else begin
+      stale_answers[lane]++;
+      if (trace)
+        note($sformatf("lane %0d stale flush answer %02h, latest flush %02h", lane, tag, flush_latest_tag[lane]));
+    end
   endfunction
 
   // return check
@@ -687,6 +746,9 @@ package cre_tb_pkg;
       if ((data[31:0] & item.ack_mask) !== (item.ack_value & item.ack_mask))
         fail($sformatf("acknowledgement for host tag %03h (address %02h) has value %08h, expected %08h under mask %08h",
                        item.host_tag, item.ack_address, data[31:0], item.ack_value, item.ack_mask));
+      if (item.entries_low >= 0 && (int'(data[15:8]) < item.entries_low || int'(data[15:8]) > item.entries_high))
+        fail($sformatf("STATUS for host tag %03h gives %0d free tracker entries, expected %0d to %0d", item.host_tag,
+                       data[15:8], item.entries_low, item.entries_high));
       if (item.learn_entries) begin
         tracker_entries = int'(data[15:8]);
         if (tracker_entries < 32 || tracker_entries > 128)
