@@ -6,10 +6,10 @@ requirements and the plan. Each finding below was shown with a failing case, and
 fixed. The later changes to the design got the same review, in two rounds. Bench runs are named
 by their testbench run names, and flow runs by their record in ``runs/``. The twelve bench runs
 (workload, mix, backpressure, config, resets, reset_min, r1, r3, r4, l1, l2 and l4) pass on the
-RTL without the fixes of D1 and D2, and have not yet been run with them. The protocol models
-give the results listed in the specification. The flow has placed and routed the block, and the
-sign-off timing has been run on each routed run up to final-5. The sign-off crossings check has
-not been run.
+RTL with the fix of D1. The protocol models give the results listed in the specification. The
+flow has placed and routed the block on the RTL before that fix (final-6), and the sign-off
+timing has been run on each routed run. The sign-off crossings check has not yet read the routed
+netlist (runs/signoff-1.rst).
 
 Review of the plan
 ------------------
@@ -199,8 +199,9 @@ command is still accepted for a lane being reset.
      - high
      - The flush tag carries a 4-bit sequence per lane and the answer echoes it. Only the
        answer to the latest flush sent clears the pending state, and others are dropped.
-     - bench runs resets and l1 (phases added), message model
-     - Fixed in the design, bench run pending
+     - bench run resets (four variants of the case, which fail on the RTL before the fix),
+       message model run messages_three_flushes
+     - Fixed in the RTL, not yet in the layout
    * - D2
      - Commands that wait at the command port under back-pressure when the core sees a lane
        reset escape the abort. They are not failed, but their completions precede the flush
@@ -209,8 +210,10 @@ command is still accepted for a lane being reset.
      - Commands held at the port are sent ahead of the flush and count as issued before the
        reset. Their units fail, and a member read among them fails its slot and stays
        outstanding until the flush answer.
-     - bench runs resets and l1 (phases added)
-     - Fixed in the design, bench run pending
+     - bench run l1 (a member read and a unit read held at the port across a lane reset)
+     - Already handled: a member read is counted outstanding when it enters the command path,
+       so the abort fails its slot. The l1 phase passes on the RTL before and after D1 and
+       fails on a variant whose aborts fail no slot
    * - D3
      - The ports were said to stop with ``core_rst_n`` itself, but a transfer at the first
        core edge after the fall can still complete.
