@@ -13,9 +13,11 @@ set core [$block getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
 
+# A buffer takes the name of its output net with a suffix, since a netlist reader refuses an
+# instance and a net of one name.
 proc add_clock_buffer {name master x y input} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
   set output [odb::dbNet_create $block $name]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $input

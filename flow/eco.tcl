@@ -12,6 +12,16 @@ set_global_routing_layer_adjustment $signal_layers 0.25
 # Extraction drops the router's patches, so the routed design is written first and again after
 # every change. The netlist leaves out fill, decap and tap cells.
 proc write_final {} {
+  # a netlist reader refuses an instance named like a net
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach inst [$block getInsts] {
+    if {[$block findNet [$inst getName]] ne "NULL"} {
+      $inst rename [$inst getName]_cell
+      incr renamed
+    }
+  }
+  puts "instances renamed apart from nets: $renamed"
   write_db $::results/final.odb
   write_def $::results/final.def
   set physical {}

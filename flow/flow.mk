@@ -80,7 +80,7 @@ $(FLOW_DIR)/route.odb $(FLOW_DIR)/route.def &: $(FLOW_DIR)/route.sum
 $(FLOW_DIR)/shift_eco.odb $(FLOW_DIR)/shift_eco.def &: $(FLOW_DIR)/shift_eco.sum
 	$(call stage,flow/shift_eco.tcl,shift_eco)
 
-$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/final.sum
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef &: $(FLOW_DIR)/final.sum
 	$(call stage,flow/eco.tcl,final)
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py

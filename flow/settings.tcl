@@ -65,6 +65,7 @@ set clock_layers M4-M7
 set clock_ports {rx_clk0 rx_clk1 rx_clk2 rx_clk3 core_clk}
 set lockup_cell DLLx1_ASAP7_75t_L
 set scan_buffer_cell BUFx2_ASAP7_75t_L
+set scan_gate_cell AND2x2_ASAP7_75t_L
 
 # clock trees
 # The platform prices clock wires at 51 ohm/um, and the trunks are routed on M5 at 19. Clock

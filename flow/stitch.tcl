@@ -50,10 +50,11 @@ proc root_of {net} {
 }
 
 # scan registers by root
-# The reset synchronizers keep their asynchronous flops and stay out of the chains.
+# The reset synchronizers keep their asynchronous flops, which have no scan twin, so the scan flops
+# alone are the chains.
 set registers {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]] || [string match *reset_sync* [$inst getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
   set root [root_of [[$inst findITerm CLK] getNet]]
@@ -123,6 +124,8 @@ set chains $reordered
 # launching clock is low, sits wherever a chain passes from one root to another.
 set lockup_master [$db findMaster $lockup_cell]
 set port_buffer [$db findMaster $scan_buffer_cell]
+set output_gate [$db findMaster $scan_gate_cell]
+set scan_mode [[$block findBTerm scan_mode] getNet]
 set chain_file [open $results/chains.txt w]
 puts $chain_file "# chain position instance root (every register inverts; lockup latches do not)"
 set lockups 0
@@ -161,17 +164,28 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr position
   }
 
-  # The scan output was tied low until now: its buffer is moved from the tie to the chain end.
+  # The scan output was tied low until now: its buffer is moved from the tie to the chain end, through
+  # an AND with scan_mode, because the last register may have no reset and the port must stay low
+  # in func mode.
   set scan_out [$block findNet "scan_out\[$chain\]"]
   set driver [driver_of $scan_out]
   if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
     error "scan_out\[$chain\] is not driven by a buffer"
   }
+  set gate [odb::dbInst_create $block $output_gate "scan_out_gate_$chain"]
+  set gated [odb::dbNet_create $block "scan_chain_${chain}_out"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_mode
+  [$gate findITerm Y] connect $gated
+  lassign [location_of $driver] x y
+  $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $gate setPlacementStatus PLACED
+
   # The port's own buffer is kept from the repairs and is freed for the change.
   set old_net [[$driver findITerm A] getNet]
   $driver setDoNotTouch 0
   [$driver findITerm A] disconnect
-  [$driver findITerm A] connect $previous
+  [$driver findITerm A] connect $gated
   $driver setDoNotTouch 1
 
   # what drove it only for this port, back to the tie cell, goes

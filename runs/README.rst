@@ -26,6 +26,8 @@ eco-1      ECO        +0.7      0.0         +9.0       236 tracks   0      47,16
 final-4    ECO        +3.5      0.0         +9.6       167 tracks   0      47,144 (67%)
 final-5    routed     +8.7      0.0         +5.4       229 tracks   0      47,068 (67%)
 final-6    ECO        +0.5      0.0         +9.6       167 tracks   0      47,156 (67%)
+signoff-1  sign-off   +18.0     0.0         +6.5       --           0      47,156 (67%)
+final-7    ECO        +1.4      0.0         +8.8       154 tracks   0      47,051 (67%)
 =========  =========  ========  ==========  =========  ===========  =====  ===================
 
 From final-1 on, the routed runs start from the netlist with the return skid stage, and eco-1 from
