@@ -19,7 +19,7 @@ include scripts/checks.mk
 
 .PHONY: all ci function early signoff clean
 
-all: place
+all: final
 
 # sign-off groups that need only the sources
 function:
