@@ -45,7 +45,7 @@ The design is flat, so the level's timing is the flat timing.
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: installs what is missing and runs `make ci` from a clean checkout |
-| `make ci` | the sign-off function groups (lock, design, bench, coverage, mutants), synthesis, the layout through placement, the floorplan and SLVT checks, and the early sign-off on the placed DEF |
+| `make ci` | the sign-off function groups (lock, design, bench, coverage, mutants), synthesis, the layout through routing and the GDS, the floorplan and SLVT checks, and the early sign-off on the placed DEF |
 | `make bench` | the twelve testbench runs in Verilator; `make bench-sim` runs them in the simulator |
 | `make model` | the protocol models (outside CI; needs Debian's rumur) |
 | `make synth`, `make place`, `make final` | synthesis to `build/synth/cre.v`, the layout stages to `build/flow/` |
