@@ -34,7 +34,7 @@ xprop: $(CHECK_CELLS) $(BUILD)/synth/cre.v
 	scripts/xprop_reset --netlist $(BUILD)/synth/cre.v --cells $(CHECK_CELLS) --models $(MACRO_MODELS) \
 	  --simulator '$(CHECK_GATE_SIM)' --out $(CHECKS_DIR)/xprop/synth
 
-# the final netlist, where scan_out comes from the last flop of each chain
+# the final netlist, where scan_out is the end of each chain gated by scan_mode
 xprop-final: $(CHECK_CELLS)
 	scripts/xprop_reset --netlist $(SCAN_NETLIST) --cells $(CHECK_CELLS) --models $(MACRO_MODELS) \
 	  --simulator '$(CHECK_GATE_SIM)' --out $(CHECKS_DIR)/xprop/final
@@ -46,10 +46,16 @@ expect_fail = status=0; $(1) || status=$$?; \
 check-cases: $(CHECK_CELLS)
 	scripts/scan_shift --netlist tests/cases/scan_chains.v --top scan_block --chains tests/cases/scan_chains.txt \
 	  --cells $(CHECK_CELLS) --simulator '$(CHECK_GATE_SIM)' --out $(CHECKS_DIR)/cases/scan_chains
+	scripts/scan_shift --netlist tests/cases/scan_chains_mode_gate.v --top scan_block_mode_gate \
+	  --chains tests/cases/scan_chains.txt --cells $(CHECK_CELLS) --simulator '$(CHECK_GATE_SIM)' \
+	  --out $(CHECKS_DIR)/cases/scan_chains_mode_gate
 	$(call expect_fail,scripts/scan_shift --netlist tests/cases/scan_chains_gated.v --top scan_block_gated \
 	  --cells $(CHECK_CELLS) --simulator '$(CHECK_GATE_SIM)' --out $(CHECKS_DIR)/cases/scan_chains_gated)
 	$(call expect_fail,scripts/scan_shift --netlist tests/cases/scan_chains_skip.v --top scan_block_skip \
 	  --chains tests/cases/scan_chains.txt --cells $(CHECK_CELLS) --simulator '$(CHECK_GATE_SIM)' \
 	  --out $(CHECKS_DIR)/cases/scan_chains_skip)
+	$(call expect_fail,scripts/scan_shift --netlist tests/cases/scan_chains_other_gate.v --top scan_block_other_gate \
+	  --chains tests/cases/scan_chains.txt --cells $(CHECK_CELLS) --simulator '$(CHECK_GATE_SIM)' \
+	  --out $(CHECKS_DIR)/cases/scan_chains_other_gate)
 	$(call expect_fail,scripts/xprop_reset --design tests/cases/xprop_block.json --outputs req_ready cmd_valid \
 	  --simulator '$(CHECK_SIM)' --out $(CHECKS_DIR)/cases/xprop_block)
