@@ -3,6 +3,7 @@
   "files": [
     "rtl/cre_pkg.sv",
     "rtl/cre_sync.sv",
+    "rtl/cre_reset_mux.sv",
     "rtl/cre_reset_sync.sv",
     "rtl/cre_clock_mux.sv",
     "rtl/cre_clock_gate.sv",

@@ -78,6 +78,16 @@ module cre
     .reset(core_reset)
   );
 
+  // The lane's pointers, credit limit, reset count and flush sequence survive a core reset, so
+  // they take a copy of it that is also asserted synchronously.
+  logic core_reset_synchronous;
+
+  cre_sync u_core_reset_resync (
+    .clk(core_clock),
+    .d(core_reset),
+    .q(core_reset_synchronous)
+  );
+
   // lane receivers
   logic [3:0]            lane_rst_n;
   logic [3:0][127:0]     lane_data;
@@ -115,6 +125,7 @@ module cre
       .core_clk(core_clock),
       .lane_rst_n(lane_rst_n[k]),
       .core_reset(core_reset),
+      .core_reset_synchronous(core_reset_synchronous),
       .scan_mode(scan_mode),
       .scan_en(scan_en),
       .lane_data(lane_data[k]),

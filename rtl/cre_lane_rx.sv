@@ -5,6 +5,7 @@ module cre_lane_rx #(
   input  logic         core_clk,
   input  logic         lane_rst_n,
   input  logic         core_reset,
+  input  logic         core_reset_synchronous,
   input  logic         scan_mode,
   input  logic         scan_en,
   input  logic [127:0] lane_data,
@@ -76,7 +77,7 @@ module cre_lane_rx #(
   logic                   fifo_filled;
   logic                   assembler_open;
   logic                   read_enable;
-  logic [3:0]             credit_owed;
+  logic [3:0]             credit_limit;
   logic                   credit_step;
 
   logic                   beat_valid;
@@ -84,6 +85,7 @@ module cre_lane_rx #(
   logic                   flush_answer;
   logic                   flush_match;
   logic [3:0]             flush_latest;
+  logic                   flush_counted;
   logic                   beat_accept;
   logic [1:0]             beat_position;
   logic [1:0]             place;
@@ -187,7 +189,12 @@ module cre_lane_rx #(
     .q(lane_rst_n_core)
   );
 
-  assign lane_reset = scan_mode ? !lane_rst_n : !lane_rst_n_core;
+  cre_reset_mux u_lane_reset_bypass (
+    .functional_reset(!lane_rst_n_core),
+    .scan_reset(!lane_rst_n),
+    .scan_mode(scan_mode),
+    .reset(lane_reset)
+  );
 
   always_ff @(posedge core_clk) begin
     lane_reset_seen <= lane_reset;
@@ -197,9 +204,10 @@ module cre_lane_rx #(
 
   // The count is cleared only while both resets are asserted, as at power-up. A lane reset
   // during a core reset can then leave it unchanged, which is safe because no unit is issued
-  // on the lane before its flush answer.
+  // on the lane before its flush answer. The core reset that clears it is the synchronously
+  // asserted copy, because core_rst_n does not reset the count.
   always_ff @(posedge core_clk) begin
-    if (lane_reset && core_reset) begin
+    if (lane_reset && core_reset_synchronous) begin
       reset_count <= '0;
     end else if (abort) begin
       reset_count <= reset_count + 4'd1;
@@ -239,7 +247,8 @@ module cre_lane_rx #(
   // the beat register never has to hold and line_ready stays out of the read path.
   assign assembler_open = !(slot_full && line_valid) && !(line_close && (slot_full || line_valid));
 
-  assign read_enable = fifo_filled && assembler_open && !lane_down && !core_reset;
+  // the pointers survive a core reset, so they stop on its synchronously asserted copy
+  assign read_enable = fifo_filled && assembler_open && !lane_down && !core_reset_synchronous;
 
   always_ff @(posedge core_clk) begin
     if (lane_down) begin
@@ -252,15 +261,18 @@ module cre_lane_rx #(
   end
 
   // credit count
-  assign credit_step = credit_owed != '0 && !lane_down && !core_reset;
-
+  // The count grants credit until it equals the read pointer less one, so no separate count of
+  // owed credit is kept. The step is closed as soon as core_rst_n falls and changes one Gray bit
+  // of the count and nothing else, so an assertion close to an edge leaves the old or the new count.
   always_ff @(posedge core_clk) begin
     if (lane_down) begin
-      credit_owed <= 4'd15;
-    end else begin
-      credit_owed <= credit_owed + 4'(read_enable) - 4'(credit_step);
+      credit_limit <= to_gray(4'd15);
+    end else if (read_enable) begin
+      credit_limit <= read_gray;
     end
   end
+
+  assign credit_step = credit_limit != lane_credit && !lane_down && !core_reset;
 
   // The count is held inverted because the kit's flops have only an inverted output, so the
   // pins are driven straight from the flops with no gate after them.
@@ -294,10 +306,17 @@ module cre_lane_rx #(
   // flush sequence
   // The sequence is cleared with the reset count and, like it, survives a core reset alone, so
   // an answer to a flush sent before the core reset is still told from the latest one.
+  // flush_sent is closed as soon as core_rst_n falls, so it steps the sequence through one flop
+  // of its own and the four bits never sample that assertion. Only a reset gives the lane another
+  // flush to send, so the next flush always sees the new sequence.
   always_ff @(posedge core_clk) begin
-    if (lane_reset && core_reset) begin
+    flush_counted <= flush_sent;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (lane_reset && core_reset_synchronous) begin
       flush_sequence <= '0;
-    end else if (flush_sent) begin
+    end else if (flush_counted) begin
       flush_sequence <= flush_sequence + 4'd1;
     end
   end

@@ -19,6 +19,11 @@ module cre_reset_sync (
   end
 
   // scan bypass: the port drives the reset directly in test
-  assign reset = scan_mode ? !rst_n : !stage2_n;
+  cre_reset_mux u_bypass (
+    .functional_reset(!stage2_n),
+    .scan_reset(!rst_n),
+    .scan_mode(scan_mode),
+    .reset(reset)
+  );
 
 endmodule

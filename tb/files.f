@@ -1,11 +1,13 @@
 rtl/cre_pkg.sv
 rtl/cre_sync.sv
+rtl/cre_reset_mux.sv
 rtl/cre_reset_sync.sv
 rtl/cre_clock_mux.sv
 rtl/cre_clock_gate.sv
 rtl/models/ICGx1_ASAP7_75t_R.sv
 rtl/models/INVx1_ASAP7_75t_L.sv
 rtl/models/AO22x1_ASAP7_75t_L.sv
+rtl/models/AO22x2_ASAP7_75t_SL.sv
 rtl/models/fakeram_256x64.sv
 rtl/models/fakeram7_64x28.sv
 rtl/cre_sram_256x64.sv
