@@ -325,9 +325,10 @@ module cre_lane_rx #(
 
   // flush state
   // Only the answer to the latest flush sent ends the flush, and none while another flush is
-  // still owed. Any other flush answer is stale and is dropped like a beat.
+  // still owed or its count is still on its way to the sequence. Any other flush answer is stale
+  // and is dropped like a beat.
   assign flush_answer = beat[FIELD_FLUSH];
-  assign flush_match = flush_answer && !flush_owed && beat[FIELD_TAG +: 8] == {cre_pkg::FLUSH_PREFIX, flush_latest};
+  assign flush_match = flush_answer && !flush_owed && !flush_counted && beat[FIELD_TAG +: 8] == {cre_pkg::FLUSH_PREFIX, flush_latest};
 
   always_ff @(posedge core_clk) begin
     if (lane_down || core_reset) begin
