@@ -4,12 +4,13 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and had only the
 requirements and the plan. Each finding below was shown with a failing case, and the plan was
 fixed. The later changes to the design got the same review, in two rounds. Bench runs are named
-by their testbench run names, and flow runs by their record in ``runs/``. The twelve bench runs
-(workload, mix, backpressure, config, resets, reset_min, r1, r3, r4, l1, l2 and l4) pass on the
-RTL with the fix of D1. The protocol models give the results listed in the specification. The
-flow has placed and routed the block on the RTL before that fix (final-6), and the sign-off
-timing has been run on each routed run. The sign-off crossings check has not yet read the routed
-netlist (runs/signoff-1.rst).
+by their testbench run names, and flow runs by their record in ``runs/``. At commit 3b7f2f1,
+which holds the fixes of D1, E1 and E2, the twelve bench runs (workload, mix, backpressure,
+config, resets, reset_min, r1, r3, r4, l1, l2 and l4) pass on 12 seeds. The protocol models
+give the results listed in the specification. The flow has placed and routed the block only on
+the RTL before these fixes (final-6, and final-7 from the same netlist), and the sign-off timing
+has been run on each routed run. The sign-off crossings check read the routed netlist in signoff-2
+and found E1.
 
 Review of the plan
 ------------------
@@ -161,7 +162,9 @@ Review of the reset and timing changes
      - Core-side lane reset synchronized on assert and release. Write pointer cleared after a
        handshake with the read side.
      - bench run reset_min, sign-off crossings check
-     - reset_min passes. The crossings check has not been run.
+     - reset_min passes. The crossings check on a routed netlist found E1 (runs/signoff-2),
+       whose fix also covers the bypass of the lane's core-side reset. It has not been run on a
+       layout with that fix.
    * - C5
      - Macro clocks 50 ps early use up most of the 60 ps skew, and the plan charges the cost
        to the read path, which in fact gains from it.
@@ -180,7 +183,8 @@ This review covered the changes made since the earlier reviews: 64 tracker entri
 allocation register, the line output register of the lane receiver, the return skid register,
 the rule by which any flush answer cleared the pending state, the gating of the port valids and
 readies by the core reset, a ``MEMBER_LIMIT`` reset value of 3, and the window in which a
-command is still accepted for a lane being reset.
+command is still accepted for a lane being reset. E1 and E2 concern the resets and were found
+afterwards, E1 by the sign-off crossings check and E2 by reasoning.
 
 .. list-table::
    :header-rows: 1
@@ -253,3 +257,23 @@ command is still accepted for a lane being reset.
        lines form a prefix of the unit.
      - specification
      - Settled in the specification
+   * - E1
+     - ``core_rst_n`` reaches 1,828 core registers through the consensus term of the
+       synthesized reset bypass (found by the sign-off crossings check on the routed netlist,
+       runs/signoff-2).
+     - high
+     - The scan bypasses of the reset synchronizers and of the lane's core-side reset are
+       built from kit cells in a wrapper (``cre_reset_mux``), as the clock multiplexer is.
+     - sign-off crossings (next layout)
+     - Fixed in the RTL, layout pending
+   * - E2
+     - An asynchronous assertion of the core reset into lane state that the core reset does
+       not clear (credit count, read pointer, reset count, flush sequence) could leave a partly
+       updated value (found by reasoning).
+     - high
+     - That state takes a synchronously asserted copy of the core reset (a two-flop
+       synchronizer after the reset synchronizer), and reads stop on it. The credit count
+       steps one Gray bit at a time towards a Gray limit of the read pointer less one, and the
+       flush sequence steps through a flop of its own.
+     - bench runs resets and reset_min
+     - Fixed in the RTL. resets and reset_min pass, and no test shows the metastable case.

@@ -105,12 +105,13 @@ Scan
 ----
 
 The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, shifted by ``scan_clk``
-with ``scan_mode`` and ``scan_en`` high. In final-5 they hold 1,635 or 1,636 registers each,
-and four lockup latches join the chains where they cross clock roots. The reset
-synchronizers are left out of the chains and are bypassed while ``scan_mode`` is high, so the
-reset ports control the resets directly in test. The macros are disabled while ``scan_en`` is
-high. In shift all ports are held to 0 to 3.0 ns of the 10 ns scan clock. Only the functional
-and shift modes are constrained.
+with ``scan_mode`` and ``scan_en`` high. In final-5 they hold 1,635 or 1,636 registers each, and
+four lockup latches join the chains where they cross clock roots. The reset synchronizers are
+left out of the chains. While ``scan_mode`` is high, multiplexers of kit cells take the reset
+ports in place of the synchronizer outputs and of the lanes' core-side resets, so the reset
+ports control the resets directly in test. The macros are disabled while ``scan_en`` is high. In
+shift all ports are held to 0 to 3.0 ns of the 10 ns scan clock. Only the functional and shift
+modes are constrained.
 
 Power
 -----

@@ -258,6 +258,10 @@ each FIFO entry read. For up to three core edges after ``laneN_rst_n`` falls, be
 sees the reset, the count can still step. The back-end's credit receiver is then already in
 reset and ignores these steps.
 
+Each step of the count changes one bit. ``core_rst_n`` stops the steps as soon as it falls,
+and a step that it cuts short at a ``core_clk`` edge leaves the old or the new count, so no two
+bits of the count change at one edge.
+
 Return
 ------
 
@@ -349,8 +353,9 @@ credit.
    * - ``core_rst_n``
      - 8 core cycles
      - Covers the synchronous clear after the reset synchronizer, the lane reset
-       synchronizers that clear the reset counts at power-up, and the table searches that
-       settle from the cleared state
+       synchronizers and the synchronous copy of the core reset, which together clear the
+       reset counts and flush sequences at power-up, and the table searches that settle from
+       the cleared state
    * - ``laneN_rst_n``
      - 10 cycles of ``rx_clkN``
      - Covers the core-side synchronizer and the stop handshake that clears the FIFO write
@@ -368,7 +373,7 @@ count, which only ``laneN_rst_n`` clears, because the back-end's credit receiver
 the core reset. During the core reset the FIFO keeps capturing the beats for which credit was
 already granted. After the reset all lanes have a flush pending, so the old beats are read
 and discarded and their credits returned. ``req_ready`` rises no earlier than the third core
-edge after ``core_rst_n`` is released.
+edge after ``core_rst_n`` is released, and the credit count can step again from the same edge.
 
 Lane reset alone
 ~~~~~~~~~~~~~~~~

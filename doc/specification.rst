@@ -47,11 +47,14 @@ Units and data flow
      - Walks the return queue in host order, selects the group, inserts acknowledgements,
        drives ``ret_*`` through a three-entry queue, a skid register and the port register
 
-SRAMs, clock gates, clock multiplexers and synchronizers are used only through the wrappers
-``cre_sram_256x64``, ``cre_sram_64x28``, ``cre_clock_gate``, ``cre_clock_mux``, ``cre_sync``
-and ``cre_reset_sync``. The wrappers of both macros carry behavioural models written for the
-project, because the platform's model of the 256x64 macro ORs each write into the old word and
-the 64x28 macro has no model.
+SRAMs, clock gates, clock and reset multiplexers and synchronizers are used only through the
+wrappers ``cre_sram_256x64``, ``cre_sram_64x28``, ``cre_clock_gate``, ``cre_clock_mux``,
+``cre_reset_mux``, ``cre_sync`` and ``cre_reset_sync``. The wrappers of both macros carry
+behavioural models written for the project, because the platform's model of the 256x64 macro ORs
+each write into the old word and the 64x28 macro has no model. Both multiplexer wrappers are
+built from kit cells (an inverter and an AO22). Synthesis builds a behavioural multiplexer as a
+hazard-free gate whose consensus term leaves a path from the test input while ``scan_mode`` is
+low.
 
 A host read enters the request decoder and goes to the splitter, which compares it with the
 failed-plane entries and carves it into one unit per sector. The splitter takes a block from
@@ -230,11 +233,19 @@ only through its FIFO (Gray pointers into two-flop synchronizers, data held unti
 is seen) and through two-flop synchronizers on level signals (the lane reset, the stop
 handshake).
 
-Each domain has a ``cre_reset_sync`` (asynchronous assert, synchronous release, two flops,
-bypassed when ``scan_mode`` is high and left out of the scan chains). All other registers reset
-synchronously, since ASAP7 scan flops have no asynchronous reset. The lane reset reaches the
-core side through a ``cre_sync``, so it is synchronized on both assert and release and does not
-reset a core register asynchronously.
+Each domain has a ``cre_reset_sync`` (asynchronous assert, synchronous release, two flops, left
+out of the scan chains). Its output passes through a ``cre_reset_mux``, which takes the reset
+port instead while ``scan_mode`` is high. All other registers reset synchronously, since ASAP7
+scan flops have no asynchronous reset. The lane reset reaches the core side through a
+``cre_sync``, so it is synchronized on both assert and release and does not reset a core
+register asynchronously. A ``cre_reset_mux`` of its own takes ``laneN_rst_n`` directly while
+``scan_mode`` is high.
+
+The core reset also has a synchronously asserted copy. The output of the core reset
+synchronizer passes through a further ``cre_sync`` on ``core_clk``, so the copy rises at the
+second or third core edge after ``core_rst_n`` falls and falls two core edges after the core
+reset ends. Only the lane state that the core reset does not clear uses the copy (see Core reset
+alone).
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -246,23 +257,58 @@ lanes. The reset synchronizer's output rises as soon as ``core_rst_n`` falls, an
 to these pins is bounded by a ``set_max_delay`` of one core period (694.4 ps), which gives the
 window stated in the interface description.
 
-The core reset does not clear a lane's FIFO pointers or credit count. The back-end's credit
-receiver sees only the lane reset, so clearing the credit count under the core reset alone
-would break the count that both sides keep. During the core reset the FIFO keeps capturing
-the beats already credited and no further credit is granted. After the release these beats
-are read, discarded under the pending flush and credited again. A lane's reset count and
+The core reset does not clear a lane's FIFO pointers, credit limit or credit count. The
+back-end's credit receiver sees only the lane reset, so clearing the credit count under the core
+reset alone would break the count that both sides keep. During the core reset the FIFO keeps
+capturing the beats already credited and no further credit is granted. A lane's reset count and
 flush sequence are cleared only while the core and the lane are both in reset, as at power-up.
+
+A register that the core reset clears can take the reset's asynchronous assertion, because the
+reset clears it at the following edges. The lane state that outlives the core reset must not,
+since an assertion close to a clock edge could leave a partly updated value in it. This state
+is guarded as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Lane state
+     - Guard against the asynchronous assertion
+   * - Read pointer
+     - Reads stop while the synchronous copy of the core reset is asserted. They stop at the
+       second or third core edge after ``core_rst_n`` falls, and resume two core cycles after
+       the core reset ends.
+   * - Credit limit
+     - Loaded from the read pointer on each read, so it stops with the reads.
+   * - Credit count
+     - Each step changes one Gray bit of the count and nothing else. The core reset closes the
+       step as soon as ``core_rst_n`` falls, so an assertion close to an edge leaves the old or
+       the new count.
+   * - Reset count
+     - Cleared on the synchronous copy. Its steps come from the lane's abort alone, which the
+       core reset does not gate.
+   * - Flush sequence
+     - Cleared on the synchronous copy. A flush sent steps it through a flop of its own
+       (``flush_counted``) one core cycle later, so its four bits never sample the assertion.
+       Only a reset gives the lane another flush to send, so the next flush carries the new
+       sequence.
+
+The beats read before the reads stop are discarded, because the core reset clears the valid bit
+of the beat register. The credit steps resume when the core reset ends. The reads resume two
+core cycles later, and the beats left in the FIFO are read, discarded under the pending flush
+and credited again.
 
 Lane reset alone
 ~~~~~~~~~~~~~~~~
 
 ``laneN_rst_n`` asserts the lane-side reset synchronizer at once, which stops the capture bank
 from writing the FIFO. On the core side the synchronized reset forces the read side into a
-stopped state, clears the read pointer, the credit count and the assembler, and raises an
-abort. The lane-side write pointer is cleared only while the synchronized stop state is seen in
-the lane domain, and an acknowledgement returns through a synchronizer before the read side
-starts again. The read side therefore does not see the write pointer jump. The credit count then
-steps once per core cycle to grant 15 credits, and no beat can arrive before that.
+stopped state, clears the read pointer, the credit limit, the credit count and the assembler,
+and raises an abort. The lane-side write pointer is cleared only while the synchronized stop
+state is seen in the lane domain, and an acknowledgement returns through a synchronizer before
+the read side starts again. The read side therefore does not see the write pointer jump. The
+credit count then steps once per core cycle to grant 15 credits, and no beat can arrive before
+that.
 
 The core side sees ``laneN_rst_n`` through a two-flop synchronizer on ``core_clk``, up to three
 core edges after the fall. The credit count can still step at those edges, and the back-end's
@@ -330,14 +376,14 @@ Minimum reset lengths
 The minimum length of each reset is the time that it must be held to clear the clock
 domains, pipelines and handshakes behind it.
 
-===================================================================================  ===========  ===========
-``core_rst_n`` must cover                                                            Core cycles  ns
-===================================================================================  ===========  ===========
-Synchronous clear of the core registers behind the reset synchronizer                1            0.69
-Lane reset seen through its synchronizer at power-up, then the reset count cleared   4            2.78
-Free-entry search and status counts settled from the cleared tracker                 3            2.08
-Longest of these, against the minimum of 8 cycles                                    4 of 8       2.78 of 5.56
-===================================================================================  ===========  ===========
+========================================================================================  ===========  ============
+``core_rst_n`` must cover                                                                 Core cycles  ns
+========================================================================================  ===========  ============
+Synchronous clear of the core registers behind the reset synchronizer                     1            0.69
+Lane reset and core reset copy synchronized, then reset count and flush sequence cleared  4            2.78
+Free-entry search and status counts settled from the cleared tracker                      3            2.08
+Longest of these, against the minimum of 8 cycles                                         4 of 8       2.78 of 5.56
+========================================================================================  ===========  ============
 
 =====================================================================  ======  ====
 ``laneN_rst_n`` must cover                                             Cycles  ns
@@ -350,8 +396,10 @@ Total, against the minimum of 10 rx cycles (11.1 ns)                   6.5 rx  7
 =====================================================================  ======  ====
 
 The lane reset thus leaves the lane side with its write pointer at zero, and 3.5 lane cycles
-of margin (3.9 ns) cover the 600 ps bound on the reset input. The core reset has four
-cycles of margin.
+of margin (3.9 ns) cover the 600 ps bound on the reset input. At power-up the lane reset and the
+synchronous copy of the core reset pass their two-flop synchronizers side by side (three core
+edges with the wait), and the reset count and flush sequence are cleared at the next edge. The
+core reset has four cycles of margin.
 
 Modes
 -----
@@ -400,6 +448,12 @@ the return register straight into the port register.
 Credit loop
 ~~~~~~~~~~~
 
+The credit count and the credit limit are both held in Gray code. The limit is the read pointer
+less one, loaded on each FIFO read, and the count steps once per core cycle towards it, one bit
+at a time, while the lane is up and the core reset is not asserted. A lane reset sets the count
+to zero and the limit to 15 (read pointer 0 less one), so the count grants 15 credits and then
+one more for each entry read. No separate count of owed credit is kept.
+
 The credit count must return a credit before the back-end runs out of its 15, or the lane
 idles. The loop below assumes a two-flop synchronizer and a one-cycle send decision in the
 back-end.
@@ -409,7 +463,7 @@ Step                                                        Lane cycles  Core cy
 ==========================================================  ===========  ===========
 Beat launched, captured, written into the FIFO              2
 Write pointer synchronized into the core (wait, two flops)               3
-Entry read, credit owed                                                  1
+Entry read, credit limit loaded                                          1
 Credit count flops updated, which drive the pins                         1
 Credit synchronized in the back-end (wait, two flops)       3
 Next beat launched                                          1
