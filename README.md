@@ -9,10 +9,11 @@ for the rebuild store and 4 for the reorder buffer's descriptors.
 
 ![routed design, clock wires over the macros](runs/final-6.png)
 
-The design is **not signed off**. It has been routed to GDS and run through the whole sign-off once
-(runs/signoff-1.rst); `signoff/pending` lists every open item with its figure. The RTL is not frozen:
-the review of the later changes (doc/design_review.rst, D1) changed the flush handling after that
-layout was made, so the layout is one RTL change behind.
+The design is **not signed off**. It has been routed to GDS and run through the whole sign-off twice
+(runs/signoff-1.rst, runs/signoff-2.rst); `signoff/pending` lists every open item with its figure.
+The RTL is not frozen: the reviews and the crossings check of those runs changed the flush handling
+and the reset bypass after the last layout was made, so the routed layout (final-7) is behind the
+RTL, and the static IR drop misses its limit.
 
 ## Targets and results
 
@@ -27,16 +28,16 @@ typical only, so figures that include a macro path are estimates.
 | cells | about 80,000 | 79,168 synthesized (64 tracker entries), 121,187 routed with about 28,000 hold delay cells | synthesis; scripts/slvt_share on final-6 |
 | utilization | 62% at the floorplan | 62.0%, 67% routed | runs/final-6 |
 | west edge to depth | 1:1 to 1.4:1 | 1.2 | runs/place-4 |
-| setup, func, SS | no negative slack | +18.0 ps | runs/final-6 (sign-off slack) |
-| hold, func and shift, SS and FF | no negative slack | +6.5 ps worst (shift, FF) | runs/final-6 (sign-off slack) |
-| core_clk insertion, skew | 380 ps, 60 ps | 358.4 ps and 54.9 ps at SS by the flow's measure; skew 61.5 ps by scripts/lane_table (a miss) | runs/final-6 |
-| rx_clk insertion, spread | 150 ps, 25 ps | 124.6 ps, 4.4 ps at SS | runs/final-6 |
+| setup, func, SS | no negative slack | +2.0 ps | runs/final-7 (sign-off slack) |
+| hold, func and shift, SS and FF | no negative slack | +7.9 ps worst (FF) | runs/final-7 (sign-off slack) |
+| core_clk insertion, skew | 380 ps, 60 ps | 358.2 ps and 51.1 ps at SS by the flow's measure (final-7); skew 61.5 ps by scripts/lane_table on final-6 (a miss) | runs/final-7, final-6 |
+| rx_clk insertion, spread | 150 ps, 25 ps | 124.2 ps, 4.1 ps at SS | runs/final-7 |
 | lane skew span | 70 ps | 66.3 ps worst (lane 3, SS) | scripts/lane_table on final-6 |
 | credit bits' spread at the pins | 100 ps | 28.8 ps worst (lane 3, SS) | scripts/lane_table on final-6 |
 | SLVT share | at most 32% | 7.8% | runs/final-6 |
-| router DRC | none | 0 | runs/final-6 |
-| static IR drop | 2.5% per rail | not measured (see signoff/pending) | runs/signoff-1 |
-| sign-off | SIGNOFF PASS | not passed | runs/signoff-1 |
+| router DRC, sign-off DRC and LVS | none | 0, DRC and LVS pass | runs/final-7, signoff-2 |
+| static IR drop | 2.5% per rail | 7.35% VDD, 5.05% VSS (a miss) | runs/signoff-2 |
+| sign-off | SIGNOFF PASS | not passed | runs/signoff-2 |
 
 The design is flat, so the level's timing is the flat timing.
 
