@@ -180,10 +180,13 @@ foreach branch_sinks [split_sinks $core_sinks 4] {
 }
 
 # lane clocks
-# A spine buffer beside each root multiplexer drives four taps along the capture bank and one
-# beside the fifo, each wired straight to its registers and clock gates.
+# A spine buffer beside each root multiplexer drives four taps along the capture bank, one beside
+# the fifo's clock gates and one for the other registers. One tap for the gates and the other
+# registers together carried 65 fF and cost 40 ps, and the gates straight on the spine got a slow
+# edge at the end of its long wire.
 set gates {}
 set capture_taps {}
+set lane_nets {}
 foreach lane {0 1 2 3} {
   set root [dict get $roots rx_clk$lane]
   set sinks [loads_of $root]
@@ -198,32 +201,34 @@ foreach lane {0 1 2 3} {
     lappend capture_taps $capture_net
     incr tap
   }
-  set rest {}
+  set registers {}
+  set gate_pins {}
   foreach sink $sinks {
-    if {[lsearch -exact $capture $sink] < 0} {
-      lappend rest $sink
+    if {[lsearch -exact $capture $sink] >= 0} {
+      continue
+    }
+    set inst [$sink getInst]
+    if {[$inst findITerm GCLK] ne "NULL"} {
+      lappend gates $inst
+      lappend gate_pins $sink
+    } else {
+      lappend registers $sink
     }
   }
-  lassign [centroid $rest] x y
-  move_sinks $rest [add_clock_buffer rx_clk${lane}_fifo $clock_tap_cell $x $y $spine]
-  foreach sink $rest {
-    set gate [$sink getInst]
-    if {[$gate findITerm GCLK] ne "NULL"} {
-      lappend gates $gate
-    }
-  }
-  puts "rx_clk$lane: [llength $capture] capture registers, [llength $rest] other sinks"
+  lassign [centroid $gate_pins] x y
+  move_sinks $gate_pins [add_clock_buffer rx_clk${lane}_gates $clock_tap_cell $x $y $spine]
+  lappend lane_nets $spine
+  lassign [centroid $registers] x y
+  move_sinks $registers [add_clock_buffer rx_clk${lane}_fifo $clock_tap_cell $x $y $spine]
+  puts "rx_clk$lane: [llength $capture] capture registers, [llength $registers] other registers"
 }
 
-# The core clock's lines, from the trunk to the taps, are routed at twice the width and spacing,
-# for half the resistance.
+# The core clock's lines, from the trunk to the taps, the lane spines and the nets from the fifo's
+# gate drivers to their leaves are routed at twice the width and spacing, for half the resistance.
 create_ndr -name clock_trunk -width {M4:M5 0.048 M6:M7 0.064} -spacing {M4:M5 0.048 M6:M7 0.064}
-foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net [$net getName]
-}
 
 # gated branches
-# Behind each fifo clock gate a driver feeds four leaf buffers, each wired to a quarter of the
+# Behind each fifo clock gate a driver feeds leaf buffers, each wired to an equal share of the
 # entry's registers. Two levels keep the fifo's clock close to the capture bank's, which the tree
 # builder's deeper trees did not.
 foreach gate $gates {
@@ -231,13 +236,18 @@ foreach gate $gates {
   set sinks [loads_of $gated]
   lassign [location_of $gate] x y
   set driver [add_clock_buffer [$gated getName]_driver $clock_tap_cell $x $y $gated]
+  lappend lane_nets $driver
   set leaf 0
-  foreach leaf_sinks [split_sinks $sinks 4] {
+  foreach leaf_sinks [split_sinks $sinks $lane_gated_leaves] {
     lassign [centroid $leaf_sinks] x y
     set leaf_net [add_clock_buffer [$gated getName]_leaf_$leaf $clock_leaf_cell $x $y $driver]
     move_sinks $leaf_sinks $leaf_net
     incr leaf
   }
+}
+
+foreach net [concat $trunk_nets $lane_nets] {
+  assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
 detailed_placement
@@ -415,6 +425,27 @@ foreach macro $macros {
   lappend leads [expr {[input_register_arrival $macro] - $arrival}]
 }
 puts [format "macro clock lead: %.1f to %.1f ps" [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+
+proc register_arrivals {clock} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {![get_property $cell is_macro] && ![string match ICG* [get_property $cell ref_name]]} {
+      dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+    }
+  }
+  return $arrivals
+}
+
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+foreach lane {0 1 2 3} {
+  set capture [lmap sink [capture_registers $lane] {clock_arrival $sink}]
+  puts [format "rx_clk%d: capture %.1f to %.1f ps, mean %.1f ps" $lane [tcl::mathfunc::min {*}$capture] \
+    [tcl::mathfunc::max {*}$capture] [mean_of [dict values [register_arrivals rx_clk$lane]]]]
+}
 
 # timing repair
 # The constraints are read again, since the port delays count from the mean arrival at the registers.

@@ -101,8 +101,9 @@ proc arrival_of {pin} {
 
 proc spread {name arrivals} {
   set arrivals [lsort -real $arrivals]
-  return [format "%-24s %6d pins  %7.1f to %7.1f ps  spread %6.1f ps" $name [llength $arrivals] \
-    [lindex $arrivals 0] [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+  return [format "%-24s %6d pins  %7.1f to %7.1f ps  spread %6.1f ps  mean %7.1f ps" $name [llength $arrivals] \
+    [lindex $arrivals 0] [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}] \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
 }
 
 set block [ord::get_db_block]

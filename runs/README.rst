@@ -28,12 +28,18 @@ final-5    routed     +8.7      0.0         +5.4       229 tracks   0      47,06
 final-6    ECO        +0.5      0.0         +9.6       167 tracks   0      47,156 (67%)
 signoff-1  sign-off   +18.0     0.0         +6.5       --           0      47,156 (67%)
 final-7    ECO        +1.4      0.0         +8.8       154 tracks   0      47,051 (67%)
+final-8    ECO        +1.4      0.0         +8.8       280 tracks   0      47,000 (67%)
 =========  =========  ========  ==========  =========  ===========  =====  ===================
 
 From final-1 on, the routed runs start from the netlist with the return skid stage, and eco-1 from
-a later one with 16,613 core registers. The sign-off figures of each routed run are in its
+a later one with 16,613 core registers. final-8 starts from the netlist with the per-lane flush
+sequence and the reset bypass of kit cells. The sign-off figures of each routed run are in its
 record.
 
 Note that place-1 and place-2 printed their slack by clock after the list of failing paths, whose
 pricing of the best wires can leave the estimates optimistic. Their WNS agrees with that list, and
 their TNS is approximate. Later runs read their slack first.
+
+The first synthesis counted 85,822 cells at 128 tracker entries, 77,388 at 32 and 78,977 at 64,
+each with the 44 macros, so ``TRACKER_ENTRIES`` is 64, the size nearest 80,000. The committed RTL
+synthesizes to 79,168 cells at 2deb449 and 79,703 at 3b7f2f1.
