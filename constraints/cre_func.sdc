@@ -96,6 +96,6 @@ set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay -clock scan_clk 0 $scan_inputs
 set_output_delay -clock scan_clk 0 $scan_outputs
 set_max_delay -ignore_clock_latency 6700 -from $scan_inputs
-set_max_delay -ignore_clock_latency 6700 -to $scan_outputs
 set_false_path -hold -from $scan_inputs
-set_false_path -hold -to $scan_outputs
+
+# scan_out is its chain's end gated by scan_mode, so it is held at 0 here and needs no exception.
