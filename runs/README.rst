@@ -27,6 +27,7 @@ final-4    ECO        +3.5      0.0         +9.6       167 tracks   0      47,14
 final-5    routed     +8.7      0.0         +5.4       229 tracks   0      47,068 (67%)
 final-6    ECO        +0.5      0.0         +9.6       167 tracks   0      47,156 (67%)
 signoff-1  sign-off   +18.0     0.0         +6.5       --           0      47,156 (67%)
+signoff-2  sign-off   +2.0      0.0         +7.9       --           0      47,051 (67%)
 final-7    ECO        +1.4      0.0         +8.8       154 tracks   0      47,051 (67%)
 final-8    ECO        +1.4      0.0         +8.8       280 tracks   0      47,000 (67%)
 =========  =========  ========  ==========  =========  ===========  =====  ===================

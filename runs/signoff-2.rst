@@ -5,8 +5,8 @@ The second whole run was made on the routed design of final-7 (the netlist of th
 with the clock buffers renamed apart from their nets, every scan flop stitched and ``scan_out``
 gated by ``scan_mode``). To keep the RTL and the bench equal to that layout while the working
 tree moved on, it ran in a separate checkout of 7f1e27c, with the sign-off configuration and the
-pending list of e3d5f59 and copies of ``build/synth/cre.v`` and ``build/flow/final.*``. It started
-at 00:38.
+pending list of e3d5f59 and copies of ``build/synth/cre.v`` and ``build/flow/final.*``. It ran from
+00:38 to 01:53 and ended SIGNOFF FAIL: 17 groups passed, and 12 failed or stayed open.
 
 .. code-block:: text
 
@@ -16,6 +16,12 @@ at 00:38.
    OPEN  structure    fail unread_input: 54 unread inputs not listed under [[allow]]
    OPEN  crossings    fail reset/core_rst_n: core_rst_n to event_turn[0]: stage 1 of 2
                       (event_turn[0]) must feed one flip-flop of its own clock and nothing else
+   FAIL  clocks       fail slew/func/TT: 245.8 ps (at most 60),
+                      g_lane[1].u_lane_rx.u_rx_reset_sync.stage2_n$_DFF_PN0_/CLK; 86 of 26197 pins over
+                      fail port_skew/func/SS/rx_clk1: 0.12421 ns (at most 0.055555), 141 of 141 over
+   FAIL  exceptions   fail paths: 2 of 16 exceptions match no path in any mode:
+                      set_max_delay at constraints/cre_func.sdc:99, set_false_path at :101
+   OPEN  record       runs/signoff.csv has no row for cre
    OPEN  ir           fail drop/VDD: 7.3489 % (at most 2.5), 51.4 mV at
                       u_reorder.link_bank[1].u_link.u_macro (236.927, 83.856)
                       fail drop/VSS: 5.0463 % (at most 2.5), 35.3 mV at the same macro
@@ -37,6 +43,16 @@ held low. The bypass is now a wrapper of kit cells, like the clock mux (3b7f2f1)
 gives the lane state that the core reset does not clear a synchronously asserted copy of it,
 which the check did not flag but which an asynchronous assertion near an edge could leave half
 updated. Neither change has been through a layout yet.
+
+clocks. The lane fifo registers behind their clock gates are clocked about 100 ps after the
+capture bank, so every capture register lies 97 to 124 ps from its clock's mean arrival at SS,
+against 55.6 ps (signoff-1 read 60.5 ps on final-6, whose gated clock nets lacked parasitics). A
+first attempt in final-8 did not close it. The small clock nets of the reset synchronizers got no
+buffer, and 86 clock pins exceed the 60 ps slew limit at TT.
+
+exceptions. Since ``scan_out`` is gated by ``scan_mode``, it is constant in ``func``, and the two
+exceptions on it match nothing. They are removed from the constraints; no run has checked that
+change yet.
 
 ir. The static drop at the workload's power is three times the limit, worst at a descriptor
 macro on the east edge, with each rail fed over its M9 pin shapes alone. Its cause (the M9
