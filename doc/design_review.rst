@@ -100,7 +100,9 @@ Review of the plan
      - medium
      - Gate test enable is ``scan_en``, and the flow sets only ``scan_mode`` by case analysis.
      - sign-off shift mode hold at FF
-     - Fails in final-5 on paths between clock roots, by 58.7 ps on 621 ends at FF. Open.
+     - Failed in final-5 on paths between clock roots (58.7 ps on 621 ends at FF). A shift hold
+       ECO on the routed design closed it: shift hold passes in final-6, final-7 (+7.9 ps at
+       FF) and signoff-2
    * - B1
      - Thirty-two macros need at least 155 um of the west edge against 120 um for the return
        pins, and cover the request, command and credit pins.

@@ -105,7 +105,7 @@ Scan
 ----
 
 The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, shifted by ``scan_clk``
-with ``scan_mode`` and ``scan_en`` high. In final-5 they hold 1,635 or 1,636 registers each, and
+with ``scan_mode`` and ``scan_en`` high. In final-7 they hold 1,636 or 1,637 registers each, and
 four lockup latches join the chains where they cross clock roots. The reset synchronizers are
 left out of the chains. While ``scan_mode`` is high, multiplexers of kit cells take the reset
 ports in place of the synchronizer outputs and of the lanes' core-side resets, so the reset
@@ -128,6 +128,8 @@ its own drop to the block's supply connections within the remainder.
 Status
 ------
 
-Sign-off has not passed yet. The latest routed run, final-5, misses hold in ``shift``. For the
-verdict of the whole sign-off run, see ``runs/``. The README gives the targets against the
+Sign-off has not passed yet. The whole sign-off run on final-7 (signoff-2) failed on port skew
+at the lane capture banks, clock slew at the reset synchronizers and static IR drop, among
+others, and ``signoff/pending`` lists every open item. The latest routed run, final-8, is of an
+RTL that has changed again since. The README gives the targets against the
 measured results.

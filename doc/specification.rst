@@ -628,7 +628,7 @@ Capture banks              latest 123.7 ps, spread at most 3.9 ps, at SS        
 ``core_clk`` at FF         259.2 ps latest, spread 48.0 ps                             final-4
 Capture banks at FF        latest 76.2 ps, spread at most 4.5 ps                       final-4
 Macro lead                 -28.5 to 42.2 ps at SS, -33.6 to 30.1 ps at FF              final-4
-Scan chains                16 chains of 1,635 or 1,636 registers, four lockup latches  final-5
+Scan chains                16 chains of 1,636 or 1,637 registers, four lockup latches  final-7
 =========================  ==========================================================  =======
 
 The macro lead is the time by which a macro clock pin is ahead of its input registers. It
