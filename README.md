@@ -28,7 +28,7 @@ typical only, so figures that include a macro path are estimates.
 | cells | about 80,000 | 79,168 synthesized (64 tracker entries), 121,187 routed with about 28,000 hold delay cells | synthesis; scripts/slvt_share on final-6 |
 | utilization | 62% at the floorplan | 62.0%, 67% routed | runs/final-6 |
 | west edge to depth | 1:1 to 1.4:1 | 1.2 | runs/place-4 |
-| setup, func, SS | no negative slack | +2.0 ps | runs/final-7 (sign-off slack) |
+| setup, func, SS | no negative slack | +2.0 ps on final-7; -7.8 ps on final-8, the layout of a later RTL (a miss) | runs/final-7, final-8 (sign-off slack) |
 | hold, func and shift, SS and FF | no negative slack | +7.9 ps worst (FF) | runs/final-7 (sign-off slack) |
 | core_clk insertion, skew | 380 ps, 60 ps | 358.2 ps and 51.1 ps at SS by the flow's measure (final-7); skew 61.5 ps by scripts/lane_table on final-6 (a miss) | runs/final-7, final-6 |
 | rx_clk insertion, spread | 150 ps, 25 ps | 124.2 ps, 4.1 ps at SS | runs/final-7 |
@@ -36,6 +36,8 @@ typical only, so figures that include a macro path are estimates.
 | credit bits' spread at the pins | 100 ps | 28.8 ps worst (lane 3, SS) | scripts/lane_table on final-6 |
 | SLVT share | at most 32% | 7.8% | runs/final-6 |
 | router DRC, sign-off DRC and LVS | none | 0, DRC and LVS pass | runs/final-7, signoff-2 |
+| port registers near their clock's mean arrival | 55.6 ps (lanes), 34.7 ps (core) | capture banks 97 to 124 ps, return registers 39.9 ps (misses) | runs/signoff-2, signoff-1 |
+| clock pin slew at TT | 60 ps | 245.8 ps at 86 pins of the reset synchronizers (a miss) | runs/signoff-2 |
 | static IR drop | 2.5% per rail | 7.35% VDD, 5.05% VSS (a miss) | runs/signoff-2 |
 | sign-off | SIGNOFF PASS | not passed | runs/signoff-2 |
 
