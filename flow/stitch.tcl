@@ -68,24 +68,52 @@ dict for {root insts} $registers {
 }
 
 # order by location
-# Each root's registers are walked in rows of strip_height, alternately east and west, and the
-# roots follow one another, so a chain changes root at most where one root's registers end.
+# Each root's registers are grouped by the net at their clock pin, so that the registers behind one
+# clock gate (a lane fifo entry) follow one another: a chain link between two gates' registers
+# crosses their difference in clock arrival, which the hold repair would pay for with delay cells.
+# Within a group the registers are walked in rows of strip_height, alternately east and west; the
+# groups follow one another by the same walk of their middles, and the roots follow one another,
+# so a chain changes root at most where one root's registers end.
 set strip_height 8.0
+proc walk_key {x y} {
+  set strip [expr {int($y / $::strip_height)}]
+  set along [expr {$strip % 2 ? -$x : $x}]
+  return [list $strip $along]
+}
+proc walk_order {keyed} {
+  return [lsort -integer -index 0 [lsort -real -index 1 $keyed]]
+}
 set order {}
 foreach root $clock_ports {
   if {![dict exists $registers $root]} {
     continue
   }
-  set keyed {}
+  set groups {}
   foreach inst [dict get $registers $root] {
-    lassign [location_of $inst] x y
-    set strip [expr {int($y / $strip_height)}]
-    set along [expr {$strip % 2 ? -$x : $x}]
-    lappend keyed [list $strip $along $inst $root]
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
   }
-  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-    lappend order [lrange $item 2 3]
+  set keyed_groups {}
+  dict for {clock insts} $groups {
+    set x 0.0
+    set y 0.0
+    foreach inst $insts {
+      lassign [location_of $inst] inst_x inst_y
+      set x [expr {$x + $inst_x}]
+      set y [expr {$y + $inst_y}]
+    }
+    set count [llength $insts]
+    lappend keyed_groups [list {*}[walk_key [expr {$x / $count}] [expr {$y / $count}]] $clock]
   }
+  foreach group [walk_order $keyed_groups] {
+    set keyed {}
+    foreach inst [dict get $groups [lindex $group 2]] {
+      lappend keyed [list {*}[walk_key {*}[location_of $inst]] $inst]
+    }
+    foreach item [walk_order $keyed] {
+      lappend order [list [lindex $item 2] $root]
+    }
+  }
+  puts "scan registers on $root: [dict size $groups] clock nets"
 }
 
 # cut into chains of equal length
