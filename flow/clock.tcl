@@ -151,22 +151,63 @@ foreach inst [$block getInsts] {
   }
 }
 
+# core port registers
+# The registers on the core's port paths (the first after an input, the last before an output) get
+# taps of their own, which the balance below sets to the core taps' arrival, so that each lies close
+# to the mean arrival from which the port budgets count. Clock, scan and reset ports are left out:
+# a reset reaches every register through the synchronizers' reset arcs.
+set core_root [dict get $roots core_clk]
+set port_inputs {}
+set port_outputs {}
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {[lsearch -exact $clock_ports $name] >= 0 || [string match scan_* $name] || [string match *_rst_n $name]} {
+    continue
+  }
+  if {[get_property $port direction] eq "input"} {
+    lappend port_inputs $port
+  } else {
+    lappend port_outputs $port
+  }
+}
+set port_registers {}
+foreach pin [concat [get_fanout -from $port_inputs -flat -endpoints_only] \
+               [get_fanin -to $port_outputs -flat -startpoints_only]] {
+  set cell [get_cells -quiet -of_objects $pin]
+  # the database keeps the netlist's escaped brackets
+  if {$cell ne ""} {
+    dict set port_registers [string map {\[ \\[ \] \\]} [get_full_name $cell]] 1
+  }
+}
+set core_sinks {}
+set port_sinks {}
+foreach sink [loads_of $core_root] {
+  if {[dict exists $port_registers [[$sink getInst] getName]]} {
+    lappend port_sinks $sink
+  } else {
+    lappend core_sinks $sink
+  }
+}
+puts "core_clk: [llength $core_sinks] registers, [llength $port_sinks] port registers"
+
 # core clock
 # From the root multiplexer a trunk runs to the middle of the registers. There four drivers each
 # run a line to the middle of a quarter of the registers, where four more run lines to sixteen
 # taps, each at the middle of an equal share. The tree builder then builds each tap's own tree.
-set core_root [dict get $roots core_clk]
+# The port registers are split into core_port_taps groups, each reached by a line from the nearest
+# branch point.
 set trunk_nets {}
-set core_sinks [loads_of $core_root]
 lassign [centroid $core_sinks] centre_x centre_y
 lassign [location_of [driver_of $core_root]] x y
 set trunk [clock_line core_clock_trunk $clock_trunk_cell $core_root $x $y $centre_x $centre_y]
 set core_taps {}
+set branch_points {}
 set branch 0
 foreach branch_sinks [split_sinks $core_sinks 4] {
   lassign [centroid $branch_sinks] branch_x branch_y
   set branch_net [clock_line core_clock_branch_$branch $clock_trunk_cell $trunk \
     $centre_x $centre_y $branch_x $branch_y]
+  lappend branch_points [list $branch_net $branch_x $branch_y]
   set tap 0
   foreach tap_sinks [split_sinks $branch_sinks 4] {
     lassign [centroid $tap_sinks] x y
@@ -177,6 +218,24 @@ foreach branch_sinks [split_sinks $core_sinks 4] {
     incr tap
   }
   incr branch
+}
+set port_taps {}
+set tap 0
+foreach tap_sinks [split_sinks $port_sinks $core_port_taps] {
+  lassign [centroid $tap_sinks] x y
+  set nearest {}
+  foreach point $branch_points {
+    lassign $point branch_net branch_x branch_y
+    set distance [expr {abs($x - $branch_x) + abs($y - $branch_y)}]
+    if {![llength $nearest] || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance {*}$point]
+    }
+  }
+  lassign $nearest distance branch_net branch_x branch_y
+  set tap_net [clock_line core_clock_port_$tap $clock_tap_cell $branch_net $branch_x $branch_y $x $y]
+  move_sinks $tap_sinks $tap_net
+  lappend port_taps $tap_net
+  incr tap
 }
 
 # lane clocks
@@ -253,7 +312,7 @@ foreach net [concat $trunk_nets $lane_nets] {
 detailed_placement
 
 # tap trees
-clock_tree_synthesis -clk_nets [lmap net $core_taps {$net getName}] \
+clock_tree_synthesis -clk_nets [lmap net [concat $core_taps $port_taps] {$net getName}] \
   -buf_list $clock_tree_cells -root_buf $clock_tap_cell -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none
 
@@ -319,16 +378,19 @@ proc arrival_range {nets} {
 }
 
 # tap balance
-# The core taps are evened out to the latest of them. The capture taps are set to
+# The core taps and the core port taps are evened out to the latest of them. The capture taps are set to
 # lane_capture_latency, which brings the capture bank closer to the fifo behind its clock gates
 # and keeps it inside the lane's insertion limit.
 puts "core taps: [arrival_range $core_taps]"
+puts "core port taps: [arrival_range $port_taps]"
 puts "capture taps: [arrival_range $capture_taps]"
 foreach round {1 2} {
-  pad_taps $core_taps [tcl::mathfunc::max {*}[lmap net $core_taps {tap_arrival $net}]] $round
+  set core_target [tcl::mathfunc::max {*}[lmap net [concat $core_taps $port_taps] {tap_arrival $net}]]
+  pad_taps [concat $core_taps $port_taps] $core_target $round
   pad_taps $capture_taps $lane_capture_latency $round
 }
 puts "core taps, balanced: [arrival_range $core_taps]"
+puts "core port taps, balanced: [arrival_range $port_taps]"
 puts "capture taps, balanced: [arrival_range $capture_taps]"
 
 # macro clock pins on the register tree

@@ -78,6 +78,8 @@ set clock_repeater_spacing 150
 set clock_tree_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_cluster_size 32
 set clock_cluster_diameter 50
+# about 44 port registers a tap, a power of two for split_sinks
+set core_port_taps 16
 set lane_capture_latency 138
 set lane_gated_leaves 8
 set clock_pad_cell BUFx4_ASAP7_75t_SL
