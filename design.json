@@ -103,7 +103,8 @@
       "+test=r4",
       "+test=l1",
       "+test=l2",
-      "+test=l4"
+      "+test=l4",
+      "+test=l5"
     ]
   },
   "spec": "doc/specification.rst",

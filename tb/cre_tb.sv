@@ -1226,6 +1226,146 @@ module cre_tb;
     wait_drain(20000.0);
   endtask
 
+  // older flush answers sent around the acceptance of the next flush of their lane
+  localparam int STALE_LANE_LOW = -6;
+  localparam int STALE_LANE_HIGH = 12;
+
+  // half core cycles
+  localparam int STALE_CORE_LOW = -4;
+  localparam int STALE_CORE_HIGH = 24;
+
+  int stale_offsets[int];
+  string stale_opened = "";
+
+  // The newer flush follows a second lane reset or a core reset. The older answer goes out on an rx edge, and the
+  // port takes its first command the given number of core cycles later. Of the next rx edges, the one whose
+  // distance to a core edge comes closest to the offset is used, so that half cycles can be placed.
+  task automatic stale_answer_trial(int lane, bit core_reset, real ahead);
+    int errors;
+    int flushes;
+    int answers;
+    int offset;
+    real core_edge;
+    real rx_edge;
+    real lead;
+    real best;
+    real send_time;
+    real accept_time;
+    real release_time;
+    real ready_time;
+    real first_taken;
+    errors = error_count;
+    flushes = flush_commands[lane];
+    flush_answer_allowance[lane] = 0;
+
+    // the older flush, answer held
+    cmd_ready_percent = 100;
+    pulse_lane_reset(lane, random_range(10, 14) * rx_period_of[lane]);
+    wait_flush_sent(lane, flushes + 1);
+    core_cycles(random_range(10, 30));
+
+    // the newer flush waits at the port
+    cmd_ready_percent = 0;
+    core_cycles(2);
+    if (core_reset) begin
+      pulse_core_reset(random_range(8, 20) * core_period);
+      core_cycles(20);
+    end else begin
+      pulse_lane_reset(lane, random_range(10, 14) * rx_period_of[lane]);
+      wait_port(OP_FLUSH, lane);
+      core_cycles(40);
+    end
+
+    // send and acceptance edges
+    @(posedge core_clk);
+    core_edge = $realtime;
+    @(posedge rx_clk[lane]);
+    rx_edge = $realtime;
+    #(0.01);
+    lead = (ahead < 1.5 ? 1.5 - ahead : 0.0) * core_period + 1.0;
+    best = core_period;
+    send_time = 0.0;
+    accept_time = 0.0;
+    for (int k = 1; k < 12; k++) begin
+      real send;
+      real accept;
+      send = rx_edge + k * rx_period_of[lane];
+      accept = core_edge + core_period * $floor((send + ahead * core_period - core_edge) / core_period + 0.5);
+      if (send - $realtime > lead && (accept - send - ahead * core_period) ** 2 < best ** 2) begin
+        best = accept - send - ahead * core_period;
+        send_time = send;
+        accept_time = accept;
+      end
+    end
+    release_time = send_time - rx_period_of[lane] + 0.01;
+    ready_time = accept_time - 1.5 * core_period;
+
+    // cmd_ready is sampled at the core edge before the acceptance
+    answers = flush_answers[lane];
+    if (ready_time < release_time) begin
+      #(ready_time - $realtime);
+      cmd_ready_percent = 100;
+      #(release_time - $realtime);
+      flush_answer_allowance[lane] = 1;
+    end else begin
+      #(release_time - $realtime);
+      flush_answer_allowance[lane] = 1;
+      #(ready_time - $realtime);
+      cmd_ready_percent = 100;
+    end
+    while (flush_answers[lane] == answers && $realtime - send_time < FLUSH_WAIT_NS)
+      core_cycles(1);
+    flush_answer_allowance[lane] = 0;
+    wait_flush_sent(lane, flushes + 2);
+    first_taken = flush_command_time[lane];
+    for (int k = 0; k < 4; k++)
+      if (flush_command_time[k] > ready_time && flush_command_time[k] < first_taken)
+        first_taken = flush_command_time[k];
+    if (flush_answers[lane] == answers || flush_answer_time[lane] - send_time > 0.05 ||
+        flush_answer_time[lane] - send_time < -0.05 || first_taken - accept_time > 0.05 ||
+        first_taken - accept_time < -0.05)
+      fail($sformatf("lane %0d older flush answer at %0.3f ns and first flush taken at %0.3f ns, not as placed",
+                     lane, flush_answer_time[lane], first_taken));
+    offset = int'($floor(2.0 * (flush_command_time[lane] - flush_answer_time[lane]) / core_period + 0.5));
+    stale_offsets[offset] = stale_offsets.exists(offset) ? stale_offsets[offset] + 1 : 1;
+    if (trace)
+      note($sformatf("lane %0d older flush answer %0.1f core cycles ahead of the newer flush", lane, offset / 2.0));
+
+    // the lane stays closed to a read and in STATUS until the latest answer
+    core_cycles(40);
+    status_expected_value = 32'(1) << (20 + lane);
+    status_expected_mask = 32'(1) << (20 + lane);
+    send_read_register(8'h03);
+    send_read(random_page(4 * lane + random_range(0, 3)), random_range(0, 7), 1);
+    wait_queue(0);
+    core_cycles(100);
+    release_flush_answer(lane);
+    wait_drain(5000.0);
+    flush_answer_allowance[lane] = -1;
+    if (error_count != errors)
+      stale_opened = {stale_opened, $sformatf(" %0d:%0.1f", lane, offset / 2.0)};
+  endtask
+
+  task automatic run_l5();
+    string offsets_text;
+    latency_min = 8;
+    latency_max = 40;
+    for (int ahead = STALE_LANE_LOW; ahead <= STALE_LANE_HIGH; ahead++)
+      stale_answer_trial(1, 0, ahead);
+    for (int ahead = STALE_CORE_LOW; ahead <= STALE_CORE_HIGH; ahead++)
+      for (int lane = 0; lane < 4; lane++)
+        stale_answer_trial(lane, 1, ahead / 2.0);
+
+    offsets_text = "";
+    for (int offset = 2 * STALE_LANE_LOW - 2; offset <= STALE_CORE_HIGH + 16; offset++)
+      if (stale_offsets.exists(offset))
+        offsets_text = {offsets_text, $sformatf(" %0.1f:%0d", offset / 2.0, stale_offsets[offset])};
+    note($sformatf("older flush answers by core cycles ahead of the newer flush's acceptance, with trials:%s",
+                   offsets_text));
+    if (stale_opened != "")
+      note($sformatf("trials that opened a lane on an older answer, by lane and core cycles ahead:%s", stale_opened));
+  endtask
+
   // pass-through probes
   task automatic probe_passthrough();
     ret_ready_percent = 100;
@@ -1317,6 +1457,7 @@ module cre_tb;
       "l1": run_l1();
       "l2": run_l2();
       "l4": run_l4();
+      "l5": run_l5();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_run();

@@ -132,6 +132,8 @@ package cre_tb_pkg;
   logic [7:0] flush_latest_tag[4] = '{default: 8'h00};
   bit flush_answered[4] = '{default: 0};
   int flush_answer_allowance[4] = '{default: -1};
+  real flush_command_time[4] = '{default: 0.0};
+  real flush_answer_time[4] = '{default: 0.0};
 
   // figures and counters
   int error_count = 0;
@@ -657,11 +659,13 @@ package cre_tb_pkg;
     lane_window[lane] = 0;
     flush_required[lane] = 0;
     flush_commands[lane]++;
+    flush_command_time[lane] = $realtime;
   endfunction
 
   // only the answer to the latest flush opens the lane
   function automatic void model_flush_answer(int lane, int flush, logic [7:0] tag);
     flush_answers[lane]++;
+    flush_answer_time[lane] = $realtime;
     if (flush == flush_commands[lane]) begin
       flush_answered[lane] = 1;
       if (trace)
