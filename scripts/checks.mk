@@ -10,7 +10,7 @@ LANE_TABLE_SPEF ?= $(if $(wildcard $(BUILD)/flow/final.def),$(BUILD)/flow/final.
 SCAN_NETLIST ?= $(BUILD)/flow/final.v
 SCAN_CHAINS ?= $(BUILD)/flow/chains.txt
 
-.PHONY: lane-table scan-shift xprop xprop-final check-cases
+.PHONY: lane-table scan-shift xprop xprop-final flow-results check-cases
 
 $(CHECK_CELLS): scripts/cell_models
 	mkdir -p $(@D)
@@ -33,6 +33,11 @@ xprop: $(CHECK_CELLS) $(BUILD)/synth/cre.v
 	  --simulator '$(CHECK_SIM)' --out $(CHECKS_DIR)/xprop/rtl
 	scripts/xprop_reset --netlist $(BUILD)/synth/cre.v --cells $(CHECK_CELLS) --models $(MACRO_MODELS) \
 	  --simulator '$(CHECK_GATE_SIM)' --out $(CHECKS_DIR)/xprop/synth
+
+# the routed layout's slack and router markers against the pending list
+flow-results: $(BUILD)/flow/final.def
+	scripts/flow_results --reports $(BUILD)/flow/final --drc $(BUILD)/flow/route/drc.rpt $(BUILD)/flow/final/drc.rpt \
+	  --pending signoff/pending
 
 # the final netlist, where scan_out is the end of each chain gated by scan_mode
 xprop-final: $(CHECK_CELLS)
@@ -59,3 +64,5 @@ check-cases: $(CHECK_CELLS)
 	  --out $(CHECKS_DIR)/cases/scan_chains_other_gate)
 	$(call expect_fail,scripts/xprop_reset --design tests/cases/xprop_block.json --outputs req_ready cmd_valid \
 	  --simulator '$(CHECK_SIM)' --out $(CHECKS_DIR)/cases/xprop_block)
+	$(call expect_fail,scripts/flow_results --reports tests/cases/flow_negative --drc tests/cases/flow_negative/drc.rpt \
+	  --pending tests/cases/flow_negative/pending)
