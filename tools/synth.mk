@@ -50,3 +50,21 @@ eqcheck: $(SYNTH_DIR)/cre.v tools/eqcheck.yaml
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
 	sed 's|@LIBERTY@|$(shell printf '"%s", ' $(SYNTH_LIBS) | sed 's/, $$//')|' tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
 	cd $$(realpath $(EQCHECK_DIR)) && eqcheck --config job.yaml
+
+# equivalence of the routed netlist and the RTL, with scan held off: scan_en low keeps every scan
+# flop on its D input, and scan_mode low selects the functional clocks and resets and holds
+# scan_out at 0, as in the RTL
+EQCHECK_FINAL_DIR := $(SYNTH_DIR)/eqcheck_final
+
+.PHONY: equivalence-final
+equivalence-final: $(BUILD)/flow/final.v $(SYNTH_DIR)/cre.v tools/eqcheck.yaml
+	rm -rf $(EQCHECK_FINAL_DIR)
+	mkdir -p $(EQCHECK_FINAL_DIR)/in
+	cp $(BUILD)/flow/final.v $(EQCHECK_FINAL_DIR)/in/cre.v
+	cp $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(EQCHECK_FINAL_DIR)/in/
+	cp -r $(SYNTH_DIR)/stages $(EQCHECK_FINAL_DIR)/in/stages
+	sed -e 's|@LIBERTY@|$(shell printf '"%s", ' $(SYNTH_LIBS) | sed 's/, $$//')|' \
+	  -e 's|constants: {scan_en: 0}|constants: {scan_en: 0, scan_mode: 0}|' \
+	  tools/eqcheck.yaml > $(EQCHECK_FINAL_DIR)/job.yaml
+	grep -q 'scan_mode: 0' $(EQCHECK_FINAL_DIR)/job.yaml
+	cd $$(realpath $(EQCHECK_FINAL_DIR)) && eqcheck --config job.yaml
