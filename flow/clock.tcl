@@ -140,8 +140,7 @@ foreach input [scan_clock_inputs $scan_source] {
 }
 
 # macro clock pins off
-# The macros join the register tree once it is built, so that the tree builder does not give them
-# a tree of their own.
+# The macros get taps of their own below, so the tree builder must not see them.
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -219,22 +218,46 @@ foreach branch_sinks [split_sinks $core_sinks 4] {
   }
   incr branch
 }
-set port_taps {}
-set tap 0
-foreach tap_sinks [split_sinks $port_sinks $core_port_taps] {
-  lassign [centroid $tap_sinks] x y
+proc nearest_branch {x y} {
   set nearest {}
-  foreach point $branch_points {
+  foreach point $::branch_points {
     lassign $point branch_net branch_x branch_y
     set distance [expr {abs($x - $branch_x) + abs($y - $branch_y)}]
     if {![llength $nearest] || $distance < [lindex $nearest 0]} {
       set nearest [list $distance {*}$point]
     }
   }
-  lassign $nearest distance branch_net branch_x branch_y
+  return [lrange $nearest 1 end]
+}
+
+set port_taps {}
+set tap 0
+foreach tap_sinks [split_sinks $port_sinks $core_port_taps] {
+  lassign [centroid $tap_sinks] x y
+  lassign [nearest_branch $x $y] branch_net branch_x branch_y
   set tap_net [clock_line core_clock_port_$tap $clock_tap_cell $branch_net $branch_x $branch_y $x $y]
   move_sinks $tap_sinks $tap_net
   lappend port_taps $tap_net
+  incr tap
+}
+
+# macro clock taps
+# The macros' clock pins are split into macro_clock_taps groups by place, each reached by a line
+# from the nearest branch point, with a buffer beside each clock pin. Hung on the register trees
+# instead, their buffers and wires slowed those trees' own registers by up to 50 ps.
+set macro_taps {}
+set tap 0
+foreach tap_pins [split_sinks [lmap macro $macros {$macro findITerm $macro_clock_pin}] $macro_clock_taps] {
+  lassign [centroid $tap_pins] x y
+  lassign [nearest_branch $x $y] branch_net branch_x branch_y
+  set tap_net [clock_line core_clock_macro_$tap $clock_tap_cell $branch_net $branch_x $branch_y $x $y]
+  foreach pin $tap_pins {
+    set box [$pin getBBox]
+    set pin_x [ord::dbu_to_microns [$box xCenter]]
+    set pin_y [ord::dbu_to_microns [$box yCenter]]
+    $pin connect [add_clock_buffer [[$pin getInst] getName]_clock $clock_macro_cell $pin_x $pin_y $tap_net]
+  }
+  lappend macro_taps $tap_net
   incr tap
 }
 
@@ -312,9 +335,10 @@ foreach net [concat $trunk_nets $lane_nets] {
 detailed_placement
 
 # tap trees
+# The tree builder spends skew on timing unless it is bounded.
 clock_tree_synthesis -clk_nets [lmap net [concat $core_taps $port_taps] {$net getName}] \
   -buf_list $clock_tree_cells -root_buf $clock_tap_cell -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none
+  -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none -max_skew $clock_tap_skew
 
 # Arrivals are judged on global routes, which price the trunks well above the placement estimate.
 proc update_estimates {} {
@@ -353,10 +377,11 @@ proc tap_arrival {net} {
   return [expr {([lindex $arrivals 0] + [lindex $arrivals end]) / 2}]
 }
 
-# Delay buffers go ahead of the driver of each tap whose registers are clocked earlier than the
-# target, two rounds so that the second corrects the estimate of the first.
-proc pad_taps {nets target round} {
-  foreach net $nets {
+# Delay buffers go ahead of the driver of each tap whose registers are clocked earlier than its
+# target, two rounds so that the second corrects the estimate of the first. The targets are a
+# dictionary from tap net to arrival.
+proc pad_taps {targets round} {
+  dict for {net target} $targets {
     set steps [expr {($target - [tap_arrival $net]) / $::clock_pad_delay}]
     set count [expr {int($round == 1 ? $steps : round($steps))}]
     set driver [driver_of $net]
@@ -370,6 +395,14 @@ proc pad_taps {nets target round} {
     }
   }
   update_estimates
+}
+
+proc same_target {nets target} {
+  set targets {}
+  foreach net $nets {
+    dict set targets $net $target
+  }
+  return $targets
 }
 
 proc arrival_range {nets} {
@@ -386,18 +419,17 @@ puts "core port taps: [arrival_range $port_taps]"
 puts "capture taps: [arrival_range $capture_taps]"
 foreach round {1 2} {
   set core_target [tcl::mathfunc::max {*}[lmap net [concat $core_taps $port_taps] {tap_arrival $net}]]
-  pad_taps [concat $core_taps $port_taps] $core_target $round
-  pad_taps $capture_taps $lane_capture_latency $round
+  pad_taps [dict merge [same_target [concat $core_taps $port_taps] $core_target] \
+    [same_target $capture_taps $lane_capture_latency]] $round
 }
 puts "core taps, balanced: [arrival_range $core_taps]"
 puts "core port taps, balanced: [arrival_range $port_taps]"
 puts "capture taps, balanced: [arrival_range $capture_taps]"
 
-# macro clock pins on the register tree
-# Each macro gets a buffer of its own beside its clock pin, driven from the net of the register
-# tree, among those whose driver lies within macro_clock_reach, that brings the macro closest to
-# macro_clock_lead ahead of the registers that drive its inputs. A second choice corrects the
-# buffer's delay by the one found. Delay cells on the inputs give the rest of the macro's hold time.
+# macro taps balance
+# Each macro tap is set macro_clock_lead ahead of the mean arrival at the registers that drive its
+# macros' inputs, once the register taps are balanced. Delay cells on the inputs give the rest of
+# the macros' hold time.
 proc input_register_arrival {macro} {
   set block [ord::get_db_block]
   set inputs [get_pins -of_objects [get_cells [$macro getName]] -filter "direction == input"]
@@ -415,71 +447,23 @@ proc input_register_arrival {macro} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
-proc tree_nets {} {
-  set nets {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match clkbuf_* [$inst getName]]} {
-      set output [$inst findITerm Y]
-      dict set nets [$output getNet] [list {*}[location_of $inst] [clock_arrival $output]]
-    }
+proc macro_tap_target {net} {
+  set targets {}
+  foreach pin [tree_sinks $net] {
+    lappend targets [expr {[input_register_arrival [$pin getInst]] - $::macro_clock_lead}]
   }
-  return $nets
+  return [expr {[tcl::mathop::+ {*}$targets] / [llength $targets]}]
 }
 
-# The reach doubles, up to four times, while no net within it comes within macro_clock_tolerance of
-# the target.
-proc choose_source {macro target} {
-  lassign [location_of [driver_of [[$macro findITerm $::macro_clock_pin] getNet]]] x y
-  set best ""
-  set best_error 0.0
-  for {set reach $::macro_clock_reach} \
-      {$best eq "" || ($best_error > $::macro_clock_tolerance && $reach <= 4 * $::macro_clock_reach)} \
-      {set reach [expr {2 * $reach}]} {
-    dict for {net place} $::candidates {
-      lassign $place net_x net_y arrival
-      if {abs($net_x - $x) + abs($net_y - $y) > $reach} {
-        continue
-      }
-      set error [expr {abs($arrival - $target)}]
-      if {$best eq "" || $error < $best_error} {
-        set best $net
-        set best_error $error
-      }
-    }
-  }
-  return $best
-}
-
-# The buffers hang on the root until their source is chosen.
-set candidates [tree_nets]
-set buffer_delay {}
-foreach macro $macros {
-  set clock_pin [$macro findITerm $macro_clock_pin]
-  set pin_box [$clock_pin getBBox]
-  set x [ord::dbu_to_microns [$pin_box xCenter]]
-  set y [ord::dbu_to_microns [$pin_box yCenter]]
-  set local [add_clock_buffer [$macro getName]_clock $clock_macro_cell $x $y $core_root]
-  $clock_pin connect $local
-  dict set buffer_delay $macro $clock_pad_delay
-}
+puts "macro taps: [arrival_range $macro_taps]"
 foreach round {1 2} {
-  foreach macro $macros {
-    set delay [dict get $buffer_delay $macro]
-    set target [expr {[input_register_arrival $macro] - $macro_clock_lead - $delay}]
-    set source [choose_source $macro $target]
-    set input [[driver_of [[$macro findITerm $macro_clock_pin] getNet]] findITerm A]
-    $input disconnect
-    $input connect $source
+  set targets {}
+  foreach net $macro_taps {
+    dict set targets $net [macro_tap_target $net]
   }
-  update_estimates
-  set candidates [tree_nets]
-  foreach macro $macros {
-    set input [[driver_of [[$macro findITerm $macro_clock_pin] getNet]] findITerm A]
-    set source_arrival [lindex [dict get $candidates [$input getNet]] 2]
-    set arrival [clock_arrival [$macro findITerm $macro_clock_pin]]
-    dict set buffer_delay $macro [expr {$arrival - $source_arrival}]
-  }
+  pad_taps $targets $round
 }
+puts "macro taps, balanced: [arrival_range $macro_taps]"
 
 set leads {}
 foreach macro $macros {

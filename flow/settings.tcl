@@ -78,6 +78,7 @@ set clock_repeater_spacing 150
 set clock_tree_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_cluster_size 32
 set clock_cluster_diameter 50
+set clock_tap_skew 25
 # about 44 port registers a tap, a power of two for split_sinks
 set core_port_taps 16
 set lane_capture_latency 138
@@ -87,8 +88,7 @@ set clock_pad_delay 25
 set clock_macro_cell BUFx12_ASAP7_75t_SL
 set macro_clock_pin clk
 set macro_clock_lead 20
-set macro_clock_reach 40
-set macro_clock_tolerance 10
+set macro_clock_taps 16
 
 # routing
 # Each Vt has its own fill, since a row takes the implant of the cells beside the gap.
