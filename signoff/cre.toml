@@ -76,3 +76,12 @@ reason = "scan_mode bypasses the reset synchronisers so that the resets are cont
 scheme = "static"
 from = ["scan_mode", "scan_en"]
 reason = "held for the whole of a mode"
+
+# lane capture banks
+[[timing.offset]]
+name = ["g_lane*.u_lane_rx.capture_*"]
+reason = """The capture bank of each lane is clocked on a short spine from its rx_clk pin, at most 150 ps \
+after the pin, because the lane inputs are timed against the forwarded clock at the pin. The lane's \
+fifo registers sit behind the entry clock gates and are clocked about 100 ps later, so the bank lies \
+that far from the clock's mean arrival by design. Its skew and margins are measured per lane by \
+scripts/lane_table."""
