@@ -103,8 +103,7 @@
       "+test=r4",
       "+test=l1",
       "+test=l2",
-      "+test=l4",
-      "+test=l5"
+      "+test=l4"
     ]
   },
   "spec": "doc/specification.rst",

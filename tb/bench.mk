@@ -1,5 +1,5 @@
 BENCH_DIR := $(BUILD)/tb
-BENCH_TESTS := workload mix backpressure config resets reset_min r1 r3 r4 l1 l2 l4 l5
+BENCH_TESTS := workload mix backpressure config resets reset_min r1 r3 r4 l1 l2 l4
 BENCH_PERIOD := 0.6944
 BENCH_SEED ?= 1
 BENCH_STARTS := 1 2 3 ones

@@ -1346,7 +1346,7 @@ module cre_tb;
       stale_opened = {stale_opened, $sformatf(" %0d:%0.1f", lane, offset / 2.0)};
   endtask
 
-  task automatic run_l5();
+  task automatic run_stale_answers();
     string offsets_text;
     latency_min = 8;
     latency_max = 40;
@@ -1454,10 +1454,12 @@ module cre_tb;
       "r1": run_r1();
       "r3": run_r3();
       "r4": run_r4();
-      "l1": run_l1();
+      "l1": begin
+        run_l1();
+        run_stale_answers();
+      end
       "l2": run_l2();
       "l4": run_l4();
-      "l5": run_l5();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_run();
