@@ -519,6 +519,8 @@ module cre_tb;
   localparam int SCAN_SETTLE_CYCLES = 60;
 
   task automatic scan_clock_check();
+    bit lanes_apart;
+    lanes_apart = 0;
     wait_drain(20000.0);
     clocks_held = 1;
     #(2.0 * rx_period);
@@ -530,8 +532,19 @@ module cre_tb;
     #(scan_period / 4.0);
     core_rst_n = 1'b1;
     lane_rst_n = '1;
-    repeat (SCAN_SETTLE_CYCLES) @(posedge scan_clk);
-    #(scan_period / 4.0);
+
+    // Every root runs on scan_clk and every reset is taken from its pin, so four lanes released together must
+    // step their credits on the same edges. A lane that lags has kept a synchronizer in its reset path.
+    for (int cycle = 1; cycle <= SCAN_SETTLE_CYCLES; cycle++) begin
+      @(posedge scan_clk);
+      #(scan_period / 4.0);
+      for (int k = 1; k < 4; k++)
+        if (lane_credit[k] !== lane_credit[0] && !lanes_apart) begin
+          fail($sformatf("lane %0d credit is %b and lane 0 credit %b at scan_clk cycle %0d out of reset in scan_mode",
+                         k, lane_credit[k], lane_credit[0], cycle));
+          lanes_apart = 1;
+        end
+    end
     for (int k = 0; k < 4; k++)
       if (lane_credit[k] !== 4'b1000)
         fail($sformatf("lane %0d credit is %b after %0d scan_clk cycles out of reset in scan_mode, not 15 credits", k,
@@ -1161,6 +1174,69 @@ module cre_tb;
       send_read(address, random_range(0, 7), random_range(1, 8));
     end
     wait_drain(40000.0);
+    stray_completions();
+  endtask
+
+  // A completion whose tag is not outstanding must be dropped. Each round sends one for every block of a healthy
+  // read that has arrived and waits for return behind a low ret_ready, with the data of another page.
+  task automatic stray_completions();
+    latency_min = 60;
+    latency_max = 80;
+    for (int lane = 0; lane < 4; lane++) begin
+      page_t address;
+      transfer_t sent[$];
+      int seen;
+      address = random_page(4 * lane + 2 * random_range(0, 1));
+      ret_ready_percent = 0;
+      seen = commands_seen;
+      send_read(address, 0, 8);
+      wait_lane_commands(lane, seen + 8);
+      sent = lane_queue[lane];
+      wait_lane_idle(lane);
+      core_cycles(40);
+
+      foreach (sent[i]) begin
+        transfer_t stray;
+        stray = sent[i];
+        stray.address.page = sent[i].address.page ^ 10'h001;
+        stray.item = -1;
+        stray.error = 0;
+        stray.counted = 0;
+        stray.ready_time = $realtime;
+        lane_queue[lane].push_back(stray);
+      end
+      if (trace)
+        note($sformatf("%0d stray completions on lane %0d", sent.size(), lane));
+      wait_lane_idle(lane);
+      core_cycles(40);
+
+      ret_ready_percent = 100;
+      wait_drain(20000.0);
+    end
+  endtask
+
+  task automatic wait_lane_commands(int lane, int count);
+    real start;
+    start = $realtime;
+    while (commands_seen < count || lane_queue[lane].size() < 8) begin
+      if ($realtime - start > 2000.0) begin
+        fail($sformatf("lane %0d holds %0d commands, not 8, after 2000 ns", lane, lane_queue[lane].size()));
+        return;
+      end
+      core_cycles(1);
+    end
+  endtask
+
+  task automatic wait_lane_idle(int lane);
+    real start;
+    start = $realtime;
+    while (lane_busy[lane] || lane_queue[lane].size() != 0) begin
+      if ($realtime - start > 5000.0) begin
+        fail($sformatf("lane %0d still sending after 5000 ns", lane));
+        return;
+      end
+      core_cycles(1);
+    end
   endtask
 
   // joins around the completion event, then around the slot's failure
@@ -1174,11 +1250,14 @@ module cre_tb;
     wait_queue(0);
     join_sweep(plane, 0);
     join_sweep(plane, 1);
+    join_sweep(plane, 1);
   endtask
 
   task automatic join_sweep(page_t plane, bit member_error);
     for (int offset = -12; offset <= 24; offset++) begin
       page_t address;
+      int first;
+      int count;
       address = fresh_page(2, plane.die, plane.plane);
       if (member_error)
         forced_member_errors[member_page(address, 0)] = 1;
@@ -1186,14 +1265,24 @@ module cre_tb;
       send_read(address, random_range(0, 7), 1);
       wait (lane_holding[0] && lane_holding[1]);
       core_cycles(random_range(1, 3));
+
+      // The splitter carves a rebuild sub-read every four cycles, so eight of them put one on the failure's
+      // cycle at about one offset in four.
+      if (member_error) begin
+        first = 0;
+        count = 8;
+      end else begin
+        first = random_range(0, 7);
+        count = random_range(1, 3);
+      end
       if (offset < 0) begin
-        send_read(address, random_range(0, 7), random_range(1, 3));
+        send_read(address, first, count);
         core_cycles(-offset);
         hold_member_last = 0;
       end else begin
         hold_member_last = 0;
         core_cycles(offset);
-        send_read(address, random_range(0, 7), random_range(1, 3));
+        send_read(address, first, count);
       end
       wait_drain(5000.0);
     end
