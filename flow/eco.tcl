@@ -44,9 +44,9 @@ proc extract {} {
   }
 }
 
-proc failing {kind} {
+proc failing {kind margin} {
   return [llength [find_timing_paths -path_delay $kind -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max 0]]
+    -slack_max $margin]]
 }
 
 set reports $results/final
@@ -56,16 +56,18 @@ extract
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-set setup_failing [failing max]
-set hold_failing [failing min]
-puts "failing ends on the routed design: setup $setup_failing, hold $hold_failing"
+set setup_failing [failing max $eco_setup_margin]
+set hold_failing [failing min 0]
+puts "ends under the margins on the routed design: setup $setup_failing, hold $hold_failing"
 
 # eco
-# Repairs on extracted wires, with the changed nets routed again and the rest kept.
+# Repairs on extracted wires, with the changed nets routed again and the rest kept. Setup is
+# repaired to eco_setup_margin, since the sign-off's timing has read up to 9 ps worse than this
+# extraction on the same paths.
 if {$setup_failing || $hold_failing} {
   remove_fillers
   global_route -start_incremental
-  repair_timing -setup -setup_margin 0
+  repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin 0
   detailed_placement
   global_route -end_incremental

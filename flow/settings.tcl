@@ -45,6 +45,7 @@ set quad_channel 12.0
 set macro_halo 2.0
 # Macros are moved onto the M4 tracks as they are placed, by up to one pitch, so stacked ones need a gap.
 set macro_gap 0.54
+set descriptor_pitch 10.8
 
 # pins
 set pin_layers {M4 M6}
@@ -71,6 +72,7 @@ set scan_gate_cell AND2x2_ASAP7_75t_L
 # The platform prices clock wires at 51 ohm/um, and the trunks are routed on M5 at 19. Clock
 # buffers are SLVT, since LVT ones left the core tree about 40 ps over its insertion limit.
 set clock_wire_layer M5
+set core_root_cell AO22x2_ASAP7_75t_SL
 set clock_trunk_cell BUFx16f_ASAP7_75t_SL
 set clock_tap_cell BUFx16f_ASAP7_75t_SL
 set clock_leaf_cell BUFx12_ASAP7_75t_SL
@@ -100,6 +102,7 @@ set eco_fill_cells {FILLER_* FILLERxp5_*}
 # scan links.
 set setup_margin 5
 set hold_margin 10
+set eco_setup_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 proc read_platform {{corners slow}} {
