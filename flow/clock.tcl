@@ -110,6 +110,9 @@ foreach port $clock_ports {
   }
 }
 
+# The core root multiplexer is sized up: the RTL's cell is the slowest stage of the core clock.
+[driver_of [dict get $roots core_clk]] swapMaster [[ord::get_db] findMaster $core_root_cell]
+
 # scan clock
 # scan_clk reaches each root multiplexer over a line of its own from the port's buffer, in place of
 # the buffers that placement put on it while it was timed as data.

@@ -63,17 +63,19 @@ foreach quad {0 1} {
 }
 
 # descriptor macros
-# Stacked on the east edge beside the array, pins facing west to the free list and queue logic.
+# Stacked on the east edge beside the array, pins facing west to the free list and queue logic. They
+# stand descriptor_pitch apart, one M8 supply pair each: each draws about 6 mA of the sign-off's
+# power, and abutted they were the worst points of the static drop.
 set descriptors [concat \
   [dict values [macros_matching {u_reorder\.link_bank\\?\[(\d+)\\?\]}]] \
   [dict values [macros_matching {u_reorder\.status_bank\\?\[(\d+)\\?\]}]]]
 set descriptor [[lindex $descriptors 0] getMaster]
 set descriptor_width [ord::dbu_to_microns [$descriptor getWidth]]
 set descriptor_height [ord::dbu_to_microns [$descriptor getHeight]]
-set y [expr {($core_bottom + $array_top - [llength $descriptors] * ($descriptor_height + $macro_gap)) / 2}]
+set y [expr {($core_bottom + $array_top - [llength $descriptors] * $descriptor_pitch) / 2}]
 foreach inst $descriptors {
   place_macro -macro_name [$inst getName] -location [list [expr {$core_right - $descriptor_width}] $y] -orientation R0
-  set y [expr {$y + $descriptor_height + $macro_gap}]
+  set y [expr {$y + $descriptor_pitch}]
 }
 
 foreach inst [$block getInsts] {
