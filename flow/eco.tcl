@@ -62,22 +62,24 @@ puts "ends under the margins on the routed design: setup $setup_failing, hold $h
 
 # eco
 # Repairs on extracted wires, with the changed nets routed again and the rest kept. Setup is
-# repaired to eco_setup_margin, since the sign-off's timing has read up to 9 ps worse than this
-# extraction on the same paths.
+# repaired to eco_setup_margin and slew and capacitance to eco_design_margin percent of their
+# limits, since the sign-off's extraction has read up to 9 ps worse on paths and 4% more slew on
+# the long scan_mode nets than this one.
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
 if {$setup_failing || $hold_failing} {
-  remove_fillers
-  global_route -start_incremental
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_timing -hold -hold_margin 0
-  detailed_placement
-  global_route -end_incremental
-  detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-  filler_placement $eco_fill_cells
-  global_connect
-  check_placement
-  write_final
-  extract
 }
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+filler_placement $eco_fill_cells
+global_connect
+check_placement
+write_final
+extract
 
 report_worst_slack -max > $reports/wns.rpt
 report_worst_slack -min > $reports/hold.rpt

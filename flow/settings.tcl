@@ -103,6 +103,7 @@ set eco_fill_cells {FILLER_* FILLERxp5_*}
 set setup_margin 5
 set hold_margin 10
 set eco_setup_margin 10
+set eco_design_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 proc read_platform {{corners slow}} {
