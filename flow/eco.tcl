@@ -67,6 +67,16 @@ puts "ends under the margins on the routed design: setup $setup_failing, hold $h
 # the long scan_mode nets than this one.
 remove_fillers
 global_route -start_incremental
+
+# The reset bypasses' scan_mode inverters are kit cells that the RTL names at the smallest drive,
+# and synthesis merges them into one that serves every lane. Sign-off read 332 ps of slew on its
+# long net, where this extraction reads under 100 ps, so they are sized up here.
+set bypass_inverter_cell INVx4_ASAP7_75t_SL
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match *_bypass.u_select_inverter [$inst getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster $bypass_inverter_cell]
+  }
+}
 repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
 if {$setup_failing || $hold_failing} {
   repair_timing -setup -setup_margin $eco_setup_margin
