@@ -271,6 +271,7 @@ foreach tap_pins [split_sinks [lmap macro $macros {$macro findITerm $macro_clock
 # edge at the end of its long wire.
 set gates {}
 set capture_taps {}
+set lane_register_taps {}
 set lane_nets {}
 foreach lane {0 1 2 3} {
   set root [dict get $roots rx_clk$lane]
@@ -304,7 +305,9 @@ foreach lane {0 1 2 3} {
   move_sinks $gate_pins [add_clock_buffer rx_clk${lane}_gates $clock_tap_cell $x $y $spine]
   lappend lane_nets $spine
   lassign [centroid $registers] x y
-  move_sinks $registers [add_clock_buffer rx_clk${lane}_fifo $clock_tap_cell $x $y $spine]
+  set register_tap [add_clock_buffer rx_clk${lane}_fifo $clock_tap_cell $x $y $spine]
+  move_sinks $registers $register_tap
+  lappend lane_register_taps $register_tap
   puts "rx_clk$lane: [llength $capture] capture registers, [llength $registers] other registers"
 }
 
@@ -338,8 +341,10 @@ foreach net [concat $trunk_nets $lane_nets] {
 detailed_placement
 
 # tap trees
-# The tree builder spends skew on timing unless it is bounded.
-clock_tree_synthesis -clk_nets [lmap net [concat $core_taps $port_taps] {$net getName}] \
+# The tree builder spends skew on timing unless it is bounded. Each lane's tap for its other
+# registers gets a tree too: the lane reset synchronizers sit by their reset pins on the south
+# edge, up to 200 um from the tap, and a bare wire gave them 178 ps of clock slew.
+clock_tree_synthesis -clk_nets [lmap net [concat $core_taps $port_taps $lane_register_taps] {$net getName}] \
   -buf_list $clock_tree_cells -root_buf $clock_tap_cell -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none -max_skew $clock_tap_skew
 

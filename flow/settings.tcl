@@ -84,7 +84,7 @@ set clock_tap_skew 25
 # about 44 port registers a tap, a power of two for split_sinks
 set core_port_taps 16
 set lane_capture_latency 138
-set lane_gated_leaves 8
+set lane_gated_leaves 16
 set clock_pad_cell BUFx4_ASAP7_75t_SL
 set clock_pad_delay 25
 set clock_macro_cell BUFx12_ASAP7_75t_SL
