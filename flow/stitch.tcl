@@ -149,7 +149,9 @@ set chains $reordered
 
 # stitch
 # SDFH has only QN, so every register inverts the shifted bit. A lockup latch, open while the
-# launching clock is low, sits wherever a chain passes from one root to another.
+# launching clock is low, sits wherever a chain passes from one root to another. It is placed by the
+# launching register, whose clock net it shares: placed by the next one, 150 um away, its clock
+# wire gave it 151 ps of slew.
 set lockup_master [$db findMaster $lockup_cell]
 set port_buffer [$db findMaster $scan_buffer_cell]
 set output_gate [$db findMaster $scan_gate_cell]
@@ -177,7 +179,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       [$latch findITerm D] connect $previous
       [$latch findITerm CLK] connect $previous_clock
       [$latch findITerm Q] connect $latched
-      lassign [location_of $inst] x y
+      lassign [location_of $previous_inst] x y
       $latch setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
       $latch setPlacementStatus PLACED
       puts $chain_file "$chain $position [$latch getName] $previous_root>$root"
@@ -189,6 +191,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous [[$inst findITerm QN] getNet]
     set previous_root $root
     set previous_clock [[$inst findITerm CLK] getNet]
+    set previous_inst $inst
     incr position
   }
 
