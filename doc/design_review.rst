@@ -7,10 +7,9 @@ fixed. The later changes to the design got the same review, in two rounds. Bench
 by their testbench run names, and flow runs by their record in ``runs/``. At commit 3b7f2f1,
 which holds the fixes of D1, E1 and E2, the twelve bench runs (workload, mix, backpressure,
 config, resets, reset_min, r1, r3, r4, l1, l2 and l4) pass on 12 seeds. The protocol models
-give the results listed in the specification. The flow has placed and routed the block only on
-the RTL before these fixes (final-6, and final-7 from the same netlist), and the sign-off timing
-has been run on each routed run. The sign-off crossings check read the routed netlist in signoff-2
-and found E1.
+give the results listed in the specification. The sign-off crossings check read the routed
+netlist in signoff-2 and found E1. The layouts from final-9 on are of the RTL at e70f79f, which
+holds every fix below, and the crossings check passed on final-14 (signoff-3).
 
 Review of the plan
 ------------------
@@ -174,9 +173,10 @@ Review of the reset and timing changes
      - Offset of about 20 ps within the skew limit, delay cells at the macro inputs, both
        charged to the address and write-data paths
      - clock tree skew report, sign-off hold at FF
-     - The lead spans 70.7 ps, from a 28.5 ps lag to a 42.2 ps lead at SS (final-4), and
-       is not held near 20 ps. Sign-off hold in ``func`` passes at SS and FF (final-4,
-       final-5).
+     - The macros hang on clock taps of their own, each padded to 20 ps ahead of its
+       macros' input registers. The lead is -1.7 to 36.6 ps at SS, mean 15.9 ps (final-20),
+       against -28.5 to 42.2 ps in final-4, and stays listed in ``signoff/pending``. Sign-off
+       hold in ``func`` passes at SS and FF (signoff-3)
 
 Review of the later changes
 ---------------------------
@@ -186,7 +186,8 @@ allocation register, the line output register of the lane receiver, the return s
 the rule by which any flush answer cleared the pending state, the gating of the port valids and
 readies by the core reset, a ``MEMBER_LIMIT`` reset value of 3, and the window in which a
 command is still accepted for a lane being reset. E1 and E2 concern the resets and were found
-afterwards, E1 by the sign-off crossings check and E2 by reasoning.
+afterwards, E1 by the sign-off crossings check and E2 by reasoning. E3 was found by reasoning
+about the flush sequence that D1 introduced.
 
 .. list-table::
    :header-rows: 1
@@ -266,8 +267,8 @@ afterwards, E1 by the sign-off crossings check and E2 by reasoning.
      - high
      - The scan bypasses of the reset synchronizers and of the lane's core-side reset are
        built from kit cells in a wrapper (``cre_reset_mux``), as the clock multiplexer is.
-     - sign-off crossings (next layout)
-     - Fixed in the RTL, layout pending
+     - sign-off crossings
+     - Fixed in the RTL; the crossings check passes on final-14 (signoff-3)
    * - E2
      - An asynchronous assertion of the core reset into lane state that the core reset does
        not clear (credit count, read pointer, reset count, flush sequence) could leave a partly
@@ -279,3 +280,13 @@ afterwards, E1 by the sign-off crossings check and E2 by reasoning.
        flush sequence steps through a flop of its own.
      - bench runs resets and reset_min
      - Fixed in the RTL. resets and reset_min pass, and no test shows the metastable case.
+   * - E3
+     - The flush sequence steps one core cycle after a flush is sent, and in that cycle the
+       previous flush's tag still matched, so a stale answer arriving then could open the lane
+       (found by reasoning).
+     - high
+     - The match also waits while the count of the flush just sent is on its way to the
+       sequence (e70f79f).
+     - bench run l1 (stale answer sweep)
+     - Fixed in the RTL. The sweep fails on the RTL before e70f79f (lanes 2 and 3 open at 6.5
+       and 7.0 core cycles after a core reset) and passes on the current one.

@@ -8,8 +8,8 @@ edge. The ports and their formats are specified in the interface description.
 Outline and pins
 ----------------
 
-The die is 246.40 um wide and 294.84 um high (run final-5). The outline follows the cell area of
-each synthesis at 62% utilization and can change with the netlist. The pin order file
+The die is 246.46 um wide and 294.84 um high, with the core 2.16 um in from each edge (run
+final-20). The outline comes from the cell area of the frozen RTL's synthesis at 62% utilization. The pin order file
 ``flow/pin_order.txt`` lists one port bit per line under its edge, the west edge north to
 south in the frozen order.
 
@@ -105,8 +105,9 @@ Scan
 ----
 
 The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, shifted by ``scan_clk``
-with ``scan_mode`` and ``scan_en`` high. In final-7 they hold 1,636 or 1,637 registers each, and
-four lockup latches join the chains where they cross clock roots. The reset synchronizers are
+with ``scan_mode`` and ``scan_en`` high. In final-20 they hold 1,637 or 1,638 registers each, and
+four lockup latches join the chains where they cross clock roots. Within a lane the registers
+behind each FIFO entry's clock gate follow one another on their chain. The reset synchronizers are
 left out of the chains. While ``scan_mode`` is high, multiplexers of kit cells take the reset
 ports in place of the synchronizer outputs and of the lanes' core-side resets, so the reset
 ports control the resets directly in test. The macros are disabled while ``scan_en`` is high. In
@@ -117,8 +118,9 @@ Power
 -----
 
 Signals use M1 to M7, and the supply grid of VDD and VSS uses M8 and M9, where the chip grid
-connects to the block. Straps over the macros on M5 and above reach the macros' M4 supply
-pins. The macros draw 40 x 2.0 mW + 4 x 0.4 mW = 81.6 mW, and the cells' share comes from the
+connects to the block. Every M9 strap, 1.6 um wide at a 10.8 um pitch per rail, is a block pin
+over the full height of the core, so the chip grid can join the block anywhere along them.
+Straps over the macros on M5 and above reach the macros' M4 supply pins. The macros draw 40 x 2.0 mW + 4 x 0.4 mW = 81.6 mW, and the cells' share comes from the
 activity of the sustained workload run.
 
 Static IR drop within the block is held to 2.5% per rail. The drops of the chip grid and of
@@ -128,8 +130,6 @@ its own drop to the block's supply connections within the remainder.
 Status
 ------
 
-Sign-off has not passed yet. The whole sign-off run on final-7 (signoff-2) failed on port skew
-at the lane capture banks, clock slew at the reset synchronizers and static IR drop, among
-others, and ``signoff/pending`` lists every open item. The latest routed run, final-8, is of an
-RTL that has changed again since. The README gives the targets against the
-measured results.
+Sign-off has not passed yet. The whole sign-off run on the latest layout, final-20, is
+signoff-4, and ``signoff/pending`` lists every open item. The README gives the targets against
+the measured results.

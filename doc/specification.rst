@@ -597,10 +597,15 @@ Clocking
 The core clock is a designed structure, because a stock tree misses the 380 ps insertion
 target at this size. Its root multiplexer on the south edge feeds a trunk and balanced
 branches built by script, with the trunk and branches as lines of buffers at most 150 um
-apart. The taps are evened out by the middle of their registers' arrivals, and each macro clock
-pin is then joined, through a buffer of its own, to a net of the register tree that arrives
-about 20 ps ahead of its input registers. Each lane clock is a short balanced spine from its
-pin through its root multiplexer to its capture bank, within 150 ps and a 25 ps spread.
+apart. Sixteen taps serve the registers at large, sixteen more the 727 registers on the core's
+port paths, and sixteen the macros' clock pins, each macro through a buffer of its own. The
+register taps are evened out by the middle of their registers' arrivals, so that the port
+registers sit near the mean arrival from which the port budgets count. Each macro tap is then
+set about 20 ps ahead of the mean arrival at the registers that drive its macros' inputs. Each
+lane clock is a short balanced spine from its pin through its root multiplexer to its capture
+bank, within 150 ps and a 25 ps spread. The lane FIFO registers behind the entry clock gates
+are clocked about 100 ps after the capture bank, so the capture banks are listed in the
+sign-off configuration as registers clocked apart for pin timing.
 
 Power
 ~~~~~
@@ -610,34 +615,51 @@ M5 and above reach their M4 supply pins. Static IR drop must stay within 2.5% pe
 workload's power, with 2.0 mW for each 256x64 macro and 0.4 mW for each 64x28 macro, which is
 40 x 2.0 + 4 x 0.4 = 81.6 mW for the macros.
 
+The grid has rails on M1 and M2, M5 straps at a 2.7 um pitch and M6 straps at 5.4 um, joined by
+via stacks, and a mesh of M7, M8 and M9 straps at 10.8 um (M7 0.864 um wide, M8 and M9 1.6 um).
+Every M9 strap is a block pin over the full height of the core. Over each macro, M6 straps at
+2.7 um join the M5 straps on its M4 supply rails to the M7 mesh. The sign-off charges each macro
+its Liberty clock power (3.87 mW at 1.44 GHz) on top of the figures above, 258 mW for the 44
+macros, so the grid is sized for 334 mW in all.
+
 Layout
 ~~~~~~
 
 The figures come from the layout runs in ``runs/``, named by their records.
 
-=========================  ==========================================================  =======
+=========================  ==========================================================  ========
 Item                       Result                                                      Run
-=========================  ==========================================================  =======
-Die                        246.40 x 294.84 um                                          final-5
-Core                       242.08 x 290.52 um (70,330 um2), west edge to depth 1.20    final-5
-Utilization                62% at the floorplan, 67% routed (47,068 um2)               final-5
-Reorder array              x 12.16 to 193.92 um, y 2.16 to 172.32 um from the die      final-5
+=========================  ==========================================================  ========
+Die                        246.46 x 294.84 um                                          final-20
+Core                       242.14 x 290.52 um (70,345 um2), 2.16 um in from each       final-20
+                           die edge, west edge to depth 1.20
+Utilization                62% at the floorplan, 66% routed (46,217 um2)               final-20
+Reorder array              x 12.16 to 193.92 um, y 2.16 to 172.32 um from the die      final-20
                            origin
-``core_clk`` registers     305.2 to 360.2 ps at SS, spread 55.0 ps                     final-5
-Capture banks              latest 123.7 ps, spread at most 3.9 ps, at SS               final-5
-``core_clk`` at FF         259.2 ps latest, spread 48.0 ps                             final-4
-Capture banks at FF        latest 76.2 ps, spread at most 4.5 ps                       final-4
-Macro lead                 -28.5 to 42.2 ps at SS, -33.6 to 30.1 ps at FF              final-4
-Scan chains                16 chains of 1,636 or 1,637 registers, four lockup latches  final-7
-=========================  ==========================================================  =======
+Descriptor macros          on the east edge, 10.8 um apart                             final-20
+``core_clk`` registers     281.7 to 362.1 ps at SS, skew 31.5 ps                       final-20
+``core_clk`` at FF         203.4 to 259.9 ps, skew 21.4 ps                             final-20
+Capture banks              latest 128.3 ps, spread at most 5.8 ps, at SS               final-20
+Capture banks at FF        latest 78.6 ps, spread at most 5.6 ps                       final-20
+Lane skew span             65.5 ps at SS (lane 0), 26.8 ps at FF                       final-20
+Macro lead                 -1.7 to 36.6 ps at SS, mean 15.9 ps                         final-20
+Scan chains                16 chains of 1,637 or 1,638 registers, four lockup latches  final-20
+Hold delay cells           12,450 of 104,906 cells                                     final-20
+=========================  ==========================================================  ========
 
-The macro lead is the time by which a macro clock pin is ahead of its input registers. It
-spans 70.7 ps at SS instead of sitting near 20 ps, and the macro input hold rests on the delay
-cells. Sign-off hold in ``func`` passes at SS and FF (final-4, final-5). The FIFO registers
-behind their clock gates are clocked up to 170 ps after the capture bank, and the
-capture-to-FIFO paths take most of the hold delay cells (final-4). The capture registers are
-held to an 8 um band beside their lane's pins. The placer draws the tracker, the splitter and
-the request decoder north towards the lanes rather than east of the array (place-4).
+The clock figures are those of ``scripts/lane_table`` on the routed design with its extracted
+wires, and the macro lead is the flow's. The macro lead is the time by which a macro clock pin is
+ahead of the mean arrival at its input registers. It spreads about the 20 ps aim because each
+macro tap serves two or three macros and is padded in 25 ps steps, and the macro input hold rests
+partly on delay cells. The FIFO registers behind their clock gates are clocked about 100 ps after
+the capture bank, and the capture-to-FIFO paths take 2,187 hold delay cells. The capture
+registers are held to an 8 um band beside their lane's pins.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as it stands since e70f79f, with the outline above. A later RTL change needs a
+reason from a report, a review or a failing test, named in its commit.
 
 Protocol models
 ---------------

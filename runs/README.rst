@@ -30,12 +30,27 @@ signoff-1  sign-off   +18.0     0.0         +6.5       --           0      47,15
 signoff-2  sign-off   +2.0      0.0         +7.9       --           0      47,051 (67%)
 final-7    ECO        +1.4      0.0         +8.8       154 tracks   0      47,051 (67%)
 final-8    ECO        +1.4      0.0         +8.8       280 tracks   0      47,000 (67%)
+final-9    ECO        +1.4      0.0         +8.8       280 tracks   0      47,000 (67%)
+final-10   ECO        +3.2      0.0         +8.9       about 290    0      46,472 (66%)
+final-11   ECO        -3.9      -4.8        +8.3       2,528        0      46,594 (66%)
+final-12   ECO        --        -0.3        --         2,855        0      46,553 (66%)
+final-13   ECO        +3.3      0.0         +8.9       2,760        0      46,362 (66%)
+final-14   ECO        -0.4      -0.4        +8.2       2,255        0      46,117 (66%)
+signoff-3  sign-off   +7.3      0.0         +7.5       --           45     46,117 (66%)
+final-15   ECO        +10.1     0.0         +8.2       2,255        0      46,117 (66%)
+final-16   ECO        +11.7     0.0         +7.9       2,401        0      46,229 (66%)
+final-17   ECO        +11.1     0.0         +8.2       1,161        0      46,124 (66%)
+final-18   ECO        +11.1     0.0         +8.2       1,161        0      46,125 (66%)
+final-19   ECO        +10.0     0.0         +7.8       --           0      46,397 (66%)
+final-20   ECO        +5.4      0.0         +8.6       1,348        0      46,217 (66%)
 =========  =========  ========  ==========  =========  ===========  =====  ===================
 
 From final-1 on, the routed runs start from the netlist with the return skid stage, and eco-1 from
 a later one with 16,613 core registers. final-8 starts from the netlist with the per-lane flush
-sequence and the reset bypass of kit cells. The sign-off figures of each routed run are in its
-record.
+sequence and the reset bypass of kit cells, and final-9 from the RTL of e70f79f (78,250 cells), whose flow
+figures equal final-8's to the last digit. final-11 on have the denser power grid, whose M5 and M6 straps
+leave fewer tracks, so their global-route excess is not comparable with the runs before. The
+sign-off figures of each routed run are in its record.
 
 Note that place-1 and place-2 printed their slack by clock after the list of failing paths, whose
 pricing of the best wires can leave the estimates optimistic. Their WNS agrees with that list, and
@@ -43,4 +58,4 @@ their TNS is approximate. Later runs read their slack first.
 
 The first synthesis counted 85,822 cells at 128 tracker entries, 77,388 at 32 and 78,977 at 64,
 each with the 44 macros, so ``TRACKER_ENTRIES`` is 64, the size nearest 80,000. The committed RTL
-synthesizes to 79,168 cells at 2deb449 and 79,703 at 3b7f2f1.
+synthesizes to 79,168 cells at 2deb449, 79,703 at 3b7f2f1 and 78,250 at e70f79f.
