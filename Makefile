@@ -29,7 +29,7 @@ function:
 early: place
 	signoff run $(CONFIG) --early $(BUILD)/flow/place.def --out $(BUILD)/signoff/early
 
-ci: function final check flow-results equivalence-final scan-shift early
+ci: function final check flow-results equivalence-final scan-shift check-cases early
 
 # whole sign-off on the last layout
 signoff: final
