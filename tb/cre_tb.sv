@@ -1248,12 +1248,14 @@ module cre_tb;
     send_write(8'h01, 32'd3);
     send_write(8'h10, failed_entry(1, 2, plane.die, plane.plane, 8'hff));
     wait_queue(0);
-    join_sweep(plane, 0);
-    join_sweep(plane, 1);
-    join_sweep(plane, 1);
+    join_sweep(plane, 0, 0);
+    join_sweep(plane, 1, 0);
+    join_sweep(plane, 1, 0);
+    join_sweep(plane, 1, tracker_entries - 16);
+    join_sweep(plane, 1, tracker_entries - 16);
   endtask
 
-  task automatic join_sweep(page_t plane, bit member_error);
+  task automatic join_sweep(page_t plane, bit member_error, int fill);
     for (int offset = -12; offset <= 24; offset++) begin
       page_t address;
       int first;
@@ -1262,8 +1264,18 @@ module cre_tb;
       if (member_error)
         forced_member_errors[member_page(address, 0)] = 1;
       hold_member_last = 1;
-      send_read(address, random_range(0, 7), 1);
+      if (fill == 0)
+        send_read(address, random_range(0, 7), 1);
+      for (int sent = 0; sent < fill; sent += 8)
+        send_read(address, 0, fill - sent < 8 ? fill - sent : 8);
       wait (lane_holding[0] && lane_holding[1]);
+
+      // The fill waits in the lowest entries, so the joins take entries of the top group. They are timed from
+      // the end of its carving.
+      if (fill != 0) begin
+        wait_queue(0);
+        core_cycles(4 * fill);
+      end
       core_cycles(random_range(1, 3));
 
       // The splitter carves a rebuild sub-read every four cycles, so eight of them put one on the failure's
