@@ -27,19 +27,19 @@ timing is the flat timing.
 | cells | about 80,000 | 78,250 synthesized (64 tracker entries); 104,906 routed, of which 12,450 are hold delay cells (a miss, listed) | synthesis; scripts/slvt_share on final-20 |
 | utilization | 62% at the floorplan | 62%, 66% routed | runs/final-20 |
 | west edge to depth | 1:1 to 1.4:1 | 1.2 | runs/final-20 |
-| setup, func and shift, SS | no negative slack | +13.7 ps in func (+6.18 ns in shift) | runs/signoff-4 |
-| hold, func and shift, SS and FF | no negative slack | +9.5 ps worst (func, FF); +77 ps in shift | runs/signoff-4 |
+| setup, func and shift, SS | no negative slack | +13.7 ps in func, at the lane 3 credit output (+6.18 ns in shift) | runs/signoff-4 |
+| hold, func and shift, SS and FF | no negative slack | +7.9 ps worst (FF, a scan link of a lane fifo entry, in both modes) | runs/signoff-4 |
 | core_clk insertion, skew | 380 ps, 60 ps | insertion 281.7 to 362.1 ps, skew 31.5 ps at SS (203.4 to 259.9 ps, 21.4 ps at FF) | scripts/lane_table on final-20 |
 | rx_clk insertion, spread | 150 ps, 25 ps | insertion at most 128.3 ps, spread at most 5.8 ps at SS | scripts/lane_table on final-20 |
 | lane skew span | 70 ps | 65.5 ps worst (lane 0, SS) | scripts/lane_table on final-20 |
 | credit bits' spread at the pins | 100 ps | 26.5 ps worst (lane 0, SS) | scripts/lane_table on final-20 |
 | SLVT share | at most 32% | 10.5% | scripts/slvt_share on final-20 |
 | router DRC, sign-off DRC and LVS | none | router 0; sign-off DRC and LVS pass | runs/final-20, signoff-4 |
-| port registers near their clock's mean arrival | 34.7 ps (core); lanes timed at the pin | SIGNOFF_PORT | runs/signoff-4 |
-| clock pin slew at TT | 60 ps | SIGNOFF_CLKSLEW | runs/signoff-4 |
+| port registers near their clock's mean arrival | 34.7 ps (core); lanes timed at the pin | core port registers within 16.9 ps of the mean at SS; the 568 capture registers are listed as clocked apart for pin timing | runs/signoff-4 |
+| clock pin slew at TT | 60 ps | 35.7 ps worst, no pin over | runs/signoff-4 |
 | static IR drop | 2.5% per rail | 1.79% VDD, 1.52% VSS at 337 mW | runs/signoff-4 |
 | scan shift through every chain, reset X check, equivalence of the routed netlist | pass | pass, pass, EQUIVALENT | final-20 |
-| sign-off | SIGNOFF PASS | SIGNOFF_VERDICT | runs/signoff-4 |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN on final-20, 28 groups pass and only the record was open; the recorded run is signoff-5 | runs/signoff-4 |
 
 ## RTL freeze
 
