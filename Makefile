@@ -8,6 +8,7 @@ export QT_QPA_PLATFORM ?= offscreen
 
 BUILD := build
 CONFIG := signoff/cre.toml
+SIGNOFF_CHECKS := lane-table scan-shift xprop-final equivalence-final flow-results
 
 include tools/synth.mk
 include tools/pnr.mk
@@ -31,9 +32,12 @@ early: place
 
 ci: function final check flow-results equivalence-final scan-shift check-cases early
 
-# whole sign-off on the last layout
+# whole sign-off on the last layout, with the project's own checks on it; the checks all run
+# before the sign-off, and the target fails afterwards if any of them did
 signoff: final
+	status=0; $(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=$$?; echo $$status > $(BUILD)/signoff-checks.status
 	signoff run $(CONFIG) --out $(BUILD)/signoff/cre
+	test "$$(cat $(BUILD)/signoff-checks.status)" = 0
 
 clean:
 	rm -rf $(BUILD)/*
