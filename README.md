@@ -58,7 +58,7 @@ change needs a reason from a report, a review or a failing test, named in its co
 | `make synth`, `make place`, `make final` | synthesis to `build/synth/cre.v`, the layout stages to `build/flow/` |
 | `make lane-table`, `make scan-shift`, `make xprop-final`, `make flow-results` | the project's own checks on the routed design |
 | `make equivalence-final` | the routed netlist against the RTL, with scan held off |
-| `make signoff` | the whole sign-off on the final layout |
+| `make signoff` | the layout from a clean checkout to GDS, the project's own checks on it (lane table, SLVT share, scan shift, reset X, equivalence, flow results) and the whole sign-off |
 
 `build/` is the output folder. Every result is rebuilt from the committed files.
 
