@@ -603,9 +603,13 @@ register taps are evened out by the middle of their registers' arrivals, so that
 registers sit near the mean arrival from which the port budgets count. Each macro tap is then
 set about 20 ps ahead of the mean arrival at the registers that drive its macros' inputs. Each
 lane clock is a short balanced spine from its pin through its root multiplexer to its capture
-bank, within 150 ps and a 25 ps spread. The lane FIFO registers behind the entry clock gates
-are clocked about 100 ps after the capture bank, so the capture banks are listed in the
-sign-off configuration as registers clocked apart for pin timing.
+bank, within 150 ps and a 25 ps spread. Behind the spine, each FIFO entry's clock gate drives
+sixteen leaf buffers, and the lane's other registers (pointers, handshakes, the reset
+synchronizer and the lockup latches) hang on a small tree of their own. The lane FIFO registers
+behind the entry clock gates are clocked about 100 ps after the capture bank, so the capture
+banks are listed in the sign-off configuration as registers clocked apart for pin timing. The
+kit cell of the core root multiplexer is sized up to the AO22x2 SLVT cell in the layout, since
+the RTL's AO22x1 was the slowest stage of the core clock.
 
 Power
 ~~~~~
@@ -620,7 +624,7 @@ via stacks, and a mesh of M7, M8 and M9 straps at 10.8 um (M7 0.864 um wide, M8 
 Every M9 strap is a block pin over the full height of the core. Over each macro, M6 straps at
 2.7 um join the M5 straps on its M4 supply rails to the M7 mesh. The sign-off charges each macro
 its Liberty clock power (3.87 mW at 1.44 GHz) on top of the figures above, 258 mW for the 44
-macros, so the grid is sized for 334 mW in all.
+macros, so the grid carries 337 mW in all (signoff-4).
 
 Layout
 ~~~~~~
