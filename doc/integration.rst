@@ -130,6 +130,6 @@ its own drop to the block's supply connections within the remainder.
 Status
 ------
 
-Sign-off has not passed yet. The whole sign-off run on the latest layout, final-20, is
-signoff-4, and ``signoff/pending`` lists every open item. The README gives the targets against
-the measured results.
+The routed layout final-20 gives SIGNOFF PASS in the whole sign-off run with the record
+(signoff-5), and the figures are in ``runs/signoff.csv``. The README gives the targets against the
+measured results.

@@ -44,6 +44,7 @@ final-18   ECO        +11.1     0.0         +8.2       1,161        0      46,12
 final-19   ECO        +10.0     0.0         +7.8       --           0      46,397 (66%)
 final-20   ECO        +5.4      0.0         +8.6       1,348        0      46,217 (66%)
 signoff-4  sign-off   +13.7     0.0         +7.9       --           0      46,217 (66%)
+signoff-5  sign-off   +13.7     0.0         +7.9       --           0      46,217 (66%)
 =========  =========  ========  ==========  =========  ===========  =====  ===================
 
 From final-1 on, the routed runs start from the netlist with the return skid stage, and eco-1 from

@@ -9,9 +9,11 @@ for the rebuild store and 4 for the reorder buffer's descriptors.
 
 ![routed design, clock wires over the macros](runs/final-20.png)
 
-The design is **not signed off**. The RTL is frozen (see below). The routed layout final-20 has
-passed the project's own checks, and the whole sign-off run on it is runs/signoff-4.rst;
-`signoff/pending` lists every open item with its figure.
+The routed layout final-20 gives **SIGNOFF PASS** in the whole sign-off run with the record
+(runs/signoff-5.rst), and the project's own checks pass on it. The RTL is frozen (see below).
+`make signoff` from a clean checkout, which chains the rebuild, the checks and the sign-off, has not
+yet been run end to end. `signoff/pending` keeps two items of the project's own: the spread of the
+macro clock lead and the hold delay cell count.
 
 ## Targets and results
 
@@ -39,7 +41,7 @@ timing is the flat timing.
 | clock pin slew at TT | 60 ps | 35.7 ps worst, no pin over | runs/signoff-4 |
 | static IR drop | 2.5% per rail | 1.79% VDD, 1.52% VSS at 337 mW | runs/signoff-4 |
 | scan shift through every chain, reset X check, equivalence of the routed netlist | pass | pass, pass, EQUIVALENT | final-20 |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN on final-20, 28 groups pass and only the record was open; the recorded run is signoff-5 | runs/signoff-4 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS on final-20, 28 groups, figures recorded in runs/signoff.csv | runs/signoff-5 |
 
 ## RTL freeze
 
