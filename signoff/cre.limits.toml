@@ -83,3 +83,8 @@ min = 39.5
 [[goal]]
 figure = "bench_max_passthrough_cycles"
 max = 14
+
+# outline at RTL freeze: die 246.46 x 294.84 um, the one that 62% utilization gave
+[[goal]]
+figure = "die_area_um2"
+max = 72700
