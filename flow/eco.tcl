@@ -165,3 +165,6 @@ foreach inst [$block getInsts] {
 puts $channel [spread "macro lead" $leads]
 close $channel
 puts [string trim [read [open $reports/arrivals.rpt]]]
+
+# worst paths
+source flow/paths.tcl

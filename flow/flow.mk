@@ -1,4 +1,5 @@
 FLOW_DIR := $(BUILD)/flow
+LAYOUT_DIR ?= $(FLOW_DIR)
 NETLIST ?= $(BUILD)/synth/cre.v
 PYTHON_EXE ?= python3
 export FLOW_HOME
@@ -16,7 +17,7 @@ ROUTE_INPUTS := $(FLOW_DIR)/groute.odb $(FLOW_SETTINGS) flow/route.tcl
 SHIFT_ECO_INPUTS := $(FLOW_DIR)/route.odb $(FLOW_SETTINGS) constraints/cre_shift.sdc flow/shift_eco.tcl
 FINAL_INPUTS := $(FLOW_DIR)/shift_eco.odb $(FLOW_SETTINGS) flow/eco.tcl
 
-.PHONY: floorplan place stitch cts shift groute route shift_eco final gds picture check FORCE
+.PHONY: floorplan place stitch cts shift groute route shift_eco final gds picture congestion paths cell-kinds check FORCE
 
 floorplan: $(FLOW_DIR)/floorplan.odb
 place: $(FLOW_DIR)/place.odb
@@ -29,6 +30,9 @@ shift_eco: $(FLOW_DIR)/shift_eco.odb
 final: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
 gds: $(FLOW_DIR)/final.gds
 picture: $(FLOW_DIR)/place.png $(FLOW_DIR)/final.png
+congestion: $(FLOW_DIR)/groute_congestion.png
+paths: $(FLOW_DIR)/final/paths_func.rpt $(FLOW_DIR)/final/paths_shift.rpt
+cell-kinds: $(FLOW_DIR)/cell_kinds.rst
 
 # A stage reruns when the content of its inputs changes, not their time: the sum file is rewritten
 # only when a hash differs.
@@ -86,15 +90,42 @@ $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/fina
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $< $@ 2>&1 | tee $(FLOW_DIR)/gds.log
 
-$(FLOW_DIR)/place.png: $(FLOW_DIR)/place.def flow/picture.tcl
+$(FLOW_DIR)/place.png: $(LAYOUT_DIR)/place.def flow/picture.tcl
 	RESULTS=$(FLOW_DIR) PICTURE_DEF=$< PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -gui flow/picture.tcl 2>&1 | tee $(FLOW_DIR)/picture.log
 	test -s $@
 
-$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def flow/picture.tcl
+$(FLOW_DIR)/final.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
 	RESULTS=$(FLOW_DIR) PICTURE_DEF=$< PICTURE=$@ PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -gui flow/picture.tcl 2>&1 | tee $(FLOW_DIR)/final_picture.log
 	test -s $@
+
+# records of a layout
+# The groute and final stages write the gcell usage and the func paths as they end. These rules
+# make them again from the saved DEF when their scripts change, so the scripts are no stage inputs.
+# With LAYOUT_DIR at another layout's folder they read that one and write into FLOW_DIR.
+$(FLOW_DIR)/groute/gcells.txt: $(LAYOUT_DIR)/groute.def flow/congestion.tcl $(FLOW_SETTINGS)
+	mkdir -p $(@D)
+	RESULTS=$(FLOW_DIR) LAYOUT_DEF=$< $(PNR) flow/congestion.tcl 2>&1 | tee $(FLOW_DIR)/congestion.log
+	test -s $@
+
+$(FLOW_DIR)/groute_congestion.png: $(FLOW_DIR)/groute/gcells.txt flow/congestion_map.py
+	$(PYTHON_EXE) flow/congestion_map.py $< $@
+
+$(FLOW_DIR)/final/paths_%.rpt: $(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.spef flow/paths.tcl $(FLOW_SETTINGS) \
+  constraints/cre_shift.sdc
+	mkdir -p $(@D)
+	RESULTS=$(FLOW_DIR) PATHS_MODE=$* LAYOUT_DEF=$< LAYOUT_SPEF=$(word 2,$^) $(PNR) flow/paths.tcl 2>&1 | \
+	  tee $(FLOW_DIR)/paths_$*.log
+	test -s $@
+
+$(FLOW_DIR)/cell_kinds.rst: $(LAYOUT_DIR)/place.def $(LAYOUT_DIR)/final.def scripts/cell_kinds
+	mkdir -p $(@D)
+	scripts/cell_kinds $< > $@.new
+	echo >> $@.new
+	scripts/cell_kinds $(word 2,$^) >> $@.new
+	mv $@.new $@
+	cat $@
 
 check: $(FLOW_DIR)/place.def
 	scripts/floorplan_check --floorplan $(FLOW_DIR)/floorplan.def --placed $(FLOW_DIR)/place.def

@@ -42,3 +42,6 @@ foreach file {wns hold tns area} {
 
 write_db $results/groute.odb
 write_def $results/groute.def
+
+# congestion map
+source flow/congestion.tcl

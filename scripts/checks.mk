@@ -66,3 +66,4 @@ check-cases: $(CHECK_CELLS)
 	  --simulator '$(CHECK_SIM)' --out $(CHECKS_DIR)/cases/xprop_block)
 	$(call expect_fail,scripts/flow_results --reports tests/cases/flow_negative --drc tests/cases/flow_negative/drc.rpt \
 	  --pending tests/cases/flow_negative/pending)
+	$(call expect_fail,scripts/cell_kinds tests/cases/cell_kinds_cut.def)

@@ -59,6 +59,7 @@ change needs a reason from a report, a review or a failing test, named in its co
 | `make model` | the protocol models (outside CI; needs Debian's rumur) |
 | `make synth`, `make place`, `make final` | synthesis to `build/synth/cre.v`, the layout stages to `build/flow/` |
 | `make lane-table`, `make scan-shift`, `make xprop-final`, `make flow-results` | the project's own checks on the routed design |
+| `make picture`, `make congestion`, `make paths`, `make cell-kinds` | records of the layout in `build/flow/`: the placement density and the global route's congestion as pictures, the worst setup and hold paths of each mode and corner, and the cell counts by kind; `LAYOUT_DIR` reads another layout's folder |
 | `make equivalence-final` | the routed netlist against the RTL, with scan held off |
 | `make signoff` | the layout from a clean checkout to GDS, the project's own checks on it (lane table, SLVT share, scan shift, reset X, equivalence, flow results) and the whole sign-off |
 
