@@ -10,7 +10,7 @@ LANE_TABLE_SPEF ?= $(if $(wildcard $(BUILD)/flow/final.def),$(BUILD)/flow/final.
 SCAN_NETLIST ?= $(BUILD)/flow/final.v
 SCAN_CHAINS ?= $(BUILD)/flow/chains.txt
 
-.PHONY: lane-table scan-shift xprop xprop-final flow-results check-cases
+.PHONY: lane-table scan-shift xprop xprop-final flow-results check-cases timing-correlation cut-parasitics
 
 $(CHECK_CELLS): scripts/cell_models
 	mkdir -p $(@D)
@@ -43,6 +43,37 @@ flow-results: $(BUILD)/flow/final.def
 xprop-final: $(CHECK_CELLS)
 	scripts/xprop_reset --netlist $(SCAN_NETLIST) --cells $(CHECK_CELLS) --models $(MACRO_MODELS) \
 	  --simulator '$(CHECK_GATE_SIM)' --out $(CHECKS_DIR)/xprop/final
+
+# timing correlation
+# The routed layout is timed in one session a corner under each set of parasitics, the sign-off's
+# first. CORRELATION_EXTRA adds sets as LABEL=FILE, such as the one of cut-parasitics.
+CORRELATION_DEF ?= $(BUILD)/flow/final.def
+CORRELATION_FLOW_SPEF ?= $(BUILD)/flow/final.spef
+CORRELATION_SIGNOFF_SPEF ?= $(BUILD)/signoff/cre/parasitics/SS.spef
+CORRELATION_SIGNOFF_TIMING ?= $(BUILD)/signoff/cre/timing
+CORRELATION_SEQ_LIBERTY ?= $(BUILD)/signoff/cre/liberty$(FLOW_HOME)/platforms/asap7/lib/NLDM
+CORRELATION_EXTRA ?=
+CORRELATION_DIR := $(CHECKS_DIR)/timing_correlation
+# ohms a cut, as the sign-off's extraction sets them
+CORRELATION_CUTS ?= V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
+CORRELATION_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  fakeram_256x64.lef fakeram7_64x28.lef)
+
+timing-correlation:
+	scripts/timing_correlation --def $(CORRELATION_DEF) --spef signoff=$(CORRELATION_SIGNOFF_SPEF) \
+	  --spef flow=$(CORRELATION_FLOW_SPEF) $(addprefix --spef ,$(CORRELATION_EXTRA)) \
+	  --seq-liberty $(CORRELATION_SEQ_LIBERTY) --signoff-timing $(CORRELATION_SIGNOFF_TIMING) --out $(CORRELATION_DIR)
+
+# the layout extracted again with resistance on the cut layers
+cut-parasitics:
+	test -f $(CORRELATION_DEF)
+	mkdir -p $(CORRELATION_DIR)
+	CORRELATION_LEFS="$(CORRELATION_LEFS)" CORRELATION_DEF=$(CORRELATION_DEF) \
+	  CORRELATION_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules CORRELATION_CUTS="$(CORRELATION_CUTS)" \
+	  CORRELATION_SPEF=$(CORRELATION_DIR)/cuts.spef \
+	  openroad -exit -no_splash -threads 4 scripts/timing_correlation_extract.tcl > $(CORRELATION_DIR)/cuts.log
+	grep -q '^parasitics written' $(CORRELATION_DIR)/cuts.log
 
 # the checks on their own cases: the good ones pass and each faulty one fails with status 1
 expect_fail = status=0; $(1) || status=$$?; \
