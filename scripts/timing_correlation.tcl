@@ -48,9 +48,6 @@ proc emit {args} {
 proc full_name {object} {
   return [sta::get_full_name $object]
 }
-proc escaped {name} {
-  return [string map {\[ \\[ \] \\]} $name]
-}
 # the timer's own calls answer in seconds
 proc picoseconds {seconds} {
   return [format %.3f [expr {$seconds * 1e12}]]
@@ -108,7 +105,7 @@ proc longest_nets {count} {
 # Per net: the worst slew at a driver and at a load, and the largest driver-to-load wire delay over
 # rise and fall and both analysis points.
 proc net_facts {name} {
-  set net [get_nets -quiet [escaped $name]]
+  set net [get_nets -quiet $name]
   if {$net eq ""} {
     fail "no net $name in the timer"
   }
@@ -159,7 +156,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 foreach name $extra_nets {
-  if {[get_nets -quiet [escaped $name]] eq ""} {
+  if {[get_nets -quiet $name] eq ""} {
     fail "no net $name"
   }
   if {$name ni $chosen_nets} {
