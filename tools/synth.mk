@@ -28,7 +28,13 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 .PHONY: synth
 synth: $(SYNTH_DIR)/cre.v
 
-$(SYNTH_DIR)/cre.v: $(RTL_FILES) $(CONSTRAINTS) design.json tools/synth.tcl tools/synth.mk
+# synthesis reruns when the content of its inputs changes, as the layout stages do
+$(SYNTH_DIR)/cre.sum: $(RTL_FILES) $(CONSTRAINTS) design.json tools/synth.tcl tools/synth.mk FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_DIR)/cre.v: $(SYNTH_DIR)/cre.sum
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
 	TOP=cre RTL_FILES="$(RTL_FILES)" LIB_FILES="$(SYNTH_LIBS)" \
