@@ -9,6 +9,7 @@ set path_count $::env(CORRELATION_PATHS)
 set net_count $::env(CORRELATION_NETS)
 set extra_nets $::env(CORRELATION_WATCH)
 set extra_cells $::env(CORRELATION_WATCH_CELLS)
+set flow_ends $::env(CORRELATION_FLOW_ENDS)
 
 proc fail {message} {
   puts "Error: $message"
@@ -162,6 +163,24 @@ foreach name $extra_nets {
   if {$name ni $chosen_nets} {
     lappend chosen_nets $name
   }
+}
+# the flow timer's worst ends, timed beside the session's own
+foreach {side file} $flow_ends {
+  set channel [open $file]
+  foreach line [split [string trimright [read $channel] \n] \n] {
+    set name [lindex [split $line \t] 0]
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      set pin [[sta::top_instance] find_pin $name]
+    }
+    if {$pin eq "NULL" || $pin eq ""} {
+      fail "no end $name of $file"
+    }
+    if {$pin ni [dict get $chosen_ends $side]} {
+      dict lappend chosen_ends $side $pin
+    }
+  }
+  close $channel
 }
 puts "endpoints chosen on $reference_label: [llength [dict get $chosen_ends max]] setup, [llength [dict get $chosen_ends min]] hold"
 
