@@ -10,7 +10,8 @@ LANE_TABLE_SPEF ?= $(if $(wildcard $(BUILD)/flow/final.def),$(BUILD)/flow/final.
 SCAN_NETLIST ?= $(BUILD)/flow/final.v
 SCAN_CHAINS ?= $(BUILD)/flow/chains.txt
 
-.PHONY: lane-table scan-shift xprop xprop-final flow-results check-cases timing-correlation cut-parasitics
+.PHONY: lane-table scan-shift xprop xprop-final flow-results check-cases timing-correlation cut-parasitics \
+  flow-slacks session-correlation
 
 $(CHECK_CELLS): scripts/cell_models
 	mkdir -p $(@D)
@@ -75,6 +76,40 @@ cut-parasitics:
 	  openroad -exit -no_splash -threads 4 scripts/timing_correlation_extract.tcl > $(CORRELATION_DIR)/cuts.log
 	grep -q '^parasitics written' $(CORRELATION_DIR)/cuts.log
 
+# the flow's timer against a sign-off session
+# The router times the routed layout as the final stage does, both corners in one session, and the
+# sign-off's timer times the same DEF and SPEF one corner a session. Set SESSION_LAYOUT to a folder
+# with final.odb, final.def and final.spef.
+SESSION_LAYOUT ?= $(BUILD)/flow
+FLOW_SLACKS_DIR ?= $(CHECKS_DIR)/flow_slacks
+FLOW_SLACKS_CORNERS ?= slow fast
+FLOW_SLACKS_SPEF_FIRST ?= 0
+SESSION_DIR := $(CHECKS_DIR)/session_correlation
+
+flow-slacks: flow-slacks-func flow-slacks-shift
+
+flow-slacks-%:
+	test -f $(SESSION_LAYOUT)/final.odb -a -f $(SESSION_LAYOUT)/final.spef
+	mkdir -p $(FLOW_SLACKS_DIR)
+	RESULTS=$(FLOW_SLACKS_DIR) FLOW_SLACKS_MODE=$* FLOW_SLACKS_LAYOUT=$(SESSION_LAYOUT) FLOW_SLACKS_OUT=$(FLOW_SLACKS_DIR) \
+	  FLOW_SLACKS_PATHS=200 FLOW_SLACKS_THREADS=4 FLOW_SLACKS_CORNERS="$(FLOW_SLACKS_CORNERS)" \
+	  FLOW_SLACKS_SPEF_FIRST=$(FLOW_SLACKS_SPEF_FIRST) $(PNR) scripts/flow_slacks.tcl > $(FLOW_SLACKS_DIR)/$*.log 2>&1
+	grep -q '^$* hold $(lastword $(FLOW_SLACKS_CORNERS)): 200 ends' $(FLOW_SLACKS_DIR)/$*.log
+
+session-correlation:
+	scripts/timing_correlation --def $(SESSION_LAYOUT)/final.def --spef flow=$(SESSION_LAYOUT)/final.spef \
+	  --flow-slacks $(FLOW_SLACKS_DIR) --seq-liberty $(CORRELATION_SEQ_LIBERTY) --out $(SESSION_DIR)
+
+# hold repair cells of the routed netlist by the path they pad, and the ends under the margin that
+# each stage's repair started from
+HOLD_ENDS := clock/hold_ends.rpt shift/hold_ends_fast.rpt shift/hold_ends_slow.rpt groute/hold_ends.rpt \
+  shift_eco/hold_ends.rpt final/hold_ends.rpt
+
+.PHONY: hold-classes
+hold-classes: $(BUILD)/flow/final.v
+	mkdir -p $(CHECKS_DIR)
+	scripts/hold_classes $< --ends $(addprefix $(BUILD)/flow/,$(HOLD_ENDS)) | tee $(CHECKS_DIR)/hold_classes.txt
+
 # the checks on their own cases: the good ones pass and each faulty one fails with status 1
 expect_fail = status=0; $(1) || status=$$?; \
   if [ $$status -ne 1 ]; then echo "expected a failure, got status $$status"; exit 1; fi
@@ -98,3 +133,4 @@ check-cases: $(CHECK_CELLS)
 	$(call expect_fail,scripts/flow_results --reports tests/cases/flow_negative --drc tests/cases/flow_negative/drc.rpt \
 	  --pending tests/cases/flow_negative/pending)
 	$(call expect_fail,scripts/cell_kinds tests/cases/cell_kinds_cut.def)
+	$(call expect_fail,scripts/hold_classes tests/cases/hold_classes_cut.v)
