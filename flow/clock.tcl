@@ -1,7 +1,7 @@
 source flow/settings.tcl
 
 read_platform {slow fast}
-read_db $results/scan.odb
+read_db $results/place.odb
 read_sdc $sdc_file
 set_wire_values
 set_dont_use $dont_use_cells
@@ -47,17 +47,6 @@ proc move_sinks {sinks net} {
     $sink disconnect
     $sink connect $net
   }
-}
-
-proc centroid {sinks} {
-  set x 0.0
-  set y 0.0
-  foreach sink $sinks {
-    lassign [location_of [$sink getInst]] sink_x sink_y
-    set x [expr {$x + $sink_x}]
-    set y [expr {$y + $sink_y}]
-  }
-  return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
 }
 
 # Sinks are halved at the median of the longer side of their bounding box, so every group holds
@@ -110,8 +99,10 @@ foreach port $clock_ports {
   }
 }
 
-# The core root multiplexer is sized up: the RTL's cell is the slowest stage of the core clock.
-[driver_of [dict get $roots core_clk]] swapMaster [[ord::get_db] findMaster $core_root_cell]
+# The root multiplexers are sized up: the RTL's cell was the slowest stage of each clock.
+dict for {port root} $roots {
+  [driver_of $root] swapMaster [[ord::get_db] findMaster $root_cell]
+}
 
 # scan clock
 # scan_clk reaches each root multiplexer over a line of its own from the port's buffer, in place of
@@ -245,30 +236,35 @@ foreach tap_sinks [split_sinks $port_sinks $core_port_taps] {
 }
 
 # macro clock taps
-# The macros' clock pins are split into macro_clock_taps groups by place, each reached by a line
-# from the nearest branch point, with a buffer beside each clock pin. Hung on the register trees
-# instead, their buffers and wires slowed those trees' own registers by up to 50 ps.
+# The macros have four branches of their own from the middle of the trunk, and each macro's clock
+# pin is reached by a line of its own from its branch, with a buffer beside the pin, so that each
+# macro's lead is set alone. Hung on the register trees, their buffers and wires slowed those
+# trees' own registers by up to 50 ps, and hung on the register branches they slowed the taps by
+# about 20 ps.
 set macro_taps {}
 set tap 0
-foreach tap_pins [split_sinks [lmap macro $macros {$macro findITerm $macro_clock_pin}] $macro_clock_taps] {
-  lassign [centroid $tap_pins] x y
-  lassign [nearest_branch $x $y] branch_net branch_x branch_y
-  set tap_net [clock_line core_clock_macro_$tap $clock_tap_cell $branch_net $branch_x $branch_y $x $y]
-  foreach pin $tap_pins {
+set branch 0
+foreach branch_pins [split_sinks [lmap macro $macros {$macro findITerm $macro_clock_pin}] 4] {
+  lassign [centroid $branch_pins] branch_x branch_y
+  set branch_net [clock_line core_clock_macro_branch_$branch $clock_trunk_cell $trunk \
+    $centre_x $centre_y $branch_x $branch_y]
+  foreach pin $branch_pins {
     set box [$pin getBBox]
     set pin_x [ord::dbu_to_microns [$box xCenter]]
     set pin_y [ord::dbu_to_microns [$box yCenter]]
+    set tap_net [clock_line core_clock_macro_$tap $clock_tap_cell $branch_net $branch_x $branch_y $pin_x $pin_y]
     $pin connect [add_clock_buffer [[$pin getInst] getName]_clock $clock_macro_cell $pin_x $pin_y $tap_net]
+    lappend macro_taps $tap_net
+    incr tap
   }
-  lappend macro_taps $tap_net
-  incr tap
+  incr branch
 }
 
 # lane clocks
-# A spine buffer beside each root multiplexer drives four taps along the capture bank, one beside
-# the fifo's clock gates and one for the other registers. One tap for the gates and the other
-# registers together carried 65 fF and cost 40 ps, and the gates straight on the spine got a slow
-# edge at the end of its long wire.
+# A spine buffer beside each root multiplexer drives the capture bank's trunk, a tap beside the
+# fifo's clock gates and one for the other registers. One tap for the gates and the other registers
+# together carried 65 fF and cost 40 ps, and the gates straight on the spine, with its long wire to
+# them, clocked the fifo up to 30 ps later.
 set gates {}
 set capture_taps {}
 set lane_register_taps {}
@@ -279,12 +275,16 @@ foreach lane {0 1 2 3} {
   set capture [capture_registers $lane]
   lassign [location_of [driver_of $root]] x y
   set spine [add_clock_buffer rx_clk${lane}_spine $clock_trunk_cell [expr {$x + 1.0}] $y $root]
+
+  # The four capture taps hang on one capture trunk beside the spine, whose pads delay the whole bank
+  # alike: padded one tap at a time, in steps of 25 ps, the bank's taps spread over 21 ps.
+  set capture_trunk [add_clock_buffer rx_clk${lane}_capture $clock_tap_cell [expr {$x + 2.0}] $y $spine]
+  lappend capture_taps $capture_trunk
   set tap 0
   foreach tap_sinks [split_sinks $capture 4] {
     lassign [centroid $tap_sinks] x y
-    set capture_net [add_clock_buffer rx_clk${lane}_capture_$tap $clock_tap_cell $x $y $spine]
+    set capture_net [add_clock_buffer rx_clk${lane}_capture_$tap $clock_tap_cell $x $y $capture_trunk]
     move_sinks $tap_sinks $capture_net
-    lappend capture_taps $capture_net
     incr tap
   }
   set registers {}
@@ -301,7 +301,20 @@ foreach lane {0 1 2 3} {
       lappend registers $sink
     }
   }
-  lassign [centroid $gate_pins] x y
+  # The fifo's clock gates are drawn together at the middle of the registers they clock, with their
+  # tap beside them, since each entry's registers spread over the whole fifo. Left where placement
+  # put them, they clocked the fifo up to 190 ps after the capture bank.
+  set entry_pins {}
+  foreach pin $gate_pins {
+    lappend entry_pins {*}[loads_of [[[$pin getInst] findITerm GCLK] getNet]]
+  }
+  lassign [centroid $entry_pins] x y
+  foreach pin $gate_pins {
+    set gate [$pin getInst]
+    $gate swapMaster [[ord::get_db] findMaster $clock_gate_cell]
+    $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $gate setPlacementStatus PLACED
+  }
   move_sinks $gate_pins [add_clock_buffer rx_clk${lane}_gates $clock_tap_cell $x $y $spine]
   lappend lane_nets $spine
   lassign [centroid $registers] x y
@@ -318,7 +331,7 @@ create_ndr -name clock_trunk -width {M4:M5 0.048 M6:M7 0.064} -spacing {M4:M5 0.
 # gated branches
 # Behind each fifo clock gate a driver feeds leaf buffers, each wired to an equal share of the
 # entry's registers. Two levels keep the fifo's clock close to the capture bank's, which the tree
-# builder's deeper trees did not.
+# builder's deeper trees did not. The gate alone, without the driver, gave its leaves 122 ps of slew.
 foreach gate $gates {
   set gated [[$gate findITerm GCLK] getNet]
   set sinks [loads_of $gated]
@@ -328,7 +341,7 @@ foreach gate $gates {
   set leaf 0
   foreach leaf_sinks [split_sinks $sinks $lane_gated_leaves] {
     lassign [centroid $leaf_sinks] x y
-    set leaf_net [add_clock_buffer [$gated getName]_leaf_$leaf $clock_leaf_cell $x $y $driver]
+    set leaf_net [add_clock_buffer [$gated getName]_leaf_$leaf $lane_leaf_cell $x $y $driver]
     move_sinks $leaf_sinks $leaf_net
     incr leaf
   }
@@ -360,9 +373,10 @@ read_sdc $sdc_file
 set_global_routing_layer_adjustment $signal_layers 0.25
 update_estimates
 
-proc clock_arrival {iterm} {
+# The late arrival is the slow corner's and the early one the fast corner's.
+proc clock_arrival {iterm {edge late}} {
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  return [get_property $pin arrival_max_rise]
+  return [get_property $pin [expr {$edge eq "late" ? "arrival_max_rise" : "arrival_min_rise"}]]
 }
 
 proc tree_sinks {net} {
@@ -380,18 +394,21 @@ proc tree_sinks {net} {
 
 # A tap is judged by the middle of its registers' arrivals, so that its own spread sits evenly
 # about the target.
-proc tap_arrival {net} {
-  set arrivals [lsort -real [lmap sink [tree_sinks $net] {clock_arrival $sink}]]
+proc tap_arrival {net {edge late}} {
+  set arrivals [lsort -real [lmap sink [tree_sinks $net] {clock_arrival $sink $edge}]]
   return [expr {([lindex $arrivals 0] + [lindex $arrivals end]) / 2}]
 }
 
 # Delay buffers go ahead of the driver of each tap whose registers are clocked earlier than its
-# target, two rounds so that the second corrects the estimate of the first. The targets are a
-# dictionary from tap net to arrival.
-proc pad_taps {targets round} {
+# target, in rounds so that each corrects the estimate of the one before. The targets are a
+# dictionary from tap net to arrival. The core taps stay at or below their target, which is the
+# latest of them and so sets the insertion delay. The taps in rounded, whose spread counts more
+# than their delay, go to the nearest step.
+proc pad_taps {targets round {edge late} {rounded {}}} {
   dict for {net target} $targets {
-    set steps [expr {($target - [tap_arrival $net]) / $::clock_pad_delay}]
-    set count [expr {int($round == 1 ? $steps : round($steps))}]
+    set steps [expr {($target - [tap_arrival $net $edge]) / [dict get $::clock_pad_delay $edge]}]
+    set nearest [expr {$round > 1 && [lsearch -exact $rounded $net] >= 0}]
+    set count [expr {int($nearest ? round($steps) : floor($steps))}]
     set driver [driver_of $net]
     set input [$driver findITerm A]
     lassign [location_of $driver] x y
@@ -405,6 +422,10 @@ proc pad_taps {targets round} {
   update_estimates
 }
 
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
 proc same_target {nets target} {
   set targets {}
   foreach net $nets {
@@ -413,22 +434,26 @@ proc same_target {nets target} {
   return $targets
 }
 
-proc arrival_range {nets} {
-  set arrivals [lmap net $nets {tap_arrival $net}]
+proc arrival_range {nets {edge late}} {
+  set arrivals [lmap net $nets {tap_arrival $net $edge}]
   return [format "%.1f to %.1f ps" [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 
 # tap balance
-# The core taps and the core port taps are evened out to the latest of them. The capture taps are set to
-# lane_capture_latency, which brings the capture bank closer to the fifo behind its clock gates
-# and keeps it inside the lane's insertion limit.
+# The core taps are evened out to the latest of them, and the core port taps to the core taps' mean,
+# from which the port budgets count. Set to the latest tap, the port registers lay up to 25 ps before
+# that mean, which the input paths lost. The capture taps are set to lane_capture_latency, which
+# brings the capture bank closer to the fifo behind its clock gates and keeps it inside the lane's
+# insertion limit.
 puts "core taps: [arrival_range $core_taps]"
 puts "core port taps: [arrival_range $port_taps]"
 puts "capture taps: [arrival_range $capture_taps]"
 foreach round {1 2} {
-  set core_target [tcl::mathfunc::max {*}[lmap net [concat $core_taps $port_taps] {tap_arrival $net}]]
-  pad_taps [dict merge [same_target [concat $core_taps $port_taps] $core_target] \
-    [same_target $capture_taps $lane_capture_latency]] $round
+  set core_arrivals [lmap net $core_taps {tap_arrival $net}]
+  set core_target [tcl::mathfunc::max {*}$core_arrivals {*}[lmap net $port_taps {tap_arrival $net}]]
+  set port_target [expr {$round == 1 ? $core_target : [mean_of $core_arrivals]}]
+  pad_taps [dict merge [same_target $core_taps $core_target] [same_target $port_taps $port_target] \
+    [same_target $capture_taps $lane_capture_latency]] $round late [concat $capture_taps $port_taps]
 }
 puts "core taps, balanced: [arrival_range $core_taps]"
 puts "core port taps, balanced: [arrival_range $port_taps]"
@@ -436,9 +461,11 @@ puts "capture taps, balanced: [arrival_range $capture_taps]"
 
 # macro taps balance
 # Each macro tap is set macro_clock_lead ahead of the mean arrival at the registers that drive its
-# macros' inputs, once the register taps are balanced. Delay cells on the inputs give the rest of
-# the macros' hold time.
-proc input_register_arrival {macro} {
+# macro's inputs, once the register taps are balanced. The lead is set at the fast corner, where the
+# macro's hold binds: its lines carry more wire than the register trees, so a lead set at the slow
+# corner left the macros up to 47 ps behind their registers at the fast one. Delay cells on the
+# inputs give the rest of the macros' hold time.
+proc input_register_arrival {macro {edge late}} {
   set block [ord::get_db_block]
   set inputs [get_pins -of_objects [get_cells [$macro getName]] -filter "direction == input"]
   set arrivals {}
@@ -446,7 +473,7 @@ proc input_register_arrival {macro} {
     set name [get_full_name [get_cells -quiet -of_objects $start]]
     set register [$block findInst [string map {\[ \\[ \] \\]} $name]]
     if {$register ne "NULL" && [$register findITerm CLK] ne "NULL"} {
-      lappend arrivals [clock_arrival [$register findITerm CLK]]
+      lappend arrivals [clock_arrival [$register findITerm CLK] $edge]
     }
   }
   if {![llength $arrivals]} {
@@ -456,29 +483,30 @@ proc input_register_arrival {macro} {
 }
 
 proc macro_tap_target {net} {
-  set targets {}
-  foreach pin [tree_sinks $net] {
-    lappend targets [expr {[input_register_arrival [$pin getInst]] - $::macro_clock_lead}]
-  }
-  return [expr {[tcl::mathop::+ {*}$targets] / [llength $targets]}]
+  set macro [[lindex [tree_sinks $net] 0] getInst]
+  return [expr {[input_register_arrival $macro early] - $::macro_clock_lead}]
 }
 
-puts "macro taps: [arrival_range $macro_taps]"
-foreach round {1 2} {
+puts "macro taps at the fast corner: [arrival_range $macro_taps early]"
+foreach round {1 2 3} {
   set targets {}
   foreach net $macro_taps {
     dict set targets $net [macro_tap_target $net]
   }
-  pad_taps $targets $round
+  pad_taps $targets $round early $macro_taps
 }
-puts "macro taps, balanced: [arrival_range $macro_taps]"
 
-set leads {}
-foreach macro $macros {
-  set arrival [clock_arrival [$macro findITerm $macro_clock_pin]]
-  lappend leads [expr {[input_register_arrival $macro] - $arrival}]
+puts "macro taps at the fast corner, balanced: [arrival_range $macro_taps early]"
+
+foreach edge {late early} {
+  set leads {}
+  foreach macro $macros {
+    set arrival [clock_arrival [$macro findITerm $macro_clock_pin] $edge]
+    lappend leads [expr {[input_register_arrival $macro $edge] - $arrival}]
+  }
+  puts [format "macro clock lead, %s: %.1f to %.1f ps, mean %.1f ps" $edge [tcl::mathfunc::min {*}$leads] \
+    [tcl::mathfunc::max {*}$leads] [mean_of $leads]]
 }
-puts [format "macro clock lead: %.1f to %.1f ps" [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
 
 proc register_arrivals {clock} {
   set arrivals {}
@@ -491,14 +519,13 @@ proc register_arrivals {clock} {
   return $arrivals
 }
 
-proc mean_of {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-}
 
 foreach lane {0 1 2 3} {
   set capture [lmap sink [capture_registers $lane] {clock_arrival $sink}]
-  puts [format "rx_clk%d: capture %.1f to %.1f ps, mean %.1f ps" $lane [tcl::mathfunc::min {*}$capture] \
-    [tcl::mathfunc::max {*}$capture] [mean_of [dict values [register_arrivals rx_clk$lane]]]]
+  set all [dict values [register_arrivals rx_clk$lane]]
+  puts [format "rx_clk%d: capture %.1f to %.1f ps, all registers %.1f to %.1f ps, mean %.1f ps" $lane \
+    [tcl::mathfunc::min {*}$capture] [tcl::mathfunc::max {*}$capture] [tcl::mathfunc::min {*}$all] \
+    [tcl::mathfunc::max {*}$all] [mean_of $all]]
 }
 
 # timing repair
@@ -506,14 +533,15 @@ foreach lane {0 1 2 3} {
 read_sdc $sdc_file
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
+set reports $results/clock
+file mkdir $reports
+report_hold_ends $reports/hold_ends.rpt $hold_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $dont_use_cells
 update_estimates
 check_placement
 
-set reports $results/clock
-file mkdir $reports
 report_clock_latency -digits 1 > $reports/latency.rpt
 report_worst_slack -max > $reports/wns.rpt
 report_worst_slack -min > $reports/hold.rpt

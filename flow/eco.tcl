@@ -35,14 +35,6 @@ proc write_final {} {
   write_verilog -remove_cells $physical $::results/final.v
 }
 
-proc extract {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::results/final.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::results/final.spef
-  }
-}
 
 proc failing {kind margin} {
   return [llength [find_timing_paths -path_delay $kind -group_path_count 100000 -endpoint_path_count 1 \
@@ -52,19 +44,19 @@ proc failing {kind margin} {
 set reports $results/final
 file mkdir $reports
 write_final
-extract
+extract_wires $results/final.def $results/final.spef $sdc_file
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 set setup_failing [failing max $eco_setup_margin]
-set hold_failing [failing min 0]
+set hold_failing [failing min $eco_hold_margin]
 puts "ends under the margins on the routed design: setup $setup_failing, hold $hold_failing"
+report_hold_ends $reports/hold_ends.rpt $eco_hold_margin
 
 # eco
-# Repairs on extracted wires, with the changed nets routed again and the rest kept. Setup is
-# repaired to eco_setup_margin and slew and capacitance to eco_design_margin percent of their
-# limits, since the sign-off's extraction has read up to 9 ps worse on paths and 4% more slew on
-# the long scan_mode nets than this one.
+# Repairs on extracted wires, with the changed nets routed again and the rest kept. Setup and hold
+# are repaired to the ECO margins, and slew and capacitance to eco_design_margin percent of their
+# limits, which the sign-off's slew on the long scan_mode nets once exceeded by 4%.
 remove_fillers
 global_route -start_incremental
 
@@ -80,7 +72,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
 if {$setup_failing || $hold_failing} {
   repair_timing -setup -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin 0
+  repair_timing -hold -hold_margin $eco_hold_margin
 }
 detailed_placement
 global_route -end_incremental
@@ -89,7 +81,7 @@ filler_placement $eco_fill_cells
 global_connect
 check_placement
 write_final
-extract
+extract_wires $results/final.def $results/final.spef $sdc_file
 
 report_worst_slack -max > $reports/wns.rpt
 report_worst_slack -min > $reports/hold.rpt
@@ -145,24 +137,28 @@ foreach lane {0 1 2 3} {
   }
   puts $channel [spread "rx_clk$lane capture bank" $arrivals]
 }
-set leads {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
-  set arrivals {}
-  foreach start [get_fanin -to $inputs -flat -startpoints_only] {
-    set name [get_full_name [get_cells -quiet -of_objects $start]]
-    set register [$block findInst [string map {\[ \\[ \] \\]} $name]]
-    if {$register ne "NULL" && [$register findITerm CLK] ne "NULL"} {
-      lappend arrivals [arrival_of [get_pins [$register getName]/CLK]]
+
+# the macros' lead at the slow corner and, where their hold binds, at the fast one
+foreach {edge property} {slow arrival_max_rise fast arrival_min_rise} {
+  set leads {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
     }
+    set inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+    set arrivals {}
+    foreach start [get_fanin -to $inputs -flat -startpoints_only] {
+      set name [get_full_name [get_cells -quiet -of_objects $start]]
+      set register [$block findInst [string map {\[ \\[ \] \\]} $name]]
+      if {$register ne "NULL" && [$register findITerm CLK] ne "NULL"} {
+        lappend arrivals [get_property [get_pins [$register getName]/CLK] $property]
+      }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    lappend leads [expr {$mean - [get_property [get_pins [$inst getName]/clk] $property]}]
   }
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  lappend leads [expr {$mean - [arrival_of [get_pins [$inst getName]/clk]]}]
+  puts $channel [spread "macro lead, $edge" $leads]
 }
-puts $channel [spread "macro lead" $leads]
 close $channel
 puts [string trim [read [open $reports/arrivals.rpt]]]
 

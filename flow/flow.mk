@@ -9,20 +9,20 @@ FLOW_SETTINGS := $(FLOW_CONSTRAINTS) flow/settings.tcl tools/pnr.mk
 FLOORPLAN_INPUTS := $(NETLIST) $(FLOW_SETTINGS) flow/floorplan.tcl flow/scan.tcl flow/macros.tcl flow/pins.tcl \
   flow/pdn.tcl flow/pin_order.txt
 PLACE_INPUTS := $(FLOW_DIR)/floorplan.odb $(FLOW_SETTINGS) flow/placement.tcl
-STITCH_INPUTS := $(FLOW_DIR)/place.odb $(FLOW_SETTINGS) flow/stitch.tcl
-CTS_INPUTS := $(FLOW_DIR)/scan.odb $(FLOW_SETTINGS) flow/clock.tcl
-SHIFT_INPUTS := $(FLOW_DIR)/cts.odb $(FLOW_SETTINGS) constraints/cre_shift.sdc flow/shift.tcl
+CTS_INPUTS := $(FLOW_DIR)/place.odb $(FLOW_SETTINGS) flow/clock.tcl
+STITCH_INPUTS := $(FLOW_DIR)/cts.odb $(FLOW_SETTINGS) flow/stitch.tcl
+SHIFT_INPUTS := $(FLOW_DIR)/scan.odb $(FLOW_SETTINGS) constraints/cre_shift.sdc flow/shift.tcl
 GROUTE_INPUTS := $(FLOW_DIR)/shift.odb $(FLOW_SETTINGS) flow/groute.tcl
 ROUTE_INPUTS := $(FLOW_DIR)/groute.odb $(FLOW_SETTINGS) flow/route.tcl
 SHIFT_ECO_INPUTS := $(FLOW_DIR)/route.odb $(FLOW_SETTINGS) constraints/cre_shift.sdc flow/shift_eco.tcl
 FINAL_INPUTS := $(FLOW_DIR)/shift_eco.odb $(FLOW_SETTINGS) flow/eco.tcl
 
-.PHONY: floorplan place stitch cts shift groute route shift_eco final gds picture congestion paths cell-kinds check FORCE
+.PHONY: floorplan place cts stitch shift groute route shift_eco final gds picture congestion paths cell-kinds check FORCE
 
 floorplan: $(FLOW_DIR)/floorplan.odb
 place: $(FLOW_DIR)/place.odb
-stitch: $(FLOW_DIR)/scan.odb
 cts: $(FLOW_DIR)/cts.odb
+stitch: $(FLOW_DIR)/scan.odb
 shift: $(FLOW_DIR)/shift.odb
 groute: $(FLOW_DIR)/groute.odb
 route: $(FLOW_DIR)/route.odb
@@ -47,8 +47,8 @@ $(FLOW_DIR)/%.sum: FORCE
 
 $(FLOW_DIR)/floorplan.sum: $(FLOORPLAN_INPUTS)
 $(FLOW_DIR)/place.sum: $(PLACE_INPUTS)
-$(FLOW_DIR)/scan.sum: $(STITCH_INPUTS)
 $(FLOW_DIR)/cts.sum: $(CTS_INPUTS)
+$(FLOW_DIR)/scan.sum: $(STITCH_INPUTS)
 $(FLOW_DIR)/shift.sum: $(SHIFT_INPUTS)
 $(FLOW_DIR)/groute.sum: $(GROUTE_INPUTS)
 $(FLOW_DIR)/route.sum: $(ROUTE_INPUTS)
@@ -66,14 +66,15 @@ $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/floorplan.def &: $(FLOW_DIR)/floorplan.sum
 $(FLOW_DIR)/place.odb $(FLOW_DIR)/place.def &: $(FLOW_DIR)/place.sum
 	$(call stage,flow/placement.tcl,place)
 
-$(FLOW_DIR)/scan.odb $(FLOW_DIR)/scan.def $(FLOW_DIR)/chains.txt &: $(FLOW_DIR)/scan.sum
-	$(call stage,flow/stitch.tcl,scan)
-
 $(FLOW_DIR)/cts.odb $(FLOW_DIR)/cts.def &: $(FLOW_DIR)/cts.sum
 	$(call stage,flow/clock.tcl,cts)
 
+$(FLOW_DIR)/scan.odb $(FLOW_DIR)/scan.def $(FLOW_DIR)/chains.txt &: $(FLOW_DIR)/scan.sum
+	$(call stage,flow/stitch.tcl,scan)
+
 $(FLOW_DIR)/shift.odb $(FLOW_DIR)/shift.def &: $(FLOW_DIR)/shift.sum
-	$(call stage,flow/shift.tcl,shift)
+	SHIFT_CORNER=fast $(call stage,flow/shift.tcl,shift_fast)
+	SHIFT_CORNER=slow $(call stage,flow/shift.tcl,shift)
 
 $(FLOW_DIR)/groute.odb $(FLOW_DIR)/groute.def &: $(FLOW_DIR)/groute.sum
 	$(call stage,flow/groute.tcl,groute)

@@ -13,6 +13,8 @@ set reports $results/groute
 file mkdir $reports
 global_route -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
+# read again on the estimated wires, for the reason given in extract_wires
+read_sdc $sdc_file
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -21,6 +23,7 @@ report_tns
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+report_hold_ends $reports/hold_ends.rpt $hold_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $dont_use_cells

@@ -72,10 +72,10 @@ set scan_gate_cell AND2x2_ASAP7_75t_L
 # The platform prices clock wires at 51 ohm/um, and the trunks are routed on M5 at 19. Clock
 # buffers are SLVT, since LVT ones left the core tree about 40 ps over its insertion limit.
 set clock_wire_layer M5
-set core_root_cell AO22x2_ASAP7_75t_SL
+set root_cell AO22x2_ASAP7_75t_SL
+set clock_gate_cell ICGx5_ASAP7_75t_SL
 set clock_trunk_cell BUFx16f_ASAP7_75t_SL
 set clock_tap_cell BUFx16f_ASAP7_75t_SL
-set clock_leaf_cell BUFx12_ASAP7_75t_SL
 set clock_repeater_spacing 150
 set clock_tree_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_cluster_size 32
@@ -85,12 +85,14 @@ set clock_tap_skew 25
 set core_port_taps 16
 set lane_capture_latency 138
 set lane_gated_leaves 16
+set lane_leaf_cell BUFx12_ASAP7_75t_SL
 set clock_pad_cell BUFx4_ASAP7_75t_SL
-set clock_pad_delay 25
+set clock_pad_delay {late 25 early 13}
 set clock_macro_cell BUFx12_ASAP7_75t_SL
 set macro_clock_pin clk
-set macro_clock_lead 20
-set macro_clock_taps 16
+# The lead is aimed 4 ps above the 20 ps of the specification, because the pads' rounding and the
+# routed wires left it that much short (final-26: 18.0 ps at the tree, 16.1 ps routed, at FF).
+set macro_clock_lead 24
 
 # routing
 # Each Vt has its own fill, since a row takes the implant of the cells beside the gap.
@@ -100,9 +102,14 @@ set eco_fill_cells {FILLER_* FILLERxp5_*}
 # timing repair, in ps
 # The platform bars the HB delay cells, which hold repair needs before the macro inputs and on the
 # scan links.
+# The stages before routing repair hold on estimated wires to hold_margin, which covers the
+# estimate's error, since a margin of 10 ps padded ends that the routed design met by far. On the
+# extracted design the flow reads hold at most 2.3 ps better and setup no better than the sign-off
+# (correlation-2), so the ECO stages repair to 3 ps of hold and 2 ps of setup.
 set setup_margin 5
-set hold_margin 10
-set eco_setup_margin 10
+set hold_margin 5
+set eco_setup_margin 2
+set eco_hold_margin 3
 set eco_design_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
@@ -130,6 +137,17 @@ proc driver_of {net} {
 proc location_of {inst} {
   set box [$inst getBBox]
   return [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+}
+
+proc centroid {sinks} {
+  set x 0.0
+  set y 0.0
+  foreach sink $sinks {
+    lassign [location_of [$sink getInst]] sink_x sink_y
+    set x [expr {$x + $sink_x}]
+    set y [expr {$y + $sink_y}]
+  }
+  return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
 }
 
 proc loads_of {net} {
@@ -184,4 +202,36 @@ proc set_wire_values {} {
   # the platform leaves the supply-only layers without resistance
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
+}
+
+# extraction
+# The routed design is extracted by OpenROAD from its DEF, as the sign-off extracts it. The place
+# and route tool's own extraction of the same rules read 8.2% more capacitance and 31% less
+# coupling (correlation-1), so the flow read setup 7 ps worse and hold up to 3.8 ps better than the
+# sign-off. The cuts take the platform's via values in ohms (V9, which it leaves out, takes V8's).
+set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+
+proc extract_wires {def spef sdc {corners {slow fast}}} {
+  set ::env(EXTRACT_DEF) $def
+  set ::env(EXTRACT_SPEF) $spef
+  exec openroad -exit -no_splash flow/extract.tcl >& [file rootname $spef]_extract.log
+  foreach corner $corners {
+    read_spef -corner $corner $spef
+  }
+  # The port budgets count from the register nearest the clock's mean arrival, which is chosen as the
+  # constraints are read, so they are read again on the new parasitics. Read before them, the
+  # reference lay 11 ps from the sign-off's and hid a hold miss at a core input (correlation-2).
+  read_sdc $sdc
+}
+
+# hold ends under a margin, written before a repair so that the cells it adds can be traced to the
+# slack that called for them
+proc report_hold_ends {file margin} {
+  set channel [open $file w]
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+                  -slack_max $margin] {
+    puts $channel [format "%s %s %.1f" [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  close $channel
 }

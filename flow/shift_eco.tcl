@@ -1,6 +1,7 @@
 source flow/settings.tcl
 
-read_platform {slow fast}
+# The fast corner alone is loaded, for the reason given in shift.tcl: it is where hold in shift binds.
+read_platform {fast}
 read_db $results/route.odb
 set ::clock_tree_built 1
 read_sdc $shift_sdc_file
@@ -12,16 +13,13 @@ set_global_routing_layer_adjustment $signal_layers 0.25
 # Extraction drops the router's patches, so the routed design is written first.
 write_db $results/shift_eco.odb
 write_def $results/shift_eco.def
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/shift_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $results/shift_eco.spef
-}
+extract_wires $results/shift_eco.def $results/shift_eco.spef $shift_sdc_file fast
 report_worst_slack -min
 set hold_failing [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-  -slack_max 0]]
-puts "failing hold ends in shift on the routed design: $hold_failing"
+  -slack_max $eco_hold_margin]]
+puts "hold ends in shift under the margin on the routed design: $hold_failing"
+file mkdir $results/shift_eco
+report_hold_ends $results/shift_eco/hold_ends.rpt $eco_hold_margin
 
 # hold in scan shift
 # The repairs in func after the shift stage can take back some of its hold margin on the paths
@@ -30,7 +28,7 @@ if {$hold_failing} {
   remove_fillers
   global_route -start_incremental
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin 0
+  repair_timing -hold -hold_margin $eco_hold_margin
   set_dont_use $dont_use_cells
   detailed_placement
   global_route -end_incremental
@@ -41,10 +39,6 @@ if {$hold_failing} {
   check_placement
   write_db $results/shift_eco.odb
   write_def $results/shift_eco.def
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $results/shift_eco.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $results/shift_eco.spef
-  }
+  extract_wires $results/shift_eco.def $results/shift_eco.spef $shift_sdc_file fast
   report_worst_slack -min
 }

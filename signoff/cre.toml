@@ -22,12 +22,12 @@ model = ["rtl/models/fakeram_256x64.sv"]
 name = "fakeram7_64x28"
 model = ["rtl/models/fakeram7_64x28.sv"]
 
-# scan, stitched after placement
+# scan, stitched after the clock trees
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains are stitched after the first global placement; shift is tested by the scan shift simulation"
+reason = "the chains are stitched once the clock trees are built, by leaf buffer; shift is tested by the scan shift simulation"
 
 [[allow]]
 what = "latch"
