@@ -8,7 +8,9 @@ export QT_QPA_PLATFORM ?= offscreen
 
 BUILD := build
 CONFIG := signoff/cre.toml
-SIGNOFF_CHECKS := lane-table scan-shift xprop-final equivalence-final flow-results
+SIGNOFF_CHECKS := lane-table scan-shift xprop-final equivalence-final flow-results hold-classes
+# --record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 include tools/synth.mk
 include tools/pnr.mk
@@ -36,7 +38,7 @@ ci: function final check flow-results equivalence-final scan-shift check-cases e
 # before the sign-off, and the target fails afterwards if any of them did
 signoff: final
 	status=0; $(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=$$?; echo $$status > $(BUILD)/signoff-checks.status
-	signoff run $(CONFIG) --out $(BUILD)/signoff/cre
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cre
 	test "$$(cat $(BUILD)/signoff-checks.status)" = 0
 
 clean:

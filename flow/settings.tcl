@@ -102,12 +102,14 @@ set eco_fill_cells {FILLER_* FILLERxp5_*}
 # timing repair, in ps
 # The platform bars the HB delay cells, which hold repair needs before the macro inputs and on the
 # scan links.
-# The stages before routing repair hold on estimated wires to hold_margin, which covers the
-# estimate's error, since a margin of 10 ps padded ends that the routed design met by far. On the
-# extracted design the flow reads hold at most 2.3 ps better and setup no better than the sign-off
-# (correlation-2), so the ECO stages repair to 3 ps of hold and 2 ps of setup.
+# On global routes hold reads worse than on the extracted design, so the stages before routing
+# repair only ends that miss by more than 5 ps, and the ECO stages, which time the extracted
+# design within 2.3 ps of the sign-off's hold and no better than its setup (correlation-2),
+# repair the rest to 3 ps of hold and 2 ps of setup. Repaired to +5 ps on the estimate, a write
+# data input of a rebuild macro that read 0.0 ps at the tree read +42.7 ps when routed
+# (final-28).
 set setup_margin 5
-set hold_margin 5
+set hold_margin -5
 set eco_setup_margin 2
 set eco_hold_margin 3
 set eco_design_margin 10

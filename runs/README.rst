@@ -45,13 +45,24 @@ final-19   ECO        +10.0     0.0         +7.8       --           0      46,39
 final-20   ECO        +5.4      0.0         +8.6       1,348        0      46,217 (66%)
 signoff-4  sign-off   +13.7     0.0         +7.9       --           0      46,217 (66%)
 signoff-5  sign-off   +13.7     0.0         +7.9       --           0      46,217 (66%)
+final-21   ECO        +10.1     0.0         +9.4       804          0      46,114 (66%)
+final-22   ECO        +8.1      0.0         +8.4       749          0      46,081 (66%)
+final-23   tree       --        --          --         362% peak    --     --
+final-24   ECO        +0.6      0.0         +7.3       824          0      46,107 (66%)
+final-25   ECO        -225.6    -3,299.8    +8.1       --           0      --
+final-26   ECO        +4.7      0.0         +7.5       771          0      46,111 (66%)
+final-27   ECO        +4.0      0.0         +7.5       459          0      46,070 (65%)
+final-28   ECO        +2.8      0.0         +7.3       553          0      45,995 (65%)
+final-29   ECO        +2.2      0.0         +7.3       495          0      45,848 (65%)
 =========  =========  ========  ==========  =========  ===========  =====  ===================
 
 From final-1 on, the routed runs start from the netlist with the return skid stage, and eco-1 from
 a later one with 16,613 core registers. final-8 starts from the netlist with the per-lane flush
 sequence and the reset bypass of kit cells, and final-9 from the RTL of e70f79f (78,250 cells), whose flow
 figures equal final-8's to the last digit. final-11 on have the denser power grid, whose M5 and M6 straps
-leave fewer tracks, so their global-route excess is not comparable with the runs before. The
+leave fewer tracks, so their global-route excess is not comparable with the runs before. From
+final-24 on the routed design is extracted as the sign-off extracts it (correlation-1 and
+correlation-2), which reads setup worse before the ECO and closer to the sign-off after it. The
 sign-off figures of each routed run are in its record.
 
 Note that place-1 and place-2 printed their slack by clock after the list of failing paths, whose

@@ -106,3 +106,12 @@ sign-off's change to the clock gates' arcs) and in timing both corners at once. 
 flow's report reads +5.4 ps where this session reads +7.1 ps on the flow's SPEF. This was not
 taken apart further. No setting of the router's extraction that narrows the capacitance gap was
 tried.
+
+Follow-up
+---------
+
+Since no setting of the router's extraction was found that reads like the sign-off's, the flow
+extracts the routed DEF with OpenROAD from final-24 on (``flow/extract.tcl``), with the cut
+resistances that the sign-off sets. The flow's parasitics then equal the sign-off's by
+construction, and the difference that is left is the timer session's (correlation-2). The ECO
+margins were set from that record instead of this one.

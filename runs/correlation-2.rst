@@ -3,9 +3,9 @@ correlation-2: the flow's timer and a sign-off session on the same parasitics
 
 Since the flow extracts the routed DEF with OpenROAD as the sign-off does, the flow's ``final.spef``
 and the sign-off's parasitics come from the same extraction, and what is left between the two is
-the timer session. This run timed two routed layouts with both. The first is final-24. The second
-is the layout that the final stage wrote after it (``final.def`` with sha256 ``c50eaff8...``, whose
-final reports read 4.70 ps of setup and 7.48 ps of hold slack).
+the timer session. This run timed two routed layouts with both. The first is final-24 and the second
+final-26 (``final.def`` with sha256 ``c50eaff8...``, whose final reports read 4.70 ps of setup and
+7.48 ps of hold slack).
 
 ``make flow-slacks`` (``scripts/flow_slacks.tcl``) loads ``final.odb`` in the router as the final
 stage does at its end, with both corners, the SDC, the wire values and ``final.spef`` at each
@@ -32,24 +32,24 @@ final-24  func   FF      hold   +0.00   0.01   -0.03   +0.05   +7.26       +7.26
 final-24  shift  SS      setup  -9.38   7.38   -63.57  -2.32   +2964.48    +3028.05       194
 final-24  shift  SS      hold   -0.00   0.01   -0.07   +0.01   +20.67      +20.67         200
 final-24  shift  FF      hold   +0.00   0.01   -0.03   +0.05   +7.26       +7.26          186
-c50eaff8  func   SS      setup  -13.90  8.79   -30.63  +0.22   +4.71       +5.03          133
-c50eaff8  func   SS      hold   -0.00   0.01   -0.12   +0.03   +22.52      +22.52         199
-c50eaff8  func   FF      hold   +0.00   0.01   -0.05   +0.02   +7.48       +3.11          199
-c50eaff8  shift  SS      setup  -10.57  7.11   -63.67  -2.25   +2961.80    +3025.47       193
-c50eaff8  shift  SS      hold   +0.04   0.58   -0.12   +8.20   +22.52      +21.73         192
-c50eaff8  shift  FF      hold   +0.07   0.67   -0.05   +7.94   +3.52       -4.42          155
+final-26  func   SS      setup  -13.90  8.79   -30.63  +0.22   +4.71       +5.03          133
+final-26  func   SS      hold   -0.00   0.01   -0.12   +0.03   +22.52      +22.52         199
+final-26  func   FF      hold   +0.00   0.01   -0.05   +0.02   +7.48       +3.11          199
+final-26  shift  SS      setup  -10.57  7.11   -63.67  -2.25   +2961.80    +3025.47       193
+final-26  shift  SS      hold   +0.04   0.58   -0.12   +8.20   +22.52      +21.73         192
+final-26  shift  FF      hold   +0.07   0.67   -0.05   +7.94   +3.52       -4.42          155
 ========  =====  ======  =====  ======  =====  ======  ======  ==========  =============  ======
 
 Hold agrees within 0.12 ps on almost every end, and setup reads 9 to 14 ps pessimistic. On
-c50eaff8, however, one end is missed: the session reads ``u_request.skid_data[14]$_DFFE_PP_/D``
+final-26, however, one end is missed: the session reads ``u_request.skid_data[14]$_DFFE_PP_/D``
 at 3.11 ps of hold in func at FF and at -4.42 ps in shift at FF. The flow's timer reads it at
 3.52 ps in shift and above 13.9 ps in func, where it is not among its 200 worst ends, so the ECO
 stages leave it alone:
 
 .. code-block:: text
 
-   c50eaff8 shift FF hold: flow worst +3.52, session worst -4.42 (u_request.skid_data[14]$_DFFE_PP_/D)
-   c50eaff8 func FF hold: session worst +3.11 on the same end, flow above +13.9
+   final-26 shift FF hold: flow worst +3.52, session worst -4.42 (u_request.skid_data[14]$_DFFE_PP_/D)
+   final-26 func FF hold: session worst +3.11 on the same end, flow above +13.9
 
 Cause
 -----
@@ -84,9 +84,9 @@ layout    mode   corner  check  as the final stage       SPEF before the SDC    
 ========  =====  ======  =====  =======================  =======================  =======================
 final-24  func   SS      setup  -9.60 (-21.87, +0.05)    -1.54 (-17.49, +1.11)    -9.02 (-21.26, +0.05)
 final-24  shift  SS      setup  -9.38 (-63.57, -2.32)    -0.64 (-58.28, +2.90)    -9.38 (-63.57, -2.32)
-c50eaff8  func   SS      setup  -13.90 (-30.63, +0.22)   -2.06 (-15.79, +0.97)    -13.90 (-30.63, +0.22)
-c50eaff8  shift  SS      hold   +0.04 (-0.12, +8.20)     -0.13 (-4.02, +1.57)     +0.04 (-0.12, +8.20)
-c50eaff8  shift  FF      hold   +0.07 (-0.05, +7.94)     +0.10 (-1.50, +1.43)     +0.05 (-0.05, +9.60)
+final-26  func   SS      setup  -13.90 (-30.63, +0.22)   -2.06 (-15.79, +0.97)    -13.90 (-30.63, +0.22)
+final-26  shift  SS      hold   +0.04 (-0.12, +8.20)     -0.13 (-4.02, +1.57)     +0.04 (-0.12, +8.20)
+final-26  shift  FF      hold   +0.07 (-0.05, +7.94)     +0.10 (-1.50, +1.43)     +0.05 (-0.05, +9.60)
 ========  =====  ======  =====  =======================  =======================  =======================
 
 The figures are the mean and, in brackets, the minimum and maximum of flow minus session, in ps.
@@ -118,3 +118,11 @@ router's session, not in the ECO stages, so its effect on the repairs is not kno
 timers choose the reference register in shift was not taken further, nor which arcs get the
 switching delay. In func no output port with a budget from the reference register was among the
 worst setup ends, so the optimism that a later reference register gives them was not measured.
+
+Follow-up
+---------
+
+From final-28 on, ``extract_wires`` reads the constraints again on each new SPEF, and the shift
+and groute stages read them again on their estimated wires, so the reference register is chosen
+on the parasitics that are timed. The ECO stages repair to 2 ps of setup and 3 ps of hold. On
+final-29 the flow reads +2.15 ps of setup and +7.26 ps of hold; its sign-off is signoff-6.
