@@ -9,7 +9,8 @@ which holds the fixes of D1, E1 and E2, the twelve bench runs (workload, mix, ba
 config, resets, reset_min, r1, r3, r4, l1, l2 and l4) pass on 12 seeds. The protocol models
 give the results listed in the specification. The sign-off crossings check read the routed
 netlist in signoff-2 and found E1. The layouts from final-9 on are of the RTL at e70f79f, which
-holds every fix below, and the crossings check passed on final-14 (signoff-3).
+holds every fix below, and the crossings check passed on final-14, final-20 and final-29
+(signoff-3, signoff-5 and signoff-6).
 
 Review of the plan
 ------------------
@@ -100,8 +101,9 @@ Review of the plan
      - Gate test enable is ``scan_en``, and the flow sets only ``scan_mode`` by case analysis.
      - sign-off shift mode hold at FF
      - Failed in final-5 on paths between clock roots (58.7 ps on 621 ends at FF). A shift hold
-       ECO on the routed design closed it: shift hold passes in final-6, final-7 (+7.9 ps at
-       FF) and signoff-2
+       ECO on the routed design closed it. From final-26 shift hold is repaired one corner a
+       session, as the sign-off times it, and sign-off shift hold passes on final-20 and
+       final-29 (signoff-5, signoff-6)
    * - B1
      - Thirty-two macros need at least 155 um of the west edge against 120 um for the return
        pins, and cover the request, command and credit pins.
@@ -109,8 +111,8 @@ Review of the plan
      - Array in the south 165 um as facing slice pairs, control logic east of it, pin spans
        set by the floorplan in the frozen order
      - placed floorplan (runs/)
-     - Placed and routed (final-5). The array lies in the south 170 um, with 62% utilization
-       and a west edge to depth of 1.20.
+     - Placed and routed in every layout from final-5 on, the current one final-29. The array
+       lies in the south 170 um, with 62% utilization and a west edge to depth of 1.20.
    * - B2
      - One stripe page of 16 needs 1,920 store cycles against 1,536 cycles of lane data.
      - medium
@@ -164,8 +166,8 @@ Review of the reset and timing changes
        handshake with the read side.
      - bench run reset_min, sign-off crossings check
      - reset_min passes. The crossings check on a routed netlist found E1 (runs/signoff-2),
-       whose fix also covers the bypass of the lane's core-side reset. It has not been run on a
-       layout with that fix.
+       whose fix also covers the bypass of the lane's core-side reset. The check passes on
+       final-14, final-20 and final-29, which hold that fix (signoff-3, signoff-5, signoff-6).
    * - C5
      - Macro clocks 50 ps early use up most of the 60 ps skew, and the plan charges the cost
        to the read path, which in fact gains from it.
@@ -173,10 +175,11 @@ Review of the reset and timing changes
      - Offset of about 20 ps within the skew limit, delay cells at the macro inputs, both
        charged to the address and write-data paths
      - clock tree skew report, sign-off hold at FF
-     - The macros hang on clock taps of their own, each padded to 20 ps ahead of its
-       macros' input registers. The lead is -1.7 to 36.6 ps at SS, mean 15.9 ps (final-20),
-       against -28.5 to 42.2 ps in final-4, and stays listed in ``signoff/pending``. Sign-off
-       hold in ``func`` passes at SS and FF (signoff-3)
+     - Each macro has a padded line of its own from a macro branch, set ahead of its input
+       registers at FF, where its hold binds. The lead is 6.3 to 31.3 ps at FF, mean 20.8 ps
+       (20.9 to 52.1 ps at SS), in final-29, against -1.7 to 36.6 ps at SS in final-20, and its
+       spread stays listed in ``signoff/pending``. The macro inputs carry 1,851 hold repair
+       cells. Sign-off hold in ``func`` passes at SS and FF (signoff-6)
 
 Review of the later changes
 ---------------------------
@@ -208,7 +211,8 @@ about the flush sequence that D1 introduced.
        answer to the latest flush sent clears the pending state, and others are dropped.
      - bench run resets (four variants of the case, which fail on the RTL before the fix),
        message model run messages_three_flushes
-     - Fixed in the RTL, not yet in the layout
+     - Fixed in the RTL at 3b7f2f1, and in every layout from final-9 on (RTL e70f79f); the
+       bench run resets passes
    * - D2
      - Commands that wait at the command port under back-pressure when the core sees a lane
        reset escape the abort. They are not failed, but their completions precede the flush
@@ -268,7 +272,8 @@ about the flush sequence that D1 introduced.
      - The scan bypasses of the reset synchronizers and of the lane's core-side reset are
        built from kit cells in a wrapper (``cre_reset_mux``), as the clock multiplexer is.
      - sign-off crossings
-     - Fixed in the RTL; the crossings check passes on final-14 (signoff-3)
+     - Fixed in the RTL; the crossings check passes on final-14, final-20 and final-29
+       (signoff-3, signoff-5, signoff-6)
    * - E2
      - An asynchronous assertion of the core reset into lane state that the core reset does
        not clear (credit count, read pointer, reset count, flush sequence) could leave a partly

@@ -9,7 +9,7 @@ Outline and pins
 ----------------
 
 The die is 246.46 um wide and 294.84 um high, with the core 2.16 um in from each edge (run
-final-20). The outline comes from the cell area of the frozen RTL's synthesis at 62% utilization. The pin order file
+final-29). The outline comes from the cell area of the frozen RTL's synthesis at 62% utilization. The pin order file
 ``flow/pin_order.txt`` lists one port bit per line under its edge, the west edge north to
 south in the frozen order.
 
@@ -35,7 +35,8 @@ Liberty views have no target yet.
    * - Netlist
      - Routed netlist with the scan chains stitched
    * - SPEF
-     - Parasitics of the routed design at each corner
+     - Parasitics of the routed design, extracted by OpenROAD from the DEF with the rules and
+       cut resistances that the sign-off uses, one file for every corner
    * - SDC
      - ``constraints/cre_func.sdc`` and ``constraints/cre_shift.sdc``, which both include
        ``constraints/cre_common.sdc``. Each exception carries its reason.
@@ -105,9 +106,10 @@ Scan
 ----
 
 The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, shifted by ``scan_clk``
-with ``scan_mode`` and ``scan_en`` high. In final-20 they hold 1,637 or 1,638 registers each, and
-four lockup latches join the chains where they cross clock roots. Within a lane the registers
-behind each FIFO entry's clock gate follow one another on their chain. The reset synchronizers are
+with ``scan_mode`` and ``scan_en`` high. In final-29 they hold 1,637 or 1,638 registers each, and
+four lockup latches join the chains where they cross clock roots. The chains are stitched after
+the clock trees, so that the registers of one leaf buffer follow one another, and a chain moves on
+to a leaf under the same tap or clock gate where it can. ``build/flow/chains.txt`` gives the order. The reset synchronizers are
 left out of the chains. While ``scan_mode`` is high, multiplexers of kit cells take the reset
 ports in place of the synchronizer outputs and of the lanes' core-side resets, so the reset
 ports control the resets directly in test. The macros are disabled while ``scan_en`` is high. In
@@ -130,6 +132,7 @@ its own drop to the block's supply connections within the remainder.
 Status
 ------
 
-The routed layout final-20 gives SIGNOFF PASS in the whole sign-off run with the record
-(signoff-5), and the figures are in ``runs/signoff.csv``. The README gives the targets against the
-measured results.
+The routed layout final-29 gives SIGNOFF PASS in the whole sign-off run that ``make signoff``
+made from a clean checkout (signoff-6), and the figures are in ``runs/signoff.csv``. The README
+gives the targets against the measured results. The thinnest margin is setup on the ``ret_ready``
+and ``req_valid`` input paths (+0.8 ps at SS).

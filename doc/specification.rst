@@ -595,21 +595,31 @@ Clocking
 ~~~~~~~~
 
 The core clock is a designed structure, because a stock tree misses the 380 ps insertion
-target at this size. Its root multiplexer on the south edge feeds a trunk and balanced
-branches built by script, with the trunk and branches as lines of buffers at most 150 um
-apart. Sixteen taps serve the registers at large, sixteen more the 727 registers on the core's
-port paths, and sixteen the macros' clock pins, each macro through a buffer of its own. The
-register taps are evened out by the middle of their registers' arrivals, so that the port
-registers sit near the mean arrival from which the port budgets count. Each macro tap is then
-set about 20 ps ahead of the mean arrival at the registers that drive its macros' inputs. Each
-lane clock is a short balanced spine from its pin through its root multiplexer to its capture
-bank, within 150 ps and a 25 ps spread. Behind the spine, each FIFO entry's clock gate drives
-sixteen leaf buffers, and the lane's other registers (pointers, handshakes, the reset
-synchronizer and the lockup latches) hang on a small tree of their own. The lane FIFO registers
-behind the entry clock gates are clocked about 100 ps after the capture bank, so the capture
-banks are listed in the sign-off configuration as registers clocked apart for pin timing. The
-kit cell of the core root multiplexer is sized up to the AO22x2 SLVT cell in the layout, since
-the RTL's AO22x1 was the slowest stage of the core clock.
+target at this size. Its root multiplexer on the south edge feeds a trunk to the middle of the
+registers and four register branches from there, each a line of buffers at most 150 um apart.
+Sixteen taps serve the registers at large and sixteen more the 727 registers on the core's port
+paths, each tap with a small tree of its own. The register taps are padded up to the latest of
+them, which sets the insertion delay, and the port taps to the register taps' mean, from which
+the port budgets count. The macros have four branches of their own from the middle of the trunk,
+and each macro's clock pin a padded line of its own with a buffer beside the pin. Each macro is
+set about 20 ps ahead of the mean arrival at the registers that drive its inputs at the fast
+corner, where its hold binds. Its line carries more wire than the register trees, so it leads by
+about 15 ps more at the slow corner.
+
+Each lane clock is a short spine from its pin through its root multiplexer. The spine drives a
+capture trunk, whose pads delay the lane's four capture taps alike to about 138 ps, a tap beside
+the FIFO's sixteen entry clock gates and a small tree for the lane's other registers (pointers,
+handshakes, the reset synchronizer and the lockup latches). The gates are drawn together at the
+middle of the FIFO, since each entry's registers spread over the whole FIFO, and each drives a
+driver and sixteen leaf buffers. The FIFO registers are still clocked 50 to 135 ps after the
+capture bank at SS, so the capture banks are listed in the sign-off configuration as registers
+clocked apart for pin timing. The kit cells of the root multiplexers are sized up to the AO22x2
+SLVT cell, and the entry clock gates to ``ICGx5_ASAP7_75t_SL``, in the layout.
+
+The scan chains are stitched once the trees stand. Each root's registers are grouped by leaf
+buffer, and the chain walks from each group to the nearest one left, with a penalty for a group
+under another tap or gate or clocked later, so that a link seldom crosses a difference in clock
+arrival. A lockup latch sits wherever a chain passes from one root to another.
 
 Power
 ~~~~~
@@ -620,11 +630,13 @@ workload's power, with 2.0 mW for each 256x64 macro and 0.4 mW for each 64x28 ma
 40 x 2.0 + 4 x 0.4 = 81.6 mW for the macros.
 
 The grid has rails on M1 and M2, M5 straps at a 2.7 um pitch and M6 straps at 5.4 um, joined by
-via stacks, and a mesh of M7, M8 and M9 straps at 10.8 um (M7 0.864 um wide, M8 and M9 1.6 um).
+via stacks, M7 straps 0.544 um wide at 5.4 um (rule M7.W.2 allows at most 0.64 um), and a mesh
+of M8 and M9 straps 1.6 um wide at 10.8 um.
 Every M9 strap is a block pin over the full height of the core. Over each macro, M6 straps at
 2.7 um join the M5 straps on its M4 supply rails to the M7 mesh. The sign-off charges each macro
 its Liberty clock power (3.87 mW at 1.44 GHz) on top of the figures above, 258 mW for the 44
-macros, so the grid carries 337 mW in all (signoff-4).
+macros, so the grid carries 338 mW in all (signoff-6), with a static drop of 1.79% on VDD and
+1.12% on VSS.
 
 Layout
 ~~~~~~
@@ -634,30 +646,31 @@ The figures come from the layout runs in ``runs/``, named by their records.
 =========================  ==========================================================  ========
 Item                       Result                                                      Run
 =========================  ==========================================================  ========
-Die                        246.46 x 294.84 um                                          final-20
-Core                       242.14 x 290.52 um (70,345 um2), 2.16 um in from each       final-20
+Die                        246.46 x 294.84 um                                          final-29
+Core                       242.14 x 290.52 um (70,345 um2), 2.16 um in from each       final-29
                            die edge, west edge to depth 1.20
-Utilization                62% at the floorplan, 66% routed (46,217 um2)               final-20
-Reorder array              x 12.16 to 193.92 um, y 2.16 to 172.32 um from the die      final-20
+Utilization                62% at the floorplan, 65% routed (45,848 um2)               final-29
+Reorder array              x 12.16 to 193.92 um, y 2.16 to 172.32 um from the die      final-29
                            origin
-Descriptor macros          on the east edge, 10.8 um apart                             final-20
-``core_clk`` registers     281.7 to 362.1 ps at SS, skew 31.5 ps                       final-20
-``core_clk`` at FF         203.4 to 259.9 ps, skew 21.4 ps                             final-20
-Capture banks              latest 128.3 ps, spread at most 5.8 ps, at SS               final-20
-Capture banks at FF        latest 78.6 ps, spread at most 5.6 ps                       final-20
-Lane skew span             65.5 ps at SS (lane 0), 26.8 ps at FF                       final-20
-Macro lead                 -1.7 to 36.6 ps at SS, mean 15.9 ps                         final-20
-Scan chains                16 chains of 1,637 or 1,638 registers, four lockup latches  final-20
-Hold delay cells           12,450 of 104,906 cells                                     final-20
+Descriptor macros          on the east edge, 10.8 um apart                             final-29
+``core_clk`` registers     272.9 to 360.0 ps at SS, skew 36.4 ps                       final-29
+``core_clk`` at FF         203.4 to 269.1 ps, skew 30.5 ps                             final-29
+Capture banks              latest 131.1 ps, spread at most 1.9 ps, at SS               final-29
+Capture banks at FF        latest 82.1 ps, spread at most 2.1 ps                       final-29
+Lane skew span             31.9 ps at SS (lane 1), 14.8 ps at FF (lane 3)              final-29
+Macro lead                 6.3 to 31.3 ps at FF, mean 20.8 ps (20.9 to 52.1 ps at SS)  final-29
+Scan chains                16 chains of 1,637 or 1,638 registers, four lockup latches  final-29
+Hold repair cells          7,268 of 98,484 cells (5,686 delay cells, 1,582 buffers)    final-29
 =========================  ==========================================================  ========
 
 The clock figures are those of ``scripts/lane_table`` on the routed design with its extracted
 wires, and the macro lead is the flow's. The macro lead is the time by which a macro clock pin is
 ahead of the mean arrival at its input registers. It spreads about the 20 ps aim because each
-macro tap serves two or three macros and is padded in 25 ps steps, and the macro input hold rests
-partly on delay cells. The FIFO registers behind their clock gates are clocked about 100 ps after
-the capture bank, and the capture-to-FIFO paths take 2,187 hold delay cells. The capture
-registers are held to an 8 um band beside their lane's pins.
+macro's line is padded in steps of about 13 ps at FF, and the macro input hold rests partly on
+delay cells. The FIFO registers behind their clock gates are clocked 50 to 135 ps after the
+capture bank at SS, and the capture-to-FIFO paths take 1,943 hold repair cells. The capture
+registers are held to an 8 um band beside their lane's pins. ``runs/final-29.rst`` gives the hold
+repair cells by the path they pad.
 
 RTL freeze
 ~~~~~~~~~~

@@ -54,6 +54,7 @@ final-26   ECO        +4.7      0.0         +7.5       771          0      46,11
 final-27   ECO        +4.0      0.0         +7.5       459          0      46,070 (65%)
 final-28   ECO        +2.8      0.0         +7.3       553          0      45,995 (65%)
 final-29   ECO        +2.2      0.0         +7.3       495          0      45,848 (65%)
+signoff-6  sign-off   +0.8      0.0         +7.3       --           0      45,848 (65%)
 =========  =========  ========  ==========  =========  ===========  =====  ===================
 
 From final-1 on, the routed runs start from the netlist with the return skid stage, and eco-1 from

@@ -40,7 +40,17 @@ all                           13,495     9,420      7,268      of 104,950, 100,9
 ============================  =========  =========  =========  ==========================
 
 The hold ends are those of the clock tree, shift, shift ECO and final stages below their margin
-before each repair, counted once a stage. Cells by kind, placed (before the clock trees) and routed,
+before each repair, counted once a stage. The flow of final-20 wrote no such reports, so its
+column has cells only.
+
+Lane pins and the lane skew span. In shift the lane pins' budgets count from the register nearest
+the mean arrival of ``scan_clk``. On final-26 at FF that was ``u_rebuild.member_lane[1]`` at
+250.9 ps, while ``scan_clk`` reached lane 2's capture bank at 216.8 ps (late), so
+``lane2_data[5]`` met hold by 30 ps before its delay cells. The cells came from the stages before
+routing, whose estimate and reference read the same end at -1.5 ps. Each pin got two to four of
+them, and the lane whose pins got the most uneven counts had the worst span: lane 0 in final-20
+(pins with 2, 3 and 4 cells, 65.5 ps), lane 2 in final-26 (1, 2 and 3 cells, 58.0 ps). With the
+pins left to the routed ECO, 418 cells remain at the pins, and the worst span is 31.9 ps. Cells by kind, placed (before the clock trees) and routed,
 from ``make cell-kinds``:
 
 =========================  =========  =========
@@ -69,7 +79,7 @@ The project's checks on final-29 pass:
    lane_table: pass
    scan_shift: pass
    xprop_reset: pass
-   eqcheck: EQUIVALENT (exit 0), scan_en=0, scan_mode=0, 44 boxes
+   equivalence of the routed netlist: EQUIVALENT (exit 0), scan_en=0, scan_mode=0, 44 macros at their pins
    PASS flow results
 
 Worst ends (``make paths``, one line each, slack in ps):

@@ -7,13 +7,12 @@ on four forwarded-clock lanes at 900 MHz, rebuilds or forwards it, and returns 5
 in host order at 64 bytes per core cycle. It holds 44 SRAM macros: 32 for the 64 KiB reorder buffer, 8
 for the rebuild store and 4 for the reorder buffer's descriptors.
 
-![routed design, clock wires over the macros](runs/final-20.png)
+![routed design, clock wires over the macros](runs/final-29.png)
 
-The routed layout final-20 gives **SIGNOFF PASS** in the whole sign-off run with the record
-(runs/signoff-5.rst), and the project's own checks pass on it. The RTL is frozen (see below).
-`make signoff` from a clean checkout, which chains the rebuild, the checks and the sign-off, has not
-yet been run end to end. `signoff/pending` keeps two items of the project's own: the spread of the
-macro clock lead and the hold delay cell count.
+The routed layout final-29 gives **SIGNOFF PASS** in the whole sign-off run that `make signoff`
+made from a clean checkout, with the record (runs/signoff-6.rst), and the project's own checks pass
+on it. The RTL is frozen (see below). `signoff/pending` keeps two items of the project's own: the
+spread of the macro clock lead and the hold repair cell count.
 
 ## Targets and results
 
@@ -26,22 +25,23 @@ timing is the flat timing.
 | return throughput, four lanes healthy | at least 39.5 B/cycle | 40.02 to 40.06 B/cycle | bench workload, r1 |
 | pass-through, healthy unit next in order | at most 14 core cycles | 11.2 to 11.6 cycles | bench, all runs |
 | rebuild member intake | no goal | 14.85 B/cycle, no lane stalled | bench mix |
-| cells | about 80,000 | 78,250 synthesized (64 tracker entries); 104,906 routed, of which 12,450 are hold delay cells (a miss, listed) | synthesis; scripts/slvt_share on final-20 |
-| utilization | 62% at the floorplan | 62%, 66% routed | runs/final-20 |
-| west edge to depth | 1:1 to 1.4:1 | 1.2 | runs/final-20 |
-| setup, func and shift, SS | no negative slack | +13.7 ps in func, at the lane 3 credit output (+6.18 ns in shift) | runs/signoff-4 |
-| hold, func and shift, SS and FF | no negative slack | +7.9 ps worst (FF, a scan link of a lane fifo entry, in both modes) | runs/signoff-4 |
-| core_clk insertion, skew | 380 ps, 60 ps | insertion 281.7 to 362.1 ps, skew 31.5 ps at SS (203.4 to 259.9 ps, 21.4 ps at FF) | scripts/lane_table on final-20 |
-| rx_clk insertion, spread | 150 ps, 25 ps | insertion at most 128.3 ps, spread at most 5.8 ps at SS | scripts/lane_table on final-20 |
-| lane skew span | 70 ps | 65.5 ps worst (lane 0, SS) | scripts/lane_table on final-20 |
-| credit bits' spread at the pins | 100 ps | 26.5 ps worst (lane 0, SS) | scripts/lane_table on final-20 |
-| SLVT share | at most 32% | 10.5% | scripts/slvt_share on final-20 |
-| router DRC, sign-off DRC and LVS | none | router 0; sign-off DRC and LVS pass | runs/final-20, signoff-4 |
-| port registers near their clock's mean arrival | 34.7 ps (core); lanes timed at the pin | core port registers within 16.9 ps of the mean at SS; the 568 capture registers are listed as clocked apart for pin timing | runs/signoff-4 |
-| clock pin slew at TT | 60 ps | 35.7 ps worst, no pin over | runs/signoff-4 |
-| static IR drop | 2.5% per rail | 1.79% VDD, 1.52% VSS at 337 mW | runs/signoff-4 |
-| scan shift through every chain, reset X check, equivalence of the routed netlist | pass | pass, pass, EQUIVALENT | final-20 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS on final-20, 28 groups, figures recorded in runs/signoff.csv | runs/signoff-5 |
+| cells | about 80,000 | 78,206 synthesized (64 tracker entries); 98,440 placed at sign-off, of which 7,268 are hold repair cells (a miss, listed) | synthesis; runs/final-29, signoff-6 |
+| utilization | 62% at the floorplan | 62%, 65% routed | runs/final-29 |
+| west edge to depth | 1:1 to 1.4:1 | 1.2 | runs/final-29 |
+| die area | at most 72,700 um2, the outline at RTL freeze | 72,665 um2 | runs/signoff-6 |
+| setup, func and shift, SS | no negative slack | +0.8 ps in func, at the `ret_ready` input path (+3.03 ns in shift) | runs/signoff-6 |
+| hold, func and shift, SS and FF | no negative slack | +7.3 ps worst (FF, a scan link, in both modes) | runs/signoff-6 |
+| core_clk insertion, skew | 380 ps, 60 ps | insertion 272.9 to 360.0 ps, skew 36.4 ps at SS (203.4 to 269.1 ps, 30.5 ps at FF) | scripts/lane_table on final-29 |
+| rx_clk insertion, spread | 150 ps, 25 ps | insertion at most 131.1 ps, spread at most 1.9 ps at SS | scripts/lane_table on final-29 |
+| lane skew span | 70 ps | 31.9 ps worst (lane 1, SS) | scripts/lane_table on final-29 |
+| credit bits' spread at the pins | 100 ps | 34.2 ps worst (lane 1, SS) | scripts/lane_table on final-29 |
+| SLVT share | at most 32% | 11.7% | scripts/slvt_share on final-29 |
+| router DRC, sign-off DRC and LVS | none | router 0; sign-off DRC and LVS pass | runs/final-29, signoff-6 |
+| port registers near their clock's mean arrival | 34.7 ps (core); lanes timed at the pin | core port registers within 16.6 ps of the mean at SS; the 568 capture registers are listed as clocked apart for pin timing | runs/signoff-6 |
+| clock pin slew at TT | 60 ps | 32.4 ps worst, no pin over | runs/signoff-6 |
+| static IR drop | 2.5% per rail | 1.79% VDD, 1.12% VSS at 338 mW | runs/signoff-6 |
+| scan shift through every chain, reset X check, equivalence of the routed netlist | pass | pass, pass, EQUIVALENT | runs/final-29, signoff-6 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS on final-29 from a clean checkout, figures recorded in runs/signoff.csv | runs/signoff-6 |
 
 ## RTL freeze
 
@@ -59,9 +59,10 @@ change needs a reason from a report, a review or a failing test, named in its co
 | `make model` | the protocol models (outside CI; needs Debian's rumur) |
 | `make synth`, `make place`, `make final` | synthesis to `build/synth/cre.v`, the layout stages to `build/flow/` |
 | `make lane-table`, `make scan-shift`, `make xprop-final`, `make flow-results` | the project's own checks on the routed design |
+| `make hold-classes` | the hold repair cells of the routed netlist by the path they pad, and the ends that each stage repaired from |
 | `make picture`, `make congestion`, `make paths`, `make cell-kinds` | records of the layout in `build/flow/`: the placement density and the global route's congestion as pictures, the worst setup and hold paths of each mode and corner, and the cell counts by kind; `LAYOUT_DIR` reads another layout's folder |
 | `make equivalence-final` | the routed netlist against the RTL, with scan held off |
-| `make signoff` | the layout from a clean checkout to GDS, the project's own checks on it (lane table, SLVT share, scan shift, reset X, equivalence, flow results) and the whole sign-off |
+| `make signoff` | the layout from a clean checkout to GDS, the project's own checks on it (lane table, SLVT share, scan shift, reset X, equivalence, flow results, hold classes) and the whole sign-off; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
 
 `build/` is the output folder. Every result is rebuilt from the committed files.
 
