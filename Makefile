@@ -18,6 +18,7 @@ include tools/sim.mk
 include tb/bench.mk
 include model/model.mk
 include flow/flow.mk
+include flow/views.mk
 include scripts/checks.mk
 
 .PHONY: all ci function early signoff clean
