@@ -29,7 +29,7 @@ printf '%-14s %-12s %5.1f s\n' "$(3)" "$${result:-no result}" "$$seconds"; \
 [ "$$result" = "BENCH PASS" ] || failed=1
 endef
 
-.PHONY: bench bench-starts bench-r1 bench-sim
+.PHONY: bench bench-starts bench-r1 bench-gray bench-sim
 
 $(BENCH_DIR)/verilator/Vcre_tb: tb/files.f $(BENCH_SOURCES)
 	mkdir -p $(@D)
@@ -41,6 +41,13 @@ $(BENCH_DIR)/r1/Vcre_tb: tb/files.f $(BENCH_SOURCES)
 	mkdir -p $(@D)
 	$(BENCH_VERILATOR) +define+CRE_TB_R1 -Mdir $(@D) > $(BENCH_DIR)/verilator_r1.log 2>&1
 	$(BENCH_COMPILE) -C $(@D) >> $(BENCH_DIR)/verilator_r1.log 2>&1
+	$(bench_split_check)
+
+# the bench with a checker bound into each lane receiver, which the sign-off's bench may not reach
+$(BENCH_DIR)/gray/Vcre_tb: tb/files.f $(BENCH_SOURCES) tb/cre_tb_gray.sv
+	mkdir -p $(@D)
+	$(BENCH_VERILATOR) tb/cre_tb_gray.sv -Mdir $(@D) > $(BENCH_DIR)/verilator_gray.log 2>&1
+	$(BENCH_COMPILE) -C $(@D) >> $(BENCH_DIR)/verilator_gray.log 2>&1
 	$(bench_split_check)
 
 bench: $(BENCH_DIR)/verilator/Vcre_tb
@@ -65,6 +72,16 @@ bench-r1: $(BENCH_DIR)/r1/Vcre_tb
 	@failed=0; \
 	test=r1; \
 	$(call bench_run,$< $(call bench_start,$(BENCH_SEED)),$(BENCH_DIR)/r1_32.log,r1 with 32 entries); \
+	exit $$failed
+
+# the twelve runs with the Gray checker, and the first errors of any that fail
+bench-gray: $(BENCH_DIR)/gray/Vcre_tb
+	@mkdir -p $(BENCH_DIR)/gray/logs; \
+	failed=0; \
+	for test in $(BENCH_TESTS); do \
+	  $(call bench_run,$< $(call bench_start,$(BENCH_SEED)),$(BENCH_DIR)/gray/logs/$$test.log,$$test); \
+	done; \
+	[ $$failed = 0 ] || grep -h -m 1 '^BENCH ERROR' $(BENCH_DIR)/gray/logs/*.log; \
 	exit $$failed
 
 bench-sim:

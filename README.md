@@ -54,8 +54,8 @@ change needs a reason from a report, a review or a failing test, named in its co
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: installs what is missing and runs `make ci` from a clean checkout |
-| `make ci` | the sign-off function groups (lock, design, bench, coverage, mutants), synthesis, the layout through routing and the GDS, the floorplan and SLVT checks, the flow's slack and router markers against `signoff/pending`, the equivalence of the routed netlist, the scan shift, and the early sign-off on the placed DEF |
-| `make bench` | the twelve testbench runs in Verilator; `make bench-sim` runs them in the simulator |
+| `make ci` | the sign-off function groups (lock, design, bench, coverage, mutants), the bench with the Gray checker, synthesis, the layout through routing and the GDS, the floorplan and SLVT checks, the flow's slack and router markers against `signoff/pending`, the equivalence of the routed netlist, the scan shift, and the early sign-off on the placed DEF |
+| `make bench` | the twelve testbench runs in Verilator; `make bench-sim` runs them in the simulator, and `make bench-gray` with a checker of the lane write pointers' Gray steps bound into the design |
 | `make model` | the protocol models (outside CI; needs Debian's rumur) |
 | `make synth`, `make place`, `make final` | synthesis to `build/synth/cre.v`, the layout stages to `build/flow/` |
 | `make lane-table`, `make scan-shift`, `make xprop-final`, `make flow-results` | the project's own checks on the routed design |
