@@ -17,7 +17,8 @@ ROUTE_INPUTS := $(FLOW_DIR)/groute.odb $(FLOW_SETTINGS) flow/route.tcl
 SHIFT_ECO_INPUTS := $(FLOW_DIR)/route.odb $(FLOW_SETTINGS) constraints/cre_shift.sdc flow/shift_eco.tcl
 FINAL_INPUTS := $(FLOW_DIR)/shift_eco.odb $(FLOW_SETTINGS) flow/eco.tcl
 
-.PHONY: floorplan place cts stitch shift groute route shift_eco final gds picture congestion paths cell-kinds check FORCE
+.PHONY: floorplan place cts stitch shift groute route shift_eco final gds picture congestion paths cell-kinds netlist-def \
+  check FORCE
 
 floorplan: $(FLOW_DIR)/floorplan.odb
 place: $(FLOW_DIR)/place.odb
@@ -33,6 +34,7 @@ picture: $(FLOW_DIR)/place.png $(FLOW_DIR)/final.png
 congestion: $(FLOW_DIR)/groute_congestion.png
 paths: $(FLOW_DIR)/final/paths_func.rpt $(FLOW_DIR)/final/paths_shift.rpt
 cell-kinds: $(FLOW_DIR)/cell_kinds.rst
+netlist-def: $(FLOW_DIR)/netlist.def
 
 # A stage reruns when the content of its inputs changes, not their time: the sum file is rewritten
 # only when a hash differs.
@@ -87,6 +89,11 @@ $(FLOW_DIR)/shift_eco.odb $(FLOW_DIR)/shift_eco.def &: $(FLOW_DIR)/shift_eco.sum
 
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef &: $(FLOW_DIR)/final.sum
 	$(call stage,flow/eco.tcl,final)
+
+# the linked netlist with no floorplan, for the checks that read connections alone
+$(FLOW_DIR)/netlist.def: $(NETLIST) flow/netlist_def.tcl flow/settings.tcl
+	mkdir -p $(@D)
+	$(call stage,flow/netlist_def.tcl,netlist_def)
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $< $@ 2>&1 | tee $(FLOW_DIR)/gds.log
