@@ -85,3 +85,25 @@ after the pin, because the lane inputs are timed against the forwarded clock at 
 fifo registers sit behind the entry clock gates and are clocked about 100 ps later, so the bank lies \
 that far from the clock's mean arrival by design. Its skew and margins are measured per lane by \
 scripts/lane_table."""
+
+# faults of the block's own risks
+[[fault]]
+name = "gray_pointer"
+patch = "tests/faults/gray_pointer.patch"
+command = "make bench-gray"
+says = "not a Gray step"
+
+[[fault]]
+name = "flush_barrier"
+patch = "tests/faults/flush_barrier.patch"
+fails = "bench"
+
+[[fault]]
+name = "return_select"
+patch = "tests/faults/return_select.patch"
+fails = "bench"
+
+[[fault]]
+name = "credit_binary"
+patch = "tests/faults/credit_binary.patch"
+fails = "bench"
