@@ -94,6 +94,12 @@ command = "make bench-gray"
 says = "not a Gray step"
 
 [[fault]]
+name = "sync_stage"
+patch = "tests/faults/sync_stage.patch"
+build = "make synth netlist-def && cp build/flow/netlist.def build/flow/final.def"
+fails = "crossings:synchroniser/*u_lane_rx.write_gray*"
+
+[[fault]]
 name = "flush_barrier"
 patch = "tests/faults/flush_barrier.patch"
 fails = "bench"
