@@ -8,7 +8,8 @@ export QT_QPA_PLATFORM ?= offscreen
 
 BUILD := build
 CONFIG := signoff/cre.toml
-SIGNOFF_CHECKS := lane-table scan-shift xprop-final equivalence-final flow-results hold-classes
+SIGNOFF_CHECKS := lane-table scan-shift xprop-final equivalence-final flow-results hold-classes view-pins view-timing \
+  view-timing-case
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
@@ -33,11 +34,11 @@ function:
 early: place
 	signoff run $(CONFIG) --early $(BUILD)/flow/place.def --out $(BUILD)/signoff/early
 
-ci: function bench-gray final check flow-results equivalence-final scan-shift check-cases early
+ci: function bench-gray final check flow-results equivalence-final scan-shift check-cases early views view-pins
 
 # whole sign-off on the last layout, with the project's own checks on it; the checks all run
 # before the sign-off, and the target fails afterwards if any of them did
-signoff: final
+signoff: final views
 	status=0; $(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=$$?; echo $$status > $(BUILD)/signoff-checks.status
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cre
 	test "$$(cat $(BUILD)/signoff-checks.status)" = 0

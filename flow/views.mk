@@ -41,3 +41,11 @@ $(VIEWS_DIR)/manifest.txt: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 	  printf '%-18s %12d  %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d' ' -f1); done > manifest.txt
 
 .SECONDARY: $(foreach model,$(VIEW_MODELS),$(VIEWS_DIR)/latency_$(model).txt)
+
+# the views that the repository keeps, which the sign-off compares with the ones just built
+COMMITTED_VIEWS := cre.lef cre.v $(foreach model,$(VIEW_MODELS),cre_$(model).lib) cre_func.sdc cre_shift.sdc
+
+.PHONY: views-copy
+views-copy: views
+	mkdir -p views
+	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/

@@ -134,3 +134,30 @@ check-cases: $(CHECK_CELLS)
 	  --pending tests/cases/flow_negative/pending)
 	$(call expect_fail,scripts/cell_kinds tests/cases/cell_kinds_cut.def)
 	$(call expect_fail,scripts/hold_classes tests/cases/hold_classes_cut.v)
+	scripts/view_pins --lef tests/cases/view_pins/cut.lef --def tests/cases/view_pins/cut.def \
+	  --order tests/cases/view_pins/order.txt
+	$(call expect_fail,scripts/view_pins --lef tests/cases/view_pins/cut.lef --def tests/cases/view_pins/cut.def \
+	  --order tests/cases/view_pins/order_swapped.txt)
+	$(call expect_fail,scripts/view_pins --lef tests/cases/view_pins/cut_moved.lef --def tests/cases/view_pins/cut.def \
+	  --order tests/cases/view_pins/order.txt)
+
+# hand-off views
+# No prerequisite, so that a fault planted in a built view is judged as it stands.
+.PHONY: view-pins view-timing view-timing-case
+view-pins:
+	mkdir -p $(CHECKS_DIR)
+	scripts/view_pins --lef $(BUILD)/views/cre.lef --def $(BUILD)/flow/final.def --out $(CHECKS_DIR)/view_pins.txt
+
+view-timing:
+	scripts/view_timing --netlist $(BUILD)/views/cre.v --spef $(BUILD)/views/cre_ss.spef --models $(BUILD)/views \
+	  --pending signoff/pending --out $(CHECKS_DIR)/view_timing
+
+# the model check on a model whose req_valid setup is 5 ps off, with the flat figures of the last run
+view-timing-case:
+	rm -rf $(CHECKS_DIR)/view_timing_case && mkdir -p $(CHECKS_DIR)/view_timing_case/models
+	cp $(BUILD)/views/cre_*.lib $(CHECKS_DIR)/view_timing_case/models/
+	cp $(CHECKS_DIR)/view_timing/flat_*.tsv $(CHECKS_DIR)/view_timing_case/
+	tests/faults/model_shift.py $(CHECKS_DIR)/view_timing_case/models/cre_func_ss.lib req_valid 5
+	$(call expect_fail,scripts/view_timing --netlist $(BUILD)/views/cre.v --spef $(BUILD)/views/cre_ss.spef \
+	  --models $(CHECKS_DIR)/view_timing_case/models --pending signoff/pending --reuse-flat \
+	  --out $(CHECKS_DIR)/view_timing_case)

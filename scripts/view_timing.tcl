@@ -20,8 +20,14 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_mode]
   set_disable_timing [get_ports scan_clk]
 } else {
+  # The timer passes no rising edge through a clock gate whose test enable is held at 1, so scan_en
+  # is held at the scan flops alone. On the flat side the gates' enables are left free.
   set_case_analysis 1 [get_ports scan_mode]
-  set_case_analysis 1 [get_ports scan_en]
+  if {$side eq "model"} {
+    set_case_analysis 1 [get_ports scan_en]
+  } else {
+    set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+  }
 }
 
 # load and derates as signed off

@@ -86,6 +86,39 @@ fifo registers sit behind the entry clock gates and are clocked about 100 ps lat
 that far from the clock's mean arrival by design. Its skew and margins are measured per lane by \
 scripts/lane_table."""
 
+# hand-off views, built by make views from the routed layout
+[[rebuilt]]
+committed = "views/cre.lef"
+built = "build/views/cre.lef"
+
+[[rebuilt]]
+committed = "views/cre.v"
+built = "build/views/cre.v"
+
+[[rebuilt]]
+committed = "views/cre_func_ss.lib"
+built = "build/views/cre_func_ss.lib"
+
+[[rebuilt]]
+committed = "views/cre_func_ff.lib"
+built = "build/views/cre_func_ff.lib"
+
+[[rebuilt]]
+committed = "views/cre_shift_ss.lib"
+built = "build/views/cre_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/cre_shift_ff.lib"
+built = "build/views/cre_shift_ff.lib"
+
+[[rebuilt]]
+committed = "views/cre_func.sdc"
+built = "build/views/cre_func.sdc"
+
+[[rebuilt]]
+committed = "views/cre_shift.sdc"
+built = "build/views/cre_shift.sdc"
+
 # faults of the block's own risks
 [[fault]]
 name = "gray_pointer"
@@ -113,3 +146,10 @@ fails = "bench"
 name = "credit_binary"
 patch = "tests/faults/credit_binary.patch"
 fails = "bench"
+
+[[fault]]
+name = "pin_order"
+build = "tests/faults/pin_swap.py build/views/cre.lef build/flow/final.def 'lane0_data[0]' 'lane0_data[1]'"
+command = "make view-pins"
+says = "out of the frozen order"
+needs = ["build/flow/final.def", "build/views/cre.lef"]
