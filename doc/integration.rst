@@ -3,74 +3,275 @@ Chip integration
 
 The engine is one flat hard block, ``cre``, in ASAP7 at 1.44 GHz. All signal pins lie on the
 west edge in the neighbours' frozen order, and the clock, reset and scan pins lie on the south
-edge. The ports and their formats are specified in the interface description.
+edge. The ports and their formats are specified in the interface description. The figures below
+come from the routed layout final-29 and its views, as ``make views`` builds them, and the
+sign-off run of release 1.0.
 
 Outline and pins
 ----------------
 
-The die is 246.46 um wide and 294.84 um high, with the core 2.16 um in from each edge (run
-final-29). The outline comes from the cell area of the frozen RTL's synthesis at 62% utilization. The pin order file
-``flow/pin_order.txt`` lists one port bit per line under its edge, the west edge north to
-south in the frozen order.
+The die is 246.456 um wide and 294.84 um high, with the core 2.16 um in from each edge. The
+outline comes from the cell area of the frozen RTL's synthesis at 62% utilization. The pin order
+file ``flow/pin_order.txt`` lists one port bit per line under its edge, the west edge north to
+south in the frozen order. West pins alternate between M4 and M6 and reach 0.07 um (M6) or
+0.084 um (M4) into the block. South pins are on M4, 0.084 um wide and 0.12 um deep.
 
 Hand-off views
 --------------
 
-The views are built by make from the routed database of a clean checkout. The LEF and
-Liberty views have no target yet.
+``make views`` builds every view from the routed database of the layout that ``make final``
+builds from a clean checkout, into ``build/views/``. The LEF, the Liberty models, the netlist and
+the integration constraints are also committed in ``views/``, each with a first line that names
+its target, and the sign-off compares each committed file with the one just built (its
+``rebuilt`` check, with Liberty figures allowed 1% or 0.5 ps). The GDS and the SPEF are built
+only, and the release notes give their sizes and checksums.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 22 78
 
-   * - View
-     - Content
-   * - GDS
-     - Merged layout of the block with its standard cells and macros
-   * - LEF
-     - Abstract with signal pins on M4 and M6, routing blockage on M1 to M7, and the supply
-       grid on M8 and M9
-   * - Liberty
-     - Timing model of the block at SS and FF, from the routed design
-   * - Netlist
-     - Routed netlist with the scan chains stitched
-   * - SPEF
-     - Parasitics of the routed design, extracted by OpenROAD from the DEF with the rules and
-       cut resistances that the sign-off uses, one file for every corner
-   * - SDC
-     - ``constraints/cre_func.sdc`` and ``constraints/cre_shift.sdc``, which both include
-       ``constraints/cre_common.sdc``. Each exception carries its reason.
-   * - Pin order
-     - ``flow/pin_order.txt`` (see Outline and pins)
-   * - Lane table
-     - Clock spread, skew span, setup and hold margin per lane at SS and FF, from the routed
-       design
+   * - File
+     - Content and how it is made
+   * - ``cre.lef``
+     - Abstract of the routed database: the outline, every signal pin at its drawn shape and layer,
+       and the supply pins ``VDD`` and ``VSS`` as the M9 straps (22 per rail). Routing blockage
+       covers the whole outline on M1 to M7, except a window of one spacing around each pin on
+       M4 and M6, so that a chip wire reaches a pin from outside the edge. On M8 the blockage is
+       the grid's straps alone, and M9 is free between the supply pins. The clock pins are marked
+       ``USE CLOCK``.
+   * - ``cre_func_ss.lib``, ``cre_func_ff.lib``
+     - Timing model of the functional mode at SS (0.63 V, 100 C) and FF, written from the routed
+       netlist with the extracted parasitics and the sign-off constraints, one corner a session:
+       setup and hold of the lane inputs against ``rx_clk0`` to ``rx_clk3`` and of the request and
+       ready inputs against ``core_clk``, clock to output of the command, return, ready and credit
+       outputs, the clock pins' insertion as clock tree path arcs, minimum period and pulse width,
+       and the pin capacitances and limits
+   * - ``cre_shift_ss.lib``, ``cre_shift_ff.lib``
+     - The same for scan shift, where every port is timed against ``scan_clk``
+   * - ``cre.v``
+     - Netlist of the routed design with the stitched scan chains, without fill, decap and tap
+       cells
+   * - ``cre_func.sdc``, ``cre_shift.sdc``
+     - Clocks, uncertainty, case analysis, load, derates and every port budget that the block was
+       signed off against, with the budgets counted from the clock pins (see Interface budgets)
+   * - ``cre.gds``
+     - Merged layout with the standard cells; the macros are taken from their LEF as black boxes
+   * - ``cre_ss.spef``, ``cre_ff.spef``
+     - Parasitics of the routed DEF, extracted by OpenROAD with the rules and cut resistances that
+       the sign-off uses. The kit has one set of extraction rules, so both files are the same.
+
+Two checks of the project compare the views with the layout, and both run in ``make signoff``.
+``make view-pins`` (``scripts/view_pins``, also in CI) compares the LEF's size and each pin's name,
+direction, layer and shape with the routed DEF, requires the supplies on M9 alone, and checks every
+signal pin against the frozen order: west pins from north to south and south pins from west to
+east, each on its edge. ``make view-timing`` (``scripts/view_timing``) times the flat routed design
+and a top that holds only the model, at SS and FF in both modes, with no drive and no uncertainty
+and every port at 0 from its clock, and compares each port group's worst setup, hold and latest and
+earliest output arrival. A group passes within 1 ps or 1% of the flat figure.
+
+Using the timing models
+-----------------------
+
+Each model is one cell, ``cre``, in a library named after its mode and corner. A session loads
+one corner, because a model written with several corners loaded took the slow clock-to-output
+at the fast corner too. The models hold no clock uncertainty and no input drive, so the chip's
+constraints give both. Their delays carry no derate, so the chip's OCV derates must apply to the
+``cre`` instance as to any cell (the block was signed off with 5% early and late). Their setup and
+hold figures already hold the block's own derates.
+
+The model check (run views-1) passes every group within 1 ps or 1% except the items below, which
+are listed as open. The model reads hold at the lane inputs 1.5 to 1.6 ps below flat timing at SS,
+which is optimistic. The lane inputs have over 300 ps of hold margin at the block (see the lane
+table), so this does not bind. The model reads the single-bit inputs ``cmd_ready``, ``req_valid``
+and ``ret_ready`` 1.3 to 5.5 ps above flat timing, which is pessimistic at the chip. Every other
+group, the outputs and the 128-bit lane data included, is within 0.6 ps.
 
 Clocks
 ------
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 16 12 18 54
 
    * - Clock
      - Frequency
+     - Uncertainty, setup and hold
      - Source
    * - ``core_clk``
      - 1,440 MHz
+     - 21 ps, 8 ps
      - SoC PLL, asynchronous to the lanes
    * - ``rx_clk0`` to ``rx_clk3``
      - 900 MHz
-     - Forwarded by the flash back-end with each lane's data. The four share one frequency
-       with unknown phase.
+     - 33 ps, 8 ps
+     - Forwarded by the flash back-end with each lane's data. The four share one frequency with
+       unknown phase.
    * - ``scan_clk``
      - 100 MHz
+     - 300 ps, 8 ps
      - Test controller, used in shift only
 
-Each clock enters through a multiplexer at its root that selects ``scan_clk`` when
-``scan_mode`` is high. ``core_clk`` must run during a lane reset, and ``rx_clkN`` must run
-during both resets, because the lane reset clears the FIFO through a handshake between the two
-domains.
+The uncertainties are the block's budget for jitter and the chip's clock distribution to the
+pin, and the chip must stay within them. Each lane's data and sideband are launched by the
+back-end on the forwarded clock, so the chip must route ``laneN_data``, ``laneN_sideband`` and
+``rx_clkN`` of one lane as a matched group: at the block's pins the data must change between 420
+and 560 ps after the rising edge of ``rx_clkN`` at its pin. Inside the block the capture bank is
+clocked 107 to 131 ps after that edge at SS (68 to 82 ps at FF), with at most 2.1 ps between the
+flops of a lane.
+
+The mean insertion of ``core_clk`` at the registers is 312.8 ps at SS and 231.0 ps at FF from
+the pin (the models' clock tree arcs give the range). Each clock enters through a multiplexer at
+its root that selects ``scan_clk`` when ``scan_mode`` is high. ``core_clk`` must run during a
+lane reset, and ``rx_clkN`` must run during both resets, because the lane reset clears the FIFO
+through a handshake between the two domains.
+
+Interface budgets
+-----------------
+
+The block was signed off with the budgets below. Core budgets count from the mean arrival of
+``core_clk`` at the block's registers, lane budgets from the ``rx_clkN`` pin. In ``cre_func.sdc``
+the core budgets are moved to the pin with the SS arrival in the maximum delays and the FF
+arrival in the minimum ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 38
+
+   * - Ports
+     - Maximum
+     - Minimum
+     - Counted from
+   * - ``laneN_data``, ``laneN_sideband`` (inputs)
+     - 560 ps
+     - 420 ps
+     - ``rx_clkN`` pin
+   * - ``req_data``, ``req_valid`` (inputs)
+     - 310 ps
+     - 0
+     - mean ``core_clk`` arrival
+   * - ``req_ready`` (output)
+     - 310 ps
+     - 0
+     - mean ``core_clk`` arrival
+   * - ``cmd_data``, ``cmd_valid`` (outputs), ``cmd_ready`` (input)
+     - 330 ps
+     - 0
+     - mean ``core_clk`` arrival
+   * - ``ret_data``, ``ret_tag``, ``ret_valid`` (outputs), ``ret_ready`` (input)
+     - 280 ps
+     - 0
+     - mean ``core_clk`` arrival
+   * - ``laneN_credit`` (outputs)
+     - 150 ps from the register, no hold
+     - none
+     - sampled by the back-end through its own synchronizer
+   * - ``core_rst_n``, ``laneN_rst_n`` (inputs)
+     - one core period, no hold
+     - none
+     - asynchronous, into reset synchronizers
+   * - ``scan_in``, ``scan_en`` in the functional mode
+     - 6.7 ns, no hold
+     - none
+     - static in this mode
+   * - every port in shift
+     - 3.0 ns
+     - 0
+     - mean ``scan_clk`` arrival (360.7 ps at SS, 258.9 ps at FF)
+
+An output budget is the delay that the chip takes outside the block, and an input budget the
+delay that the chip's logic and wires take before the pin. The credit bits are a Gray count that
+leaves core flops through port buffers alone. They reach the pins at most 300 ps after the
+register clock, and their four bits within 100 ps of each other (34.2 ps measured at SS). The
+credit loop of the specification assumes a two-flop synchronizer and a one-cycle send decision in
+the back-end, which leaves 5.9 lane cycles of slack at full rate. Each further synchronizer stage
+in the back-end uses one lane cycle of that slack.
+
+Lane table
+----------
+
+Each lane at SS and FF, from ``make lane-table`` on final-29. Insertion is from the ``rx_clkN``
+pin to the capture flops, spread is the largest difference of two capture flops' clock arrivals,
+span the spread of data-to-flop minus clock-to-flop delays over the lane, and setup and hold the
+worst slack into the capture flops with the budgets above. Credit is the spread of the credit
+bits at the pins. Times are in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Lane
+     - Insertion
+     - Spread
+     - Span
+     - Setup
+     - Hold
+     - Credit
+   * - SS
+     - 0
+     - 108.2 to 131.1
+     - 1.9
+     - 14.3
+     - 543.0
+     - 315.0
+     - 24.8
+   * - SS
+     - 1
+     - 107.8 to 130.4
+     - 1.5
+     - 31.9
+     - 523.6
+     - 331.3
+     - 34.2
+   * - SS
+     - 2
+     - 107.1 to 129.2
+     - 1.0
+     - 6.2
+     - 577.9
+     - 296.0
+     - 23.9
+   * - SS
+     - 3
+     - 107.7 to 130.7
+     - 1.9
+     - 28.9
+     - 551.9
+     - 297.3
+     - 25.2
+   * - FF
+     - 0
+     - 68.1 to 82.1
+     - 2.1
+     - 6.8
+     - 544.7
+     - 345.0
+     - 11.7
+   * - FF
+     - 1
+     - 67.8 to 81.3
+     - 1.5
+     - 14.1
+     - 532.8
+     - 353.2
+     - 16.5
+   * - FF
+     - 2
+     - 67.8 to 80.8
+     - 1.1
+     - 3.0
+     - 560.1
+     - 335.5
+     - 12.4
+   * - FF
+     - 3
+     - 68.0 to 81.7
+     - 1.9
+     - 14.8
+     - 546.9
+     - 336.8
+     - 14.2
+
+The limits are 150 ps of insertion, 25 ps of spread, 70 ps of span and 100 ps of credit spread.
 
 Reset sequencing
 ----------------
@@ -91,30 +292,24 @@ Each flush carries a 4-bit sequence in its tag, and the back-end must echo that 
 answer, because the engine takes only the answer to the latest flush of a lane as the end of
 the barrier.
 
-Credit interface
-----------------
-
-Each ``laneN_credit[3:0]`` is a Gray count driven from the inverted outputs of ``core_clk``
-flops, which hold the count inverted, through the port buffers alone. It arrives at the pins
-at most 300 ps after the register clock, and its four bits within 100 ps of each other. The
-back-end samples it in its own clock domain through a synchronizer. The credit loop of the
-specification assumes a two-flop synchronizer and a one-cycle send decision in the back-end,
-which leaves 5.9 lane cycles of slack at full rate. Each further synchronizer stage in the
-back-end uses one lane cycle of that slack.
-
 Scan
 ----
 
 The block has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``, shifted by ``scan_clk``
-with ``scan_mode`` and ``scan_en`` high. In final-29 they hold 1,637 or 1,638 registers each, and
-four lockup latches join the chains where they cross clock roots. The chains are stitched after
-the clock trees, so that the registers of one leaf buffer follow one another, and a chain moves on
-to a leaf under the same tap or clock gate where it can. ``build/flow/chains.txt`` gives the order. The reset synchronizers are
-left out of the chains. While ``scan_mode`` is high, multiplexers of kit cells take the reset
-ports in place of the synchronizer outputs and of the lanes' core-side resets, so the reset
-ports control the resets directly in test. The macros are disabled while ``scan_en`` is high. In
-shift all ports are held to 0 to 3.0 ns of the 10 ns scan clock. Only the functional and shift
-modes are constrained.
+with ``scan_mode`` and ``scan_en`` high. They hold 1,637 or 1,638 registers each, and four
+lockup latches join the chains where they cross clock roots. The scan flop has only an inverted
+output, so a chain inverts once a flop; ``build/flow/chains.txt`` gives the order of each chain,
+and ``scripts/scan_shift`` the polarity of each chain as it flushes it. The reset synchronizers
+are left out of the chains. While ``scan_mode`` is high, multiplexers of kit cells take the reset
+ports in place of the synchronizer outputs and of the lanes' core-side resets, so the reset ports
+control the resets directly in test. The macros are disabled while ``scan_en`` is high.
+
+In shift the tester holds ``scan_mode`` and ``scan_en`` high and the resets inactive, and runs
+``scan_clk`` at up to 100 MHz. Every input must be stable from 3.0 ns after the ``scan_clk`` edge
+(counted from the mean arrival at the registers) until the next edge, and every output is valid
+3.0 ns before the next edge. ``scan_out`` is gated by ``scan_mode`` and reads 0 in the functional
+mode. Only the functional and shift modes are constrained, so capture cycles (``scan_en`` low
+with ``scan_mode`` high) must be run at the shift clock's period.
 
 Power
 -----
@@ -122,17 +317,40 @@ Power
 Signals use M1 to M7, and the supply grid of VDD and VSS uses M8 and M9, where the chip grid
 connects to the block. Every M9 strap, 1.6 um wide at a 10.8 um pitch per rail, is a block pin
 over the full height of the core, so the chip grid can join the block anywhere along them.
-Straps over the macros on M5 and above reach the macros' M4 supply pins. The macros draw 40 x 2.0 mW + 4 x 0.4 mW = 81.6 mW, and the cells' share comes from the
-activity of the sustained workload run.
+Straps over the macros on M5 and above reach the macros' M4 supply pins. The macros draw
+40 x 2.0 mW + 4 x 0.4 mW = 81.6 mW by the specification, and the cells' share comes from the
+activity of the sustained workload run. The sign-off charges each macro its Liberty clock power
+on top, and judges 337.9 mW in all.
 
-Static IR drop within the block is held to 2.5% per rail. The drops of the chip grid and of
-the block add, so this is the block's share of the chip's budget, and the chip grid must keep
-its own drop to the block's supply connections within the remainder.
+Static IR drop within the block is held to 2.5% per rail and measured at 1.79% on VDD and 1.12%
+on VSS (signoff-6), with ideal supplies on the M9 straps. The drops of the chip grid and of the
+block add, so this is the block's share of the chip's budget, and the chip grid must keep its own
+drop to the M9 straps within the remainder.
 
-Status
-------
+Open items
+----------
 
-The routed layout final-29 gives SIGNOFF PASS in the whole sign-off run that ``make signoff``
-made from a clean checkout (signoff-6), and the figures are in ``runs/signoff.csv``. The README
-gives the targets against the measured results. The thinnest margin is setup on the ``ret_ready``
-and ``req_valid`` input paths (+0.8 ps at SS).
+The sign-off passes with nothing open of its own. The project keeps these items in
+``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Item
+     - Figure
+     - Meaning for the chip
+   * - Macro clock lead
+     - The macro clock pins lead their input registers by 6.3 to 31.3 ps at FF, mean 20.8 ps,
+       against about 20 ps
+     - None at the ports. Hold into the macros is met inside the block with delay cells.
+   * - Hold repair cells
+     - 7,268 of 98,484 cells, against a few percent
+     - Area and leakage only. The outline and the IR drop are met with them.
+   * - Model hold at the lane inputs
+     - 1.5 to 1.6 ps under flat timing at SS, against 1 ps
+     - The chip's lane hold check is that much optimistic. The lane budget leaves over 290 ps.
+   * - Model figures of ``cmd_ready``, ``req_valid``, ``ret_ready``
+     - 1.3 to 5.5 ps above flat timing, against 1 ps or 1%
+     - Pessimistic at the chip. Setup at ``ret_ready`` and ``req_valid`` is the block's thinnest
+       margin (+0.8 ps at sign-off), so the chip should time these pins with their budget.
