@@ -84,7 +84,8 @@ are listed as open. The model reads hold at the lane inputs 1.5 to 1.6 ps below 
 which is optimistic. The lane inputs have over 300 ps of hold margin at the block (see the lane
 table), so this does not bind. The model reads the single-bit inputs ``cmd_ready``, ``req_valid``
 and ``ret_ready`` 1.3 to 5.5 ps above flat timing, which is pessimistic at the chip. Every other
-group, the outputs and the 128-bit lane data included, is within 0.6 ps.
+group is within 1.5 ps and within 1% of its figure. Within a group single ports can differ more:
+one ``req_data`` bit reads hold 14.7 ps apart at SS, where the group's worst agrees within 0.2 ps.
 
 Clocks
 ------
