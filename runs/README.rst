@@ -10,52 +10,53 @@ routing fills with ease, and no measurable share of the die was over 100% in any
 later runs it is the number of tracks by which gcell edges exceed the capacity left after the
 router's 25% reduction for detailed routing. No edge exceeded its full capacity in any run.
 
-=========  =========  ========  ==========  =========  ===========  =====  ===================
-run        stage      WNS ps    TNS ps      hold       overflow     DRC    area um2 (util.)
-=========  =========  ========  ==========  =========  ===========  =====  ===================
-place-1    placement  -388.8    -146,179.8  not run    106% peak    --     46,255 (64%)
-place-2    placement  -101.4    -2,719.1    not run    106% peak    --     46,268 (64%)
-place-3    placement  -16.4     -674.4      not run    108% peak    --     46,227 (64%)
-place-4    placement  -13.1     -194.2      not run    107% peak    --     46,228 (64%)
-cts-1      tree       -73.1     -48,072.9   -11.7      not run      --     48,822 (67%)
-route-1    routing    --        --          --         not judged   41     --
-final-1    routed     +20.5     0.0         +3.1       137 tracks   0      49,677 (68%)
-final-2    routed     +10.2     0.0         +8.0       118 tracks   0      48,625 (67%)
-final-3    routed     +23.0     0.0         +5.9       130 tracks   0      48,570 (67%)
-eco-1      ECO        +0.7      0.0         +9.0       236 tracks   0      47,167 (67%)
-final-4    ECO        +3.5      0.0         +9.6       167 tracks   0      47,144 (67%)
-final-5    routed     +8.7      0.0         +5.4       229 tracks   0      47,068 (67%)
-final-6    ECO        +0.5      0.0         +9.6       167 tracks   0      47,156 (67%)
-signoff-1  sign-off   +18.0     0.0         +6.5       --           0      47,156 (67%)
-signoff-2  sign-off   +2.0      0.0         +7.9       --           0      47,051 (67%)
-final-7    ECO        +1.4      0.0         +8.8       154 tracks   0      47,051 (67%)
-final-8    ECO        +1.4      0.0         +8.8       280 tracks   0      47,000 (67%)
-final-9    ECO        +1.4      0.0         +8.8       280 tracks   0      47,000 (67%)
-final-10   ECO        +3.2      0.0         +8.9       about 290    0      46,472 (66%)
-final-11   ECO        -3.9      -4.8        +8.3       2,528        0      46,594 (66%)
-final-12   ECO        --        -0.3        --         2,855        0      46,553 (66%)
-final-13   ECO        +3.3      0.0         +8.9       2,760        0      46,362 (66%)
-final-14   ECO        -0.4      -0.4        +8.2       2,255        0      46,117 (66%)
-signoff-3  sign-off   +7.3      0.0         +7.5       --           45     46,117 (66%)
-final-15   ECO        +10.1     0.0         +8.2       2,255        0      46,117 (66%)
-final-16   ECO        +11.7     0.0         +7.9       2,401        0      46,229 (66%)
-final-17   ECO        +11.1     0.0         +8.2       1,161        0      46,124 (66%)
-final-18   ECO        +11.1     0.0         +8.2       1,161        0      46,125 (66%)
-final-19   ECO        +10.0     0.0         +7.8       --           0      46,397 (66%)
-final-20   ECO        +5.4      0.0         +8.6       1,348        0      46,217 (66%)
-signoff-4  sign-off   +13.7     0.0         +7.9       --           0      46,217 (66%)
-signoff-5  sign-off   +13.7     0.0         +7.9       --           0      46,217 (66%)
-final-21   ECO        +10.1     0.0         +9.4       804          0      46,114 (66%)
-final-22   ECO        +8.1      0.0         +8.4       749          0      46,081 (66%)
-final-23   tree       --        --          --         362% peak    --     --
-final-24   ECO        +0.6      0.0         +7.3       824          0      46,107 (66%)
-final-25   ECO        -225.6    -3,299.8    +8.1       --           0      --
-final-26   ECO        +4.7      0.0         +7.5       771          0      46,111 (66%)
-final-27   ECO        +4.0      0.0         +7.5       459          0      46,070 (65%)
-final-28   ECO        +2.8      0.0         +7.3       553          0      45,995 (65%)
-final-29   ECO        +2.2      0.0         +7.3       495          0      45,848 (65%)
-signoff-6  sign-off   +0.8      0.0         +7.3       --           0      45,848 (65%)
-=========  =========  ========  ==========  =========  ===========  =====  ===================
+===========  =========  ========  ==========  =========  ===========  =====  ===================
+run          stage      WNS ps    TNS ps      hold       overflow     DRC    area um2 (util.)
+===========  =========  ========  ==========  =========  ===========  =====  ===================
+place-1      placement  -388.8    -146,179.8  not run    106% peak    --     46,255 (64%)
+place-2      placement  -101.4    -2,719.1    not run    106% peak    --     46,268 (64%)
+place-3      placement  -16.4     -674.4      not run    108% peak    --     46,227 (64%)
+place-4      placement  -13.1     -194.2      not run    107% peak    --     46,228 (64%)
+cts-1        tree       -73.1     -48,072.9   -11.7      not run      --     48,822 (67%)
+route-1      routing    --        --          --         not judged   41     --
+final-1      routed     +20.5     0.0         +3.1       137 tracks   0      49,677 (68%)
+final-2      routed     +10.2     0.0         +8.0       118 tracks   0      48,625 (67%)
+final-3      routed     +23.0     0.0         +5.9       130 tracks   0      48,570 (67%)
+eco-1        ECO        +0.7      0.0         +9.0       236 tracks   0      47,167 (67%)
+final-4      ECO        +3.5      0.0         +9.6       167 tracks   0      47,144 (67%)
+final-5      routed     +8.7      0.0         +5.4       229 tracks   0      47,068 (67%)
+final-6      ECO        +0.5      0.0         +9.6       167 tracks   0      47,156 (67%)
+signoff-1    sign-off   +18.0     0.0         +6.5       --           0      47,156 (67%)
+signoff-2    sign-off   +2.0      0.0         +7.9       --           0      47,051 (67%)
+final-7      ECO        +1.4      0.0         +8.8       154 tracks   0      47,051 (67%)
+final-8      ECO        +1.4      0.0         +8.8       280 tracks   0      47,000 (67%)
+final-9      ECO        +1.4      0.0         +8.8       280 tracks   0      47,000 (67%)
+final-10     ECO        +3.2      0.0         +8.9       about 290    0      46,472 (66%)
+final-11     ECO        -3.9      -4.8        +8.3       2,528        0      46,594 (66%)
+final-12     ECO        --        -0.3        --         2,855        0      46,553 (66%)
+final-13     ECO        +3.3      0.0         +8.9       2,760        0      46,362 (66%)
+final-14     ECO        -0.4      -0.4        +8.2       2,255        0      46,117 (66%)
+signoff-3    sign-off   +7.3      0.0         +7.5       --           45     46,117 (66%)
+final-15     ECO        +10.1     0.0         +8.2       2,255        0      46,117 (66%)
+final-16     ECO        +11.7     0.0         +7.9       2,401        0      46,229 (66%)
+final-17     ECO        +11.1     0.0         +8.2       1,161        0      46,124 (66%)
+final-18     ECO        +11.1     0.0         +8.2       1,161        0      46,125 (66%)
+final-19     ECO        +10.0     0.0         +7.8       --           0      46,397 (66%)
+final-20     ECO        +5.4      0.0         +8.6       1,348        0      46,217 (66%)
+signoff-4    sign-off   +13.7     0.0         +7.9       --           0      46,217 (66%)
+signoff-5    sign-off   +13.7     0.0         +7.9       --           0      46,217 (66%)
+final-21     ECO        +10.1     0.0         +9.4       804          0      46,114 (66%)
+final-22     ECO        +8.1      0.0         +8.4       749          0      46,081 (66%)
+final-23     tree       --        --          --         362% peak    --     --
+final-24     ECO        +0.6      0.0         +7.3       824          0      46,107 (66%)
+final-25     ECO        -225.6    -3,299.8    +8.1       --           0      --
+final-26     ECO        +4.7      0.0         +7.5       771          0      46,111 (66%)
+final-27     ECO        +4.0      0.0         +7.5       459          0      46,070 (65%)
+final-28     ECO        +2.8      0.0         +7.3       553          0      45,995 (65%)
+final-29     ECO        +2.2      0.0         +7.3       495          0      45,848 (65%)
+signoff-6    sign-off   +0.8      0.0         +7.3       --           0      45,848 (65%)
+release-1.0  sign-off   +0.8      0.0         +7.3       --           0      45,848 (65%)
+===========  =========  ========  ==========  =========  ===========  =====  ===================
 
 From final-1 on, the routed runs start from the netlist with the return skid stage, and eco-1 from
 a later one with 16,613 core registers. final-8 starts from the netlist with the per-lane flush

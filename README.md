@@ -9,10 +9,27 @@ for the rebuild store and 4 for the reorder buffer's descriptors.
 
 ![routed design, clock wires over the macros](runs/final-29.png)
 
-The routed layout final-29 gives **SIGNOFF PASS** in the whole sign-off run that `make signoff`
-made from a clean checkout, with the record (runs/signoff-6.rst), and the project's own checks pass
-on it. The RTL is frozen (see below). `signoff/pending` keeps two items of the project's own: the
-spread of the macro clock lead and the hold repair cell count.
+## Release 1.0
+
+Release 1.0 is commit `a399a9a`, and its figures come from that commit's layout, final-29. A
+clean checkout of it rebuilt the layout byte for byte, its views and its project checks, and
+`make signoff SIGNOFF_FLAGS=--release` gave **SIGNOFF PASS** with the release bars, 31 checks
+passed and nothing open (runs/release-1.0.rst). Later commits add that record and documents only.
+
+- Closed: every sign-off check, from the testbench, mutants and gate simulation through
+  equivalence, crossings, DRC, LVS, timing of both modes at SS and FF, power and IR drop, to the
+  eight committed views rebuilt equal and six planted faults of the block's own risks caught; and
+  the project's own checks (lane table, SLVT share, scan shift, reset X, equivalence of the routed
+  netlist, flow results, hold classes, view pins and view timing).
+- Open, the project's own items in `signoff/pending`: the macro clock lead (6.3 to 31.3 ps at FF,
+  mean 20.8 ps, against about 20 ps), the hold repair cells (7,268 of 98,484 cells), the timing
+  models' hold at the lane inputs (1.5 to 1.6 ps under flat timing at SS, against 1 ps), and the
+  models' `cmd_ready` (1.3 to 5.1 ps) and `req_valid` and `ret_ready` hold (2.5 to 5.5 ps) above
+  flat timing.
+- Views, built by `make views` and described in [doc/integration.rst](doc/integration.rst): the
+  LEF abstract, Liberty models of the functional and shift modes at SS and FF, the routed netlist
+  and integration constraints (all committed in `views/`), and the GDS and SPEF, whose sizes and
+  checksums are in [doc/release-1.0.rst](doc/release-1.0.rst).
 
 ## Targets and results
 
@@ -41,7 +58,8 @@ timing is the flat timing.
 | clock pin slew at TT | 60 ps | 32.4 ps worst, no pin over | runs/signoff-6 |
 | static IR drop | 2.5% per rail | 1.79% VDD, 1.12% VSS at 338 mW | runs/signoff-6 |
 | scan shift through every chain, reset X check, equivalence of the routed netlist | pass | pass, pass, EQUIVALENT | runs/final-29, signoff-6 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS on final-29 from a clean checkout, figures recorded in runs/signoff.csv | runs/signoff-6 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS on final-29 from a clean checkout, with the release bars, figures recorded in runs/signoff.csv | runs/signoff-6, release-1.0 |
+| timing models against flat timing | each port group within 1 ps or 1% | 180 of 204 groups and figures; the 24 misses are listed (at most 5.5 ps) | runs/views-1 |
 
 ## RTL freeze
 
@@ -54,7 +72,7 @@ change needs a reason from a report, a review or a failing test, named in its co
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: installs what is missing and runs `make ci` from a clean checkout |
-| `make ci` | the sign-off function groups (lock, design, bench, coverage, mutants), the bench with the Gray checker, synthesis, the layout through routing and the GDS, the floorplan and SLVT checks, the flow's slack and router markers against `signoff/pending`, the equivalence of the routed netlist, the scan shift, and the early sign-off on the placed DEF |
+| `make ci` | the sign-off function groups (lock, design, bench, coverage, mutants), the bench with the Gray checker, synthesis, the layout through routing and the GDS, the floorplan and SLVT checks, the flow's slack and router markers against `signoff/pending`, the equivalence of the routed netlist, the scan shift, the early sign-off on the placed DEF, the views and the pin check of the LEF |
 | `make bench` | the twelve testbench runs in Verilator; `make bench-sim` runs them in the simulator, and `make bench-gray` with a checker of the lane write pointers' Gray steps bound into the design |
 | `make model` | the protocol models (outside CI; needs Debian's rumur) |
 | `make synth`, `make place`, `make final` | synthesis to `build/synth/cre.v`, the layout stages to `build/flow/` |
@@ -62,7 +80,9 @@ change needs a reason from a report, a review or a failing test, named in its co
 | `make hold-classes` | the hold repair cells of the routed netlist by the path they pad, and the ends that each stage repaired from |
 | `make picture`, `make congestion`, `make paths`, `make cell-kinds` | records of the layout in `build/flow/`: the placement density and the global route's congestion as pictures, the worst setup and hold paths of each mode and corner, and the cell counts by kind; `LAYOUT_DIR` reads another layout's folder |
 | `make equivalence-final` | the routed netlist against the RTL, with scan held off |
-| `make signoff` | the layout from a clean checkout to GDS, the project's own checks on it (lane table, SLVT share, scan shift, reset X, equivalence, flow results, hold classes) and the whole sign-off; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv` |
+| `make views` | the hand-off views of the routed layout in `build/views/`: LEF abstract, timing models of both modes at SS and FF, routed netlist, integration constraints, GDS and SPEF, with a manifest of sizes and checksums; `make views-copy` puts the committed ones in `views/` |
+| `make view-pins`, `make view-timing` | the LEF pins against the routed DEF and the frozen pin order; the timing models against flat timing of the routed design, each port group within 1 ps or 1% (listed misses aside) |
+| `make signoff` | the layout from a clean checkout to GDS and its views, the project's own checks on them (lane table, SLVT share, scan shift, reset X, equivalence, flow results, hold classes, view pins and timing, and the model check's failing case) and the whole sign-off, with the planted faults; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` judges the release bars |
 
 `build/` is the output folder. Every result is rebuilt from the committed files.
 
@@ -78,7 +98,8 @@ steps each runs, is in [tools/](tools/README.rst).
 - [doc/specification.rst](doc/specification.rst): the specification, with the floorplan, clocking and derived budgets
 - [doc/interface.rst](doc/interface.rst): ports, registers and formats
 - [doc/design_review.rst](doc/design_review.rst): the review findings and their tests
-- [doc/integration.rst](doc/integration.rst): notes for chip integration
+- [doc/integration.rst](doc/integration.rst): notes for chip integration, with every view and its use
+- [doc/release-1.0.rst](doc/release-1.0.rst): the release notes of release 1.0
 - [model/README.rst](model/README.rst): the protocol models and their results
 - [tb/README.rst](tb/README.rst): the testbench runs
 - [runs/](runs/README.rst): the table of layout runs and their records
