@@ -110,6 +110,20 @@ hold-classes: $(BUILD)/flow/final.v
 	mkdir -p $(CHECKS_DIR)
 	scripts/hold_classes $< --ends $(addprefix $(BUILD)/flow/,$(HOLD_ENDS)) | tee $(CHECKS_DIR)/hold_classes.txt
 
+# the time of every tool run of the last sign-off against its time-out
+.PHONY: tool-times
+tool-times:
+	scripts/tool_times $(BUILD)/signoff/cre --config $(CONFIG)
+
+# the cost of a path search from each STEP-th port under PORT_SDC, as a constraint audit makes them
+PORT_SDC ?= constraints/cre_func.sdc
+PORT_STEP ?= 5
+.PHONY: port-search-cost
+port-search-cost: $(BUILD)/flow/final.def $(BUILD)/flow/final.spef
+	mkdir -p $(CHECKS_DIR)/port_search
+	RESULTS=$(CHECKS_DIR)/port_search LAYOUT_DEF=$< LAYOUT_SPEF=$(word 2,$^) SDC=$(PORT_SDC) STEP=$(PORT_STEP) \
+	  OUT=$(CHECKS_DIR)/port_search/$(basename $(notdir $(PORT_SDC))).tsv openroad -no_splash -exit scripts/port_search_cost.tcl
+
 # the checks on their own cases: the good ones pass and each faulty one fails with status 1
 expect_fail = status=0; $(1) || status=$$?; \
   if [ $$status -ne 1 ]; then echo "expected a failure, got status $$status"; exit 1; fi
@@ -140,6 +154,11 @@ check-cases: $(CHECK_CELLS)
 	  --order tests/cases/view_pins/order_swapped.txt)
 	$(call expect_fail,scripts/view_pins --lef tests/cases/view_pins/cut_moved.lef --def tests/cases/view_pins/cut.def \
 	  --order tests/cases/view_pins/order.txt)
+	rm -rf $(CHECKS_DIR)/cases/tool_times && mkdir -p $(CHECKS_DIR)/cases/tool_times/timing
+	cp tests/cases/tool_times/unstarted/timing/audit.log.cmd $(CHECKS_DIR)/cases/tool_times/timing/
+	echo 'SCRIPT FINISHED' > $(CHECKS_DIR)/cases/tool_times/timing/audit.log
+	scripts/tool_times $(CHECKS_DIR)/cases/tool_times
+	$(call expect_fail,scripts/tool_times tests/cases/tool_times/unstarted)
 
 # hand-off views
 # No prerequisite, so that a fault planted in a built view is judged as it stands.

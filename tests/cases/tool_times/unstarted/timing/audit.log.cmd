@@ -1,0 +1,1 @@
+cd /tmp && openroad -no_splash -exit audit.tcl
