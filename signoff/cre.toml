@@ -1,6 +1,14 @@
 include = "signoff/cre.limits.toml"
 design = "design.json"
 
+# Every tool run's time-out is multiplied by 3 (the command's default is 1). Measured with 3 on this
+# machine kind (runs/tool-times-1.rst): the longest run, the timing audit of func at SS, took
+# 3,237 s (54 minutes) against the 60 minutes that 1 gives it, and the RTL proof's last effort
+# 119 s against 2 minutes; another machine of the kind stopped that audit at 60 minutes, at about
+# 1.36 times this pace. With 3 the audit takes 30% of its 180 minutes here (about 41% at the
+# slower pace), and no run more than a third of its time-out.
+patience = 3
+
 [files]
 synth = "build/synth/cre.v"
 def = "build/flow/final.def"
