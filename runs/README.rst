@@ -74,3 +74,8 @@ their TNS is approximate. Later runs read their slack first.
 The first synthesis counted 85,822 cells at 128 tracker entries, 77,388 at 32 and 78,977 at 64,
 each with the 44 macros, so ``TRACKER_ENTRIES`` is 64, the size nearest 80,000. The committed RTL
 synthesizes to 79,168 cells at 2deb449, 79,703 at 3b7f2f1 and 78,250 at e70f79f.
+
+Other records: correlation-1 and correlation-2 (the flow's timing against the sign-off's),
+views-1 (the hand-off views and their checks), and tool-times-1 (every tool run of a whole
+sign-off against its time-out, and the length of the functional mode's timing audit, from which
+``patience`` is set).
