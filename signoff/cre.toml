@@ -1,13 +1,14 @@
 include = "signoff/cre.limits.toml"
 design = "design.json"
 
-# Every tool run's time-out is multiplied by 3 (the command's default is 1). Measured with 3 on this
-# machine kind (runs/tool-times-1.rst): the longest run, the timing audit of func at SS, took
-# 3,237 s (54 minutes) against the 60 minutes that 1 gives it, and the RTL proof's last effort
-# 119 s against 2 minutes; another machine of the kind stopped that audit at 60 minutes, at about
-# 1.36 times this pace. With 3 the audit takes 30% of its 180 minutes here (about 41% at the
-# slower pace), and no run more than a third of its time-out.
-patience = 3
+# Every tool run's time-out is multiplied by 6 (the command's default is 1), from the run times
+# measured on this machine kind (runs/tool-times-1.rst). The runs nearest their time-outs are the
+# timing audit of func at SS, 3,237 s and 2,963 s in two whole sign-offs (another machine of the
+# kind stopped it at 60 minutes, at about 1.36 times this pace), and the last effort of the RTL
+# proof, whose time-out is a budget of 2 minutes: 119 s in one run and 364 s in the other, with a
+# four-thread session beside it. With 6 those are 14 to 15% of 360 minutes (about 20% at the
+# slower pace) and 17 to 51% of 12 minutes; every other run stays under 6% of its time-out.
+patience = 6
 
 [files]
 synth = "build/synth/cre.v"
