@@ -58,7 +58,17 @@ only, and the release notes give their sizes and checksums.
      - Merged layout with the standard cells; the macros are taken from their LEF as black boxes
    * - ``cre_ss.spef``, ``cre_ff.spef``
      - Parasitics of the routed DEF, extracted by OpenROAD with the rules and cut resistances that
-       the sign-off uses. The kit has one set of extraction rules, so both files are the same.
+       the sign-off uses. The two files are the same, and carry no RC corner (see below).
+
+Where the corners' parasitics come from. The sign-off extracts the routed layout afresh and times
+its slow corner with the maximum RC and its fast corner with the minimum RC. For ASAP7 the
+platform has one set of extraction rules (``rcx_patterns.rules``, one process corner), so the
+sign-off's maximum and minimum RC are both that one extraction, with the cut resistances of
+``flow/settings.tcl``; ``make views`` writes the same extraction as ``cre_ss.spef`` and
+``cre_ff.spef``. The corners differ in the cells' Liberty (SS at 0.63 V and 100 C, FF at 0.77 V
+and 0 C) and in the 5% early and late derates on cells and nets, not in their wires. A chip flow
+that times its own RC corners should derate the block's nets or extract the GDS with its own
+rules; the block was not timed with any RC spread beyond the 5% net derate.
 
 Two checks of the project compare the views with the layout, and both run in ``make signoff``.
 ``make view-pins`` (``scripts/view_pins``, also in CI) compares the LEF's size and each pin's name,
