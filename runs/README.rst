@@ -78,4 +78,4 @@ synthesizes to 79,168 cells at 2deb449, 79,703 at 3b7f2f1 and 78,250 at e70f79f.
 Other records: correlation-1 and correlation-2 (the flow's timing against the sign-off's),
 views-1 (the hand-off views and their checks), and tool-times-1 (every tool run of a whole
 sign-off against its time-out, and the length of the functional mode's timing audit, from which
-``patience`` is set).
+``patience`` is set), and release-1.0.1 (the release sign-off of de95474, with its tool times).

@@ -9,6 +9,20 @@ for the rebuild store and 4 for the reorder buffer's descriptors.
 
 ![routed design, clock wires over the macros](runs/final-29.png)
 
+## Release 1.0.1
+
+Release 1.0.1 is commit `de95474`: the layout, views and figures of release 1.0 (final-29,
+`final.def` sha256 `f20f5dd8...`), with `patience = 6` in `signoff/cre.toml` so that every tool
+run of the sign-off ends within about half its time-out on this machine kind. Release 1.0's
+sign-off from a clean checkout had failed on another machine of the kind, where the functional
+mode's timing audit at SS did not finish within its 60 minutes; every tool run of three whole
+sign-offs is now timed against its time-out (runs/tool-times-1.rst), and the audit's length was
+traced to its per-input path searches, which the constraints do not change, so they stay as they
+were. A clean checkout of `de95474` beside the locked copy ran
+`make signoff SIGNOFF_FLAGS=--release` and gave **SIGNOFF PASS**, 31 checks passed, in 92 minutes
+(runs/release-1.0.1.rst). Release notes: [doc/release-1.0.1.rst](doc/release-1.0.1.rst).
+Release 1.0 stays buildable from its commit: `git checkout a399a9a && make signoff`.
+
 ## Release 1.0
 
 Release 1.0 is commit `a399a9a`, and its figures come from that commit's layout, final-29. A
@@ -58,7 +72,7 @@ timing is the flat timing.
 | clock pin slew at TT | 60 ps | 32.4 ps worst, no pin over | runs/signoff-6 |
 | static IR drop | 2.5% per rail | 1.79% VDD, 1.12% VSS at 338 mW | runs/signoff-6 |
 | scan shift through every chain, reset X check, equivalence of the routed netlist | pass | pass, pass, EQUIVALENT | runs/final-29, signoff-6 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS on final-29 from a clean checkout, with the release bars, figures recorded in runs/signoff.csv | runs/signoff-6, release-1.0 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS on final-29 from a clean checkout, with the release bars, figures recorded in runs/signoff.csv | runs/signoff-6, release-1.0, release-1.0.1 |
 | timing models against flat timing | each port group within 1 ps or 1% | 180 of 204 groups and figures; the 24 misses are listed (at most 5.5 ps) | runs/views-1 |
 
 ## RTL freeze
@@ -82,6 +96,7 @@ change needs a reason from a report, a review or a failing test, named in its co
 | `make equivalence-final` | the routed netlist against the RTL, with scan held off |
 | `make views` | the hand-off views of the routed layout in `build/views/`: LEF abstract, timing models of both modes at SS and FF, routed netlist, integration constraints, GDS and SPEF, with a manifest of sizes and checksums; `make views-copy` puts the committed ones in `views/` |
 | `make view-pins`, `make view-timing` | the LEF pins against the routed DEF and the frozen pin order; the timing models against flat timing of the routed design, each port group within 1 ps or 1% (listed misses aside) |
+| `make tool-times`, `make port-search-cost` | every tool run of the last sign-off against its time-out; the cost of the per-port path searches of a constraint audit under `PORT_SDC` |
 | `make signoff` | the layout from a clean checkout to GDS and its views, the project's own checks on them (lane table, SLVT share, scan shift, reset X, equivalence, flow results, hold classes, view pins and timing, and the model check's failing case) and the whole sign-off, with the planted faults; `SIGNOFF_FLAGS=--record` writes the figures to `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` judges the release bars |
 
 `build/` is the output folder. Every result is rebuilt from the committed files.
@@ -99,6 +114,7 @@ steps each runs, is in [tools/](tools/README.rst).
 - [doc/interface.rst](doc/interface.rst): ports, registers and formats
 - [doc/design_review.rst](doc/design_review.rst): the review findings and their tests
 - [doc/integration.rst](doc/integration.rst): notes for chip integration, with every view and its use
+- [doc/release-1.0.1.rst](doc/release-1.0.1.rst): the release notes of release 1.0.1
 - [doc/release-1.0.rst](doc/release-1.0.rst): the release notes of release 1.0
 - [model/README.rst](model/README.rst): the protocol models and their results
 - [tb/README.rst](tb/README.rst): the testbench runs
