@@ -124,6 +124,18 @@ port-search-cost: $(BUILD)/flow/final.def $(BUILD)/flow/final.spef
 	RESULTS=$(CHECKS_DIR)/port_search LAYOUT_DEF=$< LAYOUT_SPEF=$(word 2,$^) SDC=$(PORT_SDC) STEP=$(PORT_STEP) \
 	  OUT=$(CHECKS_DIR)/port_search/$(basename $(notdir $(PORT_SDC))).tsv openroad -no_splash -exit scripts/port_search_cost.tcl
 
+# the sign-off's power of the routed design by kind and by unit, and the registers' clock-pin share
+# on the same workload, from the output folder of a sign-off run (POWER_RUN)
+POWER_RUN ?= $(BUILD)/signoff/cre
+.PHONY: power-split
+power-split: $(BUILD)/flow/final.v $(BUILD)/flow/final.def $(BUILD)/flow/final.spef
+	mkdir -p $(CHECKS_DIR)/power
+	RESULTS=$(CHECKS_DIR)/power LAYOUT_DEF=$(BUILD)/flow/final.def LAYOUT_SPEF=$(BUILD)/flow/final.spef \
+	  ACTIVITY=$(POWER_RUN)/activity/activity.tcl OUT=$(CHECKS_DIR)/power/clock_pins.txt \
+	  openroad -no_splash -exit scripts/power_clock_pins.tcl > $(CHECKS_DIR)/power/clock_pins.log
+	scripts/power_split $(POWER_RUN) $(BUILD)/flow/final.v --config $(CONFIG) \
+	  --clock-pins $(CHECKS_DIR)/power/clock_pins.txt | tee $(CHECKS_DIR)/power/split.txt
+
 # the checks on their own cases: the good ones pass and each faulty one fails with status 1
 expect_fail = status=0; $(1) || status=$$?; \
   if [ $$status -ne 1 ]; then echo "expected a failure, got status $$status"; exit 1; fi
