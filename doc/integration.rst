@@ -322,6 +322,29 @@ In shift the tester holds ``scan_mode`` and ``scan_en`` high and the resets inac
 mode. Only the functional and shift modes are constrained, so capture cycles (``scan_en`` low
 with ``scan_mode`` high) must be run at the shift clock's period.
 
+When ``scan_mode`` may change. Synthesis warns (301 times, once for each register so reached)
+that a change of ``scan_mode`` reaches a register's clock or reset by two paths that act against
+each other. Those paths are the root clock multiplexers (``cre_clock_mux``) and the reset
+bypasses (``cre_reset_mux``), each an ``AO22`` of kit cells, ``Y = A1·!scan_mode + B1·scan_mode``,
+with ``!scan_mode`` from an inverter, so the two select terms switch one inverter delay apart.
+When ``scan_mode`` falls, both terms can be low for that delay, so ``Y`` can drop to 0 for a moment
+if ``A1`` and ``B1`` are both 1; when it rises both terms are briefly high, which passes no pulse.
+If ``A1`` and ``B1`` are both 0, ``Y`` stays 0 whatever ``scan_mode`` does. Hence ``scan_mode``
+changes only under these conditions, which the tester and the chip's test controller keep:
+
+- every clock at the block's pins (``core_clk``, ``rx_clk0`` to ``rx_clk3`` and ``scan_clk``)
+  stopped low, so that each clock multiplexer has both inputs at 0 and its output stays low:
+  no register sees an edge;
+- the resets settled: either all held (each ``*_rst_n`` low for at least two cycles of its
+  domain's clock before the clocks stop, so that each synchronizer's output agrees with its port)
+  or all released and synchronized. Released, both inputs of each bypass are 0 and its output does
+  not move. Held, both are 1 and the output may drop for an inverter delay while ``scan_mode``
+  falls; with no clock edge a register whose reset lets go for that moment keeps its reset value.
+
+Under these conditions a change of ``scan_mode`` gives no register an edge and leaves every
+register's state as it was, so it resets nothing that was not already held in reset. This was
+argued from the cells' functions, not run at gate level.
+
 Power
 -----
 
