@@ -9,10 +9,10 @@ read_lef -library {*}$::env(CELL_LEFS)
 flow_source $::env(PLATFORM_DIR)/setRC.tcl
 
 # cells
-# no scan twin exists for DFFHQx4, and scan flops and clock gates enter only as instances. the
-# rvt libraries serve the instantiated clock gate and the port driver alone, and the x1p and xp
-# cells are barred as in the platform's list.
-set_dont_use {DFFHQx4* SDF* ICG* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R}
+# no scan twin exists for DFFHQx4, and scan flops enter only as instances. the rvt libraries serve
+# the lane fifo's instantiated clock gates and the port driver alone, and the x1p and xp cells are
+# barred as in the platform's list.
+set_dont_use {DFFHQx4* SDF* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 # registers as written
@@ -20,6 +20,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs {core_rst_n lane0_rst_n lane1_rst_n lane2_rst_n lane3_rst_n}
+
+# clock gates on the registers' enables, in place of their hold-value multiplexers: a set of at
+# least 4 bits that share an enable gets gates of at most 16 bits each (the tool's own limit for
+# this gate), which the layout places among their registers and drives without a tree. The gate's
+# test enable is wired to scan_en when the flops are swapped for scan flops.
+set_clock_gating -cells ICGx2_ASAP7_75t_SL -min_bits 4 -max_bits 16
 
 # sources
 set parameters {}
