@@ -50,7 +50,31 @@ proc move_sinks {sinks net} {
 }
 
 # Sinks are halved at the median of the longer side of their bounding box, so every group holds
-# the same number of sinks whatever their density.
+# the same number of registers whatever their density. A register clock gate counts as the
+# registers that it drives, so that branches and taps hold equal shares of registers, as they did
+# before there were gates.
+proc sink_weight {sink} {
+  set gated [[$sink getInst] findITerm GCLK]
+  if {$gated eq "NULL" || [$gated getNet] eq "NULL"} {
+    return 1
+  }
+  return [llength [loads_of [$gated getNet]]]
+}
+
+proc weighted_centroid {sinks} {
+  set x 0.0
+  set y 0.0
+  set total 0
+  foreach sink $sinks {
+    set weight [sink_weight $sink]
+    lassign [location_of [$sink getInst]] sink_x sink_y
+    set x [expr {$x + $weight * $sink_x}]
+    set y [expr {$y + $weight * $sink_y}]
+    incr total $weight
+  }
+  return [list [expr {$x / $total}] [expr {$y / $total}]]
+}
+
 proc split_sinks {sinks parts} {
   if {$parts == 1} {
     return [list $sinks]
@@ -71,7 +95,19 @@ proc split_sinks {sinks parts} {
   foreach item [lsort -real -index $axis $keyed] {
     lappend sorted [lindex $item 2]
   }
-  set half [expr {[llength $sorted] / 2}]
+  set total 0
+  foreach sink $sorted {
+    incr total [sink_weight $sink]
+  }
+  set half 0
+  set sum 0
+  foreach sink $sorted {
+    if {$half > 0 && 2 * $sum >= $total} {
+      break
+    }
+    incr sum [sink_weight $sink]
+    incr half
+  }
   return [concat [split_sinks [lrange $sorted 0 $half-1] [expr {$parts / 2}]] \
             [split_sinks [lrange $sorted $half end] [expr {$parts / 2}]]]
 }
@@ -144,6 +180,78 @@ foreach inst [$block getInsts] {
   }
 }
 
+# register clock gates
+# Synthesis puts a clock gate on each set of up to 16 registers that share an enable, but chose the
+# registers of each gate by bit number, so one gate's registers lay up to 200 um apart and its
+# registers were clocked up to 200 ps after it. The gates that share an enable and a clock are
+# interchangeable, so their registers are pooled and split again by place, an equal share to each
+# gate, and each gate goes to the middle of its own. It then drives them without a tree, as a leaf
+# buffer would, and is sized up: to 16 registers at SS the synthesized ICGx2 took up to 48 ps with
+# 80 ps of slew, ICGx5 34 ps and 38 ps, ICGx6p67DC 25 ps and 28 ps (register_gate_cell). The
+# lane fifo's entry gates are placed with their lanes below.
+set register_gates {}
+set gate_sets {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm GCLK] eq "NULL" || [string match *u_entry_gate* [$inst getName]]} {
+    continue
+  }
+  lappend register_gates $inst
+  dict lappend gate_sets [list [[$inst findITerm ENA] getNet] [[$inst findITerm CLK] getNet]] $inst
+}
+proc span_of {sinks} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [location_of [$sink getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+    - [tcl::mathfunc::min {*}$ys]}]
+}
+proc split_by_span {sinks limit} {
+  if {[llength $sinks] < 2 || [span_of $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  return [concat {*}[lmap half [partition_sinks $sinks 2] {split_by_span $half $limit}]]
+}
+
+# A share still wider than register_gate_span (a few control registers of one enable spread over
+# the core) is halved until it fits, and each new share gets a copy of the gate, on the same enable,
+# clock and test enable.
+set copies 0
+dict for {key gates} $gate_sets {
+  set sinks {}
+  foreach gate $gates {
+    lappend sinks {*}[loads_of [[$gate findITerm GCLK] getNet]]
+  }
+  set parts {}
+  foreach part [partition_sinks $sinks [llength $gates]] {
+    lappend parts {*}[split_by_span $part $register_gate_span]
+  }
+  set first [lindex $gates 0]
+  for {set index [llength $gates]} {$index < [llength $parts]} {incr index} {
+    set copy [odb::dbInst_create $block [$first getMaster] [$first getName]_copy_$index]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$first findITerm $pin] getNet]
+    }
+    set output [odb::dbNet_create $block [$copy getName]_gclk]
+    $output setSigType CLOCK
+    [$copy findITerm GCLK] connect $output
+    lappend gates $copy
+    lappend register_gates $copy
+    incr copies
+  }
+  foreach gate $gates part $parts {
+    $gate swapMaster [[ord::get_db] findMaster $register_gate_cell]
+    move_sinks $part [[$gate findITerm GCLK] getNet]
+    lassign [centroid $part] x y
+    $gate setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $gate setPlacementStatus PLACED
+  }
+}
+puts "register clock gates: [llength $register_gates] in [dict size $gate_sets] sets of one enable, $copies of them copies"
+
 # core port registers
 # The registers on the core's port paths (the first after an input, the last before an output) get
 # taps of their own, which the balance below sets to the core taps' arrival, so that each lies close
@@ -168,7 +276,7 @@ foreach pin [concat [get_fanout -from $port_inputs -flat -endpoints_only] \
                [get_fanin -to $port_outputs -flat -startpoints_only]] {
   set cell [get_cells -quiet -of_objects $pin]
   # the database keeps the netlist's escaped brackets
-  if {$cell ne ""} {
+  if {$cell ne "" && ![string match ICG* [get_property $cell ref_name]]} {
     dict set port_registers [string map {\[ \\[ \] \\]} [get_full_name $cell]] 1
   }
 }
@@ -185,26 +293,50 @@ puts "core_clk: [llength $core_sinks] registers, [llength $port_sinks] port regi
 
 # core clock
 # From the root multiplexer a trunk runs to the middle of the registers. There four drivers each
-# run a line to the middle of a quarter of the registers, where four more run lines to sixteen
-# taps, each at the middle of an equal share. The tree builder then builds each tap's own tree.
+# run a line to the middle of a quarter of the registers, where core_branch_taps more run lines to
+# as many taps, each at the middle of an equal share. The register clock gates of the quarter get
+# taps of their own, about core_gate_tap_gates gates each: hung among the registers, each tap's
+# tree made its registers wait for the gates' branches, one gate delay deeper, and the core
+# insertion rose from 362 to 371-387 ps. Apart, the gates' taps are balanced like the others, by
+# the registers behind the gates. With core_gate_tap_gates at 0 the gates stay among the
+# registers. The tree builder then builds each tap's own tree.
 # The port registers are split into core_port_taps groups, each reached by a line from the nearest
 # branch point.
 set trunk_nets {}
-lassign [centroid $core_sinks] centre_x centre_y
+lassign [weighted_centroid $core_sinks] centre_x centre_y
 lassign [location_of [driver_of $core_root]] x y
 set trunk [clock_line core_clock_trunk $clock_trunk_cell $core_root $x $y $centre_x $centre_y]
 set core_taps {}
 set branch_points {}
 set branch 0
 foreach branch_sinks [split_sinks $core_sinks 4] {
-  lassign [centroid $branch_sinks] branch_x branch_y
+  lassign [weighted_centroid $branch_sinks] branch_x branch_y
   set branch_net [clock_line core_clock_branch_$branch $clock_trunk_cell $trunk \
     $centre_x $centre_y $branch_x $branch_y]
   lappend branch_points [list $branch_net $branch_x $branch_y]
+  set branch_registers {}
+  set branch_gates {}
+  foreach sink $branch_sinks {
+    if {$core_gate_tap_gates > 0 && [[$sink getInst] findITerm GCLK] ne "NULL"} {
+      lappend branch_gates $sink
+    } else {
+      lappend branch_registers $sink
+    }
+  }
   set tap 0
-  foreach tap_sinks [split_sinks $branch_sinks 4] {
-    lassign [centroid $tap_sinks] x y
+  foreach tap_sinks [split_sinks $branch_registers $core_branch_taps] {
+    lassign [weighted_centroid $tap_sinks] x y
     set tap_net [clock_line core_clock_tap_${branch}_$tap $clock_tap_cell $branch_net \
+      $branch_x $branch_y $x $y]
+    move_sinks $tap_sinks $tap_net
+    lappend core_taps $tap_net
+    incr tap
+  }
+  set tap 0
+  set parts [expr {max(1, int(round(double([llength $branch_gates]) / max(1, $core_gate_tap_gates))))}]
+  foreach tap_sinks [expr {[llength $branch_gates] ? [partition_sinks $branch_gates $parts] : {}}] {
+    lassign [centroid $tap_sinks] x y
+    set tap_net [clock_line core_clock_gate_tap_${branch}_$tap $clock_tap_cell $branch_net \
       $branch_x $branch_y $x $y]
     move_sinks $tap_sinks $tap_net
     lappend core_taps $tap_net
@@ -224,12 +356,23 @@ proc nearest_branch {x y} {
   return [lrange $nearest 1 end]
 }
 
+# The port taps' lines start from a driver of their own beside the branch point, not from the
+# branch net: 11 of the 16 lines start at one branch, the one nearest the west edge's pins, and on
+# its net they made 15 loads (34 fF against 20 to 26 on the others) and held that branch's taps
+# 30 to 40 ps behind the rest, which set the core insertion.
 set port_taps {}
+set port_drivers {}
 set tap 0
 foreach tap_sinks [split_sinks $port_sinks $core_port_taps] {
   lassign [centroid $tap_sinks] x y
   lassign [nearest_branch $x $y] branch_net branch_x branch_y
-  set tap_net [clock_line core_clock_port_$tap $clock_tap_cell $branch_net $branch_x $branch_y $x $y]
+  if {![dict exists $port_drivers $branch_net]} {
+    dict set port_drivers $branch_net [add_clock_buffer core_clock_port_driver_[dict size $port_drivers] \
+      $clock_tap_cell $branch_x $branch_y $branch_net]
+    lappend trunk_nets [dict get $port_drivers $branch_net]
+  }
+  set tap_net [clock_line core_clock_port_$tap $clock_tap_cell [dict get $port_drivers $branch_net] \
+    $branch_x $branch_y $x $y]
   move_sinks $tap_sinks $tap_net
   lappend port_taps $tap_net
   incr tap
@@ -294,7 +437,7 @@ foreach lane {0 1 2 3} {
       continue
     }
     set inst [$sink getInst]
-    if {[$inst findITerm GCLK] ne "NULL"} {
+    if {[$inst findITerm GCLK] ne "NULL" && [string match *u_entry_gate* [$inst getName]]} {
       lappend gates $inst
       lappend gate_pins $sink
     } else {
@@ -373,31 +516,8 @@ read_sdc $sdc_file
 set_global_routing_layer_adjustment $signal_layers 0.25
 update_estimates
 
-# The late arrival is the slow corner's and the early one the fast corner's.
-proc clock_arrival {iterm {edge late}} {
-  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  return [get_property $pin [expr {$edge eq "late" ? "arrival_max_rise" : "arrival_min_rise"}]]
-}
 
-proc tree_sinks {net} {
-  set sinks {}
-  foreach iterm [loads_of $net] {
-    set inst [$iterm getInst]
-    if {[$inst findITerm A] ne "NULL" && [$inst findITerm Y] ne "NULL"} {
-      lappend sinks {*}[tree_sinks [[$inst findITerm Y] getNet]]
-    } else {
-      lappend sinks $iterm
-    }
-  }
-  return $sinks
-}
 
-# A tap is judged by the middle of its registers' arrivals, so that its own spread sits evenly
-# about the target.
-proc tap_arrival {net {edge late}} {
-  set arrivals [lsort -real [lmap sink [tree_sinks $net] {clock_arrival $sink $edge}]]
-  return [expr {([lindex $arrivals 0] + [lindex $arrivals end]) / 2}]
-}
 
 # Delay buffers go ahead of the driver of each tap whose registers are clocked earlier than its
 # target, in rounds so that each corrects the estimate of the one before. The targets are a
@@ -422,9 +542,6 @@ proc pad_taps {targets round {edge late} {rounded {}}} {
   update_estimates
 }
 
-proc mean_of {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-}
 
 proc same_target {nets target} {
   set targets {}
@@ -445,6 +562,9 @@ proc arrival_range {nets {edge late}} {
 # that mean, which the input paths lost. The capture taps are set to lane_capture_latency, which
 # brings the capture bank closer to the fifo behind its clock gates and keeps it inside the lane's
 # insertion limit.
+foreach net [concat $core_taps $port_taps] {
+  puts [format "tap %s: %.1f ps" [$net getName] [tap_arrival $net]]
+}
 puts "core taps: [arrival_range $core_taps]"
 puts "core port taps: [arrival_range $port_taps]"
 puts "capture taps: [arrival_range $capture_taps]"
@@ -519,6 +639,37 @@ proc register_arrivals {clock} {
   return $arrivals
 }
 
+
+# registers behind the register clock gates against the others, at the slow corner
+proc gated_report {} {
+  set gated {}
+  set offsets {}
+  set behind {}
+  foreach gate $::register_gates {
+    set sinks [loads_of [[$gate findITerm GCLK] getNet]]
+    set arrivals [lmap sink $sinks {clock_arrival $sink}]
+    lappend gated {*}$arrivals
+    lappend offsets [expr {[mean_of $arrivals] - [clock_arrival [$gate findITerm CLK]]}]
+    foreach sink $sinks {
+      dict set behind [[$sink getInst] getName] 1
+    }
+  }
+  set free {}
+  dict for {pin arrival} [register_arrivals core_clk] {
+    set name [string map {\[ \\[ \] \\]} [get_full_name [get_cells -of_objects [get_pins $pin]]]]
+    if {![dict exists $behind $name]} {
+      lappend free $arrival
+    }
+  }
+  puts [format "core registers without a register gate: %d, %.1f to %.1f ps, mean %.1f ps" [llength $free] \
+    [tcl::mathfunc::min {*}$free] [tcl::mathfunc::max {*}$free] [mean_of $free]]
+  if {[llength $gated]} {
+    puts [format "registers behind register gates: %d, %.1f to %.1f ps, mean %.1f ps; gate delay %.1f to %.1f ps" \
+      [llength $gated] [tcl::mathfunc::min {*}$gated] [tcl::mathfunc::max {*}$gated] [mean_of $gated] \
+      [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+  }
+}
+gated_report
 
 foreach lane {0 1 2 3} {
   set capture [lmap sink [capture_registers $lane] {clock_arrival $sink}]

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/write_final.tcl
 
 read_platform {slow fast}
 read_db $results/shift_eco.odb
@@ -9,31 +10,6 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 
-# Extraction drops the router's patches, so the routed design is written first and again after
-# every change. The netlist leaves out fill, decap and tap cells.
-proc write_final {} {
-  # a netlist reader refuses an instance named like a net
-  set block [ord::get_db_block]
-  set renamed 0
-  foreach inst [$block getInsts] {
-    if {[$block findNet [$inst getName]] ne "NULL"} {
-      $inst rename [$inst getName]_cell
-      incr renamed
-    }
-  }
-  puts "instances renamed apart from nets: $renamed"
-  write_db $::results/final.odb
-  write_def $::results/final.def
-  set physical {}
-  foreach library [[ord::get_db] getLibs] {
-    foreach master [$library getMasters] {
-      if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
-        lappend physical [$master getName]
-      }
-    }
-  }
-  write_verilog -remove_cells $physical $::results/final.v
-}
 
 
 proc failing {kind margin} {

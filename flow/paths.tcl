@@ -6,7 +6,7 @@ if {[ord::get_db_block] eq "NULL"} {
   read_platform {slow fast}
   read_def $::env(LAYOUT_DEF)
   set ::clock_tree_built 1
-  read_sdc [dict get [list func $sdc_file shift $shift_sdc_file] $paths_mode]
+  read_constraints [dict get [list func $sdc_file shift $shift_sdc_file] $paths_mode]
   set_wire_values
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(LAYOUT_SPEF)

@@ -43,6 +43,86 @@ foreach lane {0 1 2 3} {
 
 global_placement -timing_driven -density $place_density
 
+# scan enable tree
+# scan_en reaches the SE pin of every scan flop and clock gate, 27,067 pins. Left to timing-driven
+# placement it took 1,551 buffers and inverter pairs, in chains up to 42 deep (final-30). It is
+# built here by plan instead: the pins are split by place into groups of at most
+# scan_enable_leaf_size, each driven by a buffer at its middle, and those buffers' inputs again
+# into groups of scan_enable_branch_size, up to the port's buffer. scan_en is held for the whole of
+# a mode (constant in shift, no timed path in func), so the tree is sized for slew and load alone;
+# the repair below still mends any net of it that breaks a limit.
+proc add_net_buffer {name master x y loads} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $buffer setPlacementStatus PLACED
+  return [$buffer findITerm A]
+}
+set scan_enable_net [[$block findBTerm scan_en] getNet]
+set port_loads [loads_of $scan_enable_net]
+if {[llength $port_loads] == 1 && [[[lindex $port_loads 0] getInst] findITerm Y] ne "NULL"} {
+  set scan_enable_net [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+}
+# Timing-driven placement has already buffered the net, with buffers and inverter pairs. That tree
+# is taken down first: every pin that it reached comes back to the port buffer's net, which fails
+# if any of them was reached through an odd number of inverters.
+proc enable_tree {net inverted cells} {
+  set pins {}
+  foreach load [loads_of $net] {
+    set inst [$load getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|CKINV|HB)} $master] && [$inst findITerm Y] ne "NULL"} {
+      lassign [enable_tree [[$inst findITerm Y] getNet] [expr {$inverted ^ [regexp {^(CK)?INV} $master]}] $cells] \
+        found cells
+      lappend pins {*}$found
+      lappend cells $inst
+    } elseif {$inverted} {
+      error "scan_en reaches [$inst getName] ([[$inst getMaster] getName] [[$load getMTerm] getName]) inverted"
+    } else {
+      lappend pins $load
+    }
+  }
+  return [list $pins $cells]
+}
+lassign [enable_tree $scan_enable_net 0 {}] loads removed
+foreach load $loads {
+  $load disconnect
+  $load connect $scan_enable_net
+}
+foreach cell $removed {
+  set output [[$cell findITerm Y] getNet]
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output
+}
+puts "scan enable tree: [llength $removed] buffers and inverters of placement taken down, [llength $loads] pins"
+set size $scan_enable_leaf_size
+set level 0
+set tree_buffers 0
+while {[llength $loads] > $size} {
+  set inputs {}
+  set index 0
+  foreach part [partition_sinks $loads [expr {int(ceil(double([llength $loads]) / $size))}]] {
+    lassign [centroid $part] x y
+    lappend inputs [add_net_buffer scan_enable_${level}_$index $scan_enable_cell $x $y $part]
+    incr index
+    incr tree_buffers
+  }
+  foreach input $inputs {
+    $input connect $scan_enable_net
+  }
+  set loads $inputs
+  set size $scan_enable_branch_size
+  incr level
+}
+puts "scan enable tree: $tree_buffers buffers in $level levels"
+detailed_placement
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

@@ -23,3 +23,21 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "scan flops: $swapped"
+
+# clock gates' test enables
+# The gates that synthesis put on the registers' enables come with their test enable tied low. It
+# is wired to scan_en, so that shift clocks every register behind a gate; the lane fifo's gates
+# have it from the RTL.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  if {[$test_enable getNet] ne $scan_enable} {
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr gates
+  }
+}
+puts "clock gates wired to scan_en: $gates"

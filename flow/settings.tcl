@@ -67,6 +67,10 @@ set clock_ports {rx_clk0 rx_clk1 rx_clk2 rx_clk3 core_clk}
 set lockup_cell DLLx1_ASAP7_75t_L
 set scan_buffer_cell BUFx2_ASAP7_75t_L
 set scan_gate_cell AND2x2_ASAP7_75t_L
+# the scan enable's tree: pins a leaf buffer, inputs a buffer above it
+set scan_enable_cell BUFx12f_ASAP7_75t_L
+set scan_enable_leaf_size 48
+set scan_enable_branch_size 16
 
 # clock trees
 # The platform prices clock wires at 51 ohm/um, and the trunks are routed on M5 at 19. Clock
@@ -74,6 +78,12 @@ set scan_gate_cell AND2x2_ASAP7_75t_L
 set clock_wire_layer M5
 set root_cell AO22x2_ASAP7_75t_SL
 set clock_gate_cell ICGx5_ASAP7_75t_SL
+# The register clock gates: each drives up to 16 registers without a tree, and the tap trees wait
+# for the slowest of them. ICGx6p67DC takes 25 ps to 16 registers at SS against 34 for ICGx5, for
+# 6.4 fF at its clock pin against 2.4 fF.
+set register_gate_cell ICGx6p67DC_ASAP7_75t_SL
+# widest spread, x plus y, of the registers behind one register clock gate, in um
+set register_gate_span 40
 set clock_trunk_cell BUFx16f_ASAP7_75t_SL
 set clock_tap_cell BUFx16f_ASAP7_75t_SL
 set clock_repeater_spacing 150
@@ -81,6 +91,9 @@ set clock_tree_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL 
 set clock_cluster_size 32
 set clock_cluster_diameter 50
 set clock_tap_skew 25
+# Taps of the core registers on each of the four branches, a power of two for split_sinks.
+set core_branch_taps 4
+set core_gate_tap_gates 0
 # about 44 port registers a tap, a power of two for split_sinks
 set core_port_taps 16
 set lane_capture_latency 138
@@ -105,13 +118,19 @@ set eco_fill_cells {FILLER_* FILLERxp5_*}
 # On global routes hold reads worse than on the extracted design, so the stages before routing
 # repair only ends that miss by more than 5 ps, and the ECO stages, which time the extracted
 # design within 2.3 ps of the sign-off's hold and no better than its setup (correlation-2),
-# repair the rest to 3 ps of hold and 2 ps of setup. Repaired to +5 ps on the estimate, a write
+# repair the rest. Their margins, 8 ps of hold and 4 ps of setup, keep the sign-off at least at
+# release 1.0's +7.3 ps and +0.8 ps: at 3 ps and 2 ps, the first layout with clock gates read
+# +7.7 ps of hold and +2.6 ps of setup in the flow, and +3.7 ps (shift, FF, at a request input)
+# and +0.6 ps at the sign-off. The higher hold margin costs delay cells: at 9 ps, 3,300 more. Repaired to +5 ps on the estimate, a write
 # data input of a rebuild macro that read 0.0 ps at the tree read +42.7 ps when routed
 # (final-28).
 set setup_margin 5
 set hold_margin -5
-set eco_setup_margin 2
-set eco_hold_margin 3
+set eco_setup_margin 4
+set eco_hold_margin 8
+# The shift ECO's hold margin is higher, since the func ECO after it can take some of it back:
+# at 8 ps, the sign-off read +6.9 ps in shift at FF (a request input) on final-30.
+set shift_eco_hold_margin 10
 set eco_design_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
@@ -150,6 +169,64 @@ proc centroid {sinks} {
     set y [expr {$y + $sink_y}]
   }
   return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
+}
+
+# Sinks are split by place into parts of as equal a count as may be: halved at the median of the
+# longer side of their bounding box, in proportion to the parts on each side.
+proc partition_sinks {sinks parts} {
+  if {$parts <= 1} {
+    return [list $sinks]
+  }
+  set keyed {}
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [location_of [$sink getInst]] x y
+    lappend keyed [list $x $y $sink]
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -real $xs]
+  set ys [lsort -real $ys]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] > [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lmap item [lsort -real -index $axis $keyed] {lindex $item 2}]
+  set first_parts [expr {$parts / 2}]
+  set count [expr {int(ceil(double([llength $sorted]) * $first_parts / $parts))}]
+  return [concat [partition_sinks [lrange $sorted 0 $count-1] $first_parts] \
+            [partition_sinks [lrange $sorted $count end] [expr {$parts - $first_parts}]]]
+}
+
+# clock arrivals, once the clocks are propagated
+# The late arrival is the slow corner's and the early one the fast corner's.
+proc clock_arrival {iterm {edge late}} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  return [get_property $pin [expr {$edge eq "late" ? "arrival_max_rise" : "arrival_min_rise"}]]
+}
+
+proc tree_sinks {net} {
+  set sinks {}
+  foreach iterm [loads_of $net] {
+    set inst [$iterm getInst]
+    if {[$inst findITerm A] ne "NULL" && [$inst findITerm Y] ne "NULL"} {
+      lappend sinks {*}[tree_sinks [[$inst findITerm Y] getNet]]
+    } elseif {[$inst findITerm GCLK] ne "NULL"} {
+      lappend sinks {*}[tree_sinks [[$inst findITerm GCLK] getNet]]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# A tap is judged by the middle of its registers' arrivals, so that its own spread sits evenly
+# about the target.
+proc tap_arrival {net {edge late}} {
+  set arrivals [lsort -real [lmap sink [tree_sinks $net] {clock_arrival $sink $edge}]]
+  return [expr {([lindex $arrivals 0] + [lindex $arrivals end]) / 2}]
+}
+
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
 proc loads_of {net} {
@@ -213,6 +290,19 @@ proc set_wire_values {} {
 # sign-off. The cuts take the platform's via values in ohms (V9, which it leaves out, takes V8's).
 set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 
+# The timer passes no rising edge through a clock gate whose test enable is held at 1, so with
+# scan_en held at its port, as the shift constraints hold it, the registers behind the clock gates
+# go untimed in shift, and the sign-off times them: on final-31 a scan input into a register behind
+# a gate missed hold at the sign-off by 2 ps, which no stage of the flow had seen. The flow holds
+# scan_en at the scan flops' SE pins instead and leaves the gates' test enables free.
+proc read_constraints {sdc} {
+  read_sdc $sdc
+  if {$sdc eq $::shift_sdc_file} {
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+  }
+}
+
 proc extract_wires {def spef sdc {corners {slow fast}}} {
   set ::env(EXTRACT_DEF) $def
   set ::env(EXTRACT_SPEF) $spef
@@ -223,7 +313,7 @@ proc extract_wires {def spef sdc {corners {slow fast}}} {
   # The port budgets count from the register nearest the clock's mean arrival, which is chosen as the
   # constraints are read, so they are read again on the new parasitics. Read before them, the
   # reference lay 11 ps from the sign-off's and hid a hold miss at a core input (correlation-2).
-  read_sdc $sdc
+  read_constraints $sdc
 }
 
 # hold ends under a margin, written before a repair so that the cells it adds can be traced to the

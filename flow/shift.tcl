@@ -10,7 +10,7 @@ set corner $::env(SHIFT_CORNER)
 read_platform [list $corner]
 read_db $results/[dict get {fast scan.odb slow shift_fast.odb} $corner]
 set ::clock_tree_built 1
-read_sdc $shift_sdc_file
+read_constraints $shift_sdc_file
 set_wire_values
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -22,7 +22,7 @@ set_global_routing_layer_adjustment $signal_layers 0.25
 global_route
 estimate_parasitics -global_routing
 # read again on the estimated wires, for the reason given in extract_wires
-read_sdc $shift_sdc_file
+read_constraints $shift_sdc_file
 report_worst_slack -min
 file mkdir $results/shift
 report_hold_ends $results/shift/hold_ends_$corner.rpt $hold_margin
