@@ -56,6 +56,11 @@ final-28     ECO        +2.8      0.0         +7.3       553          0      45,
 final-29     ECO        +2.2      0.0         +7.3       495          0      45,848 (65%)
 signoff-6    sign-off   +0.8      0.0         +7.3       --           0      45,848 (65%)
 release-1.0  sign-off   +0.8      0.0         +7.3       --           0      45,848 (65%)
+final-30     ECO        +2.6      0.0         +9.9       663 tracks   0      45,135 (66%)
+final-31     ECO        +3.8      0.0         +11.2      663 tracks   0      45,151 (66%)
+final-32     ECO        +3.6      0.0         +11.2      663 tracks   0      45,150 (66%)
+final-33     ECO        --        --          --         663 tracks   0      --
+final-34     ECO        +3.6      0.0         +11.2      663 tracks   0      45,150 (66%)
 ===========  =========  ========  ==========  =========  ===========  =====  ===================
 
 From final-1 on, the routed runs start from the netlist with the return skid stage, and eco-1 from
@@ -75,7 +80,13 @@ The first synthesis counted 85,822 cells at 128 tracker entries, 77,388 at 32 an
 each with the 44 macros, so ``TRACKER_ENTRIES`` is 64, the size nearest 80,000. The committed RTL
 synthesizes to 79,168 cells at 2deb449, 79,703 at 3b7f2f1 and 78,250 at e70f79f.
 
-Other records: correlation-1 and correlation-2 (the flow's timing against the sign-off's),
+final-30 on start from the netlist with clock gates on the registers' enables (67,723 cells at
+synthesis), and their trial runs a to o are in final-30's record. final-31 to final-34 differ only
+after the clock trees. The sign-off figures of final-30 to final-33 come from runs with
+``--only slack,electrical,power``, and final-33's failed (its record is final-32's).
+
+Other records: power-1 and power-2 (the power of final-29 and final-34 on the sign-off's workload,
+by kind and by unit), correlation-1 and correlation-2 (the flow's timing against the sign-off's),
 views-1 (the hand-off views and their checks), and tool-times-1 (every tool run of a whole
 sign-off against its time-out, and the length of the functional mode's timing audit, from which
 ``patience`` is set), and release-1.0.1 (the release sign-off of de95474, with its tool times).
