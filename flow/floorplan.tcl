@@ -24,13 +24,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set row_height 0.27
-set site_width 0.054
-set core_height [expr {$row_height * round(sqrt($core_area * $core_aspect) / $row_height)}]
-set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
-puts [format "core size: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (%.0f um2)" \
-  $cell_area $macro_area $core_width $core_height [expr {$core_width * $core_height}]]
+# The core is the frozen outline's (core_width and core_height in the settings); the cell area
+# gives the utilization that it starts at.
+puts [format "core size: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (%.0f um2), utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {$core_width * $core_height}] \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 set core_right [expr {$core_margin + $core_width}]
 set core_top [expr {$core_margin + $core_height}]

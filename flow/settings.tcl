@@ -34,6 +34,11 @@ set shift_sdc_file constraints/cre_shift.sdc
 # floorplan
 set core_utilization 0.62
 set core_aspect 1.2
+# The outline frozen with the RTL (final-20): the core that 62% utilization and the aspect above
+# gave the frozen RTL's synthesis, in um. Release 1.1's netlist, with clock gates, is 3% smaller
+# in cell area, and the outline stays.
+set core_width 242.136
+set core_height 290.52
 set core_margin 2.16
 set site asap7sc7p5t
 
@@ -131,6 +136,8 @@ set eco_hold_margin 8
 # The shift ECO's hold margin is higher, since the func ECO after it can take some of it back:
 # at 8 ps, the sign-off read +6.9 ps in shift at FF (a request input) on final-30.
 set shift_eco_hold_margin 10
+# extra hold asked of the scan inputs in shift, in ps (read_constraints)
+set scan_input_hold_margin 40
 set eco_design_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
@@ -295,11 +302,21 @@ set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
 # go untimed in shift, and the sign-off times them: on final-31 a scan input into a register behind
 # a gate missed hold at the sign-off by 2 ps, which no stage of the flow had seen. The flow holds
 # scan_en at the scan flops' SE pins instead and leaves the gates' test enables free.
+#
+# The func ECO comes after the shift ECO, so that it can mend setup behind the shift ECO's delay
+# cells, but it does not time shift. It mends slew on the scan inputs' long nets, which func does
+# not time for hold, and a buffer that it put on scan_in[15] took about 12 ps of that path's hold
+# in shift (final-31 and final-32: -2.0 ps at the sign-off). A last shift pass after it (final-33,
+# final-34) moved func paths by up to 4 ps and failed func setup, so instead the flow asks
+# scan_input_hold_margin more of hold of the scan inputs in shift than the constraints do, which
+# costs delay cells on their 16 paths alone. At 20 ps the same path read +5.4 ps at the sign-off
+# (final-35), under release 1.0's +7.3 ps.
 proc read_constraints {sdc} {
   read_sdc $sdc
   if {$sdc eq $::shift_sdc_file} {
     unset_case_analysis [get_ports scan_en]
     set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+    set_input_delay {*}$::scan_outside -min [expr {-$::scan_input_hold_margin}] [get_ports scan_in*]
   }
 }
 

@@ -37,7 +37,7 @@ xprop: $(CHECK_CELLS) $(BUILD)/synth/cre.v
 
 # the routed layout's slack and router markers against the pending list
 flow-results: $(BUILD)/flow/final.def
-	scripts/flow_results --reports $(BUILD)/flow/final --drc $(BUILD)/flow/route/drc.rpt $(BUILD)/flow/final/drc.rpt $(BUILD)/flow/final/shift_drc.rpt \
+	scripts/flow_results --reports $(BUILD)/flow/final --drc $(BUILD)/flow/route/drc.rpt $(BUILD)/flow/final/drc.rpt \
 	  --pending signoff/pending
 
 # the final netlist, where scan_out is the end of each chain gated by scan_mode
