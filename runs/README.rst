@@ -61,6 +61,10 @@ final-31     ECO        +3.8      0.0         +11.2      663 tracks   0      45,
 final-32     ECO        +3.6      0.0         +11.2      663 tracks   0      45,150 (66%)
 final-33     ECO        --        --          --         663 tracks   0      --
 final-34     ECO        +3.6      0.0         +11.2      663 tracks   0      45,150 (66%)
+signoff-7    sign-off   -2.7      -0.003      +11.2      --           0      45,150 (66%)
+final-35     ECO        --        --          --         505 tracks   0      45,133 (66%)
+final-36     ECO        +4.0      0.0         +11.8      --           0      --
+final-37     ECO        +4.2      0.0         +11.4      463 tracks   0      45,131 (64%)
 ===========  =========  ========  ==========  =========  ===========  =====  ===================
 
 From final-1 on, the routed runs start from the netlist with the return skid stage, and eco-1 from
@@ -81,7 +85,10 @@ each with the 44 macros, so ``TRACKER_ENTRIES`` is 64, the size nearest 80,000. 
 synthesizes to 79,168 cells at 2deb449, 79,703 at 3b7f2f1 and 78,250 at e70f79f.
 
 final-30 on start from the netlist with clock gates on the registers' enables (67,723 cells at
-synthesis), and their trial runs a to o are in final-30's record. final-31 to final-34 differ only
+synthesis), and their trial runs a to o are in final-30's record. The floorplan stage then sized
+the core from the netlist's cell area at 62%, so final-30 to final-35 and their trials have a
+smaller outline than the frozen one (die 242.78 x 290.52 um against 246.46 x 294.84 um, found in
+signoff-7's figures); final-37 takes the frozen outline from the settings. final-31 to final-34 differ only
 after the clock trees. The sign-off figures of final-30 to final-33 come from runs with
 ``--only slack,electrical,power``, and final-33's failed (its record is final-32's).
 

@@ -1,7 +1,8 @@
 final-34: the layout of release 1.1
 ===================================
 
-``make final`` on commit 2f8d61c's flow (8 threads; 9 min 49 s from the netlist, and 5 min 18 s
+On the smaller outline of final-30 to final-36 (die 242.78 x 290.52 um; see final-35), and failed
+at the sign-off (signoff-7). ``make final`` on commit 2f8d61c's flow (8 threads; 9 min 49 s from the netlist, and 5 min 18 s
 for the final stage alone once the earlier stages stood), ``final.def`` sha256 ``b2744d8d...``.
 The changes that led here are in final-30 (clock gates and the core tree), final-31 and final-32
 (shift timing behind the gates and the scan inputs' last pass). Figures from ``make
