@@ -295,3 +295,66 @@ about the flush sequence that D1 introduced.
      - bench run l1 (stale answer sweep)
      - Fixed in the RTL. The sweep fails on the RTL before e70f79f (lanes 2 and 3 open at 6.5
        and 7.0 core cycles after a core reset) and passes on the current one.
+
+Findings on release 1.0
+-----------------------
+
+Release 1.0 (final-29) was read again after its sign-off, for the power and area recovery of
+release 1.1. Each finding is closed by a run, a test or a change, or kept with its reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 14 16
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F1
+     - Setup at the sign-off was +0.8 ps, on ``ret_ready`` into the streamer's data registers,
+       where the flow read +2.1 ps: a ready input reaches the whole 528-bit return word.
+     - medium
+     - The ECO stages' setup margin is set from the gap measured between the flow and the
+       sign-off (2.0 ps on the first layout with clock gates), 4 ps in place of 2. On final-37
+       the flow reads +4.2 ps and the sign-off +4.6 ps at its worst, the lane 2 credit output;
+       ``ret_ready`` into the return tag is next at +5.0 ps. The ready still reaches the return
+       word's enables, which the RTL as frozen keeps.
+     - sign-off slack check (runs/release-1.1)
+     - Closed by the margin; the cause in the RTL stays (a change would need the bench
+       changed, which release 1.1 may not).
+   * - F2
+     - Synthesis warns 301 times (SV-265) that a change of ``scan_mode`` reaches a register's
+       reset or clock by two paths that act against each other, so a change could pulse a
+       reset.
+     - medium
+     - The integration notes state when ``scan_mode`` may change (clocks stopped low, resets
+       settled) and argue from the root and reset multiplexers that such a change gives no
+       register an edge and resets nothing.
+     - doc/integration.rst, section on ``scan_mode``
+     - Closed by a written argument; no gate-level run was made.
+   * - F3
+     - The timing models had 24 listed misses against flat timing (``cmd_ready``, ``req_valid``
+       and ``ret_ready`` above flat, the lane inputs' hold 1.5 to 1.6 ps under flat at SS).
+     - low
+     - The models were rebuilt on each release 1.1 layout. On final-37, 14 groups and figures
+       miss (rows in ``signoff/pending``): the lane hold offset in 8 groups (1.27 to 1.35 ps
+       under flat at SS, alike in every lane group and at no other corner, which points at a
+       term that the model leaves out of the clock path at SS rather than at the data paths),
+       ``cmd_ready``, ``req_valid`` and ``ret_ready`` 1.7 to 2.7 ps above flat at FF in 5, and
+       one reset input in shift at SS. Which single-bit inputs miss changed from layout to
+       layout (final-34: ``cmd_ready`` up to 7.5 ps, ``req_valid`` and ``ret_ready`` within
+       0.3 ps), so their misses follow each layout's paths from those inputs, which fan out to
+       tens of registers, more than the models' structure.
+     - ``make view-timing``
+     - Kept, listed with figures; the cause of the offsets was not found.
+   * - F4
+     - The notes said that the SS and FF SPEF are equal without saying where the sign-off's
+       minimum and maximum RC come from.
+     - low
+     - The integration notes now say that the kit has one set of extraction rules, so the
+       sign-off's minimum and maximum RC are the same extraction and the corners differ in
+       their Liberty and derates alone.
+     - doc/integration.rst, the views table
+     - Closed.

@@ -4,8 +4,9 @@ Chip integration
 The engine is one flat hard block, ``cre``, in ASAP7 at 1.44 GHz. All signal pins lie on the
 west edge in the neighbours' frozen order, and the clock, reset and scan pins lie on the south
 edge. The ports and their formats are specified in the interface description. The figures below
-come from the routed layout final-29 and its views, as ``make views`` builds them, and the
-sign-off run of release 1.0.
+come from the routed layout final-37 and its views, as ``make views`` builds them, and the
+sign-off run of release 1.1 (signoff-7); release 1.0's figures (final-29) are in the notes of
+that release's commit.
 
 Outline and pins
 ----------------
@@ -127,7 +128,7 @@ pin, and the chip must stay within them. Each lane's data and sideband are launc
 back-end on the forwarded clock, so the chip must route ``laneN_data``, ``laneN_sideband`` and
 ``rx_clkN`` of one lane as a matched group: at the block's pins the data must change between 420
 and 560 ps after the rising edge of ``rx_clkN`` at its pin. Inside the block the capture bank is
-clocked 107 to 131 ps after that edge at SS (68 to 82 ps at FF), with at most 2.1 ps between the
+clocked 106 to 130 ps after that edge at SS (67 to 83 ps at FF), with at most 1.9 ps between the
 flops of a lane.
 
 The mean insertion of ``core_clk`` at the registers is 312.8 ps at SS and 231.0 ps at FF from
@@ -192,7 +193,7 @@ arrival in the minimum ones.
 An output budget is the delay that the chip takes outside the block, and an input budget the
 delay that the chip's logic and wires take before the pin. The credit bits are a Gray count that
 leaves core flops through port buffers alone. They reach the pins at most 300 ps after the
-register clock, and their four bits within 100 ps of each other (34.2 ps measured at SS). The
+register clock, and their four bits within 100 ps of each other (26.6 ps measured at SS, lane 2). The
 credit loop of the specification assumes a two-flop synchronizer and a one-cycle send decision in
 the back-end, which leaves 5.9 lane cycles of slack at full rate. Each further synchronizer stage
 in the back-end uses one lane cycle of that slack.
@@ -200,7 +201,7 @@ in the back-end uses one lane cycle of that slack.
 Lane table
 ----------
 
-Each lane at SS and FF, from ``make lane-table`` on final-29. Insertion is from the ``rx_clkN``
+Each lane at SS and FF, from ``make lane-table`` on final-37. Insertion is from the ``rx_clkN``
 pin to the capture flops, spread is the largest difference of two capture flops' clock arrivals,
 span the spread of data-to-flop minus clock-to-flop delays over the lane, and setup and hold the
 worst slack into the capture flops with the budgets above. Credit is the spread of the credit
@@ -219,68 +220,68 @@ bits at the pins. Times are in ps.
      - Credit
    * - SS
      - 0
-     - 108.2 to 131.1
-     - 1.9
-     - 14.3
-     - 543.0
-     - 315.0
-     - 24.8
+     - 106.9 to 128.9
+     - 1.6
+     - 40.3
+     - 473.6
+     - 371.5
+     - 10.7
    * - SS
      - 1
-     - 107.8 to 130.4
-     - 1.5
-     - 31.9
-     - 523.6
-     - 331.3
-     - 34.2
+     - 107.8 to 130.1
+     - 1.2
+     - 54.2
+     - 473.3
+     - 361.4
+     - 17.0
    * - SS
      - 2
-     - 107.1 to 129.2
-     - 1.0
-     - 6.2
-     - 577.9
-     - 296.0
-     - 23.9
+     - 106.1 to 128.2
+     - 1.4
+     - 15.8
+     - 536.5
+     - 333.3
+     - 26.6
    * - SS
      - 3
-     - 107.7 to 130.7
+     - 107.0 to 129.5
      - 1.9
-     - 28.9
-     - 551.9
-     - 297.3
-     - 25.2
+     - 10.5
+     - 575.9
+     - 294.1
+     - 17.4
    * - FF
      - 0
-     - 68.1 to 82.1
-     - 2.1
-     - 6.8
-     - 544.7
-     - 345.0
-     - 11.7
+     - 67.5 to 80.9
+     - 1.6
+     - 17.3
+     - 509.0
+     - 373.6
+     - 4.6
    * - FF
      - 1
-     - 67.8 to 81.3
-     - 1.5
-     - 14.1
-     - 532.8
-     - 353.2
-     - 16.5
+     - 69.2 to 82.6
+     - 1.2
+     - 22.7
+     - 510.9
+     - 369.4
+     - 7.1
    * - FF
      - 2
-     - 67.8 to 80.8
-     - 1.1
-     - 3.0
-     - 560.1
-     - 335.5
-     - 12.4
+     - 67.2 to 80.4
+     - 1.4
+     - 6.3
+     - 539.4
+     - 353.8
+     - 13.8
    * - FF
      - 3
-     - 68.0 to 81.7
-     - 1.9
-     - 14.8
-     - 546.9
-     - 336.8
-     - 14.2
+     - 67.6 to 81.2
+     - 1.8
+     - 5.2
+     - 559.2
+     - 334.1
+     - 6.1
 
 The limits are 150 ps of insertion, 25 ps of spread, 70 ps of span and 100 ps of credit spread.
 
@@ -313,7 +314,10 @@ output, so a chain inverts once a flop; ``build/flow/chains.txt`` gives the orde
 and ``scripts/scan_shift`` the polarity of each chain as it flushes it. The reset synchronizers
 are left out of the chains. While ``scan_mode`` is high, multiplexers of kit cells take the reset
 ports in place of the synchronizer outputs and of the lanes' core-side resets, so the reset ports
-control the resets directly in test. The macros are disabled while ``scan_en`` is high.
+control the resets directly in test. The macros are disabled while ``scan_en`` is high. Since
+release 1.1 most registers with an enable sit behind integrated clock gates (944 in the core and
+lanes, besides the lane fifos' 64); ``scan_en`` is every gate's test enable, so shift clocks every
+register whatever the enables hold, and in capture the gates follow the functional enables.
 
 In shift the tester holds ``scan_mode`` and ``scan_en`` high and the resets inactive, and runs
 ``scan_clk`` at up to 100 MHz. Every input must be stable from 3.0 ns after the ``scan_clk`` edge
@@ -375,16 +379,21 @@ The sign-off passes with nothing open of its own. The project keeps these items 
      - Figure
      - Meaning for the chip
    * - Macro clock lead
-     - The macro clock pins lead their input registers by 6.3 to 31.3 ps at FF, mean 20.8 ps,
+     - The macro clock pins lead their input registers by 2.1 to 33.2 ps at FF, mean 20.7 ps,
        against about 20 ps
      - None at the ports. Hold into the macros is met inside the block with delay cells.
    * - Hold repair cells
-     - 7,268 of 98,484 cells, against a few percent
+     - 10,764 of 89,922 cells (12.0%), against at most 3%
      - Area and leakage only. The outline and the IR drop are met with them.
+   * - Repair and port buffers
+     - 8,464, 24.7% under release 1.0's 11,235, against a quarter
+     - Area and power only.
    * - Model hold at the lane inputs
-     - 1.5 to 1.6 ps under flat timing at SS, against 1 ps
+     - 1.27 to 1.35 ps under flat timing at SS, against 1 ps
      - The chip's lane hold check is that much optimistic. The lane budget leaves over 290 ps.
-   * - Model figures of ``cmd_ready``, ``req_valid``, ``ret_ready``
-     - 1.3 to 5.5 ps above flat timing, against 1 ps or 1%
-     - Pessimistic at the chip. Setup at ``ret_ready`` and ``req_valid`` is the block's thinnest
-       margin (+0.8 ps at sign-off), so the chip should time these pins with their budget.
+   * - Model figures of ``cmd_ready``, ``req_valid`` and ``ret_ready`` at FF
+     - 1.7 to 2.7 ps above flat timing, against 1 ps or 1%
+     - Pessimistic at the chip.
+   * - Model removal of ``lane0_rst_n`` in shift at SS
+     - 1.2 ps under flat timing, against 1 ps
+     - The resets are held inactive during shift, so it does not bind.

@@ -597,10 +597,20 @@ Clocking
 The core clock is a designed structure, because a stock tree misses the 380 ps insertion
 target at this size. Its root multiplexer on the south edge feeds a trunk to the middle of the
 registers and four register branches from there, each a line of buffers at most 150 um apart.
-Sixteen taps serve the registers at large and sixteen more the 727 registers on the core's port
-paths, each tap with a small tree of its own. The register taps are padded up to the latest of
-them, which sets the insertion delay, and the port taps to the register taps' mean, from which
-the port budgets count. The macros have four branches of their own from the middle of the trunk,
+Sixteen taps serve the registers at large and sixteen more the registers on the core's port
+paths, each tap with a small tree of its own; the port taps' lines start from a driver of their
+own at the nearest branch point. The register taps are padded up to the latest of them, which
+sets the insertion delay, and the port taps to the register taps' mean, from which the port
+budgets count. On the extracted wires of the routed design, before the shift hold repair, a tap
+that came out more than half a pad step after the taps' median loses pads down to it.
+
+Since release 1.1 most enabled registers sit behind clock gates that synthesis infers from their
+enables (944 gates in the layout, ``ICGx6p67DC_ASAP7_75t_SL``, up to 16 registers each). The
+gates of one enable are interchangeable, so the layout pools their registers, splits them again
+by place and puts each gate among its own, with a copy of the gate where a share would span more
+than 40 um. A gate drives its registers without a tree, in the place of a leaf buffer, and hangs
+in its tap's tree; when sinks are split into branches and taps, a gate counts as its registers.
+Each gate's test enable is ``scan_en``, so that shift clocks every register. The macros have four branches of their own from the middle of the trunk,
 and each macro's clock pin a padded line of its own with a buffer beside the pin. Each macro is
 set about 20 ps ahead of the mean arrival at the registers that drive its inputs at the fast
 corner, where its hold binds. Its line carries more wire than the register trees, so it leads by
@@ -609,10 +619,11 @@ about 15 ps more at the slow corner.
 Each lane clock is a short spine from its pin through its root multiplexer. The spine drives a
 capture trunk, whose pads delay the lane's four capture taps alike to about 138 ps, a tap beside
 the FIFO's sixteen entry clock gates and a small tree for the lane's other registers (pointers,
-handshakes, the reset synchronizer and the lockup latches). The gates are drawn together at the
-middle of the FIFO, since each entry's registers spread over the whole FIFO, and each drives a
-driver and sixteen leaf buffers. The FIFO registers are still clocked 50 to 135 ps after the
-capture bank at SS, so the capture banks are listed in the sign-off configuration as registers
+handshakes, the reset synchronizer, the lockup latches, and the register clock gates of the
+line and slot registers). The entry gates are drawn together at the middle of the FIFO, since
+each entry's registers spread over the whole FIFO, and each drives a driver and sixteen leaf
+buffers. The lane's other registers are still clocked up to about 70 ps after the capture bank
+at SS (final-37), so the capture banks are listed in the sign-off configuration as registers
 clocked apart for pin timing. The kit cells of the root multiplexers are sized up to the AO22x2
 SLVT cell, and the entry clock gates to ``ICGx5_ASAP7_75t_SL``, in the layout.
 
@@ -646,31 +657,32 @@ The figures come from the layout runs in ``runs/``, named by their records.
 =========================  ==========================================================  ========
 Item                       Result                                                      Run
 =========================  ==========================================================  ========
-Die                        246.46 x 294.84 um                                          final-29
-Core                       242.14 x 290.52 um (70,345 um2), 2.16 um in from each       final-29
+Die                        246.46 x 294.84 um, the outline frozen with the RTL         final-37
+Core                       242.14 x 290.52 um (70,345 um2), 2.16 um in from each       final-37
                            die edge, west edge to depth 1.20
-Utilization                62% at the floorplan, 65% routed (45,848 um2)               final-29
-Reorder array              x 12.16 to 193.92 um, y 2.16 to 172.32 um from the die      final-29
+Utilization                60.1% at the floorplan, 64% routed (45,131 um2)             final-37
+Reorder array              x 12.16 to 193.92 um, y 2.16 to 172.32 um from the die      final-37
                            origin
-Descriptor macros          on the east edge, 10.8 um apart                             final-29
-``core_clk`` registers     272.9 to 360.0 ps at SS, skew 36.4 ps                       final-29
-``core_clk`` at FF         203.4 to 269.1 ps, skew 30.5 ps                             final-29
-Capture banks              latest 131.1 ps, spread at most 1.9 ps, at SS               final-29
-Capture banks at FF        latest 82.1 ps, spread at most 2.1 ps                       final-29
-Lane skew span             31.9 ps at SS (lane 1), 14.8 ps at FF (lane 3)              final-29
-Macro lead                 6.3 to 31.3 ps at FF, mean 20.8 ps (20.9 to 52.1 ps at SS)  final-29
-Scan chains                16 chains of 1,637 or 1,638 registers, four lockup latches  final-29
-Hold repair cells          7,268 of 98,484 cells (5,686 delay cells, 1,582 buffers)    final-29
+Descriptor macros          on the east edge, 10.8 um apart                             final-37
+``core_clk`` registers     267.1 to 362.9 ps at SS, skew 45.5 ps                       final-37
+``core_clk`` at FF         196.4 to 272.9 ps, skew 39.9 ps                             final-37
+Capture banks              latest 130.1 ps, spread at most 1.9 ps, at SS               final-37
+Capture banks at FF        latest 82.6 ps, spread at most 1.8 ps                       final-37
+Lane skew span             54.2 ps at SS (lane 1), 22.7 ps at FF (lane 1)              final-37
+Macro lead                 2.1 to 33.2 ps at FF, mean 20.7 ps (11.3 to 62.1 ps at SS)  final-37
+Scan chains                16 chains of 1,637 or 1,638 registers, four lockup latches  final-37
+Clock gates                1,008: 944 on register enables, 64 lane fifo entries        final-37
+Hold repair cells          10,764 of 89,922 cells (8,764 delay cells, 2,000 buffers)   final-37
 =========================  ==========================================================  ========
 
 The clock figures are those of ``scripts/lane_table`` on the routed design with its extracted
 wires, and the macro lead is the flow's. The macro lead is the time by which a macro clock pin is
 ahead of the mean arrival at its input registers. It spreads about the 20 ps aim because each
 macro's line is padded in steps of about 13 ps at FF, and the macro input hold rests partly on
-delay cells. The FIFO registers behind their clock gates are clocked 50 to 135 ps after the
-capture bank at SS, and the capture-to-FIFO paths take 1,943 hold repair cells. The capture
-registers are held to an 8 um band beside their lane's pins. ``runs/final-29.rst`` gives the hold
-repair cells by the path they pad.
+delay cells. The lane registers behind the capture bank are clocked up to 74 ps after it at SS
+(the flow's arrivals on final-37), and the capture-to-FIFO paths take 1,495 hold repair cells. The capture
+registers are held to an 8 um band beside their lane's pins. ``runs/final-35.rst`` gives the hold
+repair cells by the path they pad; release 1.0's layout was final-29 (``runs/final-29.rst``).
 
 RTL freeze
 ~~~~~~~~~~

@@ -61,7 +61,7 @@ final-31     ECO        +3.8      0.0         +11.2      663 tracks   0      45,
 final-32     ECO        +3.6      0.0         +11.2      663 tracks   0      45,150 (66%)
 final-33     ECO        --        --          --         663 tracks   0      --
 final-34     ECO        +3.6      0.0         +11.2      663 tracks   0      45,150 (66%)
-signoff-7    sign-off   -2.7      -0.003      +11.2      --           0      45,150 (66%)
+signoff-7    sign-off   -2.7      -2.7        +11.2      --           0      45,150 (66%)
 final-35     ECO        --        --          --         505 tracks   0      45,133 (66%)
 final-36     ECO        +4.0      0.0         +11.8      --           0      --
 final-37     ECO        +4.2      0.0         +11.4      463 tracks   0      45,131 (64%)
