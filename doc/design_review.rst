@@ -345,8 +345,8 @@ release 1.1. Each finding is closed by a run, a test or a change, or kept with i
        ``cmd_ready``, ``req_valid`` and ``ret_ready`` 1.7 to 2.7 ps above flat at FF in 5, and
        one reset input in shift at SS. Which single-bit inputs miss changed from layout to
        layout (final-34: ``cmd_ready`` up to 7.5 ps, ``req_valid`` and ``ret_ready`` within
-       0.3 ps), so their misses follow each layout's paths from those inputs, which fan out to
-       tens of registers, more than the models' structure.
+       0.3 ps), so these misses move with each layout's paths from those inputs rather than
+       standing as a fixed fault of the models. The cause of either kind was not found.
      - ``make view-timing``
      - Kept, listed with figures; the cause of the offsets was not found.
    * - F4

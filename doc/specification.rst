@@ -571,8 +571,10 @@ The core is a rectangle with the west edge (height) to depth between 1:1 and 1.4
 1.2:1. Utilization counts standard cells and macros over the core area and starts at 62%, so
 the core area is (macro area + cell area) / 0.62. The estimate of this plan is 40 x 702 um2 +
 4 x 88 um2 = 28,400 um2 of macros and about 16,000 um2 of cells, which gives
-44,400 / 0.62 = 71,600 um2, or about 293 um high by 244 um deep at 1.2:1. The flow computes the
-core from the synthesized netlist in the same way, and the section Layout gives the result.
+44,400 / 0.62 = 71,600 um2, or about 293 um high by 244 um deep at 1.2:1. The flow computed the
+core from the synthesized netlist in the same way until the RTL freeze, which froze the outline
+that it gave (section Layout). Since then the outline is a setting of the flow, and a smaller
+netlist, such as release 1.1's with clock gates, starts below 62% (60.1%).
 
 * A band along the west edge holds each lane's capture bank beside its pins, the credit
   registers, and the command, request and return port registers.
