@@ -65,6 +65,7 @@ signoff-7    sign-off   -2.7      -2.7        +11.2      --           0      45,
 final-35     ECO        --        --          --         505 tracks   0      45,133 (66%)
 final-36     ECO        +4.0      0.0         +11.8      --           0      --
 final-37     ECO        +4.2      0.0         +11.4      463 tracks   0      45,131 (64%)
+signoff-8    sign-off   +4.6      0.0         +9.6       --           0      45,131 (64%)
 ===========  =========  ========  ==========  =========  ===========  =====  ===================
 
 From final-1 on, the routed runs start from the netlist with the return skid stage, and eco-1 from
