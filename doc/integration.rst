@@ -5,7 +5,7 @@ The engine is one flat hard block, ``cre``, in ASAP7 at 1.44 GHz. All signal pin
 west edge in the neighbours' frozen order, and the clock, reset and scan pins lie on the south
 edge. The ports and their formats are specified in the interface description. The figures below
 come from the routed layout final-37 and its views, as ``make views`` builds them, and the
-sign-off run of release 1.1 (signoff-7); release 1.0's figures (final-29) are in the notes of
+sign-off run of release 1.1 (signoff-8); release 1.0's figures (final-29) are in the notes of
 that release's commit.
 
 Outline and pins
@@ -131,7 +131,7 @@ and 560 ps after the rising edge of ``rx_clkN`` at its pin. Inside the block the
 clocked 106 to 130 ps after that edge at SS (67 to 83 ps at FF), with at most 1.9 ps between the
 flops of a lane.
 
-The mean insertion of ``core_clk`` at the registers is 312.8 ps at SS and 231.0 ps at FF from
+The mean insertion of ``core_clk`` at the registers is 309.7 ps at SS and 227.5 ps at FF from
 the pin (the models' clock tree arcs give the range). Each clock enters through a multiplexer at
 its root that selects ``scan_clk`` when ``scan_mode`` is high. ``core_clk`` must run during a
 lane reset, and ``rx_clkN`` must run during both resets, because the lane reset clears the FIFO
@@ -188,7 +188,7 @@ arrival in the minimum ones.
    * - every port in shift
      - 3.0 ns
      - 0
-     - mean ``scan_clk`` arrival (360.7 ps at SS, 258.9 ps at FF)
+     - mean ``scan_clk`` arrival (354.5 ps at SS, 251.5 ps at FF)
 
 An output budget is the delay that the chip takes outside the block, and an input budget the
 delay that the chip's logic and wires take before the pin. The credit bits are a Gray count that
@@ -358,10 +358,10 @@ over the full height of the core, so the chip grid can join the block anywhere a
 Straps over the macros on M5 and above reach the macros' M4 supply pins. The macros draw
 40 x 2.0 mW + 4 x 0.4 mW = 81.6 mW by the specification, and the cells' share comes from the
 activity of the sustained workload run. The sign-off charges each macro its Liberty clock power
-on top, and judges 337.9 mW in all.
+on top, and judges 323.4 mW in all (signoff-8); the cells draw 64.9 mW of it.
 
-Static IR drop within the block is held to 2.5% per rail and measured at 1.79% on VDD and 1.12%
-on VSS (signoff-6), with ideal supplies on the M9 straps. The drops of the chip grid and of the
+Static IR drop within the block is held to 2.5% per rail and measured at 1.79% on VDD and 1.19%
+on VSS (signoff-8), with ideal supplies on the M9 straps. The drops of the chip grid and of the
 block add, so this is the block's share of the chip's budget, and the chip grid must keep its own
 drop to the M9 straps within the remainder.
 

@@ -648,8 +648,8 @@ of M8 and M9 straps 1.6 um wide at 10.8 um.
 Every M9 strap is a block pin over the full height of the core. Over each macro, M6 straps at
 2.7 um join the M5 straps on its M4 supply rails to the M7 mesh. The sign-off charges each macro
 its Liberty clock power (3.87 mW at 1.44 GHz) on top of the figures above, 258 mW for the 44
-macros, so the grid carries 338 mW in all (signoff-6), with a static drop of 1.79% on VDD and
-1.12% on VSS.
+macros, so the grid carries 323 mW in all at release 1.1 (signoff-8; 338 mW at release 1.0),
+with a static drop of 1.79% on VDD and 1.19% on VSS.
 
 Layout
 ~~~~~~

@@ -69,7 +69,8 @@ bench figures           40.02, 11.5,    the same
 Other figures of the run: setup +4.6 ps (func, SS, the lane 2 credit output) and +3.19 ns in
 shift; hold +9.6 ps (shift, FF) and +11.4 ps in func at FF; mean clock arrival at the core
 registers 309.7 ps at SS and 227.5 ps at FF, and of ``scan_clk`` in shift 354.5 ps at SS and
-251.5 ps at FF; port registers within 37.8 ps of their clock's mean arrival; clock pin slew at TT
+251.5 ps at FF; core port registers within 20.3 ps of that mean at SS (limit 34.7 ps), and
+every register within 37.8 ps of ``scan_clk``'s in shift; clock pin slew at TT
 at most 26.6 ps; static IR drop 1.79% on VDD and 1.19% on VSS; 89,878 placed cells at 64.2%; no
 DRC. Power 323.38 mW: clock 29.25 mW, sequential 21.26 mW, combinational 14.36 mW, macros
 258.52 mW, leakage 6.10 mW (runs/power-2.rst splits it).
