@@ -66,6 +66,7 @@ final-35     ECO        --        --          --         505 tracks   0      45,
 final-36     ECO        +4.0      0.0         +11.8      --           0      --
 final-37     ECO        +4.2      0.0         +11.4      463 tracks   0      45,131 (64%)
 signoff-8    sign-off   +4.6      0.0         +9.6       --           0      45,131 (64%)
+release-1.1  sign-off   +4.6      0.0         +9.6       --           0      45,131 (64%)
 ===========  =========  ========  ==========  =========  ===========  =====  ===================
 
 From final-1 on, the routed runs start from the netlist with the return skid stage, and eco-1 from
@@ -97,4 +98,5 @@ Other records: power-1 and power-2 (the power of final-29 and final-34 on the si
 by kind and by unit), correlation-1 and correlation-2 (the flow's timing against the sign-off's),
 views-1 (the hand-off views and their checks), and tool-times-1 (every tool run of a whole
 sign-off against its time-out, and the length of the functional mode's timing audit, from which
-``patience`` is set), and release-1.0.1 (the release sign-off of de95474, with its tool times).
+``patience`` is set), release-1.0.1 (the release sign-off of de95474, with its tool times) and release-1.1 (the
+release sign-off of 5026f89).

@@ -7,7 +7,44 @@ on four forwarded-clock lanes at 900 MHz, rebuilds or forwards it, and returns 5
 in host order at 64 bytes per core cycle. It holds 44 SRAM macros: 32 for the 64 KiB reorder buffer, 8
 for the rebuild store and 4 for the reorder buffer's descriptors.
 
-![routed design, clock wires over the macros](runs/final-29.png)
+![routed design, clock wires over the macros](runs/final-37.png)
+
+## Release 1.1
+
+Release 1.1 is commit `5026f89`: a power and area recovery at the same function, ports,
+interface budgets and outline as release 1.0, on the same locked bench and limits. Synthesis
+now turns the registers' enables into clock gates, and the layout places, sizes and balances them
+(runs/final-30 to final-37; release layout final-37, `final.def` sha256 `ea5e40b5...`). The
+sign-off of final-37 was recorded with `--record` (runs/signoff-8), and a clean checkout of
+`5026f89` beside the locked copy ran `make signoff SIGNOFF_FLAGS=--release`:
+**SIGNOFF PASS**, 31 checks passed and nothing open, in 62 minutes from the clone (runs/release-1.1). Release notes: [doc/release-1.1.rst](doc/release-1.1.rst).
+Release 1.0 stays buildable from its commit: `git checkout a399a9a && make signoff`.
+
+Against release 1.0, at the sign-off's workload (TT, the bench's `workload` run), from the
+sign-off runs and `make power-split` (runs/power-1, power-2):
+
+| figure | release 1.0 (final-29) | release 1.1 (final-37) |
+|---|---|---|
+| power, total | 337.93 mW | 323.38 mW |
+| macros (Liberty 176.9 mW and the specification's 81.6 mW) | 258.50 mW | 258.52 mW |
+| cells' share (target at most 71.5 mW) | 79.44 mW | 64.86 mW (-18.4%) |
+| clock network, registers, logic, repair, hold (mW) | 23.63, 37.77, 7.48, 7.36, 1.37 | 29.28, 21.25, 6.73, 4.28, 1.48 |
+| cells, no fill or taps | 98,484 | 89,922 |
+| synthesis cells | 78,206 | 67,679 |
+| hold repair cells (target at most 3%) | 7,268 (7.4%) | 10,764 (12.0%), a miss, listed |
+| repair and port buffers (target a quarter fewer) | 11,235 | 8,464 (-24.7%), a miss by 38 cells, listed |
+| clock gates | 64 | 1,008 |
+| cell area (sign-off) | 17,072 um2 | 16,356 um2 |
+| setup, hold at the sign-off | +0.8 ps, +7.3 ps | +4.6 ps, +9.6 ps |
+| core insertion, skew at SS | 360.0 ps, 36.4 ps | 362.9 ps, 45.5 ps |
+| lane skew span, worst at SS (limit 70 ps) | 31.9 ps | 54.2 ps |
+| SLVT share | 11.7% | 19.1% |
+| die | 246.46 x 294.84 um | 246.46 x 294.84 um |
+
+The lane table of final-37 is in [doc/integration.rst](doc/integration.rst). Open items of the
+project's own, all in `signoff/pending`: the hold repair cells and the repair buffers above, the
+macro clock lead (2.1 to 33.2 ps at FF), and the timing models' misses against flat timing in 14
+groups (at most 2.7 ps).
 
 ## Release 1.0.1
 
@@ -56,24 +93,25 @@ timing is the flat timing.
 | return throughput, four lanes healthy | at least 39.5 B/cycle | 40.02 to 40.06 B/cycle | bench workload, r1 |
 | pass-through, healthy unit next in order | at most 14 core cycles | 11.2 to 11.6 cycles | bench, all runs |
 | rebuild member intake | no goal | 14.85 B/cycle, no lane stalled | bench mix |
-| cells | about 80,000 | 78,206 synthesized (64 tracker entries); 98,440 placed at sign-off, of which 7,268 are hold repair cells (a miss, listed) | synthesis; runs/final-29, signoff-6 |
-| utilization | 62% at the floorplan | 62%, 65% routed | runs/final-29 |
-| west edge to depth | 1:1 to 1.4:1 | 1.2 | runs/final-29 |
-| die area | at most 72,700 um2, the outline at RTL freeze | 72,665 um2 | runs/signoff-6 |
-| setup, func and shift, SS | no negative slack | +0.8 ps in func, at the `ret_ready` input path (+3.03 ns in shift) | runs/signoff-6 |
-| hold, func and shift, SS and FF | no negative slack | +7.3 ps worst (FF, a scan link, in both modes) | runs/signoff-6 |
-| core_clk insertion, skew | 380 ps, 60 ps | insertion 272.9 to 360.0 ps, skew 36.4 ps at SS (203.4 to 269.1 ps, 30.5 ps at FF) | scripts/lane_table on final-29 |
-| rx_clk insertion, spread | 150 ps, 25 ps | insertion at most 131.1 ps, spread at most 1.9 ps at SS | scripts/lane_table on final-29 |
-| lane skew span | 70 ps | 31.9 ps worst (lane 1, SS) | scripts/lane_table on final-29 |
-| credit bits' spread at the pins | 100 ps | 34.2 ps worst (lane 1, SS) | scripts/lane_table on final-29 |
-| SLVT share | at most 32% | 11.7% | scripts/slvt_share on final-29 |
-| router DRC, sign-off DRC and LVS | none | router 0; sign-off DRC and LVS pass | runs/final-29, signoff-6 |
-| port registers near their clock's mean arrival | 34.7 ps (core); lanes timed at the pin | core port registers within 16.6 ps of the mean at SS; the 568 capture registers are listed as clocked apart for pin timing | runs/signoff-6 |
-| clock pin slew at TT | 60 ps | 32.4 ps worst, no pin over | runs/signoff-6 |
-| static IR drop | 2.5% per rail | 1.79% VDD, 1.12% VSS at 338 mW | runs/signoff-6 |
-| scan shift through every chain, reset X check, equivalence of the routed netlist | pass | pass, pass, EQUIVALENT | runs/final-29, signoff-6 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS on final-29 from a clean checkout, with the release bars, figures recorded in runs/signoff.csv | runs/signoff-6, release-1.0, release-1.0.1 |
-| timing models against flat timing | each port group within 1 ps or 1% | 180 of 204 groups and figures; the 24 misses are listed (at most 5.5 ps) | runs/views-1 |
+| cells | about 80,000 | 67,679 synthesized (64 tracker entries, clock gates on the enables); 89,878 placed at sign-off, of which 10,764 are hold repair cells (a miss against the 3% of release 1.1, listed) | synthesis; runs/final-37, signoff-8 |
+| utilization | 62% to start | 62% at the RTL freeze, which froze the outline; 60.1% at the floorplan of release 1.1's smaller netlist, 64% routed | runs/final-37 |
+| west edge to depth | 1:1 to 1.4:1 | 1.2 | runs/final-37 |
+| die area | at most 72,700 um2, the outline at RTL freeze | 72,665 um2 (246.46 x 294.84 um) | runs/signoff-8 |
+| setup, func and shift, SS | no negative slack | +4.6 ps in func, at the lane 2 credit output (+3.19 ns in shift) | runs/signoff-8 |
+| hold, func and shift, SS and FF | no negative slack | +9.6 ps worst (shift, FF), +11.4 ps in func | runs/signoff-8 |
+| core_clk insertion, skew | 380 ps, 60 ps | insertion 267.1 to 362.9 ps, skew 45.5 ps at SS (196.4 to 272.9 ps, 39.9 ps at FF) | scripts/lane_table on final-37 |
+| rx_clk insertion, spread | 150 ps, 25 ps | insertion at most 130.1 ps, spread at most 1.9 ps at SS | scripts/lane_table on final-37 |
+| lane skew span | 70 ps | 54.2 ps worst (lane 1, SS) | scripts/lane_table on final-37 |
+| credit bits' spread at the pins | 100 ps | 26.6 ps worst (lane 2, SS) | scripts/lane_table on final-37 |
+| SLVT share | at most 32% | 19.1% | scripts/slvt_share on final-37 |
+| router DRC, sign-off DRC and LVS | none | router 0; sign-off DRC and LVS pass | runs/final-37, signoff-8 |
+| port registers near their clock's mean arrival | 34.7 ps (core); lanes timed at the pin | core port registers within 20.3 ps of the mean at SS (18.8 ps at TT, 18.1 ps at FF); the 568 capture registers are listed as clocked apart for pin timing | runs/signoff-8 |
+| clock pin slew at TT | 60 ps | 26.6 ps worst, no pin over | runs/signoff-8 |
+| static IR drop | 2.5% per rail | 1.79% VDD, 1.19% VSS at 323 mW | runs/signoff-8 |
+| power at the sign-off workload | no limit; release 1.1: the cells' share at least 10% under release 1.0's | 323.38 mW, of which the cells 64.86 mW (-18.4% against 79.44 mW) | runs/power-1, power-2 |
+| scan shift through every chain, reset X check, equivalence of the routed netlist | pass | pass, pass, EQUIVALENT | runs/final-37, signoff-8 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS on final-37 from a clean checkout of 5026f89, with the release bars, figures recorded in runs/signoff.csv | runs/signoff-8, release-1.1 |
+| timing models against flat timing | each port group within 1 ps or 1% | all but 14 groups and figures, which are listed (at most 2.7 ps) | make view-timing on final-37 |
 
 ## RTL freeze
 
@@ -114,6 +152,7 @@ steps each runs, is in [tools/](tools/README.rst).
 - [doc/interface.rst](doc/interface.rst): ports, registers and formats
 - [doc/design_review.rst](doc/design_review.rst): the review findings and their tests
 - [doc/integration.rst](doc/integration.rst): notes for chip integration, with every view and its use
+- [doc/release-1.1.rst](doc/release-1.1.rst): the release notes of release 1.1
 - [doc/release-1.0.1.rst](doc/release-1.0.1.rst): the release notes of release 1.0.1
 - [doc/release-1.0.rst](doc/release-1.0.rst): the release notes of release 1.0
 - [model/README.rst](model/README.rst): the protocol models and their results
