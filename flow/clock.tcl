@@ -688,7 +688,7 @@ set reports $results/clock
 file mkdir $reports
 report_hold_ends $reports/hold_ends.rpt $hold_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 set_dont_use $dont_use_cells
 update_estimates
 check_placement

@@ -48,7 +48,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
 if {$setup_failing || $hold_failing} {
   repair_timing -setup -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_hold $eco_hold_margin
 }
 detailed_placement
 global_route -end_incremental

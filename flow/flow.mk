@@ -5,7 +5,7 @@ PYTHON_EXE ?= python3
 export FLOW_HOME
 
 FLOW_CONSTRAINTS := constraints/cre_func.sdc constraints/cre_common.sdc
-FLOW_SETTINGS := $(FLOW_CONSTRAINTS) flow/settings.tcl tools/pnr.mk
+FLOW_SETTINGS := $(FLOW_CONSTRAINTS) flow/settings.tcl $(PNR_INPUTS)
 FLOORPLAN_INPUTS := $(NETLIST) $(FLOW_SETTINGS) flow/floorplan.tcl flow/scan.tcl flow/macros.tcl flow/pins.tcl \
   flow/pdn.tcl flow/pin_order.txt
 PLACE_INPUTS := $(FLOW_DIR)/floorplan.odb $(FLOW_SETTINGS) flow/placement.tcl

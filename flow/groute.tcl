@@ -25,7 +25,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 report_hold_ends $reports/hold_ends.rpt $hold_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 set_dont_use $dont_use_cells
 detailed_placement
 global_route -end_incremental

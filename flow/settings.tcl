@@ -141,6 +141,14 @@ set scan_input_hold_margin 40
 set eco_design_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
+# Every stage repairs hold through this procedure, which the router's hooks may replace.
+proc repair_hold {margin} {
+  repair_timing -hold -hold_margin $margin
+}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+  source $::env(LAYOUT_HOOKS)
+}
+
 proc read_platform {{corners slow}} {
   foreach lef $::lef_files {
     read_lef $lef

@@ -27,7 +27,7 @@ report_worst_slack -min
 file mkdir $results/shift
 report_hold_ends $results/shift/hold_ends_$corner.rpt $hold_margin
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 set_dont_use $dont_use_cells
 detailed_placement
 check_placement

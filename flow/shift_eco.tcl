@@ -83,7 +83,7 @@ report_hold_ends $results/shift_eco/hold_ends.rpt $shift_eco_hold_margin
 # between roots, which only this mode times, so they are repaired again on extracted wires.
 if {$hold_failing} {
   unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $shift_eco_hold_margin
+  repair_hold $shift_eco_hold_margin
   set_dont_use $dont_use_cells
 }
 detailed_placement
