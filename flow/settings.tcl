@@ -120,23 +120,22 @@ set eco_fill_cells {FILLER_* FILLERxp5_*}
 # timing repair, in ps
 # The platform bars the HB delay cells, which hold repair needs before the macro inputs and on the
 # scan links.
-# On global routes hold reads worse than on the extracted design, so the stages before routing
-# repair only ends that miss by more than 5 ps, and the ECO stages, which time the extracted
-# design within 2.3 ps of the sign-off's hold and no better than its setup (correlation-2),
-# repair the rest. Their margins, 8 ps of hold and 4 ps of setup, keep the sign-off at least at
-# release 1.0's +7.3 ps and +0.8 ps: at 3 ps and 2 ps, the first layout with clock gates read
-# +7.7 ps of hold and +2.6 ps of setup in the flow, and +3.7 ps (shift, FF, at a request input)
-# and +0.6 ps at the sign-off. The higher hold margin costs delay cells: at 9 ps, 3,300 more. Repaired to +5 ps on the estimate, a write
-# data input of a rebuild macro that read 0.0 ps at the tree read +42.7 ps when routed
-# (final-28).
+# Before routing, hold reads far worse on global routes than on the extracted design: lane inputs
+# that read -21 to -33 ps in shift at the shift stage read about -1.5 ps routed without their pads,
+# and a rebuild macro input read 0.0 ps at the tree and +42.7 ps routed (final-28). So the stages
+# before routing repair only ends that miss by more than 30 ps, which halved the pads of the lane
+# inputs and the macro inputs (final-38d), and the ECO stages repair the rest on extracted wires.
+# Their margins come from the flow-to-sign-off gap on one extracted layout (final-38c): the sign-off
+# read hold 0.6 ps above the flow in func at FF (2.3 ps below it in correlation-2) and setup
+# 0.05 ps above it. In shift, the func ECO that follows took 3.6 ps of hold back at a request input,
+# whose setup it repairs, so those inputs are asked shift_input_hold_margin more in shift.
 set setup_margin 5
-set hold_margin -5
-set eco_setup_margin 4
-set eco_hold_margin 8
-# The shift ECO's hold margin is higher, since the func ECO after it can take some of it back:
-# at 8 ps, the sign-off read +6.9 ps in shift at FF (a request input) on final-30.
-set shift_eco_hold_margin 10
-# extra hold asked of the scan inputs in shift, in ps (read_constraints)
+set hold_margin -30
+set eco_setup_margin 2
+set eco_hold_margin 3
+set shift_eco_hold_margin 3
+# extra hold asked in shift of the core's inputs and of the scan inputs, in ps (read_constraints)
+set shift_input_hold_margin 4
 set scan_input_hold_margin 40
 set eco_design_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
@@ -324,6 +323,8 @@ proc read_constraints {sdc} {
   if {$sdc eq $::shift_sdc_file} {
     unset_case_analysis [get_ports scan_en]
     set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+    set_input_delay {*}$::scan_outside -min [expr {-$::shift_input_hold_margin}] \
+      [get_ports -filter "direction == input" {req_* cmd_* ret_*}]
     set_input_delay {*}$::scan_outside -min [expr {-$::scan_input_hold_margin}] [get_ports scan_in*]
   }
 }
