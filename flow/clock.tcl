@@ -304,8 +304,8 @@ puts "core_clk: [llength $core_sinks] registers, [llength $port_sinks] port regi
 # branch point.
 set trunk_nets {}
 lassign [weighted_centroid $core_sinks] centre_x centre_y
-lassign [location_of [driver_of $core_root]] x y
-set trunk [clock_line core_clock_trunk $clock_trunk_cell $core_root $x $y $centre_x $centre_y]
+lassign [location_of [driver_of $core_root]] root_x root_y
+set trunk [clock_line core_clock_trunk $clock_trunk_cell $core_root $root_x $root_y $centre_x $centre_y]
 set core_taps {}
 set branch_points {}
 set branch 0
@@ -379,18 +379,20 @@ foreach tap_sinks [split_sinks $port_sinks $core_port_taps] {
 }
 
 # macro clock taps
-# The macros have four branches of their own from the middle of the trunk, and each macro's clock
+# The macros have four branches of their own from the root end of the trunk, and each macro's clock
 # pin is reached by a line of its own from its branch, with a buffer beside the pin, so that each
 # macro's lead is set alone. Hung on the register trees, their buffers and wires slowed those
 # trees' own registers by up to 50 ps, and hung on the register branches they slowed the taps by
-# about 20 ps.
+# about 20 ps. From the middle of the trunk, one stage later, the macros lagged the lead that their
+# hold needs by up to 28 ps before any pad (final-38f).
+set trunk_root [$block findNet core_clock_trunk_0]
 set macro_taps {}
 set tap 0
 set branch 0
 foreach branch_pins [split_sinks [lmap macro $macros {$macro findITerm $macro_clock_pin}] 4] {
   lassign [centroid $branch_pins] branch_x branch_y
-  set branch_net [clock_line core_clock_macro_branch_$branch $clock_trunk_cell $trunk \
-    $centre_x $centre_y $branch_x $branch_y]
+  set branch_net [clock_line core_clock_macro_branch_$branch $clock_trunk_cell $trunk_root \
+    $root_x $root_y $branch_x $branch_y]
   foreach pin $branch_pins {
     set box [$pin getBBox]
     set pin_x [ord::dbu_to_microns [$box xCenter]]
@@ -580,11 +582,11 @@ puts "core port taps, balanced: [arrival_range $port_taps]"
 puts "capture taps, balanced: [arrival_range $capture_taps]"
 
 # macro taps balance
-# Each macro tap is set macro_clock_lead ahead of the mean arrival at the registers that drive its
-# macro's inputs, once the register taps are balanced. The lead is set at the fast corner, where the
-# macro's hold binds: its lines carry more wire than the register trees, so a lead set at the slow
-# corner left the macros up to 47 ps behind their registers at the fast one. Delay cells on the
-# inputs give the rest of the macros' hold time.
+# Each macro tap is set macro_clock_lead ahead of the earliest arrival at the registers that drive
+# its macro's inputs, once the register taps are balanced, so that the lead gives the macro's hold
+# on every input. The lead is set at the fast corner, where the macro's hold binds: its lines carry
+# more wire than the register trees, so a lead set at the slow corner left the macros up to 47 ps
+# behind their registers at the fast one.
 proc input_register_arrival {macro {edge late}} {
   set block [ord::get_db_block]
   set inputs [get_pins -of_objects [get_cells [$macro getName]] -filter "direction == input"]
@@ -599,7 +601,7 @@ proc input_register_arrival {macro {edge late}} {
   if {![llength $arrivals]} {
     error "no registers found before the inputs of [$macro getName]"
   }
-  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  return [tcl::mathfunc::min {*}$arrivals]
 }
 
 proc macro_tap_target {net} {
@@ -624,7 +626,7 @@ foreach edge {late early} {
     set arrival [clock_arrival [$macro findITerm $macro_clock_pin] $edge]
     lappend leads [expr {[input_register_arrival $macro $edge] - $arrival}]
   }
-  puts [format "macro clock lead, %s: %.1f to %.1f ps, mean %.1f ps" $edge [tcl::mathfunc::min {*}$leads] \
+  puts [format "macro clock lead over the earliest input register, %s: %.1f to %.1f ps, mean %.1f ps" $edge [tcl::mathfunc::min {*}$leads] \
     [tcl::mathfunc::max {*}$leads] [mean_of $leads]]
 }
 

@@ -114,7 +114,8 @@ foreach lane {0 1 2 3} {
   puts $channel [spread "rx_clk$lane capture bank" $arrivals]
 }
 
-# the macros' lead at the slow corner and, where their hold binds, at the fast one
+# the macros' lead over their earliest input register at the slow corner and, where their hold
+# binds, at the fast one
 foreach {edge property} {slow arrival_max_rise fast arrival_min_rise} {
   set leads {}
   foreach inst [$block getInsts] {
@@ -130,8 +131,8 @@ foreach {edge property} {slow arrival_max_rise fast arrival_min_rise} {
         lappend arrivals [get_property [get_pins [$register getName]/CLK] $property]
       }
     }
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    lappend leads [expr {$mean - [get_property [get_pins [$inst getName]/clk] $property]}]
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    lappend leads [expr {$earliest - [get_property [get_pins [$inst getName]/clk] $property]}]
   }
   puts $channel [spread "macro lead, $edge" $leads]
 }

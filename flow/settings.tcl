@@ -108,9 +108,10 @@ set clock_pad_cell BUFx4_ASAP7_75t_SL
 set clock_pad_delay {late 25 early 13}
 set clock_macro_cell BUFx12_ASAP7_75t_SL
 set macro_clock_pin clk
-# The lead is aimed 4 ps above the 20 ps of the specification, because the pads' rounding and the
-# routed wires left it that much short (final-26: 18.0 ps at the tree, 16.1 ps routed, at FF).
-set macro_clock_lead 24
+# The macros need 55 ps of hold with their derate, and 8 ps of uncertainty, against about 20 ps of
+# clock-to-output and wire from their earliest register at FF, so a lead of about 44 ps gives their
+# hold without delay cells. The macro inputs' setup had over 100 ps to spare at SS (final-37).
+set macro_clock_lead 44
 
 # routing
 # Each Vt has its own fill, since a row takes the implant of the cells beside the gap.
