@@ -41,7 +41,10 @@ foreach lane {0 1 2 3} {
   }
 }
 
-global_placement -timing_driven -density $place_density
+# The placement weights nets by timing but keeps the netlist as it is. Its buffering at 18% and 30%
+# overflow, kept by default, left 6,900 repair buffers on wires that the finished placement
+# shortened; without it the repairs below put in 900 fewer (final-38e).
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 
 # scan enable tree
 # scan_en reaches the SE pin of every scan flop and clock gate, 27,067 pins. Left to timing-driven
