@@ -110,6 +110,12 @@ hold-classes: $(BUILD)/flow/final.v
 	mkdir -p $(CHECKS_DIR)
 	scripts/hold_classes $< --ends $(addprefix $(BUILD)/flow/,$(HOLD_ENDS)) | tee $(CHECKS_DIR)/hold_classes.txt
 
+# repair and port buffers of the routed design by the kind of net that they sit on
+.PHONY: buffer-kinds
+buffer-kinds: $(BUILD)/flow/final.def
+	mkdir -p $(CHECKS_DIR)
+	scripts/buffer_kinds $< | tee $(CHECKS_DIR)/buffer_kinds.txt
+
 # the time of every tool run of the last sign-off against its time-out
 .PHONY: tool-times
 tool-times:
@@ -160,6 +166,7 @@ check-cases: $(CHECK_CELLS)
 	  --pending tests/cases/flow_negative/pending)
 	$(call expect_fail,scripts/cell_kinds tests/cases/cell_kinds_cut.def)
 	$(call expect_fail,scripts/hold_classes tests/cases/hold_classes_cut.v)
+	$(call expect_fail,scripts/buffer_kinds tests/cases/buffer_kinds_cut.def)
 	scripts/view_pins --lef tests/cases/view_pins/cut.lef --def tests/cases/view_pins/cut.def \
 	  --order tests/cases/view_pins/order.txt
 	$(call expect_fail,scripts/view_pins --lef tests/cases/view_pins/cut.lef --def tests/cases/view_pins/cut.def \
