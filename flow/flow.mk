@@ -15,7 +15,8 @@ SHIFT_INPUTS := $(FLOW_DIR)/scan.odb $(FLOW_SETTINGS) constraints/cre_shift.sdc 
 GROUTE_INPUTS := $(FLOW_DIR)/shift.odb $(FLOW_SETTINGS) flow/groute.tcl
 ROUTE_INPUTS := $(FLOW_DIR)/groute.odb $(FLOW_SETTINGS) flow/route.tcl
 SHIFT_ECO_INPUTS := $(FLOW_DIR)/route.odb $(FLOW_SETTINGS) constraints/cre_shift.sdc flow/shift_eco.tcl
-FINAL_INPUTS := $(FLOW_DIR)/shift_eco.odb $(FLOW_SETTINGS) flow/eco.tcl flow/write_final.tcl
+FINAL_INPUTS := $(FLOW_DIR)/shift_eco.odb $(FLOW_SETTINGS) constraints/cre_shift.sdc flow/eco.tcl flow/shift_final.tcl \
+  flow/final_reports.tcl flow/write_final.tcl
 
 .PHONY: floorplan place cts stitch shift groute route shift_eco final gds picture congestion paths cell-kinds netlist-def \
   check FORCE
@@ -89,6 +90,8 @@ $(FLOW_DIR)/shift_eco.odb $(FLOW_DIR)/shift_eco.def &: $(FLOW_DIR)/shift_eco.sum
 
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef &: $(FLOW_DIR)/final.sum
 	$(call stage,flow/eco.tcl,final)
+	$(call stage,flow/shift_final.tcl,final_shift)
+	$(call stage,flow/final_reports.tcl,final_reports)
 
 # the linked netlist with no floorplan, for the checks that read connections alone
 $(FLOW_DIR)/netlist.def: $(NETLIST) flow/netlist_def.tcl flow/settings.tcl

@@ -135,6 +135,7 @@ set hold_margin -30
 set eco_setup_margin 2
 set eco_hold_margin 3
 set shift_eco_hold_margin 3
+set shift_final_hold_margin 2
 # extra hold asked in shift of the core's inputs and of the scan inputs, in ps (read_constraints)
 set shift_input_hold_margin 4
 set scan_input_hold_margin 40
@@ -319,11 +320,13 @@ set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
 # scan_input_hold_margin more of hold of the scan inputs in shift than the constraints do, which
 # costs delay cells on their 16 paths alone. At 20 ps the same path read +5.4 ps at the sign-off
 # (final-35), under release 1.0's +7.3 ps.
-proc read_constraints {sdc} {
+proc read_constraints {sdc {input_margins 1}} {
   read_sdc $sdc
   if {$sdc eq $::shift_sdc_file} {
     unset_case_analysis [get_ports scan_en]
     set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+  }
+  if {$sdc eq $::shift_sdc_file && $input_margins} {
     set_input_delay {*}$::scan_outside -min [expr {-$::shift_input_hold_margin}] \
       [get_ports -filter "direction == input" {req_* cmd_* ret_*}]
     set_input_delay {*}$::scan_outside -min [expr {-$::scan_input_hold_margin}] [get_ports scan_in*]

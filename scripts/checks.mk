@@ -103,7 +103,7 @@ session-correlation:
 # hold repair cells of the routed netlist by the path they pad, and the ends under the margin that
 # each stage's repair started from
 HOLD_ENDS := clock/hold_ends.rpt shift/hold_ends_fast.rpt shift/hold_ends_slow.rpt groute/hold_ends.rpt \
-  shift_eco/hold_ends.rpt final/hold_ends.rpt
+  shift_eco/hold_ends.rpt final/hold_ends.rpt final/hold_ends_shift.rpt
 
 .PHONY: hold-classes
 hold-classes: $(BUILD)/flow/final.v
