@@ -45,26 +45,26 @@ foreach lane {0 1 2 3} {
 
 # core_clk: interfaces from the mean clock arrival at the registers
 # The block was signed off with these budgets counted from the mean arrival of core_clk at its
-# registers, 306.0 ps after the core_clk pin at SS and 226.0 ps at FF. Below they count
+# registers, 317.4 ps after the core_clk pin at SS and 229.3 ps at FF. Below they count
 # from the pin, with the SS arrival in the maximum delays and the FF arrival in the minimum ones.
 
 # sub-read commands
-set_output_delay -clock core_clk -max 24.0 [get_ports {cmd_data[*] cmd_valid}]
-set_output_delay -clock core_clk -min -226.0 [get_ports {cmd_data[*] cmd_valid}]
-set_input_delay -clock core_clk -max 636.0 [get_ports cmd_ready]
-set_input_delay -clock core_clk -min 226.0 [get_ports cmd_ready]
+set_output_delay -clock core_clk -max 12.6 [get_ports {cmd_data[*] cmd_valid}]
+set_output_delay -clock core_clk -min -229.3 [get_ports {cmd_data[*] cmd_valid}]
+set_input_delay -clock core_clk -max 647.4 [get_ports cmd_ready]
+set_input_delay -clock core_clk -min 229.3 [get_ports cmd_ready]
 
 # requests and configuration
-set_input_delay -clock core_clk -max 616.0 [get_ports {req_data[*] req_valid}]
-set_input_delay -clock core_clk -min 226.0 [get_ports {req_data[*] req_valid}]
-set_output_delay -clock core_clk -max 4.0 [get_ports req_ready]
-set_output_delay -clock core_clk -min -226.0 [get_ports req_ready]
+set_input_delay -clock core_clk -max 627.4 [get_ports {req_data[*] req_valid}]
+set_input_delay -clock core_clk -min 229.3 [get_ports {req_data[*] req_valid}]
+set_output_delay -clock core_clk -max -7.4 [get_ports req_ready]
+set_output_delay -clock core_clk -min -229.3 [get_ports req_ready]
 
 # host return
-set_output_delay -clock core_clk -max -26.0 [get_ports {ret_data[*] ret_tag[*] ret_valid}]
-set_output_delay -clock core_clk -min -226.0 [get_ports {ret_data[*] ret_tag[*] ret_valid}]
-set_input_delay -clock core_clk -max 586.0 [get_ports ret_ready]
-set_input_delay -clock core_clk -min 226.0 [get_ports ret_ready]
+set_output_delay -clock core_clk -max -37.4 [get_ports {ret_data[*] ret_tag[*] ret_valid}]
+set_output_delay -clock core_clk -min -229.3 [get_ports {ret_data[*] ret_tag[*] ret_valid}]
+set_input_delay -clock core_clk -max 597.4 [get_ports ret_ready]
+set_input_delay -clock core_clk -min 229.3 [get_ports ret_ready]
 
 # credit return
 # the neighbour samples the gray count through its own synchronizer, so the bits are bounded from their

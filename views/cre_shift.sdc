@@ -29,11 +29,11 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fake
 
 # scan_clk: every port
 # The block was signed off with these budgets counted from the mean arrival of scan_clk at its
-# registers, 349.2 ps after the scan_clk pin at SS and 249.4 ps at FF. Below they count
+# registers, 357.1 ps after the scan_clk pin at SS and 252.0 ps at FF. Below they count
 # from the pin, with the SS arrival in the maximum delays and the FF arrival in the minimum ones.
 set shift_inputs [delete_from_list [all_inputs] [get_ports {scan_clk scan_mode scan_en}]]
 
-set_input_delay -clock scan_clk -max 3349.2 $shift_inputs
-set_input_delay -clock scan_clk -min 249.4 $shift_inputs
-set_output_delay -clock scan_clk -max 2650.8 [all_outputs]
-set_output_delay -clock scan_clk -min -249.4 [all_outputs]
+set_input_delay -clock scan_clk -max 3357.1 $shift_inputs
+set_input_delay -clock scan_clk -min 252.0 $shift_inputs
+set_output_delay -clock scan_clk -max 2642.9 [all_outputs]
+set_output_delay -clock scan_clk -min -252.0 [all_outputs]
