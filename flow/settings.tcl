@@ -124,8 +124,8 @@ set eco_fill_cells {FILLER_* FILLERxp5_*}
 # Before routing, hold reads far worse on global routes than on the extracted design: lane inputs
 # that read -21 to -33 ps in shift at the shift stage read about -1.5 ps routed without their pads,
 # and a rebuild macro input read 0.0 ps at the tree and +42.7 ps routed (final-28). So the stages
-# before routing repair only ends that miss by more than 30 ps, which halved the pads of the lane
-# inputs and the macro inputs (final-38d), and the ECO stages repair the rest on extracted wires.
+# before routing repair only ends that miss by more than 30 ps, which halved the lane inputs' pads
+# (final-38d), and the ECO stages repair the rest on extracted wires.
 # Their margins come from the flow-to-sign-off gap on one extracted layout (final-38c): the sign-off
 # read hold 0.6 ps above the flow in func at FF (2.3 ps below it in correlation-2) and setup
 # 0.05 ps above it. In shift, the func ECO that follows took 3.6 ps of hold back at a request input,
