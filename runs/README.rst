@@ -69,6 +69,7 @@ signoff-8    sign-off   +4.6      0.0         +9.6       --           0      45,
 release-1.1  sign-off   +4.6      0.0         +9.6       --           0      45,131 (64%)
 final-38     ECO        +3.0      0.0         +3.5       416 tracks   0      44,610 (63%)
 final-39     ECO        +3.0      0.0         +3.2       536 tracks   0      44,517 (63%)
+signoff-9    sign-off   +2.8      0.0         +2.6       --           0      44,517 (63%)
 ===========  =========  ========  ==========  =========  ===========  =====  ===================
 
 From final-1 on, the routed runs start from the netlist with the return skid stage, and eco-1 from
@@ -99,8 +100,8 @@ after the clock trees. The sign-off figures of final-30 to final-33 come from ru
 final-38 is the last of its trials a to f, which start from release 1.1's netlist; final-39 is the
 layout of release 1.2 (final-39b in its record; final-39a failed the sign-off's shift hold).
 
-Other records: power-1 and power-2 (the power of final-29 and final-37 on the sign-off's workload,
-by kind and by unit), correlation-1 and correlation-2 (the flow's timing against the sign-off's),
+Other records: power-1, power-2 and power-3 (the power of final-29, final-37 and final-39 on the
+sign-off's workload, by kind and by unit), correlation-1 and correlation-2 (the flow's timing against the sign-off's),
 views-1 (the hand-off views and their checks), and tool-times-1 (every tool run of a whole
 sign-off against its time-out, and the length of the functional mode's timing audit, from which
 ``patience`` is set), release-1.0.1 (the release sign-off of de95474, with its tool times) and release-1.1 (the

@@ -2,16 +2,16 @@ name,figure,value
 cre,bench_passthrough_cycles,11.5
 cre,bench_rebuild_bytes_per_cycle,14.85
 cre,bench_return_bytes_per_cycle,40.02
-cre,cell_area_um2,16356
+cre,cell_area_um2,15742.1
 cre,core_area_um2,70345.4
 cre,die_area_um2,72665.1
-cre,excepted_endpoints,55802
+cre,excepted_endpoints,55866
 cre,exceptions,14
-cre,hold_slack_ns,0.009646
+cre,hold_slack_ns,0.002637
 cre,max_delays_ns,7.5444
 cre,period_ns,0.6944
-cre,power_mw,323.38
-cre,setup_slack_ns,0.004614
+cre,power_mw,323.211
+cre,setup_slack_ns,0.002828
 cre,synth_cells,67679
-cre,timed_endpoints,141342
-cre,wire_length_um,1.23116e+06
+cre,timed_endpoints,141438
+cre,wire_length_um,1.21896e+06
