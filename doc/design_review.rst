@@ -176,10 +176,13 @@ Review of the reset and timing changes
        charged to the address and write-data paths
      - clock tree skew report, sign-off hold at FF
      - Each macro has a padded line of its own from a macro branch, set ahead of its input
-       registers at FF, where its hold binds. The lead is 6.3 to 31.3 ps at FF, mean 20.8 ps
-       (20.9 to 52.1 ps at SS), in final-29, against -1.7 to 36.6 ps at SS in final-20, and its
-       spread stays listed in ``signoff/pending``. The macro inputs carry 1,851 hold repair
-       cells. Sign-off hold in ``func`` passes at SS and FF (signoff-6)
+       registers at FF, where its hold binds. The lead was 6.3 to 31.3 ps at FF, mean 20.8 ps,
+       in final-29, with 1,851 hold repair cells at the macro inputs. Release 1.2 sets it about
+       44 ps ahead of the earliest input register, so that the lead alone gives the macros'
+       hold: 34.1 to 66.1 ps at FF (55.9 to 95.5 ps at SS) in final-39, no delay cell at a
+       macro input, and the address and write-data paths keep 88 ps or more of setup at SS.
+       The lead is useful skew on purpose and outside the core's skew target, which is met
+       among the registers (45.1 ps at SS); its spread stays listed in ``signoff/pending``
 
 Review of the later changes
 ---------------------------
@@ -321,9 +324,11 @@ release 1.1. Each finding is closed by a run, a test or a change, or kept with i
        the flow reads +4.2 ps and the sign-off +4.6 ps at its worst, the lane 2 credit output;
        ``ret_ready`` into the return tag is next at +5.0 ps. The ready still reaches the return
        word's enables, which the RTL as frozen keeps.
-     - sign-off slack check (runs/release-1.1)
+     - sign-off slack check (runs/release-1.1, runs/signoff-9)
      - Closed by the margin; the cause in the RTL stays (a change would need the bench
-       changed, which release 1.1 may not).
+       changed, which release 1.1 may not). Release 1.2 sets the setup margin from the gap
+       measured on final-38c (the sign-off 0.05 ps above the flow), 2 ps; on final-39 the flow
+       reads +2.95 ps and the sign-off +2.8 ps, still above release 1.0's +0.8 ps.
    * - F2
      - Synthesis warns 301 times (SV-265) that a change of ``scan_mode`` reaches a register's
        reset or clock by two paths that act against each other, so a change could pulse a
@@ -348,7 +353,11 @@ release 1.1. Each finding is closed by a run, a test or a change, or kept with i
        0.3 ps), so these misses move with each layout's paths from those inputs rather than
        standing as a fixed fault of the models. The cause of either kind was not found.
      - ``make view-timing``
-     - Kept, listed with figures; the cause of the offsets was not found.
+     - Kept, listed with figures; the cause of the offsets was not found. On final-39 the lane,
+       ``req_valid`` and reset misses are gone and two groups miss in both modes:
+       ``cmd_ready`` hold 12.3 to 12.4 ps above flat at SS (6.8 to 6.9 ps at FF) and
+       ``ret_ready`` setup 3.7 to 3.8 ps above flat at SS (2.3 to 2.4 ps at FF), the second
+       optimistic at the chip and named in the integration notes.
    * - F4
      - The notes said that the SS and FF SPEF are equal without saying where the sign-off's
        minimum and maximum RC come from.

@@ -4,9 +4,9 @@ Chip integration
 The engine is one flat hard block, ``cre``, in ASAP7 at 1.44 GHz. All signal pins lie on the
 west edge in the neighbours' frozen order, and the clock, reset and scan pins lie on the south
 edge. The ports and their formats are specified in the interface description. The figures below
-come from the routed layout final-37 and its views, as ``make views`` builds them, and the
-sign-off run of release 1.1 (signoff-8); release 1.0's figures (final-29) are in the notes of
-that release's commit.
+come from the routed layout final-39 and its views, as ``make views`` builds them, and the
+sign-off run of release 1.2 (signoff-9); the figures of releases 1.0 (final-29) and 1.1
+(final-37) are in the notes of those releases' commits.
 
 Outline and pins
 ----------------
@@ -90,13 +90,14 @@ constraints give both. Their delays carry no derate, so the chip's OCV derates m
 ``cre`` instance as to any cell (the block was signed off with 5% early and late). Their setup and
 hold figures already hold the block's own derates.
 
-The model check (run views-1) passes every group within 1 ps or 1% except the items below, which
-are listed as open. The model reads hold at the lane inputs 1.5 to 1.6 ps below flat timing at SS,
-which is optimistic. The lane inputs have over 300 ps of hold margin at the block (see the lane
-table), so this does not bind. The model reads the single-bit inputs ``cmd_ready``, ``req_valid``
-and ``ret_ready`` 1.3 to 5.5 ps above flat timing, which is pessimistic at the chip. Every other
-group is within 1.5 ps and within 1% of its figure. Within a group single ports can differ more:
-one ``req_data`` bit reads hold 14.7 ps apart at SS, where the group's worst agrees within 0.2 ps.
+The model check (``make view-timing``) passes every group within 1 ps or 1% except the items
+below, which are listed as open. On final-39 the model reads ``cmd_ready`` hold 12.3 to 12.4 ps
+above flat timing at SS and 6.8 to 6.9 ps at FF, which is pessimistic at the chip, and
+``ret_ready`` setup 3.7 to 3.8 ps above flat timing at SS and 2.3 to 2.4 ps at FF, in both
+modes, which is optimistic: the chip must keep that much in hand on its ``ret_ready`` path. Every
+other group is within 1 ps or 1% of its figure. The misses move from layout to layout (run
+views-1 had the lane inputs' hold 1.5 to 1.6 ps under flat timing, final-37 ``cmd_ready`` hold
+2.0 ps over it at FF), and their cause was not found.
 
 Clocks
 ------
@@ -128,10 +129,10 @@ pin, and the chip must stay within them. Each lane's data and sideband are launc
 back-end on the forwarded clock, so the chip must route ``laneN_data``, ``laneN_sideband`` and
 ``rx_clkN`` of one lane as a matched group: at the block's pins the data must change between 420
 and 560 ps after the rising edge of ``rx_clkN`` at its pin. Inside the block the capture bank is
-clocked 106 to 130 ps after that edge at SS (67 to 83 ps at FF), with at most 1.9 ps between the
+clocked 107 to 131 ps after that edge at SS (68 to 83 ps at FF), with at most 2.4 ps between the
 flops of a lane.
 
-The mean insertion of ``core_clk`` at the registers is 309.7 ps at SS and 227.5 ps at FF from
+The mean insertion of ``core_clk`` at the registers is 321.6 ps at SS and 231.1 ps at FF from
 the pin (the models' clock tree arcs give the range). Each clock enters through a multiplexer at
 its root that selects ``scan_clk`` when ``scan_mode`` is high. ``core_clk`` must run during a
 lane reset, and ``rx_clkN`` must run during both resets, because the lane reset clears the FIFO
@@ -188,12 +189,12 @@ arrival in the minimum ones.
    * - every port in shift
      - 3.0 ns
      - 0
-     - mean ``scan_clk`` arrival (354.5 ps at SS, 251.5 ps at FF)
+     - mean ``scan_clk`` arrival (362.6 ps at SS, 254.3 ps at FF)
 
 An output budget is the delay that the chip takes outside the block, and an input budget the
 delay that the chip's logic and wires take before the pin. The credit bits are a Gray count that
 leaves core flops through port buffers alone. They reach the pins at most 300 ps after the
-register clock, and their four bits within 100 ps of each other (26.6 ps measured at SS, lane 2). The
+register clock, and their four bits within 100 ps of each other (18.6 ps measured at SS, lane 1). The
 credit loop of the specification assumes a two-flop synchronizer and a one-cycle send decision in
 the back-end, which leaves 5.9 lane cycles of slack at full rate. Each further synchronizer stage
 in the back-end uses one lane cycle of that slack.
@@ -201,7 +202,7 @@ in the back-end uses one lane cycle of that slack.
 Lane table
 ----------
 
-Each lane at SS and FF, from ``make lane-table`` on final-37. Insertion is from the ``rx_clkN``
+Each lane at SS and FF, from ``make lane-table`` on final-39. Insertion is from the ``rx_clkN``
 pin to the capture flops, spread is the largest difference of two capture flops' clock arrivals,
 span the spread of data-to-flop minus clock-to-flop delays over the lane, and setup and hold the
 worst slack into the capture flops with the budgets above. Credit is the spread of the credit
@@ -220,68 +221,68 @@ bits at the pins. Times are in ps.
      - Credit
    * - SS
      - 0
-     - 106.9 to 128.9
-     - 1.6
-     - 40.3
-     - 473.6
-     - 371.5
-     - 10.7
+     - 107.3 to 129.0
+     - 1.5
+     - 6.4
+     - 577.8
+     - 296.8
+     - 16.8
    * - SS
      - 1
-     - 107.8 to 130.1
-     - 1.2
-     - 54.2
-     - 473.3
-     - 361.4
-     - 17.0
+     - 108.8 to 130.9
+     - 1.9
+     - 6.4
+     - 580.2
+     - 294.9
+     - 18.6
    * - SS
      - 2
-     - 106.1 to 128.2
-     - 1.4
-     - 15.8
-     - 536.5
-     - 333.3
-     - 26.6
+     - 107.1 to 128.5
+     - 1.0
+     - 6.7
+     - 577.6
+     - 297.1
+     - 13.6
    * - SS
      - 3
-     - 107.0 to 129.5
-     - 1.9
-     - 10.5
-     - 575.9
-     - 294.1
-     - 17.4
+     - 108.4 to 131.2
+     - 2.4
+     - 11.0
+     - 577.2
+     - 292.3
+     - 12.6
    * - FF
      - 0
-     - 67.5 to 80.9
-     - 1.6
-     - 17.3
-     - 509.0
-     - 373.6
-     - 4.6
+     - 67.8 to 81.1
+     - 1.5
+     - 3.1
+     - 560.0
+     - 335.6
+     - 8.6
    * - FF
      - 1
-     - 69.2 to 82.6
-     - 1.2
-     - 22.7
-     - 510.9
-     - 369.4
-     - 7.1
+     - 69.0 to 82.9
+     - 2.1
+     - 3.6
+     - 561.7
+     - 333.6
+     - 6.9
    * - FF
      - 2
-     - 67.2 to 80.4
-     - 1.4
-     - 6.3
-     - 539.4
-     - 353.8
-     - 13.8
+     - 67.7 to 80.5
+     - 1.1
+     - 3.0
+     - 560.1
+     - 336.0
+     - 7.4
    * - FF
      - 3
-     - 67.6 to 81.2
-     - 1.8
-     - 5.2
-     - 559.2
-     - 334.1
-     - 6.1
+     - 69.1 to 83.3
+     - 2.3
+     - 5.8
+     - 560.6
+     - 332.0
+     - 3.1
 
 The limits are 150 ps of insertion, 25 ps of spread, 70 ps of span and 100 ps of credit spread.
 
@@ -315,7 +316,7 @@ and ``scripts/scan_shift`` the polarity of each chain as it flushes it. The rese
 are left out of the chains. While ``scan_mode`` is high, multiplexers of kit cells take the reset
 ports in place of the synchronizer outputs and of the lanes' core-side resets, so the reset ports
 control the resets directly in test. The macros are disabled while ``scan_en`` is high. Since
-release 1.1 most registers with an enable sit behind integrated clock gates (944 in the core and
+release 1.1 most registers with an enable sit behind integrated clock gates (976 in the core and
 lanes, besides the lane fifos' 64); ``scan_en`` is every gate's test enable, so shift clocks every
 register whatever the enables hold, and in capture the gates follow the functional enables.
 
@@ -358,10 +359,10 @@ over the full height of the core, so the chip grid can join the block anywhere a
 Straps over the macros on M5 and above reach the macros' M4 supply pins. The macros draw
 40 x 2.0 mW + 4 x 0.4 mW = 81.6 mW by the specification, and the cells' share comes from the
 activity of the sustained workload run. The sign-off charges each macro its Liberty clock power
-on top, and judges 323.4 mW in all (signoff-8); the cells draw 64.9 mW of it.
+on top, and judges 323.2 mW in all (signoff-9); the cells draw 64.7 mW of it.
 
-Static IR drop within the block is held to 2.5% per rail and measured at 1.79% on VDD and 1.19%
-on VSS (signoff-8), with ideal supplies on the M9 straps. The drops of the chip grid and of the
+Static IR drop within the block is held to 2.5% per rail and measured at 1.79% on VDD and 1.22%
+on VSS (signoff-9), with ideal supplies on the M9 straps. The drops of the chip grid and of the
 block add, so this is the block's share of the chip's budget, and the chip grid must keep its own
 drop to the M9 straps within the remainder.
 
@@ -379,21 +380,12 @@ The sign-off passes with nothing open of its own. The project keeps these items 
      - Figure
      - Meaning for the chip
    * - Macro clock lead
-     - The macro clock pins lead their input registers by 2.1 to 33.2 ps at FF, mean 20.7 ps,
-       against about 20 ps
-     - None at the ports. Hold into the macros is met inside the block with delay cells.
-   * - Hold repair cells
-     - 10,764 of 89,922 cells (12.0%), against at most 3%
-     - Area and leakage only. The outline and the IR drop are met with them.
-   * - Repair and port buffers
-     - 8,464, 24.7% under release 1.0's 11,235, against a quarter
-     - Area and power only.
-   * - Model hold at the lane inputs
-     - 1.27 to 1.35 ps under flat timing at SS, against 1 ps
-     - The chip's lane hold check is that much optimistic. The lane budget leaves over 290 ps.
-   * - Model figures of ``cmd_ready``, ``req_valid`` and ``ret_ready`` at FF
-     - 1.7 to 2.7 ps above flat timing, against 1 ps or 1%
+     - The macro clock pins lead the earliest of their input registers by 34.1 to 66.1 ps at FF,
+       mean 51.7 ps, against about 44 ps
+     - None at the ports. Hold into the macros is met inside the block by the lead alone.
+   * - Model ``cmd_ready`` hold
+     - 12.3 to 12.4 ps above flat timing at SS and 6.8 to 6.9 ps at FF, against 1%
      - Pessimistic at the chip.
-   * - Model removal of ``lane0_rst_n`` in shift at SS
-     - 1.2 ps under flat timing, against 1 ps
-     - The resets are held inactive during shift, so it does not bind.
+   * - Model ``ret_ready`` setup
+     - 3.7 to 3.8 ps above flat timing at SS and 2.3 to 2.4 ps at FF, against 1 ps
+     - Optimistic: the chip must keep that much setup in hand on its ``ret_ready`` path.

@@ -538,11 +538,11 @@ The macros have a typical view only and carry a 10% derate, so the reorder read 
      - 694 - 21 - 240 = 433 ps for the 4:1 group select, wire and register setup. The select
        and the return register bits sit beside the macros that feed them.
    * - Macro inputs
-     - The macros need 50 ps of hold (55 ps derated). Their clock pins are aimed about
-       20 ps ahead of the registers that drive them, within the 60 ps skew limit, and delay
-       cells on the address and write-data paths provide the rest. Both costs are charged to
-       the setup of those paths. The read path does not count on the lead. The lead reached
-       in layout is given under Layout.
+     - The macros need 50 ps of hold (55 ps derated) and 8 ps of uncertainty. Their clock pins
+       are aimed about 44 ps ahead of the earliest register that drives them at FF, which with
+       about 20 ps of clock-to-output and wire gives that hold without delay cells. The lead is
+       charged to the setup of the address and write-data paths. The read path does not count
+       on it. The lead reached in layout is given under Layout.
    * - Tracker match
      - The completion tag is registered and copied per group of 16 entries before the
        compare, so each copy drives 16 comparators.
@@ -607,16 +607,21 @@ budgets count. On the extracted wires of the routed design, before the shift hol
 that came out more than half a pad step after the taps' median loses pads down to it.
 
 Since release 1.1 most enabled registers sit behind clock gates that synthesis infers from their
-enables (944 gates in the layout, ``ICGx6p67DC_ASAP7_75t_SL``, up to 16 registers each). The
+enables (976 gates in the layout of release 1.2, ``ICGx6p67DC_ASAP7_75t_SL``, up to 16 registers each). The
 gates of one enable are interchangeable, so the layout pools their registers, splits them again
 by place and puts each gate among its own, with a copy of the gate where a share would span more
 than 40 um. A gate drives its registers without a tree, in the place of a leaf buffer, and hangs
 in its tap's tree; when sinks are split into branches and taps, a gate counts as its registers.
-Each gate's test enable is ``scan_en``, so that shift clocks every register. The macros have four branches of their own from the middle of the trunk,
-and each macro's clock pin a padded line of its own with a buffer beside the pin. Each macro is
-set about 20 ps ahead of the mean arrival at the registers that drive its inputs at the fast
-corner, where its hold binds. Its line carries more wire than the register trees, so it leads by
-about 15 ps more at the slow corner.
+Each gate's test enable is ``scan_en``, so that shift clocks every register.
+
+The macros have four branches of their own from the root end of the trunk, and each macro's clock
+pin a padded line of its own with a buffer beside the pin. Since release 1.2 each macro is set
+about 44 ps ahead of the earliest arrival at the registers that drive its inputs, at the fast
+corner, where its hold binds, so that the lead gives the macro's hold and no delay cell is needed
+at its inputs. Its line carries more wire than the register trees, so it leads by about 20 ps
+more at the slow corner. The lead is useful skew on purpose: the core's skew target applies
+among its registers, and the setup of the macros' address and write-data paths pays the lead out
+of its margin (88 ps or more at SS in final-39).
 
 Each lane clock is a short spine from its pin through its root multiplexer. The spine drives a
 capture trunk, whose pads delay the lane's four capture taps alike to about 138 ps, a tap beside
@@ -625,7 +630,7 @@ handshakes, the reset synchronizer, the lockup latches, and the register clock g
 line and slot registers). The entry gates are drawn together at the middle of the FIFO, since
 each entry's registers spread over the whole FIFO, and each drives a driver and sixteen leaf
 buffers. The lane's other registers are still clocked up to about 70 ps after the capture bank
-at SS (final-37), so the capture banks are listed in the sign-off configuration as registers
+at SS (final-39), so the capture banks are listed in the sign-off configuration as registers
 clocked apart for pin timing. The kit cells of the root multiplexers are sized up to the AO22x2
 SLVT cell, and the entry clock gates to ``ICGx5_ASAP7_75t_SL``, in the layout.
 
@@ -648,8 +653,8 @@ of M8 and M9 straps 1.6 um wide at 10.8 um.
 Every M9 strap is a block pin over the full height of the core. Over each macro, M6 straps at
 2.7 um join the M5 straps on its M4 supply rails to the M7 mesh. The sign-off charges each macro
 its Liberty clock power (3.87 mW at 1.44 GHz) on top of the figures above, 258 mW for the 44
-macros, so the grid carries 323 mW in all at release 1.1 (signoff-8; 338 mW at release 1.0),
-with a static drop of 1.79% on VDD and 1.19% on VSS.
+macros, so the grid carries 323 mW in all at release 1.2 (signoff-9; 323 mW at release 1.1 and
+338 mW at release 1.0), with a static drop of 1.79% on VDD and 1.22% on VSS.
 
 Layout
 ~~~~~~
@@ -659,32 +664,35 @@ The figures come from the layout runs in ``runs/``, named by their records.
 =========================  ==========================================================  ========
 Item                       Result                                                      Run
 =========================  ==========================================================  ========
-Die                        246.46 x 294.84 um, the outline frozen with the RTL         final-37
-Core                       242.14 x 290.52 um (70,345 um2), 2.16 um in from each       final-37
+Die                        246.46 x 294.84 um, the outline frozen with the RTL         final-39
+Core                       242.14 x 290.52 um (70,345 um2), 2.16 um in from each       final-39
                            die edge, west edge to depth 1.20
-Utilization                60.1% at the floorplan, 64% routed (45,131 um2)             final-37
-Reorder array              x 12.16 to 193.92 um, y 2.16 to 172.32 um from the die      final-37
+Utilization                60.1% at the floorplan, 63% routed (44,517 um2)             final-39
+Reorder array              x 12.16 to 193.92 um, y 2.16 to 172.32 um from the die      final-39
                            origin
-Descriptor macros          on the east edge, 10.8 um apart                             final-37
-``core_clk`` registers     267.1 to 362.9 ps at SS, skew 45.5 ps                       final-37
-``core_clk`` at FF         196.4 to 272.9 ps, skew 39.9 ps                             final-37
-Capture banks              latest 130.1 ps, spread at most 1.9 ps, at SS               final-37
-Capture banks at FF        latest 82.6 ps, spread at most 1.8 ps                       final-37
-Lane skew span             54.2 ps at SS (lane 1), 22.7 ps at FF (lane 1)              final-37
-Macro lead                 2.1 to 33.2 ps at FF, mean 20.7 ps (11.3 to 62.1 ps at SS)  final-37
-Scan chains                16 chains of 1,637 or 1,638 registers, four lockup latches  final-37
-Clock gates                1,008: 944 on register enables, 64 lane fifo entries        final-37
-Hold repair cells          10,764 of 89,922 cells (8,764 delay cells, 2,000 buffers)   final-37
+Descriptor macros          on the east edge, 10.8 um apart                             final-39
+``core_clk`` registers     272.5 to 369.2 ps at SS, skew 45.1 ps                       final-39
+``core_clk`` at FF         196.9 to 266.0 ps, skew 33.3 ps                             final-39
+Capture banks              latest 131.2 ps, spread at most 2.4 ps, at SS               final-39
+Capture banks at FF        latest 83.3 ps, spread at most 2.3 ps                       final-39
+Lane skew span             11.0 ps at SS (lane 3), 5.8 ps at FF (lane 3)               final-39
+Macro lead                 34.1 to 66.1 ps at FF, mean 51.7 ps (55.9 to 95.5 at SS)    final-39
+Scan chains                16 chains of 1,637 or 1,638 registers, four lockup latches  final-39
+Clock gates                1,040: 976 on register enables, 64 lane fifo entries        final-39
+Hold repair cells          1,189 of 79,403 cells (1,086 delay cells, 103 buffers)      final-39
+Repair and port buffers    6,127 and 1,239                                             final-39
 =========================  ==========================================================  ========
 
 The clock figures are those of ``scripts/lane_table`` on the routed design with its extracted
 wires, and the macro lead is the flow's. The macro lead is the time by which a macro clock pin is
-ahead of the mean arrival at its input registers. It spreads about the 20 ps aim because each
-macro's line is padded in steps of about 13 ps at FF, and the macro input hold rests partly on
-delay cells. The lane registers behind the capture bank are clocked up to 74 ps after it at SS
-(the flow's arrivals on final-37), and the capture-to-FIFO paths take 1,495 hold repair cells. The capture
-registers are held to an 8 um band beside their lane's pins. ``runs/final-35.rst`` gives the hold
-repair cells by the path they pad; release 1.0's layout was final-29 (``runs/final-29.rst``).
+ahead of the earliest arrival at its input registers. It spreads about the 44 ps aim because each
+macro's line is padded in steps of about 13 ps at FF and the routed wires differ from the
+estimate at the tree, and no macro input carries a delay cell. The lane registers behind the
+capture bank are clocked up to 70 ps after it at SS, and the lanes' pointers and synchronizers
+in lanes 0 and 3 up to 125 ps (the flow's arrivals on final-39); the capture-to-FIFO paths take
+251 hold repair cells. The capture registers are held to an 8 um band beside their lane's pins.
+``runs/final-39.rst`` gives the hold repair cells by the path they pad and the repair buffers by
+the net they sit on; release 1.0's layout was final-29 and release 1.1's final-37.
 
 RTL freeze
 ~~~~~~~~~~

@@ -7,7 +7,7 @@ on four forwarded-clock lanes at 900 MHz, rebuilds or forwards it, and returns 5
 in host order at 64 bytes per core cycle. It holds 44 SRAM macros: 32 for the 64 KiB reorder buffer, 8
 for the rebuild store and 4 for the reorder buffer's descriptors.
 
-![routed design, clock wires over the macros](runs/final-37.png)
+![routed design, clock wires over the macros](runs/final-39.png)
 
 ## Release 1.1
 
@@ -38,7 +38,7 @@ sign-off runs and `make power-split` (runs/power-1, power-2):
 | setup, hold at the sign-off | +0.8 ps, +7.3 ps | +4.6 ps, +9.6 ps |
 | core insertion, skew at SS | 360.0 ps, 36.4 ps | 362.9 ps, 45.5 ps |
 | lane skew span, worst at SS (limit 70 ps) | 31.9 ps | 54.2 ps |
-| SLVT share | 11.7% | 19.1% |
+| SLVT share | at most 32% | 20.1% | scripts/slvt_share on final-39 |
 | die | 246.46 x 294.84 um | 246.46 x 294.84 um |
 
 The lane table of final-37 is in [doc/integration.rst](doc/integration.rst). Open items of the
@@ -93,25 +93,26 @@ timing is the flat timing.
 | return throughput, four lanes healthy | at least 39.5 B/cycle | 40.02 to 40.06 B/cycle | bench workload, r1 |
 | pass-through, healthy unit next in order | at most 14 core cycles | 11.2 to 11.6 cycles | bench, all runs |
 | rebuild member intake | no goal | 14.85 B/cycle, no lane stalled | bench mix |
-| cells | about 80,000 | 67,679 synthesized (64 tracker entries, clock gates on the enables); 89,878 placed at sign-off, of which 10,764 are hold repair cells (a miss against the 3% of release 1.1, listed) | synthesis; runs/final-37, signoff-8 |
-| utilization | 62% to start | 62% at the RTL freeze, which froze the outline; 60.1% at the floorplan of release 1.1's smaller netlist, 64% routed | runs/final-37 |
-| west edge to depth | 1:1 to 1.4:1 | 1.2 | runs/final-37 |
-| die area | at most 72,700 um2, the outline at RTL freeze | 72,665 um2 (246.46 x 294.84 um) | runs/signoff-8 |
-| setup, func and shift, SS | no negative slack | +4.6 ps in func, at the lane 2 credit output (+3.19 ns in shift) | runs/signoff-8 |
-| hold, func and shift, SS and FF | no negative slack | +9.6 ps worst (shift, FF), +11.4 ps in func | runs/signoff-8 |
-| core_clk insertion, skew | 380 ps, 60 ps | insertion 267.1 to 362.9 ps, skew 45.5 ps at SS (196.4 to 272.9 ps, 39.9 ps at FF) | scripts/lane_table on final-37 |
-| rx_clk insertion, spread | 150 ps, 25 ps | insertion at most 130.1 ps, spread at most 1.9 ps at SS | scripts/lane_table on final-37 |
-| lane skew span | 70 ps | 54.2 ps worst (lane 1, SS) | scripts/lane_table on final-37 |
-| credit bits' spread at the pins | 100 ps | 26.6 ps worst (lane 2, SS) | scripts/lane_table on final-37 |
-| SLVT share | at most 32% | 19.1% | scripts/slvt_share on final-37 |
-| router DRC, sign-off DRC and LVS | none | router 0; sign-off DRC and LVS pass | runs/final-37, signoff-8 |
-| port registers near their clock's mean arrival | 34.7 ps (core); lanes timed at the pin | core port registers within 20.3 ps of the mean at SS (18.8 ps at TT, 18.1 ps at FF); the 568 capture registers are listed as clocked apart for pin timing | runs/signoff-8 |
-| clock pin slew at TT | 60 ps | 26.6 ps worst, no pin over | runs/signoff-8 |
-| static IR drop | 2.5% per rail | 1.79% VDD, 1.19% VSS at 323 mW | runs/signoff-8 |
-| power at the sign-off workload | no limit; release 1.1: the cells' share at least 10% under release 1.0's | 323.38 mW, of which the cells 64.86 mW (-18.4% against 79.44 mW) | runs/power-1, power-2 |
-| scan shift through every chain, reset X check, equivalence of the routed netlist | pass | pass, pass, EQUIVALENT | runs/final-37, signoff-8 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS on final-37 from a clean checkout of 5026f89, with the release bars, figures recorded in runs/signoff.csv | runs/signoff-8, release-1.1 |
-| timing models against flat timing | each port group within 1 ps or 1% | all but 14 groups and figures, which are listed (at most 2.7 ps) | make view-timing on final-37 |
+| cells | about 80,000 | 67,679 synthesized (64 tracker entries, clock gates on the enables); 79,359 placed at sign-off, of which 1,189 are hold repair cells (1.5%) | synthesis; runs/final-39, signoff-9 |
+| hold repair cells, repair and port buffers | release 1.2: at most 3% of cells, at most 8,426 | 1,189 (1.5%), 7,366 | runs/final-39 |
+| utilization | 62% to start | 62% at the RTL freeze, which froze the outline; 60.1% at the floorplan of the smaller netlist since release 1.1, 63% routed | runs/final-39 |
+| west edge to depth | 1:1 to 1.4:1 | 1.2 | runs/final-39 |
+| die area | at most 72,700 um2, the outline at RTL freeze | 72,665 um2 (246.46 x 294.84 um) | runs/signoff-9 |
+| setup, func and shift, SS | no negative slack | +2.8 ps in func (+3.24 ns in shift) | runs/signoff-9 |
+| hold, func and shift, SS and FF | no negative slack | +2.6 ps worst (shift, FF), +3.1 ps in func | runs/signoff-9 |
+| core_clk insertion, skew | 380 ps, 60 ps | insertion 272.5 to 369.2 ps, skew 45.1 ps among the registers at SS (196.9 to 266.0 ps, 33.3 ps at FF); the sign-off's clock_skew figure reads 145.8 ps, listed | scripts/lane_table on final-39 |
+| rx_clk insertion, spread | 150 ps, 25 ps | insertion at most 131.2 ps, spread at most 2.4 ps at SS | scripts/lane_table on final-39 |
+| lane skew span | 70 ps | 11.0 ps worst (lane 3, SS) | scripts/lane_table on final-39 |
+| credit bits' spread at the pins | 100 ps | 18.6 ps worst (lane 1, SS) | scripts/lane_table on final-39 |
+| SLVT share | at most 32% | 20.1% | scripts/slvt_share on final-39 |
+| router DRC, sign-off DRC and LVS | none | router 0; sign-off DRC and LVS pass | runs/final-39, signoff-9 |
+| port registers near their clock's mean arrival | 34.7 ps (core); lanes timed at the pin | core port registers within 21.6 ps of the mean at SS (14.6 ps at TT, 10.1 ps at FF); the 568 capture registers are listed as clocked apart for pin timing | runs/signoff-9 |
+| clock pin slew at TT | 60 ps | 28.0 ps worst, no pin over | runs/signoff-9 |
+| static IR drop | 2.5% per rail | 1.79% VDD, 1.22% VSS at 323 mW | runs/signoff-9 |
+| power at the sign-off workload | no limit; release 1.1: the cells' share at least 10% under release 1.0's; release 1.2: no more than release 1.1's | 323.21 mW, of which the cells 64.67 mW (64.86 mW in release 1.1, 79.44 mW in release 1.0) | runs/power-1, power-2, power-3 |
+| scan shift through every chain, reset X check, equivalence of the routed netlist | pass | pass, pass, EQUIVALENT | runs/final-39, signoff-9 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS on final-39 from a clean clone, figures recorded in runs/signoff.csv | runs/signoff-9 |
+| timing models against flat timing | each port group within 1 ps or 1% | all but two groups in both modes, which are listed (cmd_ready hold, at most 12.4 ps, and ret_ready setup, at most 3.8 ps, optimistic) | make view-timing on final-39 |
 
 ## RTL freeze
 
@@ -129,7 +130,7 @@ change needs a reason from a report, a review or a failing test, named in its co
 | `make model` | the protocol models (outside CI; needs Debian's rumur) |
 | `make synth`, `make place`, `make final` | synthesis to `build/synth/cre.v`, the layout stages to `build/flow/` |
 | `make lane-table`, `make scan-shift`, `make xprop-final`, `make flow-results` | the project's own checks on the routed design |
-| `make hold-classes` | the hold repair cells of the routed netlist by the path they pad, and the ends that each stage repaired from |
+| `make hold-classes`, `make buffer-kinds` | the hold repair cells of the routed netlist by the path they pad, and the ends that each stage repaired from; the repair and port buffers of the routed DEF by the kind of net they buffer |
 | `make picture`, `make congestion`, `make paths`, `make cell-kinds` | records of the layout in `build/flow/`: the placement density and the global route's congestion as pictures, the worst setup and hold paths of each mode and corner, and the cell counts by kind; `LAYOUT_DIR` reads another layout's folder |
 | `make equivalence-final` | the routed netlist against the RTL, with scan held off |
 | `make views` | the hand-off views of the routed layout in `build/views/`: LEF abstract, timing models of both modes at SS and FF, routed netlist, integration constraints, GDS and SPEF, with a manifest of sizes and checksums; `make views-copy` puts the committed ones in `views/` |
