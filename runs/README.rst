@@ -70,6 +70,7 @@ release-1.1  sign-off   +4.6      0.0         +9.6       --           0      45,
 final-38     ECO        +3.0      0.0         +3.5       416 tracks   0      44,610 (63%)
 final-39     ECO        +3.0      0.0         +3.2       536 tracks   0      44,517 (63%)
 signoff-9    sign-off   +2.8      0.0         +2.6       --           0      44,517 (63%)
+release-1.2  sign-off   +2.8      0.0         +2.6       --           0      44,517 (63%)
 ===========  =========  ========  ==========  =========  ===========  =====  ===================
 
 From final-1 on, the routed runs start from the netlist with the return skid stage, and eco-1 from
@@ -104,5 +105,5 @@ Other records: power-1, power-2 and power-3 (the power of final-29, final-37 and
 sign-off's workload, by kind and by unit), correlation-1 and correlation-2 (the flow's timing against the sign-off's),
 views-1 (the hand-off views and their checks), and tool-times-1 (every tool run of a whole
 sign-off against its time-out, and the length of the functional mode's timing audit, from which
-``patience`` is set), release-1.0.1 (the release sign-off of de95474, with its tool times) and release-1.1 (the
-release sign-off of 5026f89).
+``patience`` is set), release-1.0.1 (the release sign-off of de95474, with its tool times), release-1.1 (the
+release sign-off of 5026f89) and release-1.2 (the release sign-off of 7af22aa).

@@ -9,6 +9,64 @@ for the rebuild store and 4 for the reorder buffer's descriptors.
 
 ![routed design, clock wires over the macros](runs/final-39.png)
 
+## Release 1.2
+
+Release 1.2 is commit `7af22aa`: hold repair and rebuffering at their causes, at the same
+function, ports, interface budgets, outline, locked bench and limits as release 1.1, and with the
+same RTL and netlist. The layout is final-39 (`final.def` sha256 `59c3177e...`; runs/final-38
+and final-39). Its sign-off was recorded with `--record` (runs/signoff-9), and a clean checkout
+of `7af22aa` beside the locked copy ran `make signoff SIGNOFF_FLAGS=--release`:
+**SIGNOFF PASS**, 31 checks passed, record 18 of 18, nothing open, in 59 minutes from the clone, with the layout rebuilt byte for byte (runs/release-1.2). Release notes: [doc/release-1.2.rst](doc/release-1.2.rst).
+
+What changed: hold repair pads only the ends that miss its margin (it had also padded ends that
+met it narrowly, 1,259 cells for one failing end in a func ECO); the ECO margins come from the
+measured flow-to-sign-off gap (3 ps of hold, 2 ps of setup); the stages before routing repair only
+ends below -30 ps, since the global-route estimate read up to 40 ps worse than the routed design;
+a last hold pass in shift ends the final stage; the timing-driven placement keeps the netlist,
+whose own buffering had left 900 more repair buffers; and the macro taps start at the root end of
+the trunk and lead their earliest input register by about 44 ps, so that the lead gives their hold.
+
+Against release 1.1, from the sign-off runs, `make power-split` (runs/power-2, power-3) and the
+project's checks:
+
+| figure | release 1.1 (final-37) | release 1.2 (final-39) |
+|---|---|---|
+| cells, no fill or taps | 89,922 | 79,403 |
+| hold repair cells (target at most 3%) | 10,764 (12.0%) | 1,189 (1.5%) |
+| repair and port buffers (target at most 8,426) | 8,464 | 7,366 |
+| power, total | 323.38 mW | 323.21 mW |
+| cells' share (target no more than release 1.1's) | 64.86 mW | 64.67 mW |
+| clock network, registers, logic, repair, hold (mW) | 29.28, 21.25, 6.73, 4.28, 1.48 | 29.98, 21.35, 6.74, 4.59, 0.20 |
+| setup, hold at the sign-off (setup target at least +0.8 ps) | +4.6 ps, +9.6 ps | +2.8 ps, +2.6 ps |
+| core insertion, skew at SS | 362.9 ps, 45.5 ps | 369.2 ps, 45.1 ps |
+| lane skew span, worst at SS and FF (limit 70 ps) | 54.2 ps, 22.7 ps | 11.0 ps, 5.8 ps |
+| capture insertion, latest at SS (limit 150 ps) | 130.1 ps | 131.2 ps |
+| macro lead at FF | 2.1 to 33.2 ps over the mean input register | 34.1 to 66.1 ps over the earliest |
+| SLVT share | 19.1% | 20.1% |
+
+Hold repair cells by class (`make hold-classes`):
+
+| class | release 1.1 | release 1.2 |
+|---|---|---|
+| core data paths | 4,559 | 545 |
+| macro inputs | 2,475 | 0 |
+| capture bank to fifo | 1,495 | 251 |
+| lane fifo to core | 662 | 259 |
+| lane pins to capture bank | 655 | 0 |
+| scan links | 630 | 55 |
+| output ports | 149 | 0 |
+| synchronizers | 75 | 28 |
+| other input ports | 62 | 51 |
+
+Cells by kind (`make cell-kinds`): clock tree builder 1,049 and 1,057, flow clock buffers 1,378
+and 1,455, clock gates 1,008 and 1,040, hold cells 10,764 and 1,189, repair buffers 7,225 and
+6,127, port buffers 1,239 and 1,239, remapped logic 794 and 797, synthesis logic 65,759 and
+65,790, scan 637 and 637. The lane table of final-39 is in
+[doc/integration.rst](doc/integration.rst). Open, in `signoff/pending`: the macro clock lead's
+spread (34.1 to 66.1 ps against about 44 ps) and the timing models' `cmd_ready` hold and
+`ret_ready` setup against flat timing. Releases 1.1 and 1.0 stay buildable from their commits:
+`git checkout 5026f89 && make signoff` and `git checkout a399a9a && make signoff`.
+
 ## Release 1.1
 
 Release 1.1 is commit `5026f89`: a power and area recovery at the same function, ports,
@@ -111,7 +169,7 @@ timing is the flat timing.
 | static IR drop | 2.5% per rail | 1.79% VDD, 1.22% VSS at 323 mW | runs/signoff-9 |
 | power at the sign-off workload | no limit; release 1.1: the cells' share at least 10% under release 1.0's; release 1.2: no more than release 1.1's | 323.21 mW, of which the cells 64.67 mW (64.86 mW in release 1.1, 79.44 mW in release 1.0) | runs/power-1, power-2, power-3 |
 | scan shift through every chain, reset X check, equivalence of the routed netlist | pass | pass, pass, EQUIVALENT | runs/final-39, signoff-9 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS on final-39 from a clean clone, figures recorded in runs/signoff.csv | runs/signoff-9 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS on final-39 from a clean checkout of 7af22aa, with the release bars, figures recorded in runs/signoff.csv | runs/signoff-9, release-1.2 |
 | timing models against flat timing | each port group within 1 ps or 1% | all but two groups in both modes, which are listed (cmd_ready hold, at most 12.4 ps, and ret_ready setup, at most 3.8 ps, optimistic) | make view-timing on final-39 |
 
 ## RTL freeze
@@ -153,6 +211,7 @@ steps each runs, is in [tools/](tools/README.rst).
 - [doc/interface.rst](doc/interface.rst): ports, registers and formats
 - [doc/design_review.rst](doc/design_review.rst): the review findings and their tests
 - [doc/integration.rst](doc/integration.rst): notes for chip integration, with every view and its use
+- [doc/release-1.2.rst](doc/release-1.2.rst): the release notes of release 1.2
 - [doc/release-1.1.rst](doc/release-1.1.rst): the release notes of release 1.1
 - [doc/release-1.0.1.rst](doc/release-1.0.1.rst): the release notes of release 1.0.1
 - [doc/release-1.0.rst](doc/release-1.0.rst): the release notes of release 1.0
