@@ -63,3 +63,6 @@ agreed. The manifest of the views built in this run:
   cre.gds               195245566  bce1706a4101ee0969b39fa166818ebda9bf7f5ea847883cdd7535f201593dd7
   cre_ss.spef           206998575  73501300bce951ad4b348947665d5d667715470a14a1388dd5c2677ec706ee4a
   cre_ff.spef           206998575  73501300bce951ad4b348947665d5d667715470a14a1388dd5c2677ec706ee4a
+
+CI (``.ci/run`` in a clean clone of 7af22aa, with an empty HOME) passed in 1,015 s. Its early
+sign-off reads the lock as not applicable, since that clone has no locked copy beside it.
