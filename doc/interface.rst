@@ -157,6 +157,18 @@ them are ignored. The reset values apply after ``core_rst_n``.
      - [7:0] free reorder blocks, [15:8] free tracker entries, [19:16] busy page slots (bit
        16 is slot 0), [23:20] flush pending (bit 20 is lane 0)
      - 128 blocks, 64 entries (``TRACKER_ENTRIES``), no slot, 0xF
+   * - 0x04
+     - ``LANE_FAILED``
+     - RW1C
+     - [8N+7:8N] completions received on lane N with the error bit (see Lane fault counts).
+       Writing 1 to data bit N clears field N.
+     - 0
+   * - 0x05
+     - ``LANE_DROPPED``
+     - RW1C
+     - [8N+7:8N] completions on lane N dropped because their tag is not outstanding (see Lane
+       fault counts). Writing 1 to data bit N clears field N.
+     - 0
    * - 0x10 to 0x17
      - ``FAILED0`` to ``FAILED7``
      - RW
@@ -168,6 +180,72 @@ The members of a rebuild of a page on channel c are the same die, plane, block a
 channels (c + m + 1) mod 16 for m = 0 to W-2. ``STATUS`` is sampled when the packet is applied.
 Its free tracker entry field can lag a carve by up to four core cycles, so it may not yet
 count the entry taken by the last sub-read carved before the packet.
+
+Lane fault counts
+~~~~~~~~~~~~~~~~~
+
+``LANE_FAILED`` and ``LANE_DROPPED`` (from release 1.3) hold one 8-bit field per lane, field N
+in bits [8N+7:8N] for lane N. Each field counts completions, once per completion, and stops at
+255. ``core_rst_n`` clears both registers. ``laneN_rst_n`` clears neither.
+
+* ``LANE_FAILED`` field N counts the completions received on lane N with the error bit (sideband
+  bit 3) on any of their beats. A completion is counted when its last line leaves the lane
+  receiver, and that line carries the error of every earlier beat, so an error on any beat,
+  the first, a later one or the last, counts the completion once.
+* ``LANE_DROPPED`` field N counts the completions on lane N that the engine drops because their
+  tag is not outstanding: a unit completion (tag bit 7 clear) whose reorder block is not waiting
+  for data, and a member completion (tag bit 7 set) whose member is not outstanding in the page
+  slot that the tag names (tag bits [6:5] the slot, [3:0] the member; member 15 never is). A
+  completion is judged at its last line: a unit completion when its last line is offered to the
+  reorder buffer, a member completion when the rebuild unit takes its last line.
+
+Beats that lane N discards while its flush is pending, and flush answers, whether they end the
+flush or answer an earlier one, are specified behaviour and are counted in neither register.
+
+A count reaches its field at the second rising ``core_clk`` edge after the edge at which the
+completion is judged (its last line leaves the lane receiver, is offered to the reorder
+buffer, or is taken by the rebuild unit). A packet is applied at one edge, and the value that it
+reads or writes is sampled at that edge.
+
+A write to either register clears the fields whose lane bit (write data bit N for field N) is
+set, and leaves the others. Write data bits [19:4] are ignored. A write with no lane bit set
+changes nothing and acknowledges the register's value like a read. The acknowledgement of a
+write carries the register's new contents: the value sampled when the packet is applied, with
+the cleared fields at zero.
+
+.. list-table:: Events that meet on one field
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Case
+     - Outcome
+   * - A count and a clear of the field at the same edge
+     - The clear is applied first and the count after it: the field reads 1. The
+       acknowledgement shows the field as zero.
+   * - A count while the field is 255
+     - The field stays at 255 until it is cleared. A clear and a count at the same edge leave 1.
+   * - A completion with the error bit on a later beat than its first
+     - Counted once in ``LANE_FAILED``, when its last line leaves the lane receiver.
+   * - A completion that ``laneN_rst_n`` cuts off before its last beat
+     - Counted in neither register, whether or not an earlier beat had the error bit: its last
+       line never leaves the lane receiver. Its unit or page slot fails through the lane reset
+       (see Lane reset alone). A completion whose last line is still in the lane receiver when
+       the core sees the reset is cut off in the same way.
+   * - A dropped completion that also carries the error bit
+     - Counted in both registers: it was received with the error bit, and it was dropped.
+   * - A read applied while a count is on its way from the lane receiver
+     - The read returns the field without that count, which reaches the field afterwards and is
+       kept: the next read shows it. A clear applied in that window is applied first, so the field
+       then reads 1.
+   * - A unit completion and a member completion of lane N judged at one edge
+     - Both are counted: the field steps by two, or stops at 255.
+   * - A completion on a lane whose counts are cleared while it arrives
+     - Counted after the clear, since it is counted only at its last line.
+
+The counts live in the core clock domain: the lane receiver's line output, the reorder buffer's
+write arbitration and the rebuild unit's intake are all on ``core_clk``, so no new clock-domain
+crossing is added. Reads, pass-through, throughput and the ordering of configuration packets
+are as in release 1.2.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~

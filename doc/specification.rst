@@ -700,6 +700,50 @@ RTL freeze
 The RTL is frozen as it stands since e70f79f, with the outline above. A later RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
 
+Release 1.3: lane fault counts (ECO 1)
+--------------------------------------
+
+Release 1.3 adds the registers ``LANE_FAILED`` (0x04) and ``LANE_DROPPED`` (0x05), whose
+function the interface gives under Lane fault counts. Release 1.2's RTL, bench and layout stay
+as they are, and are still built by ``make`` from this repository. The change is made as an
+engineering change order (ECO) on release 1.2's routed database, not as a new layout.
+
+RTL
+~~~
+
+The change is a patch in ``eco/`` that ``make`` applies to a copy of the RTL and bench, and the
+copy is synthesized with release 1.2's synthesis script and settings.
+
+* A new unit ``cre_lane_counts`` (in ``cre``) holds the two registers: eight 8-bit saturating
+  counters on ``core_clk``, each fed by an event register, so that the counter's next state
+  depends on registers alone. A counter steps at the edge after its event register is set, and
+  a clear from a configuration write applies first.
+* Event per lane N: failed, set when a line with ``line_last`` and ``line_error`` leaves lane N's
+  receiver (``line_valid`` and ``line_ready``); unit dropped, set when the reorder buffer's write
+  arbitration grants lane N a last line whose block is not waiting for data, while the lane has
+  no flush pending (a lane offers no line then, since its reset clears the line register);
+  member dropped, set when the rebuild unit decides on a
+  last member line that it drops (``s1_drop``), for the lane that the line came from.
+* The request decoder reads both registers at 0x04 and 0x05, allows writes to them, and sends the
+  counters a clear per field (write data bit N for field N) with the write's go signal.
+
+The events are taken from signals that exist in release 1.2 on ``core_clk``, so the counts add no
+clock-domain crossing and change no path of the lanes, the return port or the commands.
+
+Layout
+~~~~~~
+
+The ECO stage (``make eco``) starts from release 1.2's routed database and copies in, from the
+patched copy's netlist, the fan-in cones of the registers that are new or whose next state
+changed. A cone stops at a net that the routed netlist already has with the same function, found
+by simulating both netlists from the same register and port values, so existing logic is shared
+and not copied. Gates that no longer drive anything are removed. New cells go to free sites
+beside their fan-in with every start cell held in place, the new registers are scan flops on the
+core tree's nearest leaves and in the nearest chain, touched nets are routed again, and the
+timing ECO with release 1.2's margins and the GDS follow. ``signoff/cre_eco1.toml`` judges the
+result against the same locked limits, with a ``[frozen]`` table whose start is release 1.2's
+``final.def``.
+
 Protocol models
 ---------------
 
