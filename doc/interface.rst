@@ -159,15 +159,15 @@ them are ignored. The reset values apply after ``core_rst_n``.
      - 128 blocks, 64 entries (``TRACKER_ENTRIES``), no slot, 0xF
    * - 0x04
      - ``LANE_FAILED``
-     - RW1C
+     - RW, clear by lane bit
      - [8N+7:8N] completions received on lane N with the error bit (see Lane fault counts).
-       Writing 1 to data bit N clears field N.
+       Write data bit N set clears field N.
      - 0
    * - 0x05
      - ``LANE_DROPPED``
-     - RW1C
+     - RW, clear by lane bit
      - [8N+7:8N] completions on lane N dropped because their tag is not outstanding (see Lane
-       fault counts). Writing 1 to data bit N clears field N.
+       fault counts). Write data bit N set clears field N.
      - 0
    * - 0x10 to 0x17
      - ``FAILED0`` to ``FAILED7``
@@ -189,29 +189,47 @@ in bits [8N+7:8N] for lane N. Each field counts completions, once per completion
 255. ``core_rst_n`` clears both registers. ``laneN_rst_n`` clears neither.
 
 * ``LANE_FAILED`` field N counts the completions received on lane N with the error bit (sideband
-  bit 3) on any of their beats. A completion is counted when its last line leaves the lane
+  bit 3) on any of their beats. A completion is judged when its last line leaves the lane
   receiver, and that line carries the error of every earlier beat, so an error on any beat,
   the first, a later one or the last, counts the completion once.
 * ``LANE_DROPPED`` field N counts the completions on lane N that the engine drops because their
-  tag is not outstanding: a unit completion (tag bit 7 clear) whose reorder block is not waiting
-  for data, and a member completion (tag bit 7 set) whose member is not outstanding in the page
-  slot that the tag names (tag bits [6:5] the slot, [3:0] the member; member 15 never is). A
-  completion is judged at its last line: a unit completion when its last line is offered to the
-  reorder buffer, a member completion when the rebuild unit takes its last line.
+  tag is not outstanding. A unit completion (tag bit 7 clear) is judged when the reorder buffer
+  grants its last line a write, and is dropped if its block is not waiting for data. A member
+  completion (tag bit 7 set, flush bit clear) is judged when the rebuild unit decides on its last
+  line, which can wait a few cycles after the unit takes the line, behind store writes and
+  read-back, and is dropped if the member is not outstanding in the page slot that the tag names.
+
+A unit tag is outstanding from the carve of its unit, before its command is sent, until its
+unit's last line is written. The block of a rebuild sub-read waits for its read-back from the
+same carve, though its tag is never sent. A member tag is outstanding from the member page read's
+issue until its last line is written into the slot, two core cycles after the decision on it. A
+completion inside these windows is kept as the engine keeps any completion, and is not counted.
+The rebuild unit takes tag bits [6:5] as the slot and [3:0] as the member and ignores bit 4, so a
+tag from 0x90 to 0x9F, 0xB0 to 0xBF, 0xD0 to 0xDF or 0xF0 to 0xFF without the flush bit stands
+for the member tag with bit 4 clear (0xF3 for slot 3, member 3). Member 15 is never outstanding.
+A beat with the flush bit is a flush answer.
 
 Beats that lane N discards while its flush is pending, and flush answers, whether they end the
-flush or answer an earlier one, are specified behaviour and are counted in neither register.
+flush or answer an earlier one, are specified behaviour and are counted in neither register. The
+counts are defined for completions of whole lines, with the last bit on the fourth beat of a
+line, as the back-end sends them (see Lane transfers).
 
-A count reaches its field at the second rising ``core_clk`` edge after the edge at which the
-completion is judged (its last line leaves the lane receiver, is offered to the reorder
-buffer, or is taken by the rebuild unit). A packet is applied at one edge, and the value that it
-reads or writes is sampled at that edge.
+A completion judged at a rising ``core_clk`` edge (its last line leaves the lane receiver, is
+granted a write, or is decided on at that edge) reaches its field at the next edge. A packet
+applied at the edge of the judgement or earlier reads or writes the field without it, and one
+applied at a later edge with it. At the ports, a read applied while a completion's last beat is on
+its way through the lane receiver and the core may return the field with or without it, and the
+count is never lost. A configuration read is applied once the earlier host reads are carved, not
+returned, so its acknowledgement can follow the last line of a failed unit on the return port and
+still leave that unit's completion out. To be sure of reading a completion's count, send the read
+after the unit's last line has been returned.
 
-A write to either register clears the fields whose lane bit (write data bit N for field N) is
-set, and leaves the others. Write data bits [19:4] are ignored. A write with no lane bit set
-changes nothing and acknowledges the register's value like a read. The acknowledgement of a
-write carries the register's new contents: the value sampled when the packet is applied, with
-the cleared fields at zero.
+Either register is written by lane bit: write data bit N set clears field N, and the other
+fields are left as they are. Write data bits [31:4] are ignored, so writing back a value that was
+read clears the lanes whose bit 0 to 3 it happens to hold. A write with no lane bit set changes
+nothing and acknowledges the register like a read. The acknowledgement of a write carries the
+register's new contents: the value sampled when the packet is applied, with the cleared fields at
+zero.
 
 .. list-table:: Events that meet on one field
    :header-rows: 1
@@ -224,21 +242,27 @@ the cleared fields at zero.
        acknowledgement shows the field as zero.
    * - A count while the field is 255
      - The field stays at 255 until it is cleared. A clear and a count at the same edge leave 1.
+   * - A unit completion and a member completion of lane N reaching ``LANE_DROPPED`` at one edge
+     - Both are counted: the field steps by two, and stops at 255 (254 and two counts give 255).
+       A clear and both counts at one edge leave 2.
    * - A completion with the error bit on a later beat than its first
      - Counted once in ``LANE_FAILED``, when its last line leaves the lane receiver.
    * - A completion that ``laneN_rst_n`` cuts off before its last beat
      - Counted in neither register, whether or not an earlier beat had the error bit: its last
        line never leaves the lane receiver. Its unit or page slot fails through the lane reset
        (see Lane reset alone). A completion whose last line is still in the lane receiver when
-       the core sees the reset is cut off in the same way.
+       the core sees the reset is cut off in the same way. A member line that the rebuild unit
+       has already taken is decided on and counted as any other.
    * - A dropped completion that also carries the error bit
      - Counted in both registers: it was received with the error bit, and it was dropped.
    * - A read applied while a count is on its way from the lane receiver
-     - The read returns the field without that count, which reaches the field afterwards and is
-       kept: the next read shows it. A clear applied in that window is applied first, so the field
-       then reads 1.
-   * - A unit completion and a member completion of lane N judged at one edge
-     - Both are counted: the field steps by two, or stops at 255.
+     - The read returns the field with or without that count, as above. A count that it leaves
+       out reaches the field afterwards and is kept: the next read shows it. A clear applied in
+       that window is applied first, so the field then reads 1.
+   * - Two completions of one member tag whose last lines are decided on within two core cycles
+     - The second is decided on before the first has been written, finds the member outstanding,
+       and is kept and not counted. The order of the two is free, so a checker must accept a count
+       of zero or one for the pair. A conforming back-end never sends a tag twice.
    * - A completion on a lane whose counts are cleared while it arrives
      - Counted after the clear, since it is counted only at its last line.
 

@@ -715,17 +715,20 @@ The change is a patch in ``eco/`` that ``make`` applies to a copy of the RTL and
 copy is synthesized with release 1.2's synthesis script and settings.
 
 * A new unit ``cre_lane_counts`` (in ``cre``) holds the two registers: eight 8-bit saturating
-  counters on ``core_clk``, each fed by an event register, so that the counter's next state
-  depends on registers alone. A counter steps at the edge after its event register is set, and
-  a clear from a configuration write applies first.
-* Event per lane N: failed, set when a line with ``line_last`` and ``line_error`` leaves lane N's
+  counters on ``core_clk``, fed by event registers, so that a counter's next state depends on
+  registers alone. A counter steps at the edge after its event register is set, by up to two in
+  ``LANE_DROPPED`` (a unit and a member event of one lane), and a clear from a configuration
+  write applies first.
+* Events per lane N: failed, set when a line with ``line_last`` and ``line_error`` leaves lane N's
   receiver (``line_valid`` and ``line_ready``); unit dropped, set when the reorder buffer's write
   arbitration grants lane N a last line whose block is not waiting for data, while the lane has
   no flush pending (a lane offers no line then, since its reset clears the line register);
-  member dropped, set when the rebuild unit decides on a
-  last member line that it drops (``s1_drop``), for the lane that the line came from.
-* The request decoder reads both registers at 0x04 and 0x05, allows writes to them, and sends the
-  counters a clear per field (write data bit N for field N) with the write's go signal.
+  member dropped, set when the rebuild unit decides on a last member line that it drops
+  (``decide_now`` with ``s1_drop``), for the lane that ``last_lane`` holds in that cycle.
+* The request decoder accepts reads and writes of 0x04 and 0x05 (``read_ok``, ``write_ok``),
+  reads the counters into ``read_value``, and acknowledges a write with the counters sampled
+  when it is applied and the cleared fields at zero. It sends the counters a clear per field
+  (write data bit N for field N) with the write's go signal.
 
 The events are taken from signals that exist in release 1.2 on ``core_clk``, so the counts add no
 clock-domain crossing and change no path of the lanes, the return port or the commands.
