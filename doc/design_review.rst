@@ -367,3 +367,169 @@ release 1.1. Each finding is closed by a run, a test or a change, or kept with i
        their Liberty and derates alone.
      - doc/integration.rst, the views table
      - Closed.
+
+Review of release 1.3's lane fault counts
+-----------------------------------------
+
+The change that adds ``LANE_FAILED`` (0x04) and ``LANE_DROPPED`` (0x05) was reviewed against the
+requirement and the specification before its RTL was written, with release 1.2's RTL read at the
+signals that the text names. Each finding gives a failing case and a fix to the text or to the
+planned RTL, and stays open until the bench run named beside it passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 14 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - The interface judges a member completion when the rebuild unit takes its last line, but
+       the engine decides in S1 (``decide_now``, ``s1_drop``) one or more cycles later, while
+       store writes (``p2_write``) and read-back (``readback_take``) hold the decision, and a
+       member stops being outstanding only when its last line is written to the store, two
+       cycles after its decision. A faulty back-end answers member 3 of slot 0 (tag 0x83) on
+       lanes 0 and 1, and the two completions end together. Lane 1's last line is taken while
+       lane 0's is still in the pipeline. If its decision waits a cycle behind lane 0's store
+       write, ``s1_drop`` sees member 3 retired and field 1 of ``LANE_DROPPED`` counts it;
+       otherwise it is kept and not counted. Judged at the take, as the interface says, it is
+       never counted, and the count's edge is wrong whenever the decision waits.
+     - high
+     - Interface: judge a member completion when the rebuild unit decides on its last line,
+       state the longest wait after the take, and say that a member stays outstanding until its
+       last line is written to the store. Add the row "two completions of one member tag that
+       end together: the later one may or may not be counted". Planned RTL: set the event from
+       ``decide_now & s1_drop & s1_last`` with ``last_lane`` sampled in that cycle, since the
+       P1 registers carry no lane and ``last_lane`` moves at an intake that can share the
+       decision's edge.
+     - bench run counts_member_retire_race
+     - Open
+   * - G2
+     - The specification's decoder change widens reads and writes to 0x04 and 0x05, but not the
+       acknowledgement. In release 1.2 a write acknowledges ``written_value``, which is built
+       from the write data (``{28'd0, write_data[3:0]}`` outside ``FAILEDn``). With
+       ``LANE_FAILED`` at 0x00000307, a write of 0x1 to 0x04 would acknowledge 0x00000001,
+       where the interface requires the new contents 0x00000300. ``read_ok`` (addresses up to
+       0x03) and ``read_value`` also lack the two addresses.
+     - high
+     - Specification: the acknowledgement of a write to 0x04 or 0x05 carries the counters'
+       value sampled when the packet is applied, with the fields of the set lane bits at zero,
+       and not ``written_value``. Name ``read_ok``, ``write_ok``, ``read_value`` and the
+       acknowledgement value among the decoder's changes.
+     - bench run counts_clear_ack
+     - Open
+   * - G3
+     - The two documents put a count in its field one edge apart. The interface says the count
+       arrives at the second edge after the judging edge. In the specification the event
+       register is set at the judging edge and steps the counter at the next one, the first. A
+       read applied at the second edge therefore sees the count in the RTL as specified but not
+       by the interface. The interface also judges a unit completion when its last line is
+       offered to the reorder buffer, where the specification takes the grant. The line can be
+       offered for several cycles (group conflict, ``writer_busy``), and it is not offered at
+       all while its lane's completion event is held (``event_space``). None of these edges can
+       be seen at the ports, so a bench cannot place a read or a clear at the same edge as a
+       count.
+     - medium
+     - Interface: judge a unit completion at the grant of its last line, and take the
+       specification's edge: the count is in the field at the first edge after the judging
+       edge, and a packet applied at that edge reads the old value. Then give the window in
+       port terms, as the lag of ``STATUS`` is given: a packet applied N or more core cycles
+       after the lane edge that captures the last beat sees the count, unless the line is held
+       by the reorder buffer or the rebuild unit. Before that the outcome is free. Derive N from
+       the pass-through table.
+     - bench run counts_read_window
+     - Open
+   * - G4
+     - ``LANE_DROPPED`` field N has two events, unit dropped and member dropped, but the
+       specification feeds each counter from one event register that steps it once. A faulty
+       back-end sends on lane 2 a member completion whose member is not outstanding, then a
+       four-beat completion with first and last bits and the tag of a free block. The member's
+       last line is decided a cycle late, behind a store write, in the cycle in which the unit
+       line, loaded from the line buffer, is granted. Field 2 steps by one where the interface
+       says two. Neither document says what a clear and two counts at one edge leave.
+     - medium
+     - Planned RTL: two event registers per lane for ``LANE_DROPPED`` and a step of 0, 1 or 2
+       that stops at 255, so 254 + 2 gives 255 and not 0. Interface: add the row "a clear and
+       two counts at one edge: the field reads 2, the acknowledgement shows zero".
+     - bench run counts_dropped_two_events
+     - Open
+   * - G5
+     - For a unit tag the interface defines "not outstanding" as "reorder block not waiting for
+       data" (``awaiting``), which no port shows and which differs from the tags that the
+       command port has sent. ``awaiting`` is set at the carve, whatever the lane, before the
+       command leaves the port (a unit held by ``cmd_ready``, or a rebuild sub-read, whose block
+       tag is never sent at all). It is cleared only when the block's final count is written to
+       its status macro. With ``FAILED0`` set to rebuild sector 0 of a page, a host read of
+       that sector takes block 0x00, and a faulty back-end sends a 32-beat completion with tag
+       0x00 on lane 1. The engine writes it into block 0, and field 1 stays 0 although no
+       command carried tag 0x00. A checker that follows the command port expects 1.
+     - medium
+     - Interface: define "outstanding" in port terms. A unit tag is outstanding from the carve
+       of its unit (which can precede its command, and includes rebuild sub-reads and units of
+       other lanes) until its eighth line is written. A member tag is outstanding from the hand-off
+       of its read to the command port until its last line is written to the store, or until
+       the answer to its lane's latest flush if the lane was reset. Say that completions in
+       these windows are kept and not counted.
+     - bench run counts_unissued_tag
+     - Open
+   * - G6
+     - The rebuild unit takes the slot from tag bits [6:5] and the member from [3:0], and
+       ignores bit 4. Tags 0x90 to 0x9F, 0xB0 to 0xBF, 0xD0 to 0xDF, and 0xF0 to 0xFF without
+       the flush bit, are therefore taken as member tags. Slot 3 has member 3 outstanding (tag
+       0xE3), and a faulty back-end sends a 256-beat completion with tag 0xF3 and sideband bit 4
+       clear. It is XORed into slot 3, retires member 3 and is not counted. The real 0xE3
+       completion that follows is dropped and counted. Lane transfers says that the engine
+       drops a completion whose tag is not outstanding, and Commands says that no member tag
+       takes 0xF0 to 0xFF, so a reader expects 0xF3 to be counted and 0xE3 kept.
+     - medium
+     - Interface: under Lane fault counts and Lane transfers, say that a member tag is read from
+       bits [6:5] and [3:0] with bit 4 ignored (0xF3 without the flush bit is taken as 0xE3),
+       and that a beat with the flush bit is a flush answer whatever its tag. Adding bit 4 to
+       ``s1_drop`` would change the rebuild unit beyond the counts, so it is a separate change.
+     - bench run counts_member_alias
+     - Open
+   * - G7
+     - The table calls the registers RW1C, which usually means that a written 1 clears the bit
+       it is written to, but here data bit N clears the whole field N. Software that clears what
+       it has read by writing back the value reads ``LANE_FAILED`` as 0x00000005 (five on lane
+       0) and writes 0x00000005, which clears lanes 0 and 2. The text says that write data bits
+       [19:4] are ignored, but the decoder keeps only write data bits [19:0] (``head_data``),
+       so bits [31:20] are not seen either. A clear by field bits could not reach field 3.
+     - low
+     - Interface: give the access as a write that clears by lane bit, defined under Lane fault
+       counts, say that write data bits [31:4] are ignored, and say that writing back a value
+       that was read does not clear that value. Keep the lane-bit rule, which fits the 20 bits
+       that the decoder keeps.
+     - bench run counts_clear_lane_bits
+     - Open
+   * - G8
+     - A completion is counted at the line that carries the last bit, and the lane receiver
+       closes a line only at every fourth beat from the first bit. A faulty 30-beat unit
+       completion with the error bit and the last bit on beat 29, the second beat of line 7,
+       closes no line with ``line_last``, and its last beat clears ``error_seen``. It is counted
+       in neither register, although its unit is returned failed once the lane's next
+       completion closes it. A completion with the last bit also on beat 15 and the error bit on
+       beats 2 and 20 is counted twice in ``LANE_FAILED``. The requirement counts once per
+       completion.
+     - low
+     - Interface: define a counted completion as the beats from a first bit to a last bit on
+       the fourth beat of a line. Add rows: a last bit elsewhere ends no counted completion, and
+       each last bit on a line boundary is counted. These counts serve to observe a faulty
+       back-end, so the rows are needed even though a conforming one sends 32 or 256 beats.
+     - bench run counts_short_completion
+     - Open
+   * - G9
+     - A read of a count is applied once the earlier host reads have been carved, not once they
+       have completed, but its acknowledgement is returned after their units. The host reads
+       one sector on lane 1 and then ``LANE_FAILED``, and the completion arrives with the error
+       bit after the packet has been applied. The acknowledgement follows the failed unit on
+       the return port but shows field 1 without it. Lane fault counts does not warn of this.
+     - low
+     - Interface: add under Lane fault counts that a read shows the completions judged before
+       it is applied, not those of the units returned ahead of its acknowledgement. To include
+       a unit's completion, send the read after that unit's last line has been returned.
+     - bench run counts_read_order
+     - Open
