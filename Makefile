@@ -21,6 +21,7 @@ include model/model.mk
 include flow/flow.mk
 include flow/views.mk
 include scripts/checks.mk
+include eco/eco1.mk
 
 .PHONY: all ci function early signoff clean
 
