@@ -49,7 +49,7 @@ $(ECO_DIR)/patch.sum: $(ECO_PATCH_INPUTS)
 	$(content_sum)
 
 $(ECO_DIR)/patch.tcl $(ECO_DIR)/patch.rpt &: $(ECO_DIR)/patch.sum
-	scripts/eco_patch --old $(FLOW_DIR)/final.v --new $(ECO_NETLIST) --lib $(ECO_LIBS) --held scan_en=0 scan_mode=0 \
+	scripts/eco_patch --old $(FLOW_DIR)/final.v --new $(ECO_NETLIST) --lib $(ECO_LIBS) --held scan_en=0 \
 	  --prove u_request. --clock-reference u_request.head_valid --prefix $(ECO) --tcl $(ECO_DIR)/patch.tcl \
 	  --report $(ECO_DIR)/patch.rpt
 
@@ -70,3 +70,36 @@ $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v $(ECO_FLOW)/fina
 
 $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $< $@ 2>&1 | tee $(ECO_FLOW)/gds.log
+
+# views and the project's checks on the ECO's layout
+# The release's rules run on the ECO's folders, with its built layout taken as it stands.
+ECO_MAKE := $(MAKE) --no-print-directory BUILD=$(ECO_DIR) -o $(ECO_FLOW)/final.odb -o $(ECO_FLOW)/final.def \
+  -o $(ECO_FLOW)/final.v -o $(ECO_FLOW)/final.spef -o $(ECO_FLOW)/final.gds -o $(ECO_NETLIST)
+ECO_CHECKS := lane-table scan-shift xprop-final equivalence-final view-pins view-timing
+ECO_CONFIG := signoff/cre_eco1.toml
+
+.PHONY: eco-views eco-views-copy eco-checks eco-flow-results eco-function eco-signoff
+
+eco-views: eco
+	$(ECO_MAKE) views
+
+eco-views-copy: eco-views
+	mkdir -p views/$(ECO)
+	cp $(addprefix $(ECO_DIR)/views/,$(COMMITTED_VIEWS)) views/$(ECO)/
+
+eco-flow-results: eco
+	scripts/flow_results --reports $(ECO_FLOW)/final --drc $(ECO_FLOW)/final/drc_patch.rpt $(ECO_FLOW)/final/drc.rpt \
+	  --pending signoff/pending
+
+eco-checks: eco-views
+	status=0; for check in $(ECO_CHECKS); do $(ECO_MAKE) $$check || status=1; done; \
+	$(MAKE) --no-print-directory eco-flow-results || status=1; exit $$status
+
+# sign-off groups of the ECO that need only the patched copy
+eco-function: eco-source
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco1_function
+
+$(ECO_FLOW)/final.png: $(ECO_FLOW)/final.def flow/picture.tcl
+	RESULTS=$(ECO_FLOW) PICTURE_DEF=$< PICTURE=$@ PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash -gui flow/picture.tcl 2>&1 | tee $(ECO_FLOW)/final_picture.log
+	test -s $@

@@ -1,0 +1,51 @@
+source flow/settings.tcl
+source flow/write_final.tcl
+source flow/eco_hold.tcl
+
+# timing ECO after the functional patch
+# The same repairs and margins as the release's final stage, on extracted wires, with the start's
+# cells held in place around legalisation.
+read_platform {slow fast}
+read_db $results/patch.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_wire_values
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
+
+proc failing {kind margin} {
+  return [llength [find_timing_paths -path_delay $kind -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $margin]]
+}
+
+set reports $results/final
+file mkdir $reports
+set start [read_start_cells $results/start_cells.txt]
+write_final
+extract_wires $results/final.def $results/final.spef $sdc_file
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+set setup_failing [failing max $eco_setup_margin]
+set hold_failing [failing min $eco_hold_margin]
+puts "ends under the margins after the patch: setup $setup_failing, hold $hold_failing"
+report_hold_ends $reports/hold_ends.rpt $eco_hold_margin
+
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin $eco_design_margin -cap_margin $eco_design_margin
+if {$setup_failing || $hold_failing} {
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_hold $eco_hold_margin
+}
+eco_placement $start
+global_route -end_incremental
+detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+filler_placement $eco_fill_cells
+global_connect
+check_placement
+write_final
+extract_wires $results/final.def $results/final.spef $sdc_file
+report_worst_slack -max
+report_worst_slack -min
