@@ -214,10 +214,11 @@ flush or answer an earlier one, are specified behaviour and are counted in neith
 counts are defined for completions of whole lines, with the last bit on the fourth beat of a
 line, as the back-end sends them (see Lane transfers).
 
-A completion judged at a rising ``core_clk`` edge (its last line leaves the lane receiver, is
-granted a write, or is decided on at that edge) reaches its field at the next edge. A packet
-applied at the edge of the judgement or earlier reads or writes the field without it, and one
-applied at a later edge with it. At the ports, a read applied while a completion's last beat is on
+A completion judged at a rising ``core_clk`` edge (its last line leaves the lane receiver or is
+granted a write at that edge) reaches its field at the next edge. A member completion decided on
+at an edge reaches it at the second edge after that one. A packet applied at or before the edge at
+which the count reaches the field reads or writes the field without it, and one applied at a
+later edge with it. At the ports, a read applied while a completion's last beat is on
 its way through the lane receiver and the core may return the field with or without it, and the
 count is never lost. A configuration read is applied once the earlier host reads are carved, not
 returned, so its acknowledgement can follow the last line of a failed unit on the return port and

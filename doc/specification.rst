@@ -723,8 +723,9 @@ copy is synthesized with release 1.2's synthesis script and settings.
   receiver (``line_valid`` and ``line_ready``); unit dropped, set when the reorder buffer's write
   arbitration grants lane N a last line whose block is not waiting for data, while the lane has
   no flush pending (a lane offers no line then, since its reset clears the line register);
-  member dropped, set when the rebuild unit decides on a last member line that it drops
-  (``decide_now`` with ``s1_drop``), for the lane that ``last_lane`` holds in that cycle.
+  member dropped, set the cycle after the rebuild unit decides on a last member line that it
+  drops, from its P1 stage registers (``p1_valid``, ``p1_drop``, ``p1_last``) and a new ``p1_lane``
+  that holds ``last_lane`` of the decision's cycle, so that the event is taken from registers.
 * The request decoder accepts reads and writes of 0x04 and 0x05 (``read_ok``, ``write_ok``),
   reads the counters into ``read_value``, and acknowledges a write with the counters sampled
   when it is applied and the cleared fields at zero. It sends the counters a clear per field

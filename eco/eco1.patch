@@ -87,10 +87,10 @@ index d5dcd5f..c66fc5d 100644
    // scan chains
 diff --git a/rtl/cre_lane_counts.sv b/rtl/cre_lane_counts.sv
 new file mode 100644
-index 0000000..8662f35
+index 0000000..c526a14
 --- /dev/null
 +++ b/rtl/cre_lane_counts.sv
-@@ -0,0 +1,59 @@
+@@ -0,0 +1,83 @@
 +module cre_lane_counts (
 +  input  logic        clk,
 +  input  logic        reset,
@@ -122,18 +122,42 @@ index 0000000..8662f35
 +  end
 +
 +  // saturating counts
-+  // A clear from a write applies first, and an event at the same edge counts after it.
-+  logic [3:0][7:0] failed_kept;
-+  logic [3:0][7:0] dropped_kept;
-+  logic [3:0][8:0] failed_sum;
-+  logic [3:0][9:0] dropped_sum;
++  // Each step is added with its carries taken from the count's registers in parallel, and a clear
++  // from a write selects the events' own count in place of the sum, so that neither the carry chain
++  // nor the write's decode sets the counter's path.
++  function automatic logic [7:0] count_up(input logic [7:0] count, input logic one, input logic two);
++    logic [7:0] sum;
++    logic       carry_one;
++    logic       carry_two;
++    carry_one = count[0] & one;
++    carry_two = count[1] & (two | carry_one);
++    sum[0] = count[0] ^ one;
++    sum[1] = count[1] ^ two ^ carry_one;
++    sum[2] = count[2] ^ carry_two;
++    sum[3] = count[3] ^ (carry_two & count[2]);
++    sum[4] = count[4] ^ (carry_two & &count[3:2]);
++    sum[5] = count[5] ^ (carry_two & &count[4:2]);
++    sum[6] = count[6] ^ (carry_two & &count[5:2]);
++    sum[7] = count[7] ^ (carry_two & &count[6:2]);
++    return carry_two && &count[7:2] ? 8'd255 : sum;
++  endfunction
++
++  logic [3:0][7:0] failed_next;
++  logic [3:0][7:0] dropped_next;
 +
 +  always_comb begin
 +    for (int lane = 0; lane < 4; lane++) begin
-+      failed_kept[lane] = failed_clear[lane] ? 8'd0 : lane_failed[8 * lane +: 8];
-+      dropped_kept[lane] = dropped_clear[lane] ? 8'd0 : lane_dropped[8 * lane +: 8];
-+      failed_sum[lane] = {1'b0, failed_kept[lane]} + {8'd0, failed_event[lane]};
-+      dropped_sum[lane] = {2'b0, dropped_kept[lane]} + {9'd0, unit_event[lane]} + {9'd0, member_event[lane]};
++      if (failed_clear[lane]) begin
++        failed_next[lane] = {7'd0, failed_event[lane]};
++      end else begin
++        failed_next[lane] = count_up(lane_failed[8 * lane +: 8], failed_event[lane], 1'b0);
++      end
++      if (dropped_clear[lane]) begin
++        dropped_next[lane] = {6'd0, unit_event[lane] & member_event[lane], unit_event[lane] ^ member_event[lane]};
++      end else begin
++        dropped_next[lane] = count_up(lane_dropped[8 * lane +: 8], unit_event[lane] ^ member_event[lane],
++                                      unit_event[lane] & member_event[lane]);
++      end
 +    end
 +  end
 +
@@ -143,8 +167,8 @@ index 0000000..8662f35
 +      lane_dropped <= 32'd0;
 +    end else begin
 +      for (int lane = 0; lane < 4; lane++) begin
-+        lane_failed[8 * lane +: 8] <= failed_sum[lane][8] ? 8'd255 : failed_sum[lane][7:0];
-+        lane_dropped[8 * lane +: 8] <= dropped_sum[lane] > 10'd255 ? 8'd255 : dropped_sum[lane][7:0];
++        lane_failed[8 * lane +: 8] <= failed_next[lane];
++        lane_dropped[8 * lane +: 8] <= dropped_next[lane];
 +      end
 +    end
 +  end
@@ -164,7 +188,7 @@ index b07e86d..d6781c9 100644
    localparam logic [31:0] ID_VALUE = 32'h43524501;
  
 diff --git a/rtl/cre_rebuild.sv b/rtl/cre_rebuild.sv
-index 72494e1..7d4feb9 100644
+index 72494e1..564edaf 100644
 --- a/rtl/cre_rebuild.sv
 +++ b/rtl/cre_rebuild.sv
 @@ -57,7 +57,9 @@ module cre_rebuild (
@@ -178,15 +202,31 @@ index 72494e1..7d4feb9 100644
  );
  
    import cre_pkg::SLOTS;
-@@ -190,6 +192,8 @@ module cre_rebuild (
+@@ -152,6 +154,7 @@ module cre_rebuild (
+   logic [5:0]   p1_line;
+   logic         p1_last;
+   logic         p1_error;
++  logic [1:0]   p1_lane;
+   logic         p2_valid;
+   logic         p2_drop;
+   logic [1:0]   p2_slot;
+@@ -190,6 +193,8 @@ module cre_rebuild (
    assign s1_plain = ~line_written[s1_slot][s1_line];
    assign s1_drop = (s1_member == 4'd15) | ~member_outstanding[s1_slot][s1_member];
    assign p2_write = p2_valid & ~p2_drop;
-+  assign member_dropped = decide_now & s1_drop & s1_last;
-+  assign member_dropped_lane = last_lane;
++  assign member_dropped = p1_valid & p1_drop & p1_last;
++  assign member_dropped_lane = p1_lane;
  
    assign readback_want = request_valid & ~rb_read_valid & ~rb_data_valid & ~rb_valid;
    assign readback_take = readback_want & ~p2_write & (readback_turn | ~(s1_valid & ~s1_decided));
+@@ -246,6 +251,7 @@ module cre_rebuild (
+     p1_member <= s1_member;
+     p1_line <= s1_line;
+     p1_last <= s1_last;
++    p1_lane <= last_lane;
+     p1_error <= s1_error;
+     p2_drop <= p1_drop;
+     p2_slot <= p1_slot;
 diff --git a/rtl/cre_reorder.sv b/rtl/cre_reorder.sv
 index f4bf242..18aeac4 100644
 --- a/rtl/cre_reorder.sv

@@ -36,11 +36,16 @@ puts "patch: [llength $eco_new_instances] cells added, [llength $eco_removed] re
 
 # placement by connection
 # Each new cell starts at the mean place of the placed cells on its nets, leaving out the clock,
-# scan enable and other nets of more than 40 pins. Cells that connect only to new cells take their
+# scan enable and other nets of more than 40 pins, and a new register at that of its D input's
+# cells, since its output has the whole cycle. Cells that connect only to new cells take their
 # place from them over a few passes.
 proc connected_places {inst placed} {
   set points {}
+  set register [string match SDFH* [[$inst getMaster] getName]]
   foreach iterm [$inst getITerms] {
+    if {$register && [[$iterm getMTerm] getName] ne "D"} {
+      continue
+    }
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 40} {
       continue
