@@ -96,7 +96,7 @@ sign-off runs and `make power-split` (runs/power-1, power-2):
 | setup, hold at the sign-off | +0.8 ps, +7.3 ps | +4.6 ps, +9.6 ps |
 | core insertion, skew at SS | 360.0 ps, 36.4 ps | 362.9 ps, 45.5 ps |
 | lane skew span, worst at SS (limit 70 ps) | 31.9 ps | 54.2 ps |
-| SLVT share | at most 32% | 20.1% | scripts/slvt_share on final-39 |
+| SLVT share (at most 32%) | 11.7% | 19.1% |
 | die | 246.46 x 294.84 um | 246.46 x 294.84 um |
 
 The lane table of final-37 is in [doc/integration.rst](doc/integration.rst). Open items of the
