@@ -78,7 +78,7 @@ ECO_MAKE := $(MAKE) --no-print-directory BUILD=$(ECO_DIR) -o $(ECO_FLOW)/final.o
 ECO_CHECKS := lane-table scan-shift xprop-final equivalence-final view-pins view-timing
 ECO_CONFIG := signoff/cre_eco1.toml
 
-.PHONY: eco-views eco-views-copy eco-checks eco-flow-results eco-function eco-signoff
+.PHONY: eco-views eco-views-copy eco-checks eco-flow-results eco-function eco-frozen
 
 eco-views: eco
 	$(ECO_MAKE) views
@@ -89,6 +89,7 @@ eco-views-copy: eco-views
 
 eco-flow-results: eco
 	scripts/flow_results --reports $(ECO_FLOW)/final --drc $(ECO_FLOW)/final/drc_patch.rpt $(ECO_FLOW)/final/drc.rpt \
+	  $(wildcard $(ECO_FLOW)/final/drc_second.rpt $(ECO_FLOW)/final/drc_shift.rpt) \
 	  --pending signoff/pending
 
 eco-checks: eco-views
@@ -103,3 +104,13 @@ $(ECO_FLOW)/final.png: $(ECO_FLOW)/final.def flow/picture.tcl
 	RESULTS=$(ECO_FLOW) PICTURE_DEF=$< PICTURE=$@ PICTURE_WIRES=1 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash -gui flow/picture.tcl 2>&1 | tee $(ECO_FLOW)/final_picture.log
 	test -s $@
+
+# the ECO's layout against its start, with the kept figures
+eco-frozen: eco
+	signoff run $(ECO_CONFIG) --only frozen --out $(BUILD)/signoff/eco1_frozen
+
+# the frozen table's exceptions: start cells removed or resized and moved, registers added to the tree
+.PHONY: eco-except
+eco-except: eco
+	scripts/eco_except --start $(FLOW_DIR)/final.def --final $(ECO_FLOW)/final.def --patch-report $(ECO_DIR)/patch.rpt \
+	  --out signoff/cre_eco1_except.toml

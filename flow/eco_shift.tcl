@@ -5,6 +5,7 @@ source flow/eco_hold.tcl
 # last hold repair in shift
 # As in the release's final stage: the ends that miss hold in shift after the func repairs are
 # padded once more on the extracted wires, with the fast corner alone and the start's cells held.
+# The cells and nets of func paths under eco_critical_slack of setup are left alone.
 read_platform {fast}
 read_db $results/final.odb
 set ::clock_tree_built 1
@@ -24,6 +25,17 @@ report_hold_ends $reports/hold_ends_shift.rpt $shift_final_hold_margin
 report_worst_slack -min
 
 if {$hold_failing} {
+  set cells {}
+  set nets {}
+  set channel [open $reports/func_critical.txt]
+  while {[gets $channel line] >= 0} {
+    lassign $line kind name
+    lappend [expr {$kind eq "cell" ? "cells" : "nets"}] $name
+  }
+  close $channel
+  set_dont_touch [get_cells [lsort -unique $cells]]
+  set_dont_touch [get_nets [lsort -unique $nets]]
+  puts "func critical cells and nets held: [llength [lsort -unique $cells]] and [llength [lsort -unique $nets]]"
   remove_fillers
   global_route -start_incremental
   unset_dont_use $hold_cells

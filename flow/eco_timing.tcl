@@ -14,6 +14,9 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 
+# func setup slack under which the shift pass may touch no cell or net of the path, in ps
+set eco_critical_slack 10
+
 proc failing {kind margin} {
   return [llength [find_timing_paths -path_delay $kind -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max $margin]]
@@ -71,3 +74,24 @@ if {$setup_failing || $hold_failing} {
   report_worst_slack -max
   report_worst_slack -min
 }
+
+# cells and nets on func paths with little setup slack, which the shift pass leaves alone: on the
+# first ECO layout it sized a buffer on cmd_ready's func path to a delay cell for a shift hold end,
+# and took func setup to -2.9 ps
+set critical [open $reports/func_critical.txt w]
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                -slack_max $eco_critical_slack] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set cell [get_cells -of_objects $pin]
+    if {$cell ne ""} {
+      puts $critical [list cell [get_full_name $cell]]
+    }
+    set net [get_nets -of_objects $pin]
+    if {$net ne ""} {
+      puts $critical [list net [get_full_name $net]]
+    }
+  }
+}
+close $critical
+

@@ -1,4 +1,4 @@
-include = "signoff/cre.limits.toml"
+include = ["signoff/cre.limits.toml", "signoff/cre_eco1_except.toml"]
 name = "cre-eco1"
 # release 1.3: release 1.2's layout with ECO 1 (lane fault counts), made by make eco from the
 # patched copy of the RTL and bench
@@ -22,8 +22,10 @@ gds = "build/eco1/flow/final.gds"
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "ECO 1 adds the lane fault count registers and the gates of the changed cones, removes the gates that drive nothing afterwards, and the timing ECO resizes cells and adds repair cells"
+# except: signoff/cre_eco1_except.toml, written by make eco-except
+reason = """ECO 1 removes the gates of release 1.2 that drive nothing once the changed registers take their \
+new cones, and the timing ECO moves only the cells that it resizes. The new registers (the lane fault \
+counts, their event registers and p1_lane) are added sinks of the core tree, on its nearest leaves."""
 
 [[mode]]
 name = "func"
