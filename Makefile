@@ -36,7 +36,7 @@ early: place
 	signoff run $(CONFIG) --early $(BUILD)/flow/place.def --out $(BUILD)/signoff/early
 
 ci: function bench-gray final check flow-results equivalence-final scan-shift check-cases early views view-pins \
-  eco-function eco-frozen
+  eco-function eco-frozen eco-check-cases
 
 # whole sign-off on the last layout, with the project's own checks on it; the checks all run
 # before the sign-off, and the target fails afterwards if any of them did

@@ -75,7 +75,7 @@ $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def flow/gds.py
 # The release's rules run on the ECO's folders, with its built layout taken as it stands.
 ECO_MAKE := $(MAKE) --no-print-directory BUILD=$(ECO_DIR) -o $(ECO_FLOW)/final.odb -o $(ECO_FLOW)/final.def \
   -o $(ECO_FLOW)/final.v -o $(ECO_FLOW)/final.spef -o $(ECO_FLOW)/final.gds -o $(ECO_NETLIST)
-ECO_CHECKS := lane-table scan-shift xprop-final equivalence-final view-pins view-timing
+ECO_CHECKS := scan-shift xprop-final equivalence-final view-pins view-timing
 ECO_CONFIG := signoff/cre_eco1.toml
 
 .PHONY: eco-views eco-views-copy eco-checks eco-flow-results eco-function eco-frozen
@@ -94,7 +94,8 @@ eco-flow-results: eco
 
 eco-checks: eco-views
 	status=0; for check in $(ECO_CHECKS); do $(ECO_MAKE) $$check || status=1; done; \
-	$(MAKE) --no-print-directory eco-flow-results || status=1; exit $$status
+	$(MAKE) --no-print-directory eco-flow-results || status=1; \
+	$(MAKE) --no-print-directory eco-lane-compare || status=1; exit $$status
 
 # sign-off groups of the ECO that need only the patched copy
 eco-function: eco-source
@@ -114,3 +115,17 @@ eco-frozen: eco
 eco-except: eco
 	scripts/eco_except --start $(FLOW_DIR)/final.def --final $(ECO_FLOW)/final.def --patch-report $(ECO_DIR)/patch.rpt \
 	  --out signoff/cre_eco1_except.toml
+
+# the lane table of the ECO's layout against release 1.2's
+.PHONY: eco-lane-compare eco-check-cases
+eco-lane-compare:
+	$(ECO_MAKE) lane-table
+	$(MAKE) --no-print-directory lane-table
+	scripts/lane_compare --base $(BUILD)/checks/lane_table/table.txt --new $(ECO_DIR)/checks/lane_table/table.txt \
+	  | tee $(ECO_DIR)/checks/lane_compare.txt
+
+# the ECO's own checks on their cases: each faulty one fails with status 1
+eco-check-cases:
+	scripts/lane_compare --base tests/cases/lane_compare/base.txt --new tests/cases/lane_compare/base.txt
+	$(call expect_fail,scripts/lane_compare --base tests/cases/lane_compare/base.txt \
+	  --new tests/cases/lane_compare/hold_moved.txt)

@@ -24,7 +24,7 @@ file mkdir $reports
 set start_cells [open $results/start_cells.txt w]
 foreach inst [$block getInsts] {
   if {![string match FILLER* [[$inst getMaster] getName]]} {
-    puts $start_cells [list [$inst getName] [[$inst getMaster] getName]]
+    puts $start_cells [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   }
 }
 close $start_cells

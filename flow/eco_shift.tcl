@@ -6,6 +6,12 @@ source flow/eco_hold.tcl
 # As in the release's final stage: the ends that miss hold in shift after the func repairs are
 # padded once more on the extracted wires, with the fast corner alone and the start's cells held.
 # The cells and nets of func paths under eco_critical_slack of setup are left alone.
+# hold margin of this pass, in ps
+# The release's 2 ps had the pass pad two cmd_ready ends at +1.5 and +1.9 ps on the first ECO
+# layout, and the delay cell that it sized there took func setup to -2.9 ps. The flow reads shift
+# hold within 0.6 ps of the sign-off (final-38c), so 1 ps is kept.
+set eco_shift_hold_margin 1
+
 read_platform {fast}
 read_db $results/final.odb
 set ::clock_tree_built 1
@@ -19,9 +25,9 @@ read_constraints $shift_sdc_file 0
 set reports $results/final
 file mkdir $reports
 set hold_failing [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-  -slack_max $shift_final_hold_margin]]
+  -slack_max $eco_shift_hold_margin]]
 puts "hold ends in shift under the margin after the func ECO: $hold_failing"
-report_hold_ends $reports/hold_ends_shift.rpt $shift_final_hold_margin
+report_hold_ends $reports/hold_ends_shift.rpt $eco_shift_hold_margin
 report_worst_slack -min
 
 if {$hold_failing} {
@@ -39,7 +45,7 @@ if {$hold_failing} {
   remove_fillers
   global_route -start_incremental
   unset_dont_use $hold_cells
-  repair_hold $shift_final_hold_margin
+  repair_hold $eco_shift_hold_margin
   set_dont_use $dont_use_cells
   eco_placement [read_start_cells $results/start_cells.txt]
   global_route -end_incremental
