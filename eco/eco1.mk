@@ -89,7 +89,7 @@ eco-views-copy: eco-views
 
 eco-flow-results: eco
 	scripts/flow_results --reports $(ECO_FLOW)/final --drc $(ECO_FLOW)/final/drc_patch.rpt $(ECO_FLOW)/final/drc.rpt \
-	  $(wildcard $(ECO_FLOW)/final/drc_second.rpt $(ECO_FLOW)/final/drc_shift.rpt) \
+	  $(wildcard $(ECO_FLOW)/final/drc_round_*.rpt $(ECO_FLOW)/final/drc_shift.rpt) \
 	  --pending signoff/pending
 
 eco-checks: eco-views

@@ -53,19 +53,23 @@ extract_wires $results/final.def $results/final.spef $sdc_file
 report_worst_slack -max
 report_worst_slack -min
 
-# second round
-# The new cells' wires are first known once routed, so setup is repaired once more on them.
-set setup_failing [failing max $eco_setup_margin]
-set hold_failing [failing min $eco_hold_margin]
-puts "ends under the margins after the first round: setup $setup_failing, hold $hold_failing"
-if {$setup_failing || $hold_failing} {
+# later rounds
+# The new cells' wires are first known once routed, so setup and hold are repaired again on them,
+# up to three more rounds, until no end misses the margins.
+for {set round 2} {$round <= 4} {incr round} {
+  set setup_failing [failing max $eco_setup_margin]
+  set hold_failing [failing min $eco_hold_margin]
+  puts "ends under the margins before round $round: setup $setup_failing, hold $hold_failing"
+  if {!$setup_failing && !$hold_failing} {
+    break
+  }
   remove_fillers
   global_route -start_incremental
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_hold $eco_hold_margin
   eco_placement $start
   global_route -end_incremental
-  detailed_route -output_drc $reports/drc_second.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  detailed_route -output_drc $reports/drc_round_$round.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
   filler_placement $eco_fill_cells
   global_connect
   check_placement
