@@ -72,8 +72,9 @@ $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $< $@ 2>&1 | tee $(ECO_FLOW)/gds.log
 
 # views and the project's checks on the ECO's layout
-# The release's rules run on the ECO's folders, with its built layout taken as it stands.
-ECO_MAKE := $(MAKE) --no-print-directory BUILD=$(ECO_DIR) -o $(ECO_FLOW)/final.odb -o $(ECO_FLOW)/final.def \
+# The release's rules run on the ECO's folders, with its built layout taken as it stands, and with
+# the ECO's own list of open items (eco/pending) in place of release 1.2's.
+ECO_MAKE := $(MAKE) --no-print-directory BUILD=$(ECO_DIR) VIEW_TIMING_PENDING=eco/pending -o $(ECO_FLOW)/final.odb -o $(ECO_FLOW)/final.def \
   -o $(ECO_FLOW)/final.v -o $(ECO_FLOW)/final.spef -o $(ECO_FLOW)/final.gds -o $(ECO_NETLIST)
 ECO_CHECKS := scan-shift xprop-final equivalence-final view-pins view-timing
 ECO_CONFIG := signoff/cre_eco1.toml
@@ -90,7 +91,7 @@ eco-views-copy: eco-views
 eco-flow-results: eco
 	scripts/flow_results --reports $(ECO_FLOW)/final --drc $(ECO_FLOW)/final/drc_patch.rpt $(ECO_FLOW)/final/drc.rpt \
 	  $(wildcard $(ECO_FLOW)/final/drc_round_*.rpt $(ECO_FLOW)/final/drc_shift.rpt) \
-	  --pending signoff/pending
+	  --pending eco/pending
 
 eco-checks: eco-views
 	status=0; for check in $(ECO_CHECKS); do $(ECO_MAKE) $$check || status=1; done; \

@@ -20,6 +20,10 @@ e      569, 190           -284.8, 121       -58.7               +3.1            
 f      578, 189           -251.4, 118       -20.2               +3.1               member event
 g      584, 190           -266.9, 126       +2.5                +3.2               moved cells
 h      584, 190           -274.2, 170       -2.9                +3.2               shift pass
+i      584, 190           -274.2, 170       -2.9                +3.2               shift margin
+j      584, 190           -274.2, 170       +2.0                +3.2 (+1.5 shift)  resize back
+k      584, 190           -274.2, 170       -11.0               +3.2               two rounds
+l      584, 190           -274.2, 170       +1.9                +3.2 (+2.2 shift)  (layout kept)
 =====  =================  ================  ==================  =================  =============
 
 a. All 76 new registers went onto one core leaf (``clknet_leaf_23_core_clock_tap_3_3_0``), whose
@@ -42,12 +46,24 @@ e. Left: the saturating carry chain (-58.7 ps, the dropped count's seven OR leve
    takes each carry from the count's registers in parallel.
 f. Left: the member drop event from the rebuild unit's decision (``decide_now``), late in its
    cycle (-20.2 ps). The event is now taken a cycle later from the P1 registers and a new
-   ``p1_lane``; new registers are placed by their D input; the timing ECO repairs setup a second
-   time on the routed wires. The flow read +2.5 ps, and the sign-off's slack and electrical
-   groups passed on this layout (setup +2.76 ps, hold +2.54 ps), but the frozen check found 222
-   start cells moved: the start cell list was read back without the escaped names'
-   backslashes, so 203 registers were not held in the patch stage. Fixed.
-g. See f.
+   ``p1_lane``, new registers are placed by their D input, and the timing ECO repairs setup a
+   second time on the routed wires.
+g. The flow read +2.5 ps, and the sign-off's slack and electrical groups passed on this layout
+   (setup +2.76 ps, hold +2.54 ps), but its frozen check found 222 start cells moved: the list of
+   start cells was read back without the escaped names' backslashes, so 203 registers were not
+   held in the patch stage. The list is now written as Tcl lists.
 h. With the start held, the shift pass sized ``hold50626`` on ``cmd_ready``'s func path from a
    BUFx2 to a HB1 for a shift hold end, and func setup fell to -2.9 ps. The shift pass now leaves
    every cell and net of a func path under 10 ps of setup alone.
+i. No change: the cell's func path had more than 10 ps before the pass. The ends that the pass
+   took were ``req_data[6]`` (-5.0 ps) and two ``cmd_ready`` ends at +1.5 and +1.9 ps, under the
+   release's 2 ps margin. The pass now keeps 1 ps (the flow reads shift hold within 0.6 ps of
+   the sign-off, final-38c).
+j. Func setup +2.0 ps, hold +3.2 ps, shift hold +1.5 ps. Twelve start cells had moved with their
+   start master: one repair round resized them and the next sized them back. Such a cell now
+   returns to its start place before each legalisation.
+k. The put-back left the second round at -11.0 ps, on the new read multiplexer's select into
+   ``u_request.ack_value`` (an OR2 driving 30 loads). The timing ECO now runs up to four rounds.
+l. Rounds 1 to 4 read -82.4, -11.0, +1.9 and +1.9 ps (one end under the 2 ps margin in round 4);
+   the shift pass padded ``req_data[6]`` (-4.3 ps) and left shift hold at +2.2 ps. Func hold
+   +3.15 ps. This layout is kept.

@@ -180,7 +180,9 @@ check-cases: $(CHECK_CELLS)
 	$(call expect_fail,scripts/tool_times tests/cases/tool_times/unstarted)
 
 # hand-off views
-# No prerequisite, so that a fault planted in a built view is judged as it stands.
+# No prerequisite, so that a fault planted in a built view is judged as it stands. Another layout's
+# views can take another list of open items.
+VIEW_TIMING_PENDING ?= signoff/pending
 .PHONY: view-pins view-timing view-timing-case
 view-pins:
 	mkdir -p $(CHECKS_DIR)
@@ -188,7 +190,7 @@ view-pins:
 
 view-timing:
 	scripts/view_timing --netlist $(BUILD)/views/cre.v --spef $(BUILD)/views/cre_ss.spef --models $(BUILD)/views \
-	  --pending signoff/pending --out $(CHECKS_DIR)/view_timing
+	  --pending $(VIEW_TIMING_PENDING) --out $(CHECKS_DIR)/view_timing
 
 # the model check on a model whose req_valid setup is 5 ps off, with the flat figures of the last run
 view-timing-case:
