@@ -40,10 +40,17 @@ ci: function bench-gray final check flow-results equivalence-final scan-shift ch
 
 # whole sign-off on the last layout, with the project's own checks on it; the checks all run
 # before the sign-off, and the target fails afterwards if any of them did
+# Release 1.3 is release 1.2's layout with ECO 1: both are built, checked and signed off, release
+# 1.2's first. Every step runs before the target fails on any of them.
 signoff: final views
 	status=0; $(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=$$?; echo $$status > $(BUILD)/signoff-checks.status
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cre
+	status=0; signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cre || status=$$?; \
+	  echo $$status > $(BUILD)/signoff-cre.status
+	status=0; $(MAKE) --no-print-directory eco-checks || status=$$?; echo $$status > $(BUILD)/signoff-eco-checks.status
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cre_eco1
 	test "$$(cat $(BUILD)/signoff-checks.status)" = 0
+	test "$$(cat $(BUILD)/signoff-cre.status)" = 0
+	test "$$(cat $(BUILD)/signoff-eco-checks.status)" = 0
 
 clean:
 	rm -rf $(BUILD)/*
