@@ -748,6 +748,48 @@ timing ECO with release 1.2's margins and the GDS follow. ``signoff/cre_eco1.tom
 result against the same locked limits, with a ``[frozen]`` table whose start is release 1.2's
 ``final.def``.
 
+The ECO's layout is trial l of ``runs/eco1-1.rst``. The patch adds 78 registers (64 count bits, 12
+event registers and the two bits of ``p1_lane``) and 506 gates, and removes 190 gates of
+release 1.2's read multiplexer and acknowledgement logic. The timing ECO then adds 54 cells,
+resizes 28 start cells and moves 7 of them, each a resized cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2 (final-39)
+     - ECO 1 (eco1-1 trial l)
+   * - Cells, no fill or taps
+     - 79,403
+     - 79,851
+   * - Cells added, removed, resized, moved (sign-off's frozen figures)
+     - --
+     - 638, 190, 28, 7
+   * - Nets rerouted
+     - --
+     - 2,037
+   * - Hold repair cells
+     - 1,189
+     - 1,225
+   * - Setup, hold at the sign-off's slack check
+     - +2.8 ps, +2.6 ps
+     - +3.0 ps, +2.1 ps
+   * - Core insertion, skew at SS (registers)
+     - 369.2 ps, 45.1 ps
+     - 369.9 ps, 44.3 ps
+   * - Lane table
+     - final-39
+     - equal to final-39 in every figure (``make eco-lane-compare``)
+   * - SLVT share
+     - 20.1%
+     - 20.1%
+
+The new registers hang on 31 core leaves, at most three a leaf. Each new scan flop sits in its
+chain just ahead of the nearest core register, so no lockup latch is added: chains 6, 7, 9, 12, 14
+and 15 are 3, 12, 49, 3, 6 and 5 flops longer, and ``make eco-checks`` shifts through every chain
+at its new length.
+
 Protocol models
 ---------------
 
