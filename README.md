@@ -9,6 +9,50 @@ for the rebuild store and 4 for the reorder buffer's descriptors.
 
 ![routed design, clock wires over the macros](runs/final-39.png)
 
+## ECO 1: lane fault counts (release 1.3, not yet released)
+
+ECO 1 adds two configuration registers, `LANE_FAILED` (0x04) and `LANE_DROPPED` (0x05): per-lane
+8-bit saturating counts of completions received with the error bit and of completions dropped
+because their tag is not outstanding ([doc/interface.rst](doc/interface.rst), Lane fault counts).
+It is made as an ECO on release 1.2's routed database, whose RTL, bench, scripts and layout stay
+as they are and are still built by `make` from this repository:
+
+- The RTL and bench change is `eco/eco1.patch`, which `make eco-source` applies to a copy in
+  `build/eco1/src`; the copy is synthesized with release 1.2's synthesis script and settings.
+- `make eco` runs `scripts/eco_patch` on release 1.2's routed netlist: the registers whose next
+  state changed (the 32 acknowledgement bits and its error bit) and the 78 new ones take their
+  fan-in cones from the copy's netlist, stopping at every net of the routed netlist that a SAT
+  check proves equal, and the gates left driving nothing are removed. `flow/eco_patch.tcl` places
+  the new cells beside their fan-in with every start cell held, puts the new registers on the
+  nearest core leaves and in the nearest scan chains, and routes the touched nets;
+  `flow/eco_timing.tcl` and `flow/eco_shift.tcl` repair timing with release 1.2's margins
+  (runs/eco1-1).
+- `signoff/cre_eco1.toml` includes the same locked limits, reads the copy's design and bench, and
+  holds ports, pins, pin order, outline, placement and clock tree against release 1.2's
+  `final.def`, with the exceptions that `make eco-except` writes
+  (`signoff/cre_eco1_except.toml`: 190 removed gates, 7 resized and moved cells, 78 added
+  clock sinks). The ECO's views are in `views/eco1` (runs/views-2).
+
+| figure (target) | release 1.2 (final-39) | ECO 1 (eco1-1 trial l) |
+|---|---|---|
+| cells added, removed (at most 1,500, 500) | -- | 638, 190 |
+| start cells moved, each a resized cell (at most 100) | -- | 7 of 28 resized |
+| nets rerouted | -- | 2,037 |
+| cells, no fill or taps | 79,403 | 79,851 |
+| hold repair cells | 1,189 | 1,225 |
+| setup, hold at the sign-off | +2.8 ps, +2.6 ps | +3.0 ps, +2.1 ps |
+| core insertion, skew at SS (limits 380, 60 ps) | 369.2 ps, 45.1 ps | 369.9 ps, 44.3 ps |
+| lane table (capture paths within 1 ps) | final-39 | equal in every figure |
+| power, total (sign-off workload) | 323.21 mW | 322.60 mW |
+| SLVT share (at most 32%) | 20.1% | 20.1% |
+
+`signoff run signoff/cre_eco1.toml --record` on the ECO's layout in the working checkout of
+`0fd76f9` gave **SIGNOFF PASS** for `cre-eco1`, 31 checks passed, `frozen` among them
+(runs/signoff-10); `.ci/run` passed on a clean clone of `0fd76f9` with an empty HOME. Not done
+yet: the `--release` run of both configurations from a clean checkout, the cells' power split
+(`make power-split` stopped on the ECO's folders), `doc/release-1.3.rst` and the release
+commit; until then release 1.2 is the released block.
+
 ## Release 1.2
 
 Release 1.2 is commit `7af22aa`: hold repair and rebuffering at their causes, at the same
