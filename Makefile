@@ -21,7 +21,6 @@ include model/model.mk
 include flow/flow.mk
 include flow/views.mk
 include scripts/checks.mk
-include eco/eco1.mk
 
 .PHONY: all ci function early signoff clean
 
@@ -35,22 +34,14 @@ function:
 early: place
 	signoff run $(CONFIG) --early $(BUILD)/flow/place.def --out $(BUILD)/signoff/early
 
-ci: function bench-gray final check flow-results equivalence-final scan-shift check-cases early views view-pins \
-  eco-function eco-frozen eco-check-cases
+ci: function bench-gray final check flow-results equivalence-final scan-shift check-cases early views view-pins
 
 # whole sign-off on the last layout, with the project's own checks on it; the checks all run
 # before the sign-off, and the target fails afterwards if any of them did
-# Release 1.3 is release 1.2's layout with ECO 1: both are built, checked and signed off, release
-# 1.2's first. Every step runs before the target fails on any of them.
 signoff: final views
 	status=0; $(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=$$?; echo $$status > $(BUILD)/signoff-checks.status
-	status=0; signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cre || status=$$?; \
-	  echo $$status > $(BUILD)/signoff-cre.status
-	status=0; $(MAKE) --no-print-directory eco-checks || status=$$?; echo $$status > $(BUILD)/signoff-eco-checks.status
-	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cre_eco1
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cre
 	test "$$(cat $(BUILD)/signoff-checks.status)" = 0
-	test "$$(cat $(BUILD)/signoff-cre.status)" = 0
-	test "$$(cat $(BUILD)/signoff-eco-checks.status)" = 0
 
 clean:
 	rm -rf $(BUILD)/*

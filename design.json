@@ -16,6 +16,7 @@
     "rtl/cre_rebuild.sv",
     "rtl/cre_streamer.sv",
     "rtl/cre_reorder.sv",
+    "rtl/cre_lane_counts.sv",
     "rtl/cre.sv"
   ],
   "inc": [],
@@ -92,18 +93,18 @@
     "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=mix",
-      "+test=backpressure",
-      "+test=config",
-      "+test=resets",
-      "+test=reset_min",
-      "+test=r1",
-      "+test=r3",
-      "+test=r4",
-      "+test=l1",
-      "+test=l2",
-      "+test=l4"
+      "+test=workload,counts_member",
+      "+test=mix,counts_basic",
+      "+test=backpressure,counts_busy",
+      "+test=config,counts_clear_ack,counts_clear_lane_bits",
+      "+test=resets,counts_cutoff",
+      "+test=reset_min,counts_flush",
+      "+test=r1,counts_saturate",
+      "+test=r3,counts_dropped_error",
+      "+test=r4,counts_member_alias,counts_member_retire_race",
+      "+test=l1,counts_read_window",
+      "+test=l2,counts_dropped_two_events,counts_unissued_tag",
+      "+test=l4,counts_read_order,counts_short_completion"
     ]
   },
   "spec": "doc/specification.rst",

@@ -284,6 +284,10 @@ module cre
   logic        ack_error;
   logic [7:0]  ack_address;
   logic [31:0] ack_value;
+  logic [31:0] lane_failed;
+  logic [31:0] lane_dropped;
+  logic [3:0]  failed_clear;
+  logic [3:0]  dropped_clear;
 
   cre_request u_request (
     .clk(core_clock),
@@ -309,12 +313,37 @@ module cre
     .free_entries(free_entries),
     .busy_slots(busy_slots),
     .flush_pending(flush_pending),
+    .lane_failed(lane_failed),
+    .lane_dropped(lane_dropped),
+    .failed_clear(failed_clear),
+    .dropped_clear(dropped_clear),
     .ack_valid(ack_valid),
     .ack_ready(ack_ready),
     .ack_tag(ack_tag),
     .ack_error(ack_error),
     .ack_address(ack_address),
     .ack_value(ack_value)
+  );
+
+  // lane fault counts
+  logic [3:0] failed_line;
+  logic [3:0] unit_dropped;
+  logic       member_dropped;
+  logic [1:0] member_dropped_lane;
+
+  assign failed_line = line_valid & line_ready & line_last & line_error;
+
+  cre_lane_counts u_lane_counts (
+    .clk(core_clock),
+    .reset(core_reset),
+    .failed_line(failed_line),
+    .unit_dropped(unit_dropped),
+    .member_dropped(member_dropped),
+    .member_dropped_lane(member_dropped_lane),
+    .failed_clear(failed_clear),
+    .dropped_clear(dropped_clear),
+    .lane_failed(lane_failed),
+    .lane_dropped(lane_dropped)
   );
 
   // splitter
@@ -517,7 +546,9 @@ module cre
     .rb_last(rb_last),
     .abort(abort),
     .flush_pending(flush_pending),
-    .busy_slots(busy_slots)
+    .busy_slots(busy_slots),
+    .member_dropped(member_dropped),
+    .member_dropped_lane(member_dropped_lane)
   );
 
   // reorder buffer and return streamer
@@ -562,7 +593,8 @@ module cre
     .ret_tag(ret_tag),
     .ret_valid(ret_valid),
     .ret_ready(ret_ready),
-    .free_blocks(free_blocks)
+    .free_blocks(free_blocks),
+    .unit_dropped(unit_dropped)
   );
 
   // scan chains

@@ -39,6 +39,8 @@ package cre_pkg;
   localparam logic [7:0] CFG_STRIPE = 8'h01;
   localparam logic [7:0] CFG_MEMBER_LIMIT = 8'h02;
   localparam logic [7:0] CFG_STATUS = 8'h03;
+  localparam logic [7:0] CFG_LANE_FAILED = 8'h04;
+  localparam logic [7:0] CFG_LANE_DROPPED = 8'h05;
   localparam logic [7:0] CFG_FAILED_BASE = 8'h10;
   localparam logic [31:0] ID_VALUE = 32'h43524501;
 

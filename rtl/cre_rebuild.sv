@@ -57,7 +57,9 @@ module cre_rebuild (
   input  logic [3:0]        abort,
   input  logic [3:0]        flush_pending,
 
-  output logic [3:0]        busy_slots
+  output logic [3:0]        busy_slots,
+  output logic              member_dropped,
+  output logic [1:0]        member_dropped_lane
 );
 
   import cre_pkg::SLOTS;
@@ -152,6 +154,7 @@ module cre_rebuild (
   logic [5:0]   p1_line;
   logic         p1_last;
   logic         p1_error;
+  logic [1:0]   p1_lane;
   logic         p2_valid;
   logic         p2_drop;
   logic [1:0]   p2_slot;
@@ -190,6 +193,8 @@ module cre_rebuild (
   assign s1_plain = ~line_written[s1_slot][s1_line];
   assign s1_drop = (s1_member == 4'd15) | ~member_outstanding[s1_slot][s1_member];
   assign p2_write = p2_valid & ~p2_drop;
+  assign member_dropped = p1_valid & p1_drop & p1_last;
+  assign member_dropped_lane = p1_lane;
 
   assign readback_want = request_valid & ~rb_read_valid & ~rb_data_valid & ~rb_valid;
   assign readback_take = readback_want & ~p2_write & (readback_turn | ~(s1_valid & ~s1_decided));
@@ -246,6 +251,7 @@ module cre_rebuild (
     p1_member <= s1_member;
     p1_line <= s1_line;
     p1_last <= s1_last;
+    p1_lane <= last_lane;
     p1_error <= s1_error;
     p2_drop <= p1_drop;
     p2_slot <= p1_slot;

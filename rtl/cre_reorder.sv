@@ -49,7 +49,8 @@ module cre_reorder
   output logic              ret_valid,
   input  logic              ret_ready,
 
-  output logic [7:0]        free_blocks
+  output logic [7:0]        free_blocks,
+  output logic [3:0]        unit_dropped
 );
 
   localparam int WRITERS = 5;
@@ -171,6 +172,7 @@ module cre_reorder
   assign wr_ready = writer_grant[3:0];
   assign rb_ready = writer_grant[READBACK];
   assign writer_store = writer_grant & writer_keep;
+  assign unit_dropped = writer_grant[3:0] & writer_last[3:0] & ~writer_keep[3:0] & ~flush_pending;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin

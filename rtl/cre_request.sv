@@ -28,6 +28,10 @@ module cre_request
   input  logic [7:0]  free_entries,
   input  logic [3:0]  busy_slots,
   input  logic [3:0]  flush_pending,
+  input  logic [31:0] lane_failed,
+  input  logic [31:0] lane_dropped,
+  output logic [3:0]  failed_clear,
+  output logic [3:0]  dropped_clear,
 
   output logic        ack_valid,
   input  logic        ack_ready,
@@ -96,6 +100,7 @@ module cre_request
   logic is_write;
   logic is_cfg_read;
   logic failed_address;
+  logic count_address;
   logic write_ok;
   logic read_ok;
   logic cfg_go;
@@ -107,8 +112,9 @@ module cre_request
   assign is_write = opcode == REQ_CFG_WRITE;
   assign is_cfg_read = opcode == REQ_CFG_READ;
   assign failed_address = address[7:3] == CFG_FAILED_BASE[7:3];
-  assign write_ok = address == CFG_STRIPE || address == CFG_MEMBER_LIMIT || failed_address;
-  assign read_ok = address <= CFG_STATUS || failed_address;
+  assign count_address = address == CFG_LANE_FAILED || address == CFG_LANE_DROPPED;
+  assign write_ok = address == CFG_STRIPE || address == CFG_MEMBER_LIMIT || count_address || failed_address;
+  assign read_ok = address <= CFG_LANE_DROPPED || failed_address;
 
   // an acknowledgement still waiting holds every later request, so that no
   // unit of a later read can be allocated ahead of it
@@ -145,6 +151,8 @@ module cre_request
         CFG_STRIPE: read_value = {28'd0, cfg_stripe_width};
         CFG_MEMBER_LIMIT: read_value = {28'd0, cfg_member_limit};
         CFG_STATUS: read_value = status_value;
+        CFG_LANE_FAILED: read_value = lane_failed;
+        CFG_LANE_DROPPED: read_value = lane_dropped;
         default: read_value = 32'd0;
       endcase
     end
@@ -160,6 +168,10 @@ module cre_request
     written_value = 32'd0;
     if (failed_address) begin
       written_value = {12'd0, write_data[19:0]};
+    end else if (count_address) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        written_value[8 * lane +: 8] = write_data[lane] ? 8'd0 : read_value[8 * lane +: 8];
+      end
     end else begin
       written_value = {28'd0, write_data[3:0]};
     end
@@ -182,6 +194,10 @@ module cre_request
       end
     end
   end
+
+  // lane count clears, one bit a lane
+  assign failed_clear = write_go && address == CFG_LANE_FAILED ? write_data[3:0] : 4'd0;
+  assign dropped_clear = write_go && address == CFG_LANE_DROPPED ? write_data[3:0] : 4'd0;
 
   // acknowledgement
   always_ff @(posedge clk) begin

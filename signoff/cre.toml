@@ -152,6 +152,11 @@ patch = "tests/faults/return_select.patch"
 fails = "bench"
 
 [[fault]]
+name = "count_clear"
+patch = "tests/faults/count_clear.patch"
+fails = "bench"
+
+[[fault]]
 name = "credit_binary"
 patch = "tests/faults/credit_binary.patch"
 fails = "bench"
