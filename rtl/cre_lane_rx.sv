@@ -85,7 +85,6 @@ module cre_lane_rx #(
   logic                   flush_answer;
   logic                   flush_match;
   logic [3:0]             flush_latest;
-  logic                   flush_counted;
   logic                   beat_accept;
   logic [1:0]             beat_position;
   logic [1:0]             place;
@@ -304,19 +303,13 @@ module cre_lane_rx #(
   end
 
   // flush sequence
-  // The sequence is cleared with the reset count and, like it, survives a core reset alone, so
-  // an answer to a flush sent before the core reset is still told from the latest one.
-  // flush_sent is closed as soon as core_rst_n falls, so it steps the sequence through one flop
-  // of its own and the four bits never sample that assertion. Only a reset gives the lane another
-  // flush to send, so the next flush always sees the new sequence.
+  // No reset clears the sequence, because the back-end may owe the answer to any flush sent before
+  // a reset, core and lane reset together included; its value after power-up is arbitrary. It steps
+  // at the edge at which a flush of the lane leaves the command port. No flush of the lane enters
+  // the command port while another is held there, so the next flush carries the new sequence, and
+  // the latest flush sent is the sequence less one.
   always_ff @(posedge core_clk) begin
-    flush_counted <= flush_sent;
-  end
-
-  always_ff @(posedge core_clk) begin
-    if (lane_reset && core_reset_synchronous) begin
-      flush_sequence <= '0;
-    end else if (flush_counted) begin
+    if (flush_sent) begin
       flush_sequence <= flush_sequence + 4'd1;
     end
   end
@@ -324,11 +317,10 @@ module cre_lane_rx #(
   assign flush_latest = flush_sequence - 4'd1;
 
   // flush state
-  // Only the answer to the latest flush sent ends the flush, and none while another flush is
-  // still owed or its count is still on its way to the sequence. Any other flush answer is stale
-  // and is dropped like a beat.
+  // Only the answer to the latest flush sent ends the flush, and none while the lane has a flush to
+  // send or held at the command port. Any other flush answer is stale and is dropped like a beat.
   assign flush_answer = beat[FIELD_FLUSH];
-  assign flush_match = flush_answer && !flush_owed && !flush_counted && beat[FIELD_TAG +: 8] == {cre_pkg::FLUSH_PREFIX, flush_latest};
+  assign flush_match = flush_answer && !flush_owed && beat[FIELD_TAG +: 8] == {cre_pkg::FLUSH_PREFIX, flush_latest};
 
   always_ff @(posedge core_clk) begin
     if (lane_down || core_reset) begin

@@ -226,9 +226,13 @@ module cre_splitter
   logic        member_grant;
   logic [63:0] member_cmd_data;
 
-  assign flush_candidates = flush_to_send & lane_ready;
+  logic [3:0]  flush_held;
+
+  // A lane's flush waits while another flush of the lane is held in the skid or port register,
+  // so that the sequence, which steps when a flush leaves the port, is the tag of the next one.
+  assign flush_candidates = flush_to_send & lane_ready & ~flush_held;
   assign flush_request = |flush_candidates;
-  assign flush_owed = flush_to_send;
+  assign flush_owed = flush_to_send | flush_held;
 
   always_comb begin
     flush_lane = 2'd0;
@@ -239,10 +243,6 @@ module cre_splitter
     end
   end
 
-  always_comb begin
-    flush_sent = 4'd0;
-    flush_sent[flush_lane] = flush_request && cmd_in_ready && !reset;
-  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -463,6 +463,9 @@ module cre_splitter
   logic        cmd_in_fire;
   logic        cmd_port_valid;
   logic        cmd_port_load;
+  logic [3:0]  cmd_in_flush;
+  logic [3:0]  cmd_skid_flush;
+  logic [3:0]  cmd_port_flush;
 
   assign cmd_in_ready = !cmd_skid_valid;
   assign cmd_in_fire = cmd_in_valid && cmd_in_ready;
@@ -488,6 +491,31 @@ module cre_splitter
       cmd_skid_data <= cmd_in_data;
     end
   end
+
+  // the lane of a flush in each register, one bit a lane, cleared with the register's valid
+  always_comb begin
+    cmd_in_flush = 4'd0;
+    cmd_in_flush[flush_lane] = flush_request;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cmd_port_flush <= 4'd0;
+      cmd_skid_flush <= 4'd0;
+    end else if (cmd_port_load) begin
+      cmd_port_flush <= cmd_skid_valid ? cmd_skid_flush : (cmd_in_fire ? cmd_in_flush : 4'd0);
+      cmd_skid_flush <= 4'd0;
+    end else if (cmd_in_fire) begin
+      cmd_skid_flush <= cmd_in_flush;
+    end
+  end
+
+  assign flush_held = cmd_port_flush | cmd_skid_flush;
+
+  // A flush is sent when it leaves the port register with cmd_ready high. That includes the first
+  // edge of a core reset, at which the transfer can still complete, so the reset does not gate
+  // this term; at the later edges of the reset the port register is empty.
+  assign flush_sent = cmd_port_flush & {4{cmd_ready}};
 
   // the reset synchronizer asserts asynchronously, so the port closes as soon as core_rst_n falls
   assign cmd_valid = cmd_port_valid && !reset;
