@@ -136,7 +136,9 @@ The mean insertion of ``core_clk`` at the registers is 321.6 ps at SS and 231.1 
 the pin (the models' clock tree arcs give the range). Each clock enters through a multiplexer at
 its root that selects ``scan_clk`` when ``scan_mode`` is high. ``core_clk`` must run during a
 lane reset, and ``rx_clkN`` must run during both resets, because the lane reset clears the FIFO
-through a handshake between the two domains.
+through a handshake between the two domains. Outside both resets ``rx_clkN`` may stop low once the
+rising edge after the one that captured the lane's last beat has passed, since that edge writes the
+beat into the FIFO.
 
 Interface budgets
 -----------------
@@ -193,8 +195,8 @@ arrival in the minimum ones.
 
 An output budget is the delay that the chip takes outside the block, and an input budget the
 delay that the chip's logic and wires take before the pin. The credit bits are a Gray count that
-leaves core flops through port buffers alone. They reach the pins at most 300 ps after the
-register clock, and their four bits within 100 ps of each other (18.6 ps measured at SS, lane 1). The
+leaves core flops through port buffers alone, within the bound that the interface description's
+port table gives, and their four bits reach the pins within 100 ps of each other (18.6 ps measured at SS, lane 1). The
 credit loop of the specification assumes a two-flop synchronizer and a one-cycle send decision in
 the back-end, which leaves 5.9 lane cycles of slack at full rate. Each further synchronizer stage
 in the back-end uses one lane cycle of that slack.

@@ -10,7 +10,9 @@ and return transfers are synchronous to ``core_clk``. Lane N is synchronous to `
 and its credit count is launched from ``core_clk``.
 
 A valid/ready transfer takes place at a rising ``core_clk`` edge at which both signals are
-high. Every field given below as zero is sent as zero by the engine and must be sent as zero
+high. While ``req_ready`` is low, the host may change or withdraw ``req_valid`` and ``req_data``.
+``cmd_valid`` with ``cmd_data``, and ``ret_valid`` with ``ret_data`` and ``ret_tag``, hold until
+their transfer. Only ``core_rst_n`` takes a valid down early. Every field given below as zero is sent as zero by the engine and must be sent as zero
 by its neighbours. The engine ignores such bits on its inputs.
 
 Ports
@@ -22,13 +24,13 @@ ports lie on the south edge. Outside delays on the core interfaces count from th
 arrival at the engine's registers, and the inside budget is what remains of the 694.4 ps core
 period after the outside delay and the 21 ps setup uncertainty.
 
-===========================  =====  ===  ============  =================================================
+===========================  =====  ===  ============  ====================================================================
 Port                         Width  Dir  Clock         Timing budget
-===========================  =====  ===  ============  =================================================
+===========================  =====  ===  ============  ====================================================================
 ``laneN_data`` (N = 0 to 3)  128    in   ``rx_clkN``   Valid 420 ps to 560 ps after the clock pin edge
 ``laneN_sideband``           16     in   ``rx_clkN``   As ``laneN_data``
 ``rx_clkN``                  1      in   clock         900 MHz (1,111.1 ps), forwarded
-``laneN_credit``             4      out  ``core_clk``  At most 300 ps from register to pin
+``laneN_credit``             4      out  ``core_clk``  At most 150 ps from register to pin
 ``cmd_data``                 64     out  ``core_clk``  330 ps outside, 343 ps inside
 ``cmd_valid``                1      out  ``core_clk``  330 ps outside, 343 ps inside
 ``cmd_ready``                1      in   ``core_clk``  330 ps outside, 343 ps inside
@@ -40,14 +42,14 @@ Port                         Width  Dir  Clock         Timing budget
 ``ret_valid``                1      out  ``core_clk``  280 ps outside, 393 ps inside
 ``ret_ready``                1      in   ``core_clk``  280 ps outside, 393 ps inside
 ``core_clk``                 1      in   clock         1,440 MHz (694.4 ps), from the SoC PLL
-``core_rst_n``               1      in   none          Asynchronous, at most 600 ps to its synchronizer
-``laneN_rst_n``              1      in   none          Asynchronous, at most 600 ps to its synchronizers
+``core_rst_n``               1      in   none          Asynchronous, at most 694.4 ps (one core period) to its synchronizer
+``laneN_rst_n``              1      in   none          Asynchronous, at most 694.4 ps (one core period) to its synchronizers
 ``scan_clk``                 1      in   clock         100 MHz (10 ns), shift only
 ``scan_mode``                1      in   none          Static, 1 in shift
 ``scan_en``                  1      in   ``scan_clk``  0 to 3.0 ns outside delay in shift
 ``scan_in``                  16     in   ``scan_clk``  0 to 3.0 ns outside delay in shift
 ``scan_out``                 16     out  ``scan_clk``  0 to 3.0 ns outside delay in shift
-===========================  =====  ===  ============  =================================================
+===========================  =====  ===  ============  ====================================================================
 
 Lane data is SDR and is captured on the rising edge of ``rx_clkN`` after the one that launched
 it. Each ``laneN_credit`` bit comes straight from a flop that holds it inverted, and the bits
@@ -149,7 +151,8 @@ them are ignored. The reset values apply after ``core_rst_n``.
    * - 0x02
      - ``MEMBER_LIMIT``
      - RW
-     - [3:0] limit of member page reads in flight. A value of 0 is taken as 1.
+     - [3:0] limit of member page reads in flight. A value of 0 is taken as 1. A member read
+       that a lane reset aborts stops counting at the abort.
      - 3
    * - 0x03
      - ``STATUS``
@@ -387,9 +390,10 @@ An acknowledgement is a single line with ``ret_tag[15]``, ``[13]`` and ``[12]`` 
 on ``ret_data[39:32]`` and zeros above.
 
 A unit fails when its lane is reset before its last line arrives, when the back-end sets the
-error bit in its completion, or when the page slot of a rebuild sub-read fails. A failed unit
-still returns all eight lines in order, with the error bit on its last line. Lines that the
-engine has received are returned as received, and the others as zeros.
+error bit in its completion, or when the page slot of a rebuild sub-read fails. A member
+completion with the error bit fails its page slot. A failed unit still returns all eight lines
+in order, with the error bit on its last line. Lines that the engine has received are returned
+as received, and the others as zeros. A failed rebuild sub-read returns eight lines of zeros.
 
 For a unit cut off by ``laneN_rst_n``, every line whose last beat was captured at least 14 core
 cycles before ``laneN_rst_n`` fell has been received. A line captured later can be returned as
@@ -417,7 +421,9 @@ says that the order is free, a checker must accept any order.
        unaffected.
    * - A configuration change with reads outstanding
      - A read is classified by the configuration in force when it is carved, which includes
-       all earlier packets. Reads carved before the change keep their classification.
+       all earlier packets. Reads carved before the change keep their classification. A
+       rebuild sub-read that joins a live page slot is rebuilt with the stripe width in force
+       when the slot was allocated.
    * - A rebuild sub-read that joins a page slot around its completion event
      - A join before the slot is done is served by the slot's event, and a join after it
        goes straight to read-back. Both return the rebuilt sector.

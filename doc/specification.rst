@@ -396,7 +396,7 @@ Total, against the minimum of 10 rx cycles (11.1 ns)                   6.5 rx  7
 =====================================================================  ======  ====
 
 The lane reset thus leaves the lane side with its write pointer at zero, and 3.5 lane cycles
-of margin (3.9 ns) cover the 600 ps bound on the reset input. At power-up the lane reset and the
+of margin (3.9 ns) cover the bound of one core period (694.4 ps) on the reset input. At power-up the lane reset and the
 synchronous copy of the core reset pass their two-flop synchronizers side by side (three core
 edges with the wait), and the reset count and flush sequence are cleared at the next edge. The
 core reset has four cycles of margin.
