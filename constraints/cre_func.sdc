@@ -64,14 +64,19 @@ set_max_delay -ignore_clock_latency 150 -to $credits
 set_false_path -hold -to $credits
 
 # resets
-# the resets are asynchronous and reach only reset synchronizers and two-flop synchronizers, so they
+# the resets are asynchronous and enter through reset synchronizers and two-flop synchronizers, so they
 # are bounded instead of timed, and have no hold requirement. one core period keeps the assertion at
-# every synchronizer of a reset within one core cycle.
+# every synchronizer of a reset within one core cycle, and the core reset's assertion at the gates of
+# req_ready, cmd_valid and ret_valid within the window that the interface states. the assertion reaches
+# those gates, and the core registers that the reset clears, only through the synchronizer's clear
+# (clear to QN, then the reset mux). the timer leaves clear and preset arcs out unless the variable
+# below is set, and the bound would then end at the synchronizers' clear pins.
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 foreach lane {0 1 2 3} {
   set_input_delay -clock rx_clk$lane 0 [get_ports lane${lane}_rst_n]
 }
 set resets [get_ports {core_rst_n lane0_rst_n lane1_rst_n lane2_rst_n lane3_rst_n}]
+set sta_preset_clear_arcs_enabled 1
 set_max_delay -ignore_clock_latency 694.4 -from $resets
 set_false_path -hold -from $resets
 

@@ -17,6 +17,12 @@ set constraints_dir [file dirname [info script]]
 source [file join $constraints_dir cre_common.sdc]
 source /opt/signoff/sdc.tcl
 
+# reset synchronizers
+# scan_mode high bypasses every reset synchronizer, so its flops drive nothing in this mode. the removal
+# check at their clear pins has no meaning here, and repairing it put delay cells on the core reset's
+# input, which the functional bound from that input to req_ready, cmd_valid and ret_valid runs through.
+set_false_path -hold -to [get_pins -of_objects [get_cells *reset_sync.stage*] -filter "lib_pin_name == RESETN"]
+
 # scan_clk: every port
 set scan_outside [at_mean_arrival scan_clk]
 set shift_inputs [delete_from_list [all_inputs] [get_ports {scan_clk scan_mode scan_en}]]
