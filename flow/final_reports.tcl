@@ -1,18 +1,32 @@
 source flow/settings.tcl
 
 # reports of the routed design
-# A session of its own after the last repair, with both corners on the extracted wires.
+# A session a mode after the last repair, with both corners on the extracted wires and the
+# constraints as written, without the flow's own shift margins.
+set report_mode $::env(REPORT_MODE)
+set report_sdc [dict get [list func $sdc_file shift $shift_sdc_file] $report_mode]
 read_platform {slow fast}
 read_db $results/final.odb
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_constraints $report_sdc 0
 set_wire_values
 foreach corner {slow fast} {
   read_spef -corner $corner $results/final.spef
 }
-read_constraints $sdc_file
+read_constraints $report_sdc 0
 set reports $results/final
 file mkdir $reports
+
+if {$report_mode eq "shift"} {
+  report_worst_slack -max > $reports/wns_shift.rpt
+  report_worst_slack -min > $reports/hold_shift.rpt
+  report_tns > $reports/tns_shift.rpt
+  report_checks -path_delay min -group_path_count 5 -fields {fanout cap slew} -digits 1 > $reports/hold_paths_shift.rpt
+  foreach file {wns_shift hold_shift tns_shift} {
+    puts [string trim [read [open $reports/$file.rpt]]]
+  }
+  exit
+}
 
 report_worst_slack -max > $reports/wns.rpt
 report_worst_slack -min > $reports/hold.rpt

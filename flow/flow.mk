@@ -16,7 +16,10 @@ GROUTE_INPUTS := $(FLOW_DIR)/shift.odb $(FLOW_SETTINGS) flow/groute.tcl
 ROUTE_INPUTS := $(FLOW_DIR)/groute.odb $(FLOW_SETTINGS) flow/route.tcl
 SHIFT_ECO_INPUTS := $(FLOW_DIR)/route.odb $(FLOW_SETTINGS) constraints/cre_shift.sdc flow/shift_eco.tcl
 FINAL_INPUTS := $(FLOW_DIR)/shift_eco.odb $(FLOW_SETTINGS) constraints/cre_shift.sdc flow/eco.tcl flow/shift_final.tcl \
-  flow/final_reports.tcl flow/write_final.tcl
+  flow/write_final.tcl
+REPORT_INPUTS := $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef $(FLOW_SETTINGS) constraints/cre_shift.sdc \
+  flow/final_reports.tcl flow/paths.tcl
+FINAL_REPORTS := $(addprefix $(FLOW_DIR)/final/,wns.rpt hold.rpt wns_shift.rpt hold_shift.rpt)
 
 .PHONY: floorplan place cts stitch shift groute route shift_eco final gds picture congestion paths cell-kinds netlist-def \
   check FORCE
@@ -29,7 +32,7 @@ shift: $(FLOW_DIR)/shift.odb
 groute: $(FLOW_DIR)/groute.odb
 route: $(FLOW_DIR)/route.odb
 shift_eco: $(FLOW_DIR)/shift_eco.odb
-final: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds
+final: $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FINAL_REPORTS)
 gds: $(FLOW_DIR)/final.gds
 picture: $(FLOW_DIR)/place.png $(FLOW_DIR)/final.png
 congestion: $(FLOW_DIR)/groute_congestion.png
@@ -57,6 +60,7 @@ $(FLOW_DIR)/groute.sum: $(GROUTE_INPUTS)
 $(FLOW_DIR)/route.sum: $(ROUTE_INPUTS)
 $(FLOW_DIR)/shift_eco.sum: $(SHIFT_ECO_INPUTS)
 $(FLOW_DIR)/final.sum: $(FINAL_INPUTS)
+$(FLOW_DIR)/final/reports.sum: $(REPORT_INPUTS)
 
 # stage SCRIPT NAME: runs the script and keeps its log beside the database
 define stage
@@ -91,7 +95,11 @@ $(FLOW_DIR)/shift_eco.odb $(FLOW_DIR)/shift_eco.def &: $(FLOW_DIR)/shift_eco.sum
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef &: $(FLOW_DIR)/final.sum
 	$(call stage,flow/eco.tcl,final)
 	$(call stage,flow/shift_final.tcl,final_shift)
-	$(call stage,flow/final_reports.tcl,final_reports)
+
+# reports of the delivered layout, a session a mode
+$(FINAL_REPORTS) &: $(FLOW_DIR)/final/reports.sum
+	REPORT_MODE=func $(call stage,flow/final_reports.tcl,final_reports)
+	REPORT_MODE=shift $(call stage,flow/final_reports.tcl,final_reports_shift)
 
 # the linked netlist with no floorplan, for the checks that read connections alone
 $(FLOW_DIR)/netlist.def: $(NETLIST) flow/netlist_def.tcl flow/settings.tcl

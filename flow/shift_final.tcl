@@ -41,4 +41,8 @@ if {$hold_failing} {
   extract_wires $results/final.def $results/final.spef $shift_sdc_file fast
   read_constraints $shift_sdc_file 0
   report_worst_slack -min
+} else {
+  set channel [open $reports/drc_shift.rpt w]
+  puts $channel "no routing pass: no hold end in shift under the margin"
+  close $channel
 }

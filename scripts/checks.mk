@@ -35,10 +35,11 @@ xprop: $(CHECK_CELLS) $(BUILD)/synth/cre.v
 	scripts/xprop_reset --netlist $(BUILD)/synth/cre.v --cells $(CHECK_CELLS) --models $(MACRO_MODELS) \
 	  --simulator '$(CHECK_GATE_SIM)' --out $(CHECKS_DIR)/xprop/synth
 
-# the routed layout's slack and router markers against the pending list
-flow-results: $(BUILD)/flow/final.def
-	scripts/flow_results --reports $(BUILD)/flow/final --drc $(BUILD)/flow/route/drc.rpt $(BUILD)/flow/final/drc.rpt \
-	  --pending signoff/pending
+# the routed layout's slack in both modes, and the markers of every routing pass that shaped it,
+# against the pending list
+FLOW_DRC_REPORTS := $(addprefix $(BUILD)/flow/,route/drc.rpt shift_eco_drc.rpt final/drc.rpt final/drc_shift.rpt)
+flow-results: $(BUILD)/flow/final.def $(FINAL_REPORTS)
+	scripts/flow_results --reports $(BUILD)/flow/final --drc $(FLOW_DRC_REPORTS) --pending signoff/pending
 
 # the final netlist, where scan_out is the end of each chain gated by scan_mode
 xprop-final: $(CHECK_CELLS)
@@ -162,8 +163,17 @@ check-cases: $(CHECK_CELLS)
 	  --out $(CHECKS_DIR)/cases/scan_chains_other_gate)
 	$(call expect_fail,scripts/xprop_reset --design tests/cases/xprop_block.json --outputs req_ready cmd_valid \
 	  --simulator '$(CHECK_SIM)' --out $(CHECKS_DIR)/cases/xprop_block)
+	scripts/flow_results --reports tests/cases/flow_clean --drc tests/cases/flow_clean/drc.rpt \
+	  tests/cases/flow_clean/drc_shift.rpt --pending tests/cases/flow_clean/pending
+	scripts/flow_results --reports tests/cases/flow_listed --drc tests/cases/flow_listed/drc.rpt \
+	  --pending tests/cases/flow_listed/pending
 	$(call expect_fail,scripts/flow_results --reports tests/cases/flow_negative --drc tests/cases/flow_negative/drc.rpt \
 	  --pending tests/cases/flow_negative/pending)
+	$(call expect_fail,scripts/flow_results --reports tests/cases/flow_shift_hold --drc tests/cases/flow_shift_hold/drc.rpt \
+	  --pending tests/cases/flow_shift_hold/pending)
+	$(call expect_fail,scripts/flow_results --reports tests/cases/flow_shift_markers \
+	  --drc tests/cases/flow_shift_markers/drc.rpt tests/cases/flow_shift_markers/drc_shift.rpt \
+	  --pending tests/cases/flow_shift_markers/pending)
 	$(call expect_fail,scripts/cell_kinds tests/cases/cell_kinds_cut.def)
 	$(call expect_fail,scripts/hold_classes tests/cases/hold_classes_cut.v)
 	$(call expect_fail,scripts/buffer_kinds tests/cases/buffer_kinds_cut.def)
