@@ -305,7 +305,10 @@ including those held back by ``cmd_ready``, still go out ahead of the lane's flu
 units fail. As for every earlier command, their completions must not follow the flush answer.
 Each flush carries a 4-bit sequence in its tag, and the back-end must echo that tag in its
 answer, because the engine takes only the answer to the latest flush of a lane as the end of
-the barrier.
+the barrier. The sequence has no reset, so its value after power-up is arbitrary. A four-state
+simulation of the block must give the four registers of each lane's sequence
+(``g_lane[N].u_lane_rx.flush_sequence``) a value before the first flush answer, as for any
+register without a reset.
 
 Scan
 ----

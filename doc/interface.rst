@@ -316,12 +316,11 @@ flush                        {4'hF, sequence[3:0]}           channel 4N for lane
 A unit's tag names its reorder block, and a member tag names its page slot (0 to 3) and member
 (0 to 14). Unit tags (0x00 to 0x7F) and member tags (0x80 to 0xEF) never take a flush tag (0xF0
 to 0xFF). The sequence of a flush is a 4-bit count kept per lane, which advances by one with
-each flush sent on the lane and is cleared only when ``core_rst_n`` and ``laneN_rst_n`` are
-asserted together, as at power-up. The lane of a command is its channel divided by four, so
-channels 0 to 3 use lane 0. The back-end must answer each command on that lane. Commands to
-different lanes may be sent in any order relative to host order. A page slot serves one 4 KiB
-stripe page, and sends W-1 member page reads, of which at most ``MEMBER_LIMIT`` are in flight at
-a time.
+each flush sent on the lane (see Flush barrier). No reset clears it, so its value after
+power-up is arbitrary. The lane of a command is its channel divided by four, so channels 0 to 3
+use lane 0. The back-end must answer each command on that lane. Commands to different lanes may
+be sent in any order relative to host order. A page slot serves one 4 KiB stripe page, and
+sends W-1 member page reads, of which at most ``MEMBER_LIMIT`` are in flight at a time.
 
 Lane transfers
 --------------
@@ -463,8 +462,7 @@ credit.
      - 8 core cycles
      - Covers the synchronous clear after the reset synchronizer, the lane reset
        synchronizers and the synchronous copy of the core reset, which together clear the
-       reset counts and flush sequences at power-up, and the table searches that settle from
-       the cleared state
+       reset counts at power-up, and the table searches that settle from the cleared state
    * - ``laneN_rst_n``
      - 10 cycles of ``rx_clkN``
      - Covers the core-side synchronizer and the stop handshake that clears the FIFO write
@@ -507,14 +505,19 @@ reset 16 times while it waits is outside the specification.
 Flush barrier
 ~~~~~~~~~~~~~
 
-After ``laneN_rst_n``, lane N has a flush to send and a flush pending (``STATUS`` bit
-20 + N), and after ``core_rst_n`` every lane has both. The engine sends the lane's flush after
-the commands held at the command port and before any other command to the lane. The flush
-carries the lane's sequence in its tag. Sending a flush leaves the lane's flush pending until
-the answer with that flush's tag arrives, and the lane receives no other command until then.
-Beats that arrive on the lane while a flush is pending are discarded, and their credits are
-returned. A flush answer with any other tag answers an earlier flush and is dropped. Failed
-blocks and page slots of the lane are withheld until the answer to its latest flush.
+After ``laneN_rst_n``, lane N has a flush to send and a flush pending (``STATUS`` bit 20 + N),
+and after ``core_rst_n`` every lane has both. The engine sends the lane's flush after the
+commands held at the command port and before any other command to the lane. The flush carries
+the lane's sequence in its tag. A flush is sent when it transfers on the command port, and a
+flush that the port holds with ``cmd_ready`` high at the first rising ``core_clk`` edge after
+``core_rst_n`` falls also counts as sent, because that transfer can still complete. A flush
+that a core reset discards otherwise is not sent, and the lane's next flush carries the same
+sequence. While the port holds a flush of a lane, the lane's next flush waits behind it.
+Sending a flush leaves the lane's flush pending until the answer with that flush's tag arrives,
+and the lane receives no other command until then. Beats that arrive on the lane while a flush
+is pending are discarded, and their credits are returned. A flush answer with any other tag
+answers an earlier flush and is dropped. Failed blocks and page slots of the lane are withheld
+until the answer to its latest flush.
 
 The back-end must keep the following rules for each lane.
 

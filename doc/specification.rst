@@ -258,10 +258,14 @@ to these pins is bounded by a ``set_max_delay`` of one core period (694.4 ps), w
 window stated in the interface description.
 
 The core reset does not clear a lane's FIFO pointers, credit limit or credit count. The
-back-end's credit receiver sees only the lane reset, so clearing the credit count under the core
-reset alone would break the count that both sides keep. During the core reset the FIFO keeps
-capturing the beats already credited and no further credit is granted. A lane's reset count and
-flush sequence are cleared only while the core and the lane are both in reset, as at power-up.
+back-end's credit receiver sees only the lane reset, so clearing the credit count under the
+core reset alone would break the count that both sides keep. During the core reset the FIFO
+keeps capturing the beats already credited and no further credit is granted. A lane's reset
+count is cleared at each core edge at which the lane reset's synchronized copy and the
+synchronous copy of the core reset are both asserted, as at power-up. The copies lag their
+pins, so a lane reset that falls before the second core edge after ``core_rst_n`` is released
+still clears the count. No unit is issued by then, because ``req_ready`` is still low. No reset
+clears the flush sequence.
 
 A register that the core reset clears can take the reset's asynchronous assertion, because the
 reset clears it at the following edges. The lane state that outlives the core reset must not,
@@ -288,10 +292,9 @@ is guarded as follows.
      - Cleared on the synchronous copy. Its steps come from the lane's abort alone, which the
        core reset does not gate.
    * - Flush sequence
-     - Cleared on the synchronous copy. A flush sent steps it through a flop of its own
-       (``flush_counted``) one core cycle later, so its four bits never sample the assertion.
-       Only a reset gives the lane another flush to send, so the next flush carries the new
-       sequence.
+     - Never cleared. It steps at the edge at which a flush of its lane is held in the command
+       port register with ``cmd_ready`` high, and its four bits sample only registers and
+       ``cmd_ready``, never the reset.
 
 The beats read before the reads stop are discarded, because the core reset clears the valid bit
 of the beat register. The credit steps resume when the core reset ends. The reads resume two
@@ -351,9 +354,18 @@ flush pending every beat on it except the answer to its latest flush is discarde
 
 Each lane keeps a 4-bit flush sequence, which advances by one with each flush sent on the lane.
 A flush command carries the tag {4'hF, sequence}, and the back-end echoes that tag in its
-answer. Sending a flush leaves the lane's flush pending until the answer with that flush's tag
-arrives. A flush answer with any other tag answers an earlier flush, and it is dropped as
-stale.
+answer. A flush is sent at the edge at which the command port register holds it with
+``cmd_ready`` high. That includes the first edge of a core reset, at which the transfer can
+still complete at the pins, and the port register is empty at every later edge of the reset, so
+a flush that the reset discards in the skid register, or in the port register with
+``cmd_ready`` low, leaves the sequence as it was. A lane's next flush waits while the skid or
+port register holds one of the lane's flushes, so every flush carries the sequence that its
+predecessor stepped. No reset clears the sequence, because the back-end may still owe the
+answer to any flush sent before a reset of the core, the lane or both, and only a flush whose
+answer is still owed after 16 more flushes on its lane is outside the interface. Its value
+after power-up is arbitrary. Sending a flush leaves the lane's flush pending until the answer
+with that flush's tag arrives. A flush answer with any other tag answers an earlier flush, and
+it is dropped as stale.
 
 The flush is a barrier on its lane. The back-end sends the answer after every completion of a
 command issued earlier on that lane and before any completion of a command issued later, and a
@@ -380,7 +392,7 @@ domains, pipelines and handshakes behind it.
 ``core_rst_n`` must cover                                                                 Core cycles  ns
 ========================================================================================  ===========  ============
 Synchronous clear of the core registers behind the reset synchronizer                     1            0.69
-Lane reset and core reset copy synchronized, then reset count and flush sequence cleared  4            2.78
+Lane reset and core reset copy synchronized, then reset count cleared                     4            2.78
 Free-entry search and status counts settled from the cleared tracker                      3            2.08
 Longest of these, against the minimum of 8 cycles                                         4 of 8       2.78 of 5.56
 ========================================================================================  ===========  ============
@@ -395,11 +407,11 @@ Write pointer cleared                                                  1 rx    1
 Total, against the minimum of 10 rx cycles (11.1 ns)                   6.5 rx  7.22
 =====================================================================  ======  ====
 
-The lane reset thus leaves the lane side with its write pointer at zero, and 3.5 lane cycles
-of margin (3.9 ns) cover the bound of one core period (694.4 ps) on the reset input. At power-up the lane reset and the
-synchronous copy of the core reset pass their two-flop synchronizers side by side (three core
-edges with the wait), and the reset count and flush sequence are cleared at the next edge. The
-core reset has four cycles of margin.
+The lane reset thus leaves the lane side with its write pointer at zero, and 3.5 lane cycles of
+margin (3.9 ns) cover the bound of one core period (694.4 ps) on the reset input. At power-up
+the lane reset and the synchronous copy of the core reset pass their two-flop synchronizers
+side by side (three core edges with the wait), and the reset count is cleared at the next edge.
+The core reset has four cycles of margin.
 
 Modes
 -----
