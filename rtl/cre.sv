@@ -78,8 +78,8 @@ module cre
     .reset(core_reset)
   );
 
-  // The lane's pointers, credit limit, reset count and flush sequence survive a core reset, so
-  // they take a copy of it that is also asserted synchronously.
+  // The lane's pointers, credit limit and reset count survive a core reset, so they take a copy
+  // of it that is also asserted synchronously.
   logic core_reset_synchronous;
 
   cre_sync u_core_reset_resync (
