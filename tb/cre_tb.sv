@@ -199,6 +199,8 @@ module cre_tb;
     if (!core_rst_n) begin
       core_low_edges++;
       core_high_edges = 0;
+      if (core_low_edges == 1)
+        model_core_reset_edge(cmd_ready === 1'b1);
       if (bench_armed && core_low_edges >= 2) begin
         if (req_ready !== 1'b0)
           fail("req_ready is high during core reset");
@@ -246,15 +248,20 @@ module cre_tb;
     return $realtime - last_core_edge < 0.005 || next_core_edge - $realtime < 0.005;
   endfunction
 
+  // the flush that each lane shows at the port as core_rst_n falls
+  function automatic void core_reset_falls();
+    for (int k = 0; k < 4; k++)
+      model_core_reset_fall(k, core_rst_n && cmd_valid === 1'b1 && cmd_data[63:61] == 3'(OP_FLUSH) &&
+                               int'(cmd_data[52:51]) == k);
+  endfunction
+
   task automatic pulse_core_reset(real length_ns);
     if (near_core_edge())
       #(0.02);
+    core_reset_falls();
     core_rst_n = 1'b0;
     reset_active = 1;
     core_resets++;
-    for (int k = 0; k < 4; k++)
-      if (!lane_rst_n[k])
-        model_power_up(k);
     if (trace)
       note($sformatf("core reset for %0.3f ns", length_ns));
     model_core_reset();
@@ -270,8 +277,6 @@ module cre_tb;
       #(0.02);
     lane_rst_n[lane] = 1'b0;
     lane_resets[lane]++;
-    if (!core_rst_n)
-      model_power_up(lane);
     if (trace)
       note($sformatf("lane %0d reset for %0.3f ns", lane, length_ns));
     model_lane_reset(lane);
@@ -336,6 +341,7 @@ module cre_tb;
     real lane_ns[4];
     real core_ns;
     bench_armed = 0;
+    core_reset_falls();
     core_rst_n = 1'b0;
     lane_rst_n = '0;
     core_cycles(3);
@@ -573,6 +579,7 @@ module cre_tb;
     #(scan_period / 4.0);
     scan_mode = 1'b0;
     clocks_held = 0;
+    model_sequence_unknown();
     note("scan_mode phase done, engine reset again");
   endtask
 

@@ -193,6 +193,8 @@ package cre_tb_pkg;
 
   // flush tags and answers
   int flush_sequence_next[4] = '{default: -1};
+  bit flush_at_reset[4] = '{default: 0};
+  int flush_skips[4] = '{default: 0};
   logic [7:0] flush_latest_tag[4] = '{default: 8'h00};
   bit flush_answered[4] = '{default: 0};
   int flush_answer_allowance[4] = '{default: -1};
@@ -771,18 +773,40 @@ package cre_tb_pkg;
     end
   endfunction
 
-  // flush tags are {f, sequence}, the sequence stepping once per flush on the lane from zero at power-up
-  function automatic void model_power_up(int lane);
-    flush_sequence_next[lane] = 0;
+  // flush tags are {f, sequence}. No reset clears the sequence, so each lane's is learnt from its first flush and
+  // then steps once per flush. A flush at the port when core_rst_n falls still leaves the pins if cmd_ready is high
+  // at the next core edge, although the port shows cmd_valid low by then, so the lane's next flush may skip one.
+  function automatic void model_core_reset_fall(int lane, bit flush_valid);
+    flush_at_reset[lane] = flush_valid;
+  endfunction
+
+  function automatic void model_core_reset_edge(bit ready);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (flush_at_reset[lane] && ready)
+        flush_skips[lane]++;
+      flush_at_reset[lane] = 0;
+    end
+  endfunction
+
+  // the scan phase runs the engine on scan_clk, where the back-end sees no command
+  function automatic void model_sequence_unknown();
+    for (int lane = 0; lane < 4; lane++) begin
+      flush_sequence_next[lane] = -1;
+      flush_at_reset[lane] = 0;
+      flush_skips[lane] = 0;
+    end
   endfunction
 
   function automatic void model_flush_command(int lane, logic [7:0] tag);
+    logic [3:0] expected;
+    expected = 4'(flush_sequence_next[lane]);
     if (tag[7:4] != 4'hf)
       fail($sformatf("flush on lane %0d has tag %02h, outside f0 to ff", lane, tag));
-    else if (flush_sequence_next[lane] >= 0 && tag[3:0] != 4'(flush_sequence_next[lane]))
-      fail($sformatf("flush on lane %0d has tag %02h, expected %02h", lane, tag,
-                     {4'hf, 4'(flush_sequence_next[lane])}));
+    else if (flush_sequence_next[lane] >= 0 && int'(4'(tag[3:0] - expected)) > flush_skips[lane])
+      fail($sformatf("flush on lane %0d has tag %02h, expected %02h%s", lane, tag, {4'hf, expected},
+                     flush_skips[lane] == 0 ? "" : $sformatf(" to %02h", {4'hf, expected + 4'(flush_skips[lane])})));
     flush_sequence_next[lane] = (int'(tag[3:0]) + 1) % 16;
+    flush_skips[lane] = 0;
     flush_latest_tag[lane] = tag;
     flush_answered[lane] = 0;
     lane_window[lane] = 0;
