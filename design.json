@@ -97,8 +97,8 @@
       "+test=mix,counts_basic",
       "+test=backpressure,counts_busy",
       "+test=config,counts_clear_ack,counts_clear_lane_bits",
-      "+test=resets,counts_cutoff",
-      "+test=reset_min,counts_flush",
+      "+test=resets,counts_cutoff,flush_core_resets",
+      "+test=reset_min,counts_flush,flush_both_resets",
       "+test=r1,counts_saturate",
       "+test=r3,counts_dropped_error",
       "+test=r4,counts_member_alias,counts_member_retire_race",

@@ -1,6 +1,7 @@
 BENCH_DIR := $(BUILD)/tb
 BENCH_TESTS := workload,counts_member mix,counts_basic backpressure,counts_busy \
-  config,counts_clear_ack,counts_clear_lane_bits resets,counts_cutoff reset_min,counts_flush r1,counts_saturate \
+  config,counts_clear_ack,counts_clear_lane_bits resets,counts_cutoff,flush_core_resets \
+  reset_min,counts_flush,flush_both_resets r1,counts_saturate \
   r3,counts_dropped_error r4,counts_member_alias,counts_member_retire_race l1,counts_read_window \
   l2,counts_dropped_two_events,counts_unissued_tag l4,counts_read_order,counts_short_completion
 BENCH_PERIOD := 0.6944

@@ -128,7 +128,7 @@ module cre_tb;
     void'($value$plusargs("test=%s", test_name));
     for (int index = 0; index < test_name.len(); index++) begin
       if (test_name[index] == ",") begin
-        counts_list = test_name.substr(index + 1, test_name.len() - 1);
+        case_list = test_name.substr(index + 1, test_name.len() - 1);
         test_name = test_name.substr(0, index - 1);
         break;
       end
@@ -2697,6 +2697,106 @@ module cre_tb;
     wait_drain(30000.0);
   endtask
 
+  // flush sequence
+
+  // two flushes of lane 0 from lane resets, W and X, with their answers held
+  task automatic flush_held_pair(output int flushes);
+    flushes = flush_commands[0];
+    flush_answer_allowance[0] = 0;
+    for (int n = 1; n <= 2; n++) begin
+      pulse_lane_reset(0, 10.0 * rx_period_of[0]);
+      wait_flush_sent(0, flushes + n);
+      core_cycles(20);
+    end
+  endtask
+
+  // After L, W's answer must leave lane 0 closed, so read C waits for the answer to the latest flush. A lane reset
+  // then sends M, and the held answers go out in the barrier's order: X, L (stale once M is sent), C's completion if
+  // C went out, and M.
+  task automatic flush_stale_answers(int flushes);
+    page_t unit;
+    wait_flush_sent(0, flushes + 3);
+    wait_flushes(FLUSH_WAIT_NS, 4'b1110);
+
+    // W's answer
+    release_flush_answer(0);
+    core_cycles(40);
+    status_expected_value = 32'(1) << 20;
+    status_expected_mask = 32'(1) << 20;
+    send_read_register(8'h03);
+    wait_returned(FLUSH_WAIT_NS);
+
+    // unit C
+    unit.channel = 4'd1;
+    unit.die = 4'd2;
+    unit.plane = 2'd3;
+    unit.block = 12'd4;
+    unit.page = 10'd5;
+    send_read(unit, 0, 1);
+    wait_queue(0);
+    core_cycles(100);
+
+    // M, then the held answers
+    pulse_lane_reset(0, 10.0 * rx_period_of[0]);
+    wait_flush_sent(0, flushes + 4);
+    core_cycles(20);
+    repeat (3)
+      release_flush_answer(0);
+    flush_answer_allowance[0] = -1;
+    wait_returned(FLUSH_WAIT_NS);
+
+    // reads of channel 2 on the open lane
+    for (int n = 0; n < 16; n++)
+      send_read(random_page(2), 0, 8);
+    wait_drain(20000.0);
+  endtask
+
+  // Core resets find lane 0's flush waiting at the port with cmd_ready low, while W's and X's answers are held.
+  // None of the waiting flushes is sent, so L carries the sequence after X's.
+  task automatic run_flush_core_resets();
+    int flushes;
+    latency_min = 20;
+    latency_max = 20;
+    if (flush_sequence_next[0] < 0)
+      fail("lane 0's flush sequence is unknown at the start of flush_core_resets");
+    flush_held_pair(flushes);
+
+    cmd_ready_percent = 0;
+    core_cycles(2);
+    for (int reset = 1; reset <= 15; reset++) begin
+      pulse_core_reset(8.0 * core_period);
+      core_cycles(30);
+      #(0.01);
+      if (cmd_valid !== 1'b1 || cmd_data[63:61] != 3'(OP_FLUSH) || cmd_data[52:51] != 2'd0)
+        fail($sformatf("lane 0's flush is not at the port 30 core cycles after core reset %0d of 15", reset));
+    end
+    cmd_ready_percent = 100;
+    flush_stale_answers(flushes);
+  endtask
+
+  // The sequence is walked to ff, W (f0) and X (f1) are sent with their answers held, and the core and lane 0 are
+  // reset together. No reset clears the sequence, so L carries f2 and W's answer is stale.
+  task automatic run_flush_both_resets();
+    int flushes;
+    latency_min = 20;
+    latency_max = 20;
+    if (flush_sequence_next[0] < 0)
+      fail("lane 0's flush sequence is unknown at the start of flush_both_resets");
+    for (int n = 0; n < 16 && flush_latest_tag[0] != 8'hff; n++) begin
+      pulse_lane_reset(0, 10.0 * rx_period_of[0]);
+      wait_flushes(FLUSH_WAIT_NS, 4'b0001);
+    end
+    if (flush_latest_tag[0] != 8'hff)
+      fail($sformatf("lane 0's flush tag is %02h, not ff, after 16 lane resets", flush_latest_tag[0]));
+    flush_held_pair(flushes);
+
+    // lane 0's reset falls in the core cycle in which core_rst_n falls, and ends 10 rx cycles after it
+    start_core_reset(20.0 * core_period);
+    start_lane_reset(0, 20.0 * core_period + 10.0 * rx_period_of[0]);
+    wait_resets();
+    flush_stale_answers(flushes);
+  endtask
+
 
   // pass-through probes
   task automatic probe_passthrough();
@@ -2743,11 +2843,11 @@ module cre_tb;
     $finish;
   endfunction
 
-  // counts cases after a run's own test
-  // The sign-off takes at most 12 runs, so the lane fault count cases follow the runs' own tests,
-  // named after the test in +test=, all separated by commas. Each starts from a full reset with the run settings
-  // at their defaults.
-  task automatic run_counts_case(string name);
+  // cases after a run's own test
+  // The sign-off takes at most 12 runs, so the lane fault count and flush sequence cases follow the runs' own
+  // tests, named after the test in +test=, all separated by commas. Each starts from a full reset with the run
+  // settings at their defaults.
+  task automatic run_case(string name);
     case (name)
         "counts_basic": run_counts_basic();
         "counts_saturate": run_counts_saturate();
@@ -2765,14 +2865,16 @@ module cre_tb;
         "counts_short_completion": run_counts_short_completion();
         "counts_read_order": run_counts_read_order();
         "counts_busy": run_counts_busy();
-      default: fail($sformatf("unknown counts case '%s'", name));
+        "flush_core_resets": run_flush_core_resets();
+        "flush_both_resets": run_flush_both_resets();
+      default: fail($sformatf("unknown case '%s'", name));
     endcase
   endtask
 
-  task automatic run_counts_cases();
+  task automatic run_cases();
     string list;
     string name;
-    list = counts_list;
+    list = case_list;
     if (list == "")
       return;
     name = "";
@@ -2785,8 +2887,8 @@ module cre_tb;
           known_failed = '{default: 0};
           known_dropped = '{default: 0};
           wait_drain(5000.0);
-          note($sformatf("counts case %s", name));
-          run_counts_case(name);
+          note($sformatf("case %s", name));
+          run_case(name);
         end
         name = "";
       end else begin
@@ -2850,7 +2952,7 @@ module cre_tb;
       "l4": run_l4();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
-    run_counts_cases();
+    run_cases();
     finish_run();
   end
 

@@ -100,7 +100,7 @@ package cre_tb_pkg;
 
   // run settings
   string test_name = "";
-  string counts_list = "";
+  string case_list = "";
   real core_period = 0.6944;
   real rx_period = 1.1111;
   int ret_ready_percent = 100;
