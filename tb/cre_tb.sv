@@ -31,6 +31,10 @@ module cre_tb;
   cre #(
     .TRACKER_ENTRIES(32)
   ) dut (
+`elsif CRE_TB_ENTRIES
+  cre #(
+    .TRACKER_ENTRIES(`CRE_TB_ENTRIES)
+  ) dut (
 `else
   cre dut (
 `endif
