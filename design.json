@@ -95,7 +95,7 @@
     "plusargs": [
       "+test=workload,counts_member",
       "+test=mix,counts_basic",
-      "+test=backpressure,counts_busy",
+      "+test=backpressure,counts_busy,flush_reset_edge",
       "+test=config,counts_clear_ack,counts_clear_lane_bits",
       "+test=resets,counts_cutoff,flush_core_resets",
       "+test=reset_min,counts_flush,flush_both_resets",

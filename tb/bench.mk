@@ -1,5 +1,5 @@
 BENCH_DIR := $(BUILD)/tb
-BENCH_TESTS := workload,counts_member mix,counts_basic backpressure,counts_busy \
+BENCH_TESTS := workload,counts_member mix,counts_basic backpressure,counts_busy,flush_reset_edge \
   config,counts_clear_ack,counts_clear_lane_bits resets,counts_cutoff,flush_core_resets \
   reset_min,counts_flush,flush_both_resets r1,counts_saturate \
   r3,counts_dropped_error r4,counts_member_alias,counts_member_retire_race l1,counts_read_window \

@@ -2801,6 +2801,40 @@ module cre_tb;
     flush_stale_answers(flushes);
   endtask
 
+  // lane 0's flush waits at the port with cmd_ready low. cmd_ready rises at an edge, and core_rst_n falls half a
+  // cycle later, so the reset's first edge finds the flush at the port with cmd_ready high and counts it as sent.
+  // The back-end never sees it, and the lane's next flush carries the sequence after it.
+  task automatic run_flush_reset_edge();
+    logic [3:0] expected;
+    if (flush_sequence_next[0] < 0)
+      fail("lane 0's flush sequence is unknown at the start of flush_reset_edge");
+    cmd_ready_percent = 0;
+    core_cycles(2);
+    pulse_lane_reset(0, 10.0 * rx_period_of[0]);
+    for (int n = 0; n < 100 && !(cmd_valid === 1'b1 && cmd_data[63:61] == 3'(OP_FLUSH) && cmd_data[52:51] == 2'd0);
+         n++)
+      core_cycles(1);
+    if (cmd_valid !== 1'b1 || cmd_data[63:61] != 3'(OP_FLUSH) || cmd_data[52:51] != 2'd0)
+      fail("lane 0's flush is not at the port within 100 core cycles of its reset");
+    expected = 4'(flush_sequence_next[0]);
+
+    // the back-end draws cmd_ready at each edge, so the change waits until the edge that saw the flush is past
+    #(0.1);
+    cmd_ready_percent = 100;
+    @(posedge core_clk);
+    #(core_period / 2.0);
+    if (cmd_ready !== 1'b1 || cmd_valid !== 1'b1 || cmd_data[63:61] != 3'(OP_FLUSH))
+      fail("lane 0's flush is not at the port with cmd_ready high before the core reset");
+    pulse_core_reset(8.0 * core_period);
+    wait_flushes(FLUSH_WAIT_NS);
+    if (flush_latest_tag[0] != {4'hf, expected + 4'd1})
+      fail($sformatf("lane 0's flush after the core reset has tag %02h, expected %02h", flush_latest_tag[0],
+                     {4'hf, expected + 4'd1}));
+    for (int n = 0; n < 8; n++)
+      send_read(random_page(0), 0, 8);
+    wait_drain(20000.0);
+  endtask
+
 
   // pass-through probes
   task automatic probe_passthrough();
@@ -2871,6 +2905,7 @@ module cre_tb;
         "counts_busy": run_counts_busy();
         "flush_core_resets": run_flush_core_resets();
         "flush_both_resets": run_flush_both_resets();
+        "flush_reset_edge": run_flush_reset_edge();
       default: fail($sformatf("unknown case '%s'", name));
     endcase
   endtask

@@ -774,8 +774,8 @@ package cre_tb_pkg;
   endfunction
 
   // flush tags are {f, sequence}. No reset clears the sequence, so each lane's is learnt from its first flush and
-  // then steps once per flush. A flush at the port when core_rst_n falls still leaves the pins if cmd_ready is high
-  // at the next core edge, although the port shows cmd_valid low by then, so the lane's next flush may skip one.
+  // then steps once per flush. A flush at the port when core_rst_n falls counts as sent if cmd_ready is high at the
+  // next core edge, although the port shows cmd_valid low by then, so the lane's next flush skips one.
   function automatic void model_core_reset_fall(int lane, bit flush_valid);
     flush_at_reset[lane] = flush_valid;
   endfunction
@@ -802,9 +802,9 @@ package cre_tb_pkg;
     expected = 4'(flush_sequence_next[lane]);
     if (tag[7:4] != 4'hf)
       fail($sformatf("flush on lane %0d has tag %02h, outside f0 to ff", lane, tag));
-    else if (flush_sequence_next[lane] >= 0 && int'(4'(tag[3:0] - expected)) > flush_skips[lane])
-      fail($sformatf("flush on lane %0d has tag %02h, expected %02h%s", lane, tag, {4'hf, expected},
-                     flush_skips[lane] == 0 ? "" : $sformatf(" to %02h", {4'hf, expected + 4'(flush_skips[lane])})));
+    else if (flush_sequence_next[lane] >= 0 && tag[3:0] != expected + 4'(flush_skips[lane]))
+      fail($sformatf("flush on lane %0d has tag %02h, expected %02h", lane, tag,
+                     {4'hf, expected + 4'(flush_skips[lane])}));
     flush_sequence_next[lane] = (int'(tag[3:0]) + 1) % 16;
     flush_skips[lane] = 0;
     flush_latest_tag[lane] = tag;
