@@ -45,26 +45,26 @@ foreach lane {0 1 2 3} {
 
 # core_clk: interfaces from the mean clock arrival at the registers
 # The block was signed off with these budgets counted from the mean arrival of core_clk at its
-# registers, 317.4 ps after the core_clk pin at SS and 229.3 ps at FF. Below they count
+# registers, 330.6 ps after the core_clk pin at SS and 238.4 ps at FF. Below they count
 # from the pin, with the SS arrival in the maximum delays and the FF arrival in the minimum ones.
 
 # sub-read commands
-set_output_delay -clock core_clk -max 12.6 [get_ports {cmd_data[*] cmd_valid}]
-set_output_delay -clock core_clk -min -229.3 [get_ports {cmd_data[*] cmd_valid}]
-set_input_delay -clock core_clk -max 647.4 [get_ports cmd_ready]
-set_input_delay -clock core_clk -min 229.3 [get_ports cmd_ready]
+set_output_delay -clock core_clk -max -0.6 [get_ports {cmd_data[*] cmd_valid}]
+set_output_delay -clock core_clk -min -238.4 [get_ports {cmd_data[*] cmd_valid}]
+set_input_delay -clock core_clk -max 660.6 [get_ports cmd_ready]
+set_input_delay -clock core_clk -min 238.4 [get_ports cmd_ready]
 
 # requests and configuration
-set_input_delay -clock core_clk -max 627.4 [get_ports {req_data[*] req_valid}]
-set_input_delay -clock core_clk -min 229.3 [get_ports {req_data[*] req_valid}]
-set_output_delay -clock core_clk -max -7.4 [get_ports req_ready]
-set_output_delay -clock core_clk -min -229.3 [get_ports req_ready]
+set_input_delay -clock core_clk -max 640.6 [get_ports {req_data[*] req_valid}]
+set_input_delay -clock core_clk -min 238.4 [get_ports {req_data[*] req_valid}]
+set_output_delay -clock core_clk -max -20.6 [get_ports req_ready]
+set_output_delay -clock core_clk -min -238.4 [get_ports req_ready]
 
 # host return
-set_output_delay -clock core_clk -max -37.4 [get_ports {ret_data[*] ret_tag[*] ret_valid}]
-set_output_delay -clock core_clk -min -229.3 [get_ports {ret_data[*] ret_tag[*] ret_valid}]
-set_input_delay -clock core_clk -max 597.4 [get_ports ret_ready]
-set_input_delay -clock core_clk -min 229.3 [get_ports ret_ready]
+set_output_delay -clock core_clk -max -50.6 [get_ports {ret_data[*] ret_tag[*] ret_valid}]
+set_output_delay -clock core_clk -min -238.4 [get_ports {ret_data[*] ret_tag[*] ret_valid}]
+set_input_delay -clock core_clk -max 610.6 [get_ports ret_ready]
+set_input_delay -clock core_clk -min 238.4 [get_ports ret_ready]
 
 # credit return
 # the neighbour samples the gray count through its own synchronizer, so the bits are bounded from their
@@ -76,14 +76,19 @@ set_max_delay -ignore_clock_latency 150 -to $credits
 set_false_path -hold -to $credits
 
 # resets
-# the resets are asynchronous and reach only reset synchronizers and two-flop synchronizers, so they
+# the resets are asynchronous and enter through reset synchronizers and two-flop synchronizers, so they
 # are bounded instead of timed, and have no hold requirement. one core period keeps the assertion at
-# every synchronizer of a reset within one core cycle.
+# every synchronizer of a reset within one core cycle, and the core reset's assertion at the gates of
+# req_ready, cmd_valid and ret_valid within the window that the interface states. the assertion reaches
+# those gates, and the core registers that the reset clears, only through the synchronizer's clear
+# (clear to QN, then the reset mux). the timer leaves clear and preset arcs out unless the variable
+# below is set, and the bound would then end at the synchronizers' clear pins.
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 foreach lane {0 1 2 3} {
   set_input_delay -clock rx_clk$lane 0 [get_ports lane${lane}_rst_n]
 }
 set resets [get_ports {core_rst_n lane0_rst_n lane1_rst_n lane2_rst_n lane3_rst_n}]
+set sta_preset_clear_arcs_enabled 1
 set_max_delay -ignore_clock_latency 694.4 -from $resets
 set_false_path -hold -from $resets
 

@@ -27,13 +27,19 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x28}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_64x28}]
 
+# reset synchronizers
+# scan_mode high bypasses every reset synchronizer, so its flops drive nothing in this mode. the removal
+# check at their clear pins has no meaning here, and repairing it put delay cells on the core reset's
+# input, which the functional bound from that input to req_ready, cmd_valid and ret_valid runs through.
+set_false_path -hold -to [get_pins -of_objects [get_cells *reset_sync.stage*] -filter "lib_pin_name == RESETN"]
+
 # scan_clk: every port
 # The block was signed off with these budgets counted from the mean arrival of scan_clk at its
-# registers, 357.1 ps after the scan_clk pin at SS and 252.0 ps at FF. Below they count
+# registers, 372.6 ps after the scan_clk pin at SS and 264.2 ps at FF. Below they count
 # from the pin, with the SS arrival in the maximum delays and the FF arrival in the minimum ones.
 set shift_inputs [delete_from_list [all_inputs] [get_ports {scan_clk scan_mode scan_en}]]
 
-set_input_delay -clock scan_clk -max 3357.1 $shift_inputs
-set_input_delay -clock scan_clk -min 252.0 $shift_inputs
-set_output_delay -clock scan_clk -max 2642.9 [all_outputs]
-set_output_delay -clock scan_clk -min -252.0 [all_outputs]
+set_input_delay -clock scan_clk -max 3372.6 $shift_inputs
+set_input_delay -clock scan_clk -min 264.2 $shift_inputs
+set_output_delay -clock scan_clk -max 2627.4 [all_outputs]
+set_output_delay -clock scan_clk -min -264.2 [all_outputs]
