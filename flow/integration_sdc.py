@@ -47,6 +47,10 @@ def expand(path):
         # the chip drives the ports with its own cells
         if line.startswith("set_driving_cell"):
             continue
+        # an exception on the block's own cells has nothing to name in the model
+        if "get_cells" in line:
+            yield "# left out, since the model has no inner cells: " + line
+            continue
         yield line
 
 

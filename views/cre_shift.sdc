@@ -31,7 +31,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fake
 # scan_mode high bypasses every reset synchronizer, so its flops drive nothing in this mode. the removal
 # check at their clear pins has no meaning here, and repairing it put delay cells on the core reset's
 # input, which the functional bound from that input to req_ready, cmd_valid and ret_valid runs through.
-set_false_path -hold -to [get_pins -of_objects [get_cells *reset_sync.stage*] -filter "lib_pin_name == RESETN"]
+# left out, since the model has no inner cells: set_false_path -hold -to [get_pins -of_objects [get_cells *reset_sync.stage*] -filter "lib_pin_name == RESETN"]
 
 # scan_clk: every port
 # The block was signed off with these budgets counted from the mean arrival of scan_clk at its
