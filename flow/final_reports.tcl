@@ -43,6 +43,18 @@ foreach file {wns hold tns area} {
   puts [string trim [read [open $reports/$file.rpt]]]
 }
 
+# the core reset's assertion at the port gates
+set channel [open $reports/reset_window.rpt w]
+foreach port {req_ready cmd_valid ret_valid} {
+  foreach corner {slow fast} {
+    set path [find_timing_paths -from [get_ports core_rst_n] -to [get_ports $port] -path_delay max -corner $corner]
+    puts $channel [format "%-10s %-5s arrival %6.1f ps  required %6.1f ps  slack %6.1f ps" $port $corner \
+      [get_property $path arrival] [get_property $path required] [get_property $path slack]]
+  }
+}
+close $channel
+puts [string trim [read [open $reports/reset_window.rpt]]]
+
 # clock arrivals at the registers
 # The late arrival at every register clock pin, at the slower of the two corners, by clock, with
 # the capture banks and the macros' lead over the registers that drive them apart.
