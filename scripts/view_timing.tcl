@@ -19,6 +19,9 @@ set_propagated_clock [all_clocks]
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_mode]
   set_disable_timing [get_ports scan_clk]
+  # the functional constraints time the core reset through its synchronizer's clear, and the
+  # models were written with those arcs
+  set sta_preset_clear_arcs_enabled 1
 } else {
   # The timer passes no rising edge through a clock gate whose test enable is held at 1, so scan_en
   # is held at the scan flops alone. On the flat side the gates' enables are left free.
