@@ -368,14 +368,15 @@ release 1.1. Each finding is closed by a run, a test or a change, or kept with i
      - doc/integration.rst, the views table
      - Closed.
 
-Review of release 1.3's lane fault counts
------------------------------------------
+Review of the lane fault counts
+-------------------------------
 
 The change that adds ``LANE_FAILED`` (0x04) and ``LANE_DROPPED`` (0x05) was reviewed against the
 requirement and the specification before its RTL was written, with release 1.2's RTL read at the
 signals that the text names. Each finding gives a failing case and a fix to the text or to the
 planned RTL. The bench runs named beside the findings were written from the interface after it was
-changed for them, and were run on the ECO's RTL (eco/eco1.patch).
+changed for them, and were run on the RTL with the counts, first ECO 1's (eco/eco1.patch) and
+then final-40's, in the bench's patched copy (bench/bench.patch).
 
 .. list-table::
    :header-rows: 1

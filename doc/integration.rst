@@ -4,9 +4,9 @@ Chip integration
 The engine is one flat hard block, ``cre``, in ASAP7 at 1.44 GHz. All signal pins lie on the
 west edge in the neighbours' frozen order, and the clock, reset and scan pins lie on the south
 edge. The ports and their formats are specified in the interface description. The figures below
-come from the routed layout final-39 and its views, as ``make views`` builds them, and the
-sign-off run of release 1.2 (signoff-9); the figures of releases 1.0 (final-29) and 1.1
-(final-37) are in the notes of those releases' commits.
+come from the routed layout final-40 and its views, as ``make views`` builds them, and its
+sign-off run (signoff-12). Release 1.2's figures (final-39) are in its release notes, and those
+of releases 1.0 (final-29) and 1.1 (final-37) in the notes of those releases' commits.
 
 Outline and pins
 ----------------
@@ -91,13 +91,17 @@ constraints give both. Their delays carry no derate, so the chip's OCV derates m
 hold figures already hold the block's own derates.
 
 The model check (``make view-timing``) passes every group within 1 ps or 1% except the items
-below, which are listed as open. On final-39 the model reads ``cmd_ready`` hold 12.3 to 12.4 ps
-above flat timing at SS and 6.8 to 6.9 ps at FF, which is pessimistic at the chip, and
-``ret_ready`` setup 3.7 to 3.8 ps above flat timing at SS and 2.3 to 2.4 ps at FF, in both
-modes, which is optimistic: the chip must keep that much in hand on its ``ret_ready`` path. Every
-other group is within 1 ps or 1% of its figure. The misses move from layout to layout (run
-views-1 had the lane inputs' hold 1.5 to 1.6 ps under flat timing, final-37 ``cmd_ready`` hold
-2.0 ps over it at FF), and their cause was not found.
+below, which are listed as open. On final-40 the model reads ``cmd_ready`` setup 6.2 to 6.3 ps
+above flat timing at SS and 4.0 to 4.1 ps at FF in both modes, which is optimistic: the chip
+must keep that much in hand on its ``cmd_ready`` path. It reads the lane inputs' hold 1.5 ps
+under flat timing at SS, also optimistic, against more than 290 ps of hold margin at the lane
+pins. It reads ``cmd_ready`` hold 5.0 to 5.2 ps above flat timing at SS and 2.5 ps at FF, and
+``ret_ready`` hold 2.9 to 3.0 ps above it at FF, which is pessimistic. The misses move from
+layout to layout (on final-39 the model read ``cmd_ready`` hold 12.4 ps and ``ret_ready``
+setup 3.8 ps above flat timing), and their cause was not found. The functional models carry the core
+reset's paths through its synchronizer's clear as combinational arcs from ``core_rst_n`` to
+``req_ready``, ``cmd_valid`` and ``ret_valid``, so the chip's timer sees the reset's assertion
+reach those pins.
 
 Clocks
 ------
@@ -129,10 +133,10 @@ pin, and the chip must stay within them. Each lane's data and sideband are launc
 back-end on the forwarded clock, so the chip must route ``laneN_data``, ``laneN_sideband`` and
 ``rx_clkN`` of one lane as a matched group: at the block's pins the data must change between 420
 and 560 ps after the rising edge of ``rx_clkN`` at its pin. Inside the block the capture bank is
-clocked 107 to 131 ps after that edge at SS (68 to 83 ps at FF), with at most 2.4 ps between the
+clocked 107 to 130 ps after that edge at SS (68 to 82 ps at FF), with at most 1.9 ps between the
 flops of a lane.
 
-The mean insertion of ``core_clk`` at the registers is 321.6 ps at SS and 231.1 ps at FF from
+The mean insertion of ``core_clk`` at the registers is 330.6 ps at SS and 238.4 ps at FF from
 the pin (the models' clock tree arcs give the range). Each clock enters through a multiplexer at
 its root that selects ``scan_clk`` when ``scan_mode`` is high. ``core_clk`` must run during a
 lane reset, and ``rx_clkN`` must run during both resets, because the lane reset clears the FIFO
@@ -191,12 +195,12 @@ arrival in the minimum ones.
    * - every port in shift
      - 3.0 ns
      - 0
-     - mean ``scan_clk`` arrival (362.6 ps at SS, 254.3 ps at FF)
+     - mean ``scan_clk`` arrival (372.6 ps at SS, 264.2 ps at FF)
 
 An output budget is the delay that the chip takes outside the block, and an input budget the
 delay that the chip's logic and wires take before the pin. The credit bits are a Gray count that
 leaves core flops through port buffers alone, within the bound that the interface description's
-port table gives, and their four bits reach the pins within 100 ps of each other (18.6 ps measured at SS, lane 1). The
+port table gives, and their four bits reach the pins within 100 ps of each other (18.7 ps measured at SS, lane 0). The
 credit loop of the specification assumes a two-flop synchronizer and a one-cycle send decision in
 the back-end, which leaves 5.9 lane cycles of slack at full rate. Each further synchronizer stage
 in the back-end uses one lane cycle of that slack.
@@ -204,7 +208,7 @@ in the back-end uses one lane cycle of that slack.
 Lane table
 ----------
 
-Each lane at SS and FF, from ``make lane-table`` on final-39. Insertion is from the ``rx_clkN``
+Each lane at SS and FF, from ``make lane-table`` on final-40. Insertion is from the ``rx_clkN``
 pin to the capture flops, spread is the largest difference of two capture flops' clock arrivals,
 span the spread of data-to-flop minus clock-to-flop delays over the lane, and setup and hold the
 worst slack into the capture flops with the budgets above. Credit is the spread of the credit
@@ -223,68 +227,68 @@ bits at the pins. Times are in ps.
      - Credit
    * - SS
      - 0
-     - 107.3 to 129.0
-     - 1.5
-     - 6.4
-     - 577.8
-     - 296.8
-     - 16.8
+     - 106.8 to 129.2
+     - 1.6
+     - 6.2
+     - 578.5
+     - 296.5
+     - 18.7
    * - SS
      - 1
-     - 108.8 to 130.9
-     - 1.9
-     - 6.4
-     - 580.2
-     - 294.9
-     - 18.6
+     - 107.3 to 129.6
+     - 1.4
+     - 6.2
+     - 577.7
+     - 296.9
+     - 10.3
    * - SS
      - 2
-     - 107.1 to 128.5
-     - 1.0
-     - 6.7
-     - 577.6
-     - 297.1
-     - 13.6
+     - 107.1 to 129.7
+     - 1.8
+     - 7.7
+     - 574.7
+     - 296.8
+     - 18.0
    * - SS
      - 3
-     - 108.4 to 131.2
-     - 2.4
+     - 107.4 to 129.8
+     - 1.3
      - 11.0
-     - 577.2
-     - 292.3
-     - 12.6
+     - 575.4
+     - 293.7
+     - 16.5
    * - FF
      - 0
-     - 67.8 to 81.1
-     - 1.5
-     - 3.1
-     - 560.0
-     - 335.6
-     - 8.6
+     - 67.8 to 81.4
+     - 1.6
+     - 2.9
+     - 560.5
+     - 335.3
+     - 10.2
    * - FF
      - 1
-     - 69.0 to 82.9
-     - 2.1
-     - 3.6
-     - 561.7
-     - 333.6
-     - 6.9
+     - 67.6 to 81.0
+     - 1.4
+     - 2.9
+     - 559.9
+     - 336.0
+     - 8.0
    * - FF
      - 2
-     - 67.7 to 80.5
-     - 1.1
-     - 3.0
-     - 560.1
-     - 336.0
-     - 7.4
+     - 67.8 to 81.7
+     - 1.9
+     - 3.7
+     - 559.2
+     - 335.2
+     - 7.0
    * - FF
      - 3
-     - 69.1 to 83.3
-     - 2.3
-     - 5.8
-     - 560.6
-     - 332.0
-     - 3.1
+     - 68.1 to 81.6
+     - 1.4
+     - 5.7
+     - 559.0
+     - 333.8
+     - 9.6
 
 The limits are 150 ps of insertion, 25 ps of spread, 70 ps of span and 100 ps of credit spread.
 
@@ -385,12 +389,22 @@ The sign-off passes with nothing open of its own. The project keeps these items 
      - Figure
      - Meaning for the chip
    * - Macro clock lead
-     - The macro clock pins lead the earliest of their input registers by 34.1 to 66.1 ps at FF,
-       mean 51.7 ps, against about 44 ps
+     - The macro clock pins lead the earliest of their input registers by 44.2 to 66.8 ps at FF,
+       mean 56.0 ps, against about 44 ps
      - None at the ports. Hold into the macros is met inside the block by the lead alone.
+   * - Core clock insertion
+     - The latest core register is clocked 380.05 ps after the ``core_clk`` pin at SS with the 5%
+       late derate, against 380 ps, on three registers of the reorder buffer's descriptors
+     - None at the ports, whose budgets count from the registers' mean arrival (330.6 ps at SS).
+   * - Model ``cmd_ready`` setup
+     - 6.2 to 6.3 ps above flat timing at SS and 4.0 to 4.1 ps at FF, against 1 ps
+     - Optimistic: the chip must keep that much setup in hand on its ``cmd_ready`` path.
+   * - Model lane input hold
+     - 1.5 ps under flat timing at SS, against 1% (1.2 ps)
+     - Optimistic by 1.5 ps against more than 290 ps of hold margin at the lane pins.
    * - Model ``cmd_ready`` hold
-     - 12.3 to 12.4 ps above flat timing at SS and 6.8 to 6.9 ps at FF, against 1%
+     - 5.0 to 5.2 ps above flat timing at SS and 2.5 ps at FF, against 1%
      - Pessimistic at the chip.
-   * - Model ``ret_ready`` setup
-     - 3.7 to 3.8 ps above flat timing at SS and 2.3 to 2.4 ps at FF, against 1 ps
-     - Optimistic: the chip must keep that much setup in hand on its ``ret_ready`` path.
+   * - Model ``ret_ready`` hold at FF
+     - 2.9 to 3.0 ps above flat timing, against 1%
+     - Pessimistic at the chip.

@@ -187,9 +187,9 @@ count the entry taken by the last sub-read carved before the packet.
 Lane fault counts
 ~~~~~~~~~~~~~~~~~
 
-``LANE_FAILED`` and ``LANE_DROPPED`` (from release 1.3) hold one 8-bit field per lane, field N
-in bits [8N+7:8N] for lane N. Each field counts completions, once per completion, and stops at
-255. ``core_rst_n`` clears both registers. ``laneN_rst_n`` clears neither.
+``LANE_FAILED`` and ``LANE_DROPPED`` hold one 8-bit field per lane, field N in bits [8N+7:8N]
+for lane N. Each field counts completions, once per completion, and stops at 255.
+``core_rst_n`` clears both registers. ``laneN_rst_n`` clears neither.
 
 * ``LANE_FAILED`` field N counts the completions received on lane N with the error bit (sideband
   bit 3) on any of their beats. A completion is judged when its last line leaves the lane

@@ -255,7 +255,11 @@ rebuild unit, the reorder buffer and the streamer, and sets the flush pending st
 lanes. The reset synchronizer's output rises as soon as ``core_rst_n`` falls, and it gates
 ``req_ready``, ``cmd_valid``, ``ret_valid`` and the credit steps. The path from ``core_rst_n``
 to these pins is bounded by a ``set_max_delay`` of one core period (694.4 ps), which gives the
-window stated in the interface description.
+window stated in the interface description. The path runs through the synchronizer's clear, so
+the functional constraints set the timer's clear and preset arcs. Less the output budgets, the
+bounds are 384.4 ps to ``req_ready``, 364.4 ps to ``cmd_valid`` and 414.4 ps to ``ret_valid``,
+and on final-40 the paths arrive at 340.1, 322.8 and 319.9 ps at SS (``reset_window.rpt`` of
+the final reports).
 
 The core reset does not clear a lane's FIFO pointers, credit limit or credit count. The
 back-end's credit receiver sees only the lane reset, so clearing the credit count under the
@@ -619,7 +623,7 @@ budgets count. On the extracted wires of the routed design, before the shift hol
 that came out more than half a pad step after the taps' median loses pads down to it.
 
 Since release 1.1 most enabled registers sit behind clock gates that synthesis infers from their
-enables (976 gates in the layout of release 1.2, ``ICGx6p67DC_ASAP7_75t_SL``, up to 16 registers each). The
+enables (1,032 gates in final-40, ``ICGx6p67DC_ASAP7_75t_SL``, up to 16 registers each). The
 gates of one enable are interchangeable, so the layout pools their registers, splits them again
 by place and puts each gate among its own, with a copy of the gate where a share would span more
 than 40 um. A gate drives its registers without a tree, in the place of a leaf buffer, and hangs
@@ -676,35 +680,36 @@ The figures come from the layout runs in ``runs/``, named by their records.
 =========================  ==========================================================  ========
 Item                       Result                                                      Run
 =========================  ==========================================================  ========
-Die                        246.46 x 294.84 um, the outline frozen with the RTL         final-39
-Core                       242.14 x 290.52 um (70,345 um2), 2.16 um in from each       final-39
+Die                        246.46 x 294.84 um, the outline frozen with the RTL         final-40
+Core                       242.14 x 290.52 um (70,345 um2), 2.16 um in from each       final-40
                            die edge, west edge to depth 1.20
-Utilization                60.1% at the floorplan, 63% routed (44,517 um2)             final-39
-Reorder array              x 12.16 to 193.92 um, y 2.16 to 172.32 um from the die      final-39
+Utilization                61% at the floorplan, 64% routed (44,771 um2)               final-40
+Reorder array              x 12.16 to 193.92 um, y 2.16 to 172.32 um from the die      final-40
                            origin
-Descriptor macros          on the east edge, 10.8 um apart                             final-39
-``core_clk`` registers     272.5 to 369.2 ps at SS, skew 45.1 ps                       final-39
-``core_clk`` at FF         196.9 to 266.0 ps, skew 33.3 ps                             final-39
-Capture banks              latest 131.2 ps, spread at most 2.4 ps, at SS               final-39
-Capture banks at FF        latest 83.3 ps, spread at most 2.3 ps                       final-39
-Lane skew span             11.0 ps at SS (lane 3), 5.8 ps at FF (lane 3)               final-39
-Macro lead                 34.1 to 66.1 ps at FF, mean 51.7 ps (55.9 to 95.5 at SS)    final-39
-Scan chains                16 chains of 1,637 or 1,638 registers, four lockup latches  final-39
-Clock gates                1,040: 976 on register enables, 64 lane fifo entries        final-39
-Hold repair cells          1,189 of 79,403 cells (1,086 delay cells, 103 buffers)      final-39
-Repair and port buffers    6,127 and 1,239                                             final-39
+Descriptor macros          on the east edge, 10.8 um apart                             final-40
+``core_clk`` registers     290.5 to 380.1 ps at SS, skew 37.0 ps                       final-40
+``core_clk`` at FF         205.6 to 278.4 ps, skew 36.3 ps                             final-40
+Capture banks              latest 129.8 ps, spread at most 1.8 ps, at SS               final-40
+Capture banks at FF        latest 81.7 ps, spread at most 1.9 ps                       final-40
+Lane skew span             11.0 ps at SS (lane 3), 5.7 ps at FF (lane 3)               final-40
+Macro lead                 44.2 to 66.8 ps at FF, mean 56.0 ps (61.5 to 92.3 at SS)    final-40
+Scan chains                16 chains of 1,642 or 1,643 registers, four lockup latches  final-40
+Clock gates                1,096: 1,032 on register enables, 64 lane fifo entries      final-40
+Hold repair cells          1,502 of 81,768 cells (1,237 delay cells, 265 buffers)      final-40
+Repair and port buffers    6,141 and 1,239                                             final-40
 =========================  ==========================================================  ========
 
 The clock figures are those of ``scripts/lane_table`` on the routed design with its extracted
-wires, and the macro lead is the flow's. The macro lead is the time by which a macro clock pin is
-ahead of the earliest arrival at its input registers. It spreads about the 44 ps aim because each
-macro's line is padded in steps of about 13 ps at FF and the routed wires differ from the
-estimate at the tree, and no macro input carries a delay cell. The lane registers behind the
-capture bank are clocked up to 70 ps after it at SS, and the lanes' pointers and synchronizers
-in lanes 0 and 3 up to 125 ps (the flow's arrivals on final-39); the capture-to-FIFO paths take
-251 hold repair cells. The capture registers are held to an 8 um band beside their lane's pins.
-``runs/final-39.rst`` gives the hold repair cells by the path they pad and the repair buffers by
-the net they sit on; release 1.0's layout was final-29 and release 1.1's final-37.
+wires, and the macro lead is the flow's. The latest core register arrival exceeds the 380 ps
+insertion limit by 0.05 ps, on three registers of the reorder buffer's descriptors, and is listed
+in ``signoff/pending``. The macro lead is the time by which a macro clock pin is ahead of the
+earliest arrival at its input registers. It spreads above the 44 ps aim because each macro's
+line is padded in steps of about 13 ps at FF and the routed wires differ from the estimate at the
+tree, and no macro input carries a delay cell. The lane registers behind the capture bank are
+clocked up to 136 ps after it at SS (the flow's arrivals on final-40), and the capture-to-FIFO
+paths take 651 hold repair cells. The capture registers are held to an 8 um band beside their
+lane's pins. ``runs/final-40.rst`` compares the layout with release 1.2's (final-39); release
+1.0's layout was final-29 and release 1.1's final-37.
 
 RTL freeze
 ~~~~~~~~~~
@@ -712,21 +717,14 @@ RTL freeze
 The RTL is frozen as it stands since e70f79f, with the outline above. A later RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
 
-Release 1.3: lane fault counts (ECO 1)
---------------------------------------
+Lane fault counts
+-----------------
 
-Release 1.3 adds the registers ``LANE_FAILED`` (0x04) and ``LANE_DROPPED`` (0x05), whose
-function the interface gives under Lane fault counts. Release 1.2's RTL, bench and layout stay
-as they are, and are still built by ``make`` from this repository. The change is made as an
-engineering change order (ECO) on release 1.2's routed database, not as a new layout.
+The registers ``LANE_FAILED`` (0x04) and ``LANE_DROPPED`` (0x05), whose function the interface
+gives under Lane fault counts, were first made as an engineering change order on release 1.2's
+routed database (``runs/eco1-1.rst``), and are part of the RTL and of the layout since final-40.
 
-RTL
-~~~
-
-The change is a patch in ``eco/`` that ``make`` applies to a copy of the RTL and bench, and the
-copy is synthesized with release 1.2's synthesis script and settings.
-
-* A new unit ``cre_lane_counts`` (in ``cre``) holds the two registers: eight 8-bit saturating
+* The unit ``cre_lane_counts`` (in ``cre``) holds the two registers: eight 8-bit saturating
   counters on ``core_clk``, fed by event registers, so that a counter's next state depends on
   registers alone. A counter steps at the edge after its event register is set, by up to two in
   ``LANE_DROPPED`` (a unit and a member event of one lane), and a clear from a configuration
@@ -736,71 +734,15 @@ copy is synthesized with release 1.2's synthesis script and settings.
   arbitration grants lane N a last line whose block is not waiting for data, while the lane has
   no flush pending (a lane offers no line then, since its reset clears the line register);
   member dropped, set the cycle after the rebuild unit decides on a last member line that it
-  drops, from its P1 stage registers (``p1_valid``, ``p1_drop``, ``p1_last``) and a new ``p1_lane``
+  drops, from its P1 stage registers (``p1_valid``, ``p1_drop``, ``p1_last``) and ``p1_lane``
   that holds ``last_lane`` of the decision's cycle, so that the event is taken from registers.
 * The request decoder accepts reads and writes of 0x04 and 0x05 (``read_ok``, ``write_ok``),
   reads the counters into ``read_value``, and acknowledges a write with the counters sampled
   when it is applied and the cleared fields at zero. It sends the counters a clear per field
   (write data bit N for field N) with the write's go signal.
 
-The events are taken from signals that exist in release 1.2 on ``core_clk``, so the counts add no
-clock-domain crossing and change no path of the lanes, the return port or the commands.
-
-Layout
-~~~~~~
-
-The ECO stage (``make eco``) starts from release 1.2's routed database and copies in, from the
-patched copy's netlist, the fan-in cones of the registers that are new or whose next state
-changed. A cone stops at a net that the routed netlist already has with the same function, found
-by simulating both netlists from the same register and port values, so existing logic is shared
-and not copied. Gates that no longer drive anything are removed. New cells go to free sites
-beside their fan-in with every start cell held in place, the new registers are scan flops on the
-core tree's nearest leaves and in the nearest chain, touched nets are routed again, and the
-timing ECO with release 1.2's margins and the GDS follow. ``signoff/cre_eco1.toml`` judges the
-result against the same locked limits, with a ``[frozen]`` table whose start is release 1.2's
-``final.def``.
-
-The ECO's layout is trial l of ``runs/eco1-1.rst``. The patch adds 78 registers (64 count bits, 12
-event registers and the two bits of ``p1_lane``) and 506 gates, and removes 190 gates of
-release 1.2's read multiplexer and acknowledgement logic. The timing ECO then adds 54 cells,
-resizes 28 start cells and moves 7 of them, each a resized cell.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Figure
-     - Release 1.2 (final-39)
-     - ECO 1 (eco1-1 trial l)
-   * - Cells, no fill or taps
-     - 79,403
-     - 79,851
-   * - Cells added, removed, resized, moved (sign-off's frozen figures)
-     - --
-     - 638, 190, 28, 7
-   * - Nets rerouted
-     - --
-     - 2,037
-   * - Hold repair cells
-     - 1,189
-     - 1,225
-   * - Setup, hold at the sign-off's slack check
-     - +2.8 ps, +2.6 ps
-     - +3.0 ps, +2.1 ps
-   * - Core insertion, skew at SS (registers)
-     - 369.2 ps, 45.1 ps
-     - 369.9 ps, 44.3 ps
-   * - Lane table
-     - final-39
-     - equal to final-39 in every figure (``make eco-lane-compare``)
-   * - SLVT share
-     - 20.1%
-     - 20.1%
-
-The new registers hang on 31 core leaves, at most three a leaf. Each new scan flop sits in its
-chain just ahead of the nearest core register, so no lockup latch is added: chains 6, 7, 9, 12, 14
-and 15 are 3, 12, 49, 3, 6 and 5 flops longer, and ``make eco-checks`` shifts through every chain
-at its new length.
+The events are taken from signals on ``core_clk``, so the counts add no clock-domain crossing and
+change no path of the lanes, the return port or the commands.
 
 Protocol models
 ---------------
