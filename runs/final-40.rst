@@ -1,5 +1,5 @@
 final-40: the whole block with the lane fault counts, the flush sequence mend and the reset window
-=================================================================================================
+==================================================================================================
 
 final-40 is a new layout of the whole block from the RTL with ECO 1's lane fault counts folded
 in and the flush sequence mended (it steps when a flush leaves the command port, and no reset

@@ -1,5 +1,5 @@
 signoff-11: final-40's first whole sign-off, stopped after the lock check failed
-==============================================================================
+================================================================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` at commit ``4cddd9b``, on final-40 as ``make final``
 rebuilt it, ran the project's checks and then the sign-off. The sign-off was stopped by hand
