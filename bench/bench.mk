@@ -10,8 +10,12 @@ BENCH_MAKE := $(MAKE) --no-print-directory -C $(BENCH_COPY) -f tb/bench.mk -f $(
 
 bench-source: $(BENCH_COPY)/design.json
 
+# The copy's file list names the RTL by its full path, so the sum also holds the project's folder:
+# a copy of the project, such as a planted fault's, writes its own.
 $(BUILD)/bench/source.sum: $(BENCH_COPY_INPUTS) FORCE
-	$(content_sum)
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "root $(CURDIR)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BENCH_COPY)/design.json: $(BUILD)/bench/source.sum
 	rm -rf $(BENCH_COPY)
