@@ -71,6 +71,12 @@ final-38     ECO        +3.0      0.0         +3.5       416 tracks   0      44,
 final-39     ECO        +3.0      0.0         +3.2       536 tracks   0      44,517 (63%)
 signoff-9    sign-off   +2.8      0.0         +2.6       --           0      44,517 (63%)
 release-1.2  sign-off   +2.8      0.0         +2.6       --           0      44,517 (63%)
+eco1-1       ECO        +1.9      0.0         +2.2       --           0      --
+signoff-10   sign-off   +3.0      0.0         +2.1       --           0      --
+final-40     ECO        +0.0      0.0         +3.1       960 tracks   0      44,771 (64%)
+signoff-11   sign-off   --        --          --         --           --     44,771 (64%)
+signoff-12   sign-off   +0.4      0.0         +2.8       --           0      44,771 (64%)
+signoff-13   sign-off   +0.4      0.0         +2.8       --           0      44,771 (64%)
 ===========  =========  ========  ==========  =========  ===========  =====  ===================
 
 From final-1 on, the routed runs start from the netlist with the return skid stage, and eco-1 from
@@ -100,10 +106,15 @@ after the clock trees. The sign-off figures of final-30 to final-33 come from ru
 
 final-38 is the last of its trials a to f, which start from release 1.1's netlist; final-39 is the
 layout of release 1.2 (final-39b in its record; final-39a failed the sign-off's shift hold).
+eco1-1 is ECO 1 on final-39 (trial l kept, with 638 cells added and 190 removed), signed off in
+signoff-10 as ``cre-eco1``. final-40 is a new layout of the whole block with the lane fault counts
+in its RTL, the flush sequence mended and the core reset's window timed (trial b in its record);
+signoff-11 stopped after its lock check had failed on the bench files, signoff-12 failed one
+planted fault whose bench ran on the unplanted RTL, and signoff-13 signed it off.
 
 Other records: power-1, power-2 and power-3 (the power of final-29, final-37 and final-39 on the
 sign-off's workload, by kind and by unit), correlation-1 and correlation-2 (the flow's timing against the sign-off's),
 views-1 (the hand-off views and their checks), and tool-times-1 (every tool run of a whole
 sign-off against its time-out, and the length of the functional mode's timing audit, from which
-``patience`` is set), release-1.0.1 (the release sign-off of de95474, with its tool times), release-1.1 (the
+``patience`` is set), views-2 (ECO 1's views and one attempt at the models' ready inputs), release-1.0.1 (the release sign-off of de95474, with its tool times), release-1.1 (the
 release sign-off of 5026f89) and release-1.2 (the release sign-off of 7af22aa).

@@ -1,20 +1,20 @@
 name,figure,value
-cre,bench_passthrough_cycles,11.5
-cre,bench_rebuild_bytes_per_cycle,14.85
-cre,bench_return_bytes_per_cycle,40.02
-cre,cell_area_um2,15742.1
+cre,bench_passthrough_cycles,11.4
+cre,bench_rebuild_bytes_per_cycle,14.41
+cre,bench_return_bytes_per_cycle,40.01
+cre,cell_area_um2,15996.2
 cre,core_area_um2,70345.4
 cre,die_area_um2,72665.1
-cre,excepted_endpoints,55866
-cre,exceptions,14
-cre,hold_slack_ns,0.002637
+cre,excepted_endpoints,62202
+cre,exceptions,15
+cre,hold_slack_ns,0.002755
 cre,max_delays_ns,7.5444
 cre,period_ns,0.6944
-cre,power_mw,323.211
-cre,setup_slack_ns,0.002828
-cre,synth_cells,67679
-cre,timed_endpoints,141438
-cre,wire_length_um,1.21896e+06
+cre,power_mw,325.148
+cre,setup_slack_ns,0.000435
+cre,synth_cells,69530
+cre,timed_endpoints,142026
+cre,wire_length_um,1.29972e+06
 cre-eco1,bench_passthrough_cycles,11.4
 cre-eco1,bench_rebuild_bytes_per_cycle,14.41
 cre-eco1,bench_return_bytes_per_cycle,40.01
