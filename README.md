@@ -7,51 +7,65 @@ on four forwarded-clock lanes at 900 MHz, rebuilds or forwards it, and returns 5
 in host order at 64 bytes per core cycle. It holds 44 SRAM macros: 32 for the 64 KiB reorder buffer, 8
 for the rebuild store and 4 for the reorder buffer's descriptors.
 
-![routed design, clock wires over the macros](runs/final-39.png)
+![routed design, clock wires over the macros](runs/final-40.png)
 
-## ECO 1: lane fault counts (release 1.3, not yet released)
+## Layout final-40: lane fault counts, flush sequence and reset window
 
-ECO 1 adds two configuration registers, `LANE_FAILED` (0x04) and `LANE_DROPPED` (0x05): per-lane
-8-bit saturating counts of completions received with the error bit and of completions dropped
-because their tag is not outstanding ([doc/interface.rst](doc/interface.rst), Lane fault counts).
-It is made as an ECO on release 1.2's routed database, whose RTL, bench, scripts and layout stay
-as they are and are still built by `make` from this repository:
+final-40 is a new layout of the whole block, made by `make final` from this repository's sources
+(runs/final-40), with three changes against release 1.2:
 
-- The RTL and bench change is `eco/eco1.patch`, which `make eco-source` applies to a copy in
-  `build/eco1/src`; the copy is synthesized with release 1.2's synthesis script and settings.
-- `make eco` runs `scripts/eco_patch` on release 1.2's routed netlist: the registers whose next
-  state changed (the 32 acknowledgement bits and its error bit) and the 78 new ones take their
-  fan-in cones from the copy's netlist, stopping at every net of the routed netlist that a SAT
-  check proves equal, and the gates left driving nothing are removed. `flow/eco_patch.tcl` places
-  the new cells beside their fan-in with every start cell held, puts the new registers on the
-  nearest core leaves and in the nearest scan chains, and routes the touched nets;
-  `flow/eco_timing.tcl` and `flow/eco_shift.tcl` repair timing with release 1.2's margins
-  (runs/eco1-1).
-- `signoff/cre_eco1.toml` includes the same locked limits, reads the copy's design and bench, and
-  holds ports, pins, pin order, outline, placement and clock tree against release 1.2's
-  `final.def`, with the exceptions that `make eco-except` writes
-  (`signoff/cre_eco1_except.toml`: 190 removed gates, 7 resized and moved cells, 78 added
-  clock sinks). The ECO's views are in `views/eco1` (runs/views-2).
+- The lane fault counts of ECO 1 are part of the RTL: `LANE_FAILED` (0x04) and `LANE_DROPPED`
+  (0x05), per-lane 8-bit saturating counts of completions received with the error bit and of
+  completions dropped because their tag is not outstanding
+  ([doc/interface.rst](doc/interface.rst), Lane fault counts).
+- The flush sequence steps when a flush leaves the command port, including the flush that the
+  port holds with `cmd_ready` high at the first edge of a core reset, a lane's next flush waits
+  behind one held at the port, and no reset clears the sequence. A core reset that discarded a
+  flush at the port, and the two resets together, could bring back the tag of a flush whose
+  answer was still owed, so that a stale answer opened the lane.
+- The functional constraints set the timer's clear and preset arcs, so that the core reset's
+  assertion is timed through its synchronizer's clear to the gates of `req_ready`, `cmd_valid`
+  and `ret_valid`, in the flow, the views' timing models and the sign-off. The shift constraints
+  leave out the removal check at the bypassed synchronizers' clear pins, whose repair had put
+  150 ps of hold cells on the core reset's input. At SS the three paths arrive at 340.1, 322.8
+  and 319.9 ps against 384.4, 364.4 and 414.4 ps.
 
-| figure (target) | release 1.2 (final-39) | ECO 1 (eco1-1 trial l) |
+`make ci` now judges setup and hold of both modes and the router's markers of all four routing
+passes that shape the layout against `signoff/pending`. The tests are in the bench: the files in
+`tb/` are release 1.2's locked bench, and the design's bench is that bench with
+`bench/bench.patch` applied to a copy ([tb/README.rst](tb/README.rst)), with ECO 1's sixteen
+counts cases and three flush sequence cases. `flush_core_resets` and `flush_both_resets` fail on
+the RTL before the mend.
+
+ECO 1 itself, made on release 1.2's routed database and signed off as `cre-eco1` (runs/eco1-1,
+signoff-10), is no longer part of the build: its patch, scripts, stages and configuration
+(`eco/`, `scripts/eco_*`, `flow/eco_*.tcl`, `signoff/cre_eco1.toml`) stay in the tree and run at
+`9662b22` (`git checkout 9662b22 && make signoff`). Release 1.2 stays the released block, built
+by `git checkout 7af22aa && make signoff`.
+
+Against release 1.2's layout, from the sign-off runs (signoff-9, signoff-12) and the project's
+checks (runs/final-40):
+
+| figure | release 1.2 (final-39) | final-40 |
 |---|---|---|
-| cells added, removed (at most 1,500, 500) | -- | 638, 190 |
-| start cells moved, each a resized cell (at most 100) | -- | 7 of 28 resized |
-| nets rerouted | -- | 2,037 |
-| cells, no fill or taps | 79,403 | 79,851 |
-| hold repair cells | 1,189 | 1,225 |
-| setup, hold at the sign-off | +2.8 ps, +2.6 ps | +3.0 ps, +2.1 ps |
-| core insertion, skew at SS (limits 380, 60 ps) | 369.2 ps, 45.1 ps | 369.9 ps, 44.3 ps |
-| lane table (capture paths within 1 ps) | final-39 | equal in every figure |
-| power, total (sign-off workload) | 323.21 mW | 322.60 mW |
-| SLVT share (at most 32%) | 20.1% | 20.1% |
+| cells, no fill or taps | 79,403 | 81,768 |
+| hold repair cells (target at most 3%) | 1,189 (1.5%) | 1,502 (1.8%) |
+| repair and port buffers | 7,366 | 7,380 |
+| setup, hold at the sign-off | +2.8 ps, +2.6 ps | +0.4 ps, +2.8 ps |
+| core reset to `req_ready`, `cmd_valid`, `ret_valid` at SS | not timed | 340.1, 322.8, 319.9 ps (bounds 384.4, 364.4, 414.4) |
+| core insertion, skew at SS (limits 380, 60 ps) | 369.2 ps, 45.1 ps | 380.1 ps (a miss, listed), 37.0 ps |
+| lane skew span, worst at SS (limit 70 ps) | 11.0 ps | 11.0 ps |
+| capture insertion, latest at SS (limit 150 ps) | 131.2 ps | 129.8 ps |
+| macro lead at FF | 34.1 to 66.1 ps | 44.2 to 66.8 ps |
+| SLVT share (at most 32%) | 20.1% | 18.8% |
+| router markers, every routing pass | 0 | 0 |
+| power, total (sign-off workload) | 323.21 mW | 325.15 mW |
 
-`signoff run signoff/cre_eco1.toml --record` on the ECO's layout in the working checkout of
-`0fd76f9` gave **SIGNOFF PASS** for `cre-eco1`, 31 checks passed, `frozen` among them
-(runs/signoff-10); `.ci/run` passed on a clean clone of `0fd76f9` with an empty HOME. Not done
-yet: the `--release` run of both configurations from a clean checkout, the cells' power split
-(`make power-split` stopped on the ECO's folders), `doc/release-1.3.rst` and the release
-commit; until then release 1.2 is the released block.
+`signoff run signoff/cre.toml --record` on final-40 at commit `9b2a10c` gave **SIGNOFF PASS**, 30 checks passed (runs/signoff-13); `.ci/run` passed on a clean clone of `4ba8dc1` with an empty HOME, which rebuilt `final.def` byte for byte (sha256 `26cfb806...`). Open, in `signoff/pending`: the core insertion (380.05 ps against 380 ps, on three
+registers), the macro clock lead's spread, and the timing models' offsets against flat timing
+(`cmd_ready` setup 6.3 ps optimistic, the lane inputs' hold 1.5 ps optimistic, `cmd_ready` and
+`ret_ready` hold pessimistic). final-40 has had no `--release` run from a clean checkout, and no
+release was cut.
 
 ## Release 1.2
 
@@ -192,29 +206,30 @@ timing is the flat timing.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| return throughput, four lanes healthy | at least 39.5 B/cycle | 40.02 to 40.06 B/cycle | bench workload, r1 |
-| pass-through, healthy unit next in order | at most 14 core cycles | 11.2 to 11.6 cycles | bench, all runs |
-| rebuild member intake | no goal | 14.85 B/cycle, no lane stalled | bench mix |
-| cells | about 80,000 | 67,679 synthesized (64 tracker entries, clock gates on the enables); 79,359 placed at sign-off, of which 1,189 are hold repair cells (1.5%) | synthesis; runs/final-39, signoff-9 |
-| hold repair cells, repair and port buffers | release 1.2: at most 3% of cells, at most 8,426 | 1,189 (1.5%), 7,366 | runs/final-39 |
-| utilization | 62% to start | 62% at the RTL freeze, which froze the outline; 60.1% at the floorplan of the smaller netlist since release 1.1, 63% routed | runs/final-39 |
-| west edge to depth | 1:1 to 1.4:1 | 1.2 | runs/final-39 |
-| die area | at most 72,700 um2, the outline at RTL freeze | 72,665 um2 (246.46 x 294.84 um) | runs/signoff-9 |
-| setup, func and shift, SS | no negative slack | +2.8 ps in func (+3.24 ns in shift) | runs/signoff-9 |
-| hold, func and shift, SS and FF | no negative slack | +2.6 ps worst (shift, FF), +3.1 ps in func | runs/signoff-9 |
-| core_clk insertion, skew | 380 ps, 60 ps | insertion 272.5 to 369.2 ps, skew 45.1 ps among the registers at SS (196.9 to 266.0 ps, 33.3 ps at FF); the sign-off's clock_skew figure reads 145.8 ps, listed | scripts/lane_table on final-39 |
-| rx_clk insertion, spread | 150 ps, 25 ps | insertion at most 131.2 ps, spread at most 2.4 ps at SS | scripts/lane_table on final-39 |
-| lane skew span | 70 ps | 11.0 ps worst (lane 3, SS) | scripts/lane_table on final-39 |
-| credit bits' spread at the pins | 100 ps | 18.6 ps worst (lane 1, SS) | scripts/lane_table on final-39 |
-| SLVT share | at most 32% | 20.1% | scripts/slvt_share on final-39 |
-| router DRC, sign-off DRC and LVS | none | router 0; sign-off DRC and LVS pass | runs/final-39, signoff-9 |
-| port registers near their clock's mean arrival | 34.7 ps (core); lanes timed at the pin | core port registers within 21.6 ps of the mean at SS (14.6 ps at TT, 10.1 ps at FF); the 568 capture registers are listed as clocked apart for pin timing | runs/signoff-9 |
-| clock pin slew at TT | 60 ps | 28.0 ps worst, no pin over | runs/signoff-9 |
-| static IR drop | 2.5% per rail | 1.79% VDD, 1.22% VSS at 323 mW | runs/signoff-9 |
-| power at the sign-off workload | no limit; release 1.1: the cells' share at least 10% under release 1.0's; release 1.2: no more than release 1.1's | 323.21 mW, of which the cells 64.67 mW (64.86 mW in release 1.1, 79.44 mW in release 1.0) | runs/power-1, power-2, power-3 |
-| scan shift through every chain, reset X check, equivalence of the routed netlist | pass | pass, pass, EQUIVALENT | runs/final-39, signoff-9 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS on final-39 from a clean checkout of 7af22aa, with the release bars, figures recorded in runs/signoff.csv | runs/signoff-9, release-1.2 |
-| timing models against flat timing | each port group within 1 ps or 1% | all but two groups in both modes, which are listed (cmd_ready hold, at most 12.4 ps, and ret_ready setup, at most 3.8 ps, optimistic) | make view-timing on final-39 |
+| return throughput, four lanes healthy | at least 39.5 B/cycle | 40.01 to 40.02 B/cycle | bench workload, r1 |
+| pass-through, healthy unit next in order | at most 14 core cycles | 11.4 to 11.6 cycles | bench, all runs |
+| rebuild member intake | no goal | 14.41 B/cycle, no lane stalled | bench mix |
+| cells | about 80,000 | 69,530 synthesized (64 tracker entries, clock gates on the enables); 81,768 placed, of which 1,502 are hold repair cells (1.8%) | synthesis; runs/final-40, signoff-12 |
+| hold repair cells, repair and port buffers | release 1.2: at most 3% of cells, at most 8,426 | 1,502 (1.8%), 7,380 | runs/final-40 |
+| utilization | 62% to start | 62% at the RTL freeze, which froze the outline; 61% at the floorplan of final-40's netlist, 64% routed | runs/final-40 |
+| west edge to depth | 1:1 to 1.4:1 | 1.2 | runs/final-40 |
+| die area | at most 72,700 um2, the outline at RTL freeze | 72,665 um2 (246.46 x 294.84 um) | runs/signoff-12 |
+| setup, func and shift, SS | no negative slack | +0.4 ps in func (+3.35 ns in shift) | runs/signoff-12 |
+| hold, func and shift, SS and FF | no negative slack | +2.8 ps worst (shift, FF), +3.1 ps in func | runs/signoff-12 |
+| core reset's assertion at `req_ready`, `cmd_valid`, `ret_valid` | one core period less the output budgets: 384.4, 364.4, 414.4 ps | 340.1, 322.8, 319.9 ps at SS | final reports of final-40 (`reset_window.rpt`) |
+| core_clk insertion, skew | 380 ps, 60 ps | insertion 290.5 to 380.1 ps, a miss of 0.05 ps on three registers, listed; skew 37.0 ps among the registers at SS (205.6 to 278.4 ps, 36.3 ps at FF) | scripts/lane_table on final-40 |
+| rx_clk insertion, spread | 150 ps, 25 ps | insertion at most 129.8 ps, spread at most 1.8 ps at SS | scripts/lane_table on final-40 |
+| lane skew span | 70 ps | 11.0 ps worst (lane 3, SS) | scripts/lane_table on final-40 |
+| credit bits' spread at the pins | 100 ps | 18.7 ps worst (lane 0, SS) | scripts/lane_table on final-40 |
+| SLVT share | at most 32% | 18.8% | scripts/slvt_share on final-40 |
+| router DRC, sign-off DRC and LVS | none | router 0 in all four routing passes; sign-off DRC and LVS pass | runs/final-40, signoff-12 |
+| port registers near their clock's mean arrival | 34.7 ps (core); lanes timed at the pin | core port registers within 15.5 ps of the mean at SS (12.0 ps at TT, 10.5 ps at FF); the 568 capture registers are listed as clocked apart for pin timing | runs/signoff-13 |
+| clock pin slew at TT | 60 ps | 32.8 ps worst, no pin over | runs/signoff-13 |
+| static IR drop | 2.5% per rail | 1.79% VDD, 1.21% VSS at 325 mW | runs/signoff-13 |
+| power at the sign-off workload | no limit; release 1.1: the cells' share at least 10% under release 1.0's; release 1.2: no more than release 1.1's | 325.15 mW (323.21 mW on final-39) | runs/signoff-12 |
+| scan shift through every chain, reset X check, equivalence of the routed netlist | pass | pass, pass, EQUIVALENT | runs/final-40, signoff-12 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS on final-40 (30 passed, figures recorded in runs/signoff.csv); not a release run | runs/signoff-13 |
+| timing models against flat timing | each port group within 1 ps or 1% | all but five groups in both modes, which are listed (`cmd_ready` setup, at most 6.3 ps, and the lane inputs' hold, 1.5 ps, optimistic; `cmd_ready` and `ret_ready` hold, pessimistic) | make view-timing on final-40 |
 
 ## RTL freeze
 
@@ -227,8 +242,8 @@ change needs a reason from a report, a review or a failing test, named in its co
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: installs what is missing and runs `make ci` from a clean checkout |
-| `make ci` | the sign-off function groups (lock, design, bench, coverage, mutants), the bench with the Gray checker, synthesis, the layout through routing and the GDS, the floorplan and SLVT checks, the flow's slack and router markers against `signoff/pending`, the equivalence of the routed netlist, the scan shift, the early sign-off on the placed DEF, the views and the pin check of the LEF |
-| `make bench` | the twelve testbench runs in Verilator; `make bench-sim` runs them in the simulator, and `make bench-gray` with a checker of the lane write pointers' Gray steps bound into the design |
+| `make ci` | the sign-off function groups (lock, design, bench, coverage, mutants), the bench with the Gray checker, synthesis, the layout through routing and the GDS, the floorplan and SLVT checks, the flow's setup and hold in both modes and the router markers of every routing pass against `signoff/pending`, the equivalence of the routed netlist, the scan shift, the early sign-off on the placed DEF, the views and the pin check of the LEF |
+| `make bench` | the twelve testbench runs in Verilator, on the bench's patched copy that `make bench-source` writes; `make bench-sim` runs them in the simulator, and `make bench-gray` with a checker of the lane write pointers' Gray steps bound into the design |
 | `make model` | the protocol models (outside CI; needs Debian's rumur) |
 | `make synth`, `make place`, `make final` | synthesis to `build/synth/cre.v`, the layout stages to `build/flow/` |
 | `make lane-table`, `make scan-shift`, `make xprop-final`, `make flow-results` | the project's own checks on the routed design |
