@@ -5,7 +5,7 @@ The engine is one flat hard block, ``cre``, in ASAP7 at 1.44 GHz. All signal pin
 west edge in the neighbours' frozen order, and the clock, reset and scan pins lie on the south
 edge. The ports and their formats are specified in the interface description. The figures below
 come from the routed layout final-40 and its views, as ``make views`` builds them, and its
-sign-off run (signoff-12). Release 1.2's figures (final-39) are in its release notes, and those
+sign-off run (signoff-13). Release 1.2's figures (final-39) are in its release notes, and those
 of releases 1.0 (final-29) and 1.1 (final-37) in the notes of those releases' commits.
 
 Outline and pins
@@ -368,10 +368,11 @@ over the full height of the core, so the chip grid can join the block anywhere a
 Straps over the macros on M5 and above reach the macros' M4 supply pins. The macros draw
 40 x 2.0 mW + 4 x 0.4 mW = 81.6 mW by the specification, and the cells' share comes from the
 activity of the sustained workload run. The sign-off charges each macro its Liberty clock power
-on top, and judges 323.2 mW in all (signoff-9); the cells draw 64.7 mW of it.
+on top, and judges 325.2 mW in all (signoff-13); the macros draw 258.4 mW of it and the cells
+66.7 mW (64.7 mW on final-39).
 
-Static IR drop within the block is held to 2.5% per rail and measured at 1.79% on VDD and 1.22%
-on VSS (signoff-9), with ideal supplies on the M9 straps. The drops of the chip grid and of the
+Static IR drop within the block is held to 2.5% per rail and measured at 1.79% on VDD and 1.21%
+on VSS (signoff-13), with ideal supplies on the M9 straps. The drops of the chip grid and of the
 block add, so this is the block's share of the chip's budget, and the chip grid must keep its own
 drop to the M9 straps within the remainder.
 
