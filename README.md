@@ -59,7 +59,7 @@ checks (runs/final-40):
 | macro lead at FF | 34.1 to 66.1 ps | 44.2 to 66.8 ps |
 | SLVT share (at most 32%) | 20.1% | 18.8% |
 | router markers, every routing pass | 0 | 0 |
-| power, total (sign-off workload) | 323.21 mW | 325.15 mW |
+| power, total (sign-off workload); the cells' share | 323.21 mW; 64.67 mW | 325.15 mW; 66.71 mW |
 
 `signoff run signoff/cre.toml --record` on final-40 at commit `9b2a10c` gave **SIGNOFF PASS**, 30 checks passed (runs/signoff-13); `.ci/run` passed on a clean clone of `4ba8dc1` with an empty HOME, which rebuilt `final.def` byte for byte (sha256 `26cfb806...`). Open, in `signoff/pending`: the core insertion (380.05 ps against 380 ps, on three
 registers), the macro clock lead's spread, and the timing models' offsets against flat timing
@@ -226,7 +226,7 @@ timing is the flat timing.
 | port registers near their clock's mean arrival | 34.7 ps (core); lanes timed at the pin | core port registers within 15.5 ps of the mean at SS (12.0 ps at TT, 10.5 ps at FF); the 568 capture registers are listed as clocked apart for pin timing | runs/signoff-13 |
 | clock pin slew at TT | 60 ps | 32.8 ps worst, no pin over | runs/signoff-13 |
 | static IR drop | 2.5% per rail | 1.79% VDD, 1.21% VSS at 325 mW | runs/signoff-13 |
-| power at the sign-off workload | no limit; release 1.1: the cells' share at least 10% under release 1.0's; release 1.2: no more than release 1.1's | 325.15 mW (323.21 mW on final-39) | runs/signoff-12 |
+| power at the sign-off workload | no limit; release 1.1: the cells' share at least 10% under release 1.0's; release 1.2: no more than release 1.1's | 325.15 mW, of which the cells 66.71 mW (323.21 and 64.67 mW on final-39, 64.86 mW of cells in release 1.1) | runs/signoff-13 |
 | scan shift through every chain, reset X check, equivalence of the routed netlist | pass | pass, pass, EQUIVALENT | runs/final-40, signoff-12 |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS on final-40 (30 passed, figures recorded in runs/signoff.csv); not a release run | runs/signoff-13 |
 | timing models against flat timing | each port group within 1 ps or 1% | all but five groups in both modes, which are listed (`cmd_ready` setup, at most 6.3 ps, and the lane inputs' hold, 1.5 ps, optimistic; `cmd_ready` and `ret_ready` hold, pessimistic) | make view-timing on final-40 |
