@@ -43,7 +43,7 @@ signoff-10), is no longer part of the build: its patch, scripts, stages and conf
 `9662b22` (`git checkout 9662b22 && make signoff`). Release 1.2 stays the released block, built
 by `git checkout 7af22aa && make signoff`.
 
-Against release 1.2's layout, from the sign-off runs (signoff-9, signoff-12) and the project's
+Against release 1.2's layout, from the sign-off runs (signoff-9, signoff-13) and the project's
 checks (runs/final-40):
 
 | figure | release 1.2 (final-39) | final-40 |
