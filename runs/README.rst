@@ -112,7 +112,7 @@ in its RTL, the flush sequence mended and the core reset's window timed (trial b
 signoff-11 stopped after its lock check had failed on the bench files, signoff-12 failed one
 planted fault whose bench ran on the unplanted RTL, and signoff-13 signed it off.
 
-Other records: power-1, power-2 and power-3 (the power of final-29, final-37 and final-39 on the
+Other records: power-1 to power-4 (the power of final-29, final-37, final-39 and final-40 on the
 sign-off's workload, by kind and by unit), correlation-1 and correlation-2 (the flow's timing against the sign-off's),
 views-1 (the hand-off views and their checks), and tool-times-1 (every tool run of a whole
 sign-off against its time-out, and the length of the functional mode's timing audit, from which
