@@ -395,7 +395,8 @@ in order, with the error bit on its last line. Lines that the engine has receive
 as received, and the others as zeros. A failed rebuild sub-read returns eight lines of zeros.
 
 For a unit cut off by ``laneN_rst_n``, every line whose last beat was captured at least 14 core
-cycles before ``laneN_rst_n`` fell has been received. A line captured later can be returned as
+cycles before ``laneN_rst_n`` fell has been received, unless earlier lines of the lane were still
+waiting in the lane receiver (member lines leave it at the rebuild store's rate). A line captured later can be returned as
 received or as zeros, because it can still be waiting in the lane receiver when the core sees
 the reset. The lines returned as received always form a prefix of the unit.
 
@@ -508,11 +509,12 @@ Flush barrier
 After ``laneN_rst_n``, lane N has a flush to send and a flush pending (``STATUS`` bit 20 + N),
 and after ``core_rst_n`` every lane has both. The engine sends the lane's flush after the
 commands held at the command port and before any other command to the lane. The flush carries
-the lane's sequence in its tag. A flush is sent when it transfers on the command port, and a
-flush that the port holds with ``cmd_ready`` high at the first rising ``core_clk`` edge after
-``core_rst_n`` falls also counts as sent, because that transfer can still complete. A flush
-that a core reset discards otherwise is not sent, and the lane's next flush carries the same
-sequence. While the port holds a flush of a lane, the lane's next flush waits behind it.
+the lane's sequence in its tag. A flush is sent when it transfers on the command port. A flush
+that the port holds with ``cmd_ready`` high at the first or the second rising ``core_clk`` edge
+after ``core_rst_n`` falls also counts as sent, because the transfer at the first edge can still
+complete and the port register can take the reset one edge after ``cmd_valid`` does. A core
+reset counts at most one such flush of each lane. A flush that a core reset discards otherwise
+is not sent, and the lane's next flush carries the same sequence. While the port holds a flush of a lane, the lane's next flush waits behind it.
 Sending a flush leaves the lane's flush pending until the answer with that flush's tag arrives,
 and the lane receives no other command until then. Beats that arrive on the lane while a flush
 is pending are discarded, and their credits are returned. A flush answer with any other tag

@@ -360,9 +360,11 @@ Each lane keeps a 4-bit flush sequence, which advances by one with each flush se
 A flush command carries the tag {4'hF, sequence}, and the back-end echoes that tag in its
 answer. A flush is sent at the edge at which the command port register holds it with
 ``cmd_ready`` high. That includes the first edge of a core reset, at which the transfer can
-still complete at the pins, and the port register is empty at every later edge of the reset, so
-a flush that the reset discards in the skid register, or in the port register with
-``cmd_ready`` low, leaves the sequence as it was. A lane's next flush waits while the skid or
+still complete at the pins, and the second, because the port register can take the reset one
+edge after ``cmd_valid`` does: at the second edge it can hold a flush that it took at the first.
+The port register is empty from the third edge of the reset on, so a flush that the reset
+discards in the skid register, or in the port register with ``cmd_ready`` low, leaves the
+sequence as it was, and a core reset counts at most one such flush of each lane. A lane's next flush waits while the skid or
 port register holds one of the lane's flushes, so every flush carries the sequence that its
 predecessor stepped. No reset clears the sequence, because the back-end may still owe the
 answer to any flush sent before a reset of the core, the lane or both, and only a flush whose

@@ -19,8 +19,8 @@ final-40 is a new layout of the whole block, made by `make final` from this repo
   completions dropped because their tag is not outstanding
   ([doc/interface.rst](doc/interface.rst), Lane fault counts).
 - The flush sequence steps when a flush leaves the command port, including the flush that the
-  port holds with `cmd_ready` high at the first edge of a core reset, a lane's next flush waits
-  behind one held at the port, and no reset clears the sequence. A core reset that discarded a
+  port holds with `cmd_ready` high at the first or second edge of a core reset, a lane's next
+  flush waits behind one held at the port, and no reset clears the sequence. A core reset that discarded a
   flush at the port, and the two resets together, could bring back the tag of a flush whose
   answer was still owed, so that a stale answer opened the lane.
 - The functional constraints set the timer's clear and preset arcs, so that the core reset's
