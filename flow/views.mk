@@ -16,7 +16,7 @@ $(VIEWS_DIR)/cre.lef $(VIEWS_DIR)/cre.v &: $(FLOW_DIR)/final.odb flow/views.tcl 
 	test -s $(VIEWS_DIR)/cre.lef -a -s $(VIEWS_DIR)/cre.v
 
 # timing models, one mode and corner a session
-$(VIEWS_DIR)/cre_%.lib $(VIEWS_DIR)/latency_%.txt &: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef flow/views_model.tcl \
+$(VIEWS_DIR)/cre_%.lib $(VIEWS_DIR)/latency_%.txt &: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef flow/views_model.tcl $(PNR_INPUTS) \
   flow/settings.tcl constraints/cre_func.sdc constraints/cre_shift.sdc constraints/cre_common.sdc
 	mkdir -p $(VIEWS_DIR)
 	RESULTS=$(FLOW_DIR) VIEW=$* VIEW_DIR=$(VIEWS_DIR) VIEW_SPEF=$(FLOW_DIR)/final.spef VIEW_TARGET=views \

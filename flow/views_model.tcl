@@ -21,6 +21,8 @@ set sdc [dict get [list func $sdc_file shift $shift_sdc_file] $mode]
 read_sdc $sdc
 set_wire_values
 read_spef $::env(VIEW_SPEF)
+# the model's delays are those of the sign-off's timer
+time_as_signoff
 # the budgets count from the register nearest the mean arrival, which is chosen as they are read
 read_sdc $sdc
 
