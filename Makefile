@@ -16,7 +16,7 @@ SIGNOFF_FLAGS ?=
 include tools/synth.mk
 include tools/pnr.mk
 include tools/sim.mk
-include bench/bench.mk
+include tb/bench.mk
 include model/model.mk
 include flow/flow.mk
 include flow/views.mk
@@ -27,18 +27,18 @@ include scripts/checks.mk
 all: final
 
 # sign-off groups that need only the sources
-function: bench-source
+function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # constraints and taps of the placed design
-early: place bench-source
+early: place
 	signoff run $(CONFIG) --early $(BUILD)/flow/place.def --out $(BUILD)/signoff/early
 
 ci: function bench-gray final check flow-results equivalence-final scan-shift check-cases early views view-pins
 
 # whole sign-off on the last layout, with the project's own checks on it; the checks all run
 # before the sign-off, and the target fails afterwards if any of them did
-signoff: final views bench-source
+signoff: final views
 	status=0; $(MAKE) --no-print-directory -k $(SIGNOFF_CHECKS) || status=$$?; echo $$status > $(BUILD)/signoff-checks.status
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/cre
 	test "$$(cat $(BUILD)/signoff-checks.status)" = 0

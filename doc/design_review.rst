@@ -376,7 +376,7 @@ requirement and the specification before its RTL was written, with release 1.2's
 signals that the text names. Each finding gives a failing case and a fix to the text or to the
 planned RTL. The bench runs named beside the findings were written from the interface after it was
 changed for them, and were run on the RTL with the counts, first ECO 1's (eco/eco1.patch) and
-then final-40's, in the bench's patched copy (bench/bench.patch).
+then final-40's, in the bench that ``tb/`` holds.
 
 .. list-table::
    :header-rows: 1

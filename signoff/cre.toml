@@ -1,6 +1,5 @@
 include = "signoff/cre.limits.toml"
-# the locked bench in tb/ with bench/bench.patch applied to a copy, which make bench-source writes
-design = "build/bench/src/design.json"
+design = "design.json"
 
 # Every tool run's time-out is multiplied by 6 (the command's default is 1), from the run times
 # measured on this machine kind (runs/tool-times-1.rst). The runs nearest their time-outs are the
@@ -145,25 +144,21 @@ fails = "crossings:synchroniser/*u_lane_rx.write_gray*"
 [[fault]]
 name = "flush_barrier"
 patch = "tests/faults/flush_barrier.patch"
-build = "make bench-source"
 fails = "bench"
 
 [[fault]]
 name = "return_select"
 patch = "tests/faults/return_select.patch"
-build = "make bench-source"
 fails = "bench"
 
 [[fault]]
 name = "count_clear"
 patch = "tests/faults/count_clear.patch"
-build = "make bench-source"
 fails = "bench"
 
 [[fault]]
 name = "credit_binary"
 patch = "tests/faults/credit_binary.patch"
-build = "make bench-source"
 fails = "bench"
 
 [[fault]]

@@ -1,5 +1,9 @@
 BENCH_DIR := $(BUILD)/tb
-BENCH_TESTS := workload mix backpressure config resets reset_min r1 r3 r4 l1 l2 l4
+BENCH_TESTS := workload,counts_member mix,counts_basic backpressure,counts_busy,flush_reset_edge \
+  config,counts_clear_ack,counts_clear_lane_bits resets,counts_cutoff,flush_core_resets \
+  reset_min,counts_flush,flush_both_resets r1,counts_saturate \
+  r3,counts_dropped_error r4,counts_member_alias,counts_member_retire_race l1,counts_read_window \
+  l2,counts_dropped_two_events,counts_unissued_tag l4,counts_read_order,counts_short_completion
 BENCH_PERIOD := 0.6944
 BENCH_SEED ?= 1
 BENCH_STARTS := 1 2 3 ones
@@ -57,7 +61,7 @@ bench: $(BENCH_DIR)/verilator/Vcre_tb
 	done; \
 	exit $$failed
 
-# the thirteen runs from each start state of the sign-off's repeats
+# every run from each start state of the sign-off's repeats
 bench-starts: $(BENCH_DIR)/verilator/Vcre_tb
 	@failed=0; \
 	$(foreach start,$(BENCH_STARTS), \
@@ -74,7 +78,7 @@ bench-r1: $(BENCH_DIR)/r1/Vcre_tb
 	$(call bench_run,$< $(call bench_start,$(BENCH_SEED)),$(BENCH_DIR)/r1_32.log,r1 with 32 entries); \
 	exit $$failed
 
-# the twelve runs with the Gray checker, and the first errors of any that fail
+# every run with the Gray checker, and the first errors of any that fail
 bench-gray: $(BENCH_DIR)/gray/Vcre_tb
 	@mkdir -p $(BENCH_DIR)/gray/logs; \
 	failed=0; \

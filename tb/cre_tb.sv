@@ -31,6 +31,10 @@ module cre_tb;
   cre #(
     .TRACKER_ENTRIES(32)
   ) dut (
+`elsif CRE_TB_ENTRIES
+  cre #(
+    .TRACKER_ENTRIES(`CRE_TB_ENTRIES)
+  ) dut (
 `else
   cre dut (
 `endif
@@ -126,6 +130,13 @@ module cre_tb;
     if ($value$plusargs("period_ns=%f", period))
       core_period = period;
     void'($value$plusargs("test=%s", test_name));
+    for (int index = 0; index < test_name.len(); index++) begin
+      if (test_name[index] == ",") begin
+        case_list = test_name.substr(index + 1, test_name.len() - 1);
+        test_name = test_name.substr(0, index - 1);
+        break;
+      end
+    end
     trace = $test$plusargs("trace");
 
     // one nominal frequency, within 100 ppm, so that each lane's phase to the core drifts slowly
@@ -192,6 +203,8 @@ module cre_tb;
     if (!core_rst_n) begin
       core_low_edges++;
       core_high_edges = 0;
+      if (core_low_edges == 1)
+        model_core_reset_edge(cmd_ready === 1'b1);
       if (bench_armed && core_low_edges >= 2) begin
         if (req_ready !== 1'b0)
           fail("req_ready is high during core reset");
@@ -239,15 +252,20 @@ module cre_tb;
     return $realtime - last_core_edge < 0.005 || next_core_edge - $realtime < 0.005;
   endfunction
 
+  // the flush that each lane shows at the port as core_rst_n falls
+  function automatic void core_reset_falls();
+    for (int k = 0; k < 4; k++)
+      model_core_reset_fall(k, core_rst_n && cmd_valid === 1'b1 && cmd_data[63:61] == 3'(OP_FLUSH) &&
+                               int'(cmd_data[52:51]) == k);
+  endfunction
+
   task automatic pulse_core_reset(real length_ns);
     if (near_core_edge())
       #(0.02);
+    core_reset_falls();
     core_rst_n = 1'b0;
     reset_active = 1;
     core_resets++;
-    for (int k = 0; k < 4; k++)
-      if (!lane_rst_n[k])
-        model_power_up(k);
     if (trace)
       note($sformatf("core reset for %0.3f ns", length_ns));
     model_core_reset();
@@ -263,8 +281,6 @@ module cre_tb;
       #(0.02);
     lane_rst_n[lane] = 1'b0;
     lane_resets[lane]++;
-    if (!core_rst_n)
-      model_power_up(lane);
     if (trace)
       note($sformatf("lane %0d reset for %0.3f ns", lane, length_ns));
     model_lane_reset(lane);
@@ -329,6 +345,7 @@ module cre_tb;
     real lane_ns[4];
     real core_ns;
     bench_armed = 0;
+    core_reset_falls();
     core_rst_n = 1'b0;
     lane_rst_n = '0;
     core_cycles(3);
@@ -346,6 +363,8 @@ module cre_tb;
     send_read_register(8'h00);
     send_read_register(8'h01);
     send_read_register(8'h02);
+    send_read_register(8'h04);
+    send_read_register(8'h05);
     for (int n = 0; n < 8; n++)
       send_read_register(8'h10 + 8'(n));
   endtask
@@ -401,6 +420,12 @@ module cre_tb;
     send_read_register(8'h03);
     wait_queue(0);
     status_quiescent = 0;
+
+    // every count in its field
+    while ($realtime - count_last_event < COUNT_SETTLE_CYCLES * core_period)
+      core_cycles(1);
+    void'(send_count_read(COUNT_FAILED));
+    void'(send_count_read(COUNT_DROPPED));
     wait_drain(2000.0);
   endtask
 
@@ -558,6 +583,7 @@ module cre_tb;
     #(scan_period / 4.0);
     scan_mode = 1'b0;
     clocks_held = 0;
+    model_sequence_unknown();
     note("scan_mode phase done, engine reset again");
   endtask
 
@@ -802,7 +828,11 @@ module cre_tb;
     send_write(8'h00, 32'h1);
     send_write(8'h03, 32'h1);
     send_write(8'h18, 32'h1);
+    send_write(8'h06, 32'hf);
     send_read_register(8'h04);
+    send_read_register(8'h05);
+    send_read_register(8'h06);
+    send_read_register(8'h07);
     send_read_register(8'h18);
     send_read_register(8'hff);
     request_queue.push_back({4'd0, 80'h0, take_tag()});
@@ -1200,7 +1230,8 @@ module cre_tb;
         stray = sent[i];
         stray.address.page = sent[i].address.page ^ 10'h001;
         stray.item = -1;
-        stray.error = 0;
+        stray.error_beats = '0;
+        stray.drop = DROP_YES;
         stray.counted = 0;
         stray.ready_time = $realtime;
         lane_queue[lane].push_back(stray);
@@ -1467,6 +1498,1344 @@ module cre_tb;
       note($sformatf("trials that opened a lane on an older answer, by lane and core cycles ahead:%s", stale_opened));
   endtask
 
+  // lane fault counts
+
+  // the fields that a run expects, before they stop at 255
+  int known_failed[4] = '{default: 0};
+  int known_dropped[4] = '{default: 0};
+
+  task automatic wait_lanes_idle(real limit_ns);
+    real start;
+    start = $realtime;
+    while (!backend_idle()) begin
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("lanes still sending after %0.0f ns", limit_ns));
+        return;
+      end
+      core_cycles(1);
+    end
+  endtask
+
+  task automatic wait_counts_settled();
+    wait_lanes_idle(40000.0);
+    while ($realtime - count_last_event < COUNT_SETTLE_CYCLES * core_period)
+      core_cycles(1);
+  endtask
+
+  function automatic transfer_t stray_transfer(int lane, logic [7:0] tag, int beats);
+    transfer_t transfer;
+    transfer.opcode = tag[7] ? OP_MEMBER : OP_UNIT;
+    transfer.tag = tag;
+    transfer.address = random_page(4 * lane + random_range(0, 3));
+    transfer.sector = 3'($urandom);
+    transfer.ready_time = $realtime;
+    transfer.item = -1;
+    transfer.beats = beats;
+    transfer.flush = 0;
+    transfer.counted = 0;
+    transfer.error_beats = '0;
+    transfer.drop = DROP_YES;
+    transfer.zero_data = 0;
+    transfer.rebuild_width = 0;
+    return transfer;
+  endfunction
+
+  // stray completion
+  function automatic void send_stray(int lane, logic [7:0] tag, int beats, bit error, int placement = PLACE_LAST);
+    transfer_t transfer;
+    transfer = stray_transfer(lane, tag, beats);
+    if (error)
+      transfer.error_beats = error_beats_for(beats, placement);
+    lane_queue[lane].push_back(transfer);
+    known_dropped[lane]++;
+    if (error)
+      known_failed[lane]++;
+  endfunction
+
+  // completion for a lane whose flush is pending
+  function automatic transfer_t discarded_transfer(int lane, logic [7:0] tag, int beats, int placement);
+    transfer_t transfer;
+    transfer = stray_transfer(lane, tag, beats);
+    transfer.error_beats = error_beats_for(beats, placement);
+    return transfer;
+  endfunction
+
+  function automatic logic [7:0] unit_tag();
+    return 8'($urandom % 128);
+  endfunction
+
+  function automatic logic [7:0] member_tag();
+    return {1'b1, 2'($urandom), 1'b0, 4'($urandom)};
+  endfunction
+
+  task automatic take_count_ack(logic [11:0] tag, output count_ack_t ack);
+    real start;
+    start = $realtime;
+    ack = '{value: '0, accept_time: 0.0};
+    while (!count_acks.exists(int'(tag))) begin
+      if ($realtime - start > 20000.0) begin
+        fail($sformatf("no acknowledgement for host tag %03h within 20000 ns", tag));
+        return;
+      end
+      core_cycles(1);
+    end
+    ack = count_acks[int'(tag)];
+    count_acks.delete(int'(tag));
+  endtask
+
+  function automatic int field_of(logic [31:0] value, int lane);
+    return int'(value[8 * lane +: 8]);
+  endfunction
+
+  function automatic int saturated(int count);
+    return count > 255 ? 255 : count;
+  endfunction
+
+  function automatic int known_count(int register_index, int lane);
+    return saturated(register_index == COUNT_FAILED ? known_failed[lane] : known_dropped[lane]);
+  endfunction
+
+  function automatic void set_known(int register_index, int lane, int count);
+    if (register_index == COUNT_FAILED)
+      known_failed[lane] = count;
+    else
+      known_dropped[lane] = count;
+  endfunction
+
+  function automatic void expect_register(string what, int register_index, logic [31:0] value,
+                                          logic [3:0] cleared = '0);
+    for (int lane = 0; lane < 4; lane++) begin
+      int expected;
+      expected = cleared[lane] ? 0 : known_count(register_index, lane);
+      if (field_of(value, lane) != expected)
+        fail($sformatf("%s: %s lane %0d is %0d, expected %0d", what, count_name(register_index), lane,
+                       field_of(value, lane), expected));
+    end
+  endfunction
+
+  task automatic read_counts(output logic [31:0] failed, output logic [31:0] dropped);
+    logic [11:0] failed_tag;
+    logic [11:0] dropped_tag;
+    count_ack_t ack;
+    failed_tag = send_count_read(COUNT_FAILED);
+    dropped_tag = send_count_read(COUNT_DROPPED);
+    take_count_ack(failed_tag, ack);
+    failed = ack.value;
+    take_count_ack(dropped_tag, ack);
+    dropped = ack.value;
+  endtask
+
+  // both registers once every count is in its field
+  task automatic check_counts(string what);
+    logic [31:0] failed;
+    logic [31:0] dropped;
+    wait_counts_settled();
+    read_counts(failed, dropped);
+    expect_register(what, COUNT_FAILED, failed);
+    expect_register(what, COUNT_DROPPED, dropped);
+  endtask
+
+  // write on settled counts
+  task automatic write_counts(int register_index, logic [31:0] data, string what);
+    count_ack_t ack;
+    take_count_ack(send_count_write(register_index, data), ack);
+    expect_register(what, register_index, ack.value, data[3:0]);
+    for (int lane = 0; lane < 4; lane++)
+      if (data[lane])
+        set_known(register_index, lane, 0);
+  endtask
+
+  task automatic wait_held(int lane);
+    real start;
+    start = $realtime;
+    while (!lane_holding[lane]) begin
+      if ($realtime - start > 5000.0) begin
+        fail($sformatf("lane %0d did not reach a held last beat within 5000 ns", lane));
+        return;
+      end
+      core_cycles(1);
+    end
+  endtask
+
+  // the held last beat goes out on the next rx edge of its lane
+  task automatic release_last_beat(int lane, output real launch_time);
+    real previous;
+    previous = lane_last_time[lane];
+    @(posedge rx_clk[lane]);
+    #(0.01);
+    hold_last[lane] = 0;
+    wait (lane_last_time[lane] != previous);
+    launch_time = lane_last_time[lane];
+  endtask
+
+  // packets presented about offset core cycles after the held last beat goes out, or before it if negative
+  task automatic packets_around_launch(int lane, int offset, logic [95:0] packets[$], output real launch_time);
+    if (offset < 0) begin
+      foreach (packets[i])
+        request_queue.push_back(packets[i]);
+      core_cycles(-offset);
+      release_last_beat(lane, launch_time);
+    end else begin
+      release_last_beat(lane, launch_time);
+      core_cycles(offset);
+      foreach (packets[i])
+        request_queue.push_back(packets[i]);
+    end
+  endtask
+
+  function automatic int cycles_after(real time_ns, real launch_time);
+    return int'($floor((time_ns - launch_time) / core_period + 0.5));
+  endfunction
+
+  task automatic wait_beat(int lane, int beat);
+    real start;
+    start = $realtime;
+    forever begin
+      @(posedge rx_clk[lane]);
+      #(0.01);
+      if (lane_busy[lane] && lane_current[lane].opcode != OP_FLUSH && lane_beat[lane] == beat)
+        return;
+      if ($realtime - start > 5000.0) begin
+        fail($sformatf("lane %0d reached no beat %0d within 5000 ns", lane, beat));
+        return;
+      end
+    end
+  endtask
+
+  // until only the flush is left ahead of the lane's next answer
+  task automatic wait_flush_head(int lane);
+    real start;
+    start = $realtime;
+    while (lane_busy[lane] || lane_queue[lane].size() == 0 || lane_queue[lane][0].opcode != OP_FLUSH) begin
+      if ($realtime - start > 5000.0) begin
+        fail($sformatf("lane %0d has no flush answer at the head of its queue within 5000 ns", lane));
+        return;
+      end
+      core_cycles(1);
+    end
+  endtask
+
+  function automatic string placement_text(int placement);
+    case (placement)
+      PLACE_FIRST: return "the first beat";
+      PLACE_LATER: return "a later beat";
+      PLACE_SEVERAL: return "several beats";
+      default: return "the last beat";
+    endcase
+  endfunction
+
+  // failed and dropped completions, lane by lane, with the error bit on one beat or several
+  task automatic run_counts_basic();
+    page_t planes[4];
+    latency_min = 20;
+    latency_max = 40;
+
+    // failed units: lane N fails N + 1 of the 8 sectors of a read
+    for (int placement = PLACE_LAST; placement <= PLACE_SEVERAL; placement++) begin
+      error_placement = placement;
+      for (int lane = 0; lane < 4; lane++) begin
+        page_t address;
+        address = random_page(4 * lane + random_range(0, 3));
+        forced_unit_errors[address] = 8'((1 << (lane + 1)) - 1);
+        send_read(address, 0, 8);
+        known_failed[lane] += lane + 1;
+      end
+      wait_drain(20000.0);
+      check_counts($sformatf("units failed with the error on %s", placement_text(placement)));
+    end
+
+    // failed member pages: lane N carries both members of a rebuild on channel 4N + 1
+    send_write(8'h01, 32'd3);
+    for (int lane = 0; lane < 4; lane++) begin
+      planes[lane] = random_page(4 * lane + 1);
+      send_write(8'h10 + 8'(lane), failed_entry(1, 4 * lane + 1, planes[lane].die, planes[lane].plane, 8'hff));
+    end
+    for (int placement = PLACE_LAST; placement <= PLACE_SEVERAL; placement++) begin
+      error_placement = placement;
+      for (int lane = 0; lane < 4; lane++) begin
+        page_t address;
+        address = fresh_page(4 * lane + 1, planes[lane].die, planes[lane].plane);
+        forced_member_errors[member_page(address, 0)] = 1;
+        send_read(address, random_range(0, 7), random_range(1, 3));
+        known_failed[lane]++;
+      end
+      wait_drain(20000.0);
+      check_counts($sformatf("member pages failed with the error on %s", placement_text(placement)));
+    end
+    for (int n = 0; n < 4; n++)
+      send_write(8'h10 + 8'(n), 32'h0);
+    error_placement = PLACE_LAST;
+
+    // stray completions: lane N gets 2N + 1 unit and N + 1 member completions
+    for (int lane = 0; lane < 4; lane++) begin
+      repeat (2 * lane + 1)
+        send_stray(lane, unit_tag(), 32, 0);
+      repeat (lane + 1)
+        send_stray(lane, member_tag(), 256, 0);
+    end
+    check_counts("stray unit and member completions");
+
+    write_counts(COUNT_FAILED, 32'hf, "clear of every lane of LANE_FAILED");
+    write_counts(COUNT_DROPPED, 32'hf, "clear of every lane of LANE_DROPPED");
+    check_counts("after clearing every lane");
+  endtask
+
+  // a clear swept over the edge of a count
+  localparam int CLEAR_SWEEP_LOW = 0;
+  localparam int CLEAR_SWEEP_HIGH = 14;
+
+  task automatic run_counts_saturate();
+    bit outcomes[2][2];
+    string text;
+    latency_min = 8;
+    latency_max = 20;
+    error_placement = PLACE_RANDOM;
+    outcomes = '{default: '{default: 0}};
+
+    // LANE_DROPPED of lane 0 from stray member completions, LANE_FAILED of lane 1 from failed units
+    repeat (250)
+      send_stray(0, member_tag(), 32, 0);
+    for (int n = 0; n < 31; n++) begin
+      page_t address;
+      address = random_page(4 + random_range(0, 3));
+      forced_unit_errors[address] = 8'hff;
+      send_read(address, 0, 8);
+      known_failed[1] += 8;
+    end
+    wait_drain(40000.0);
+    check_counts("just below 255");
+    repeat (10)
+      send_stray(0, member_tag(), 32, 0);
+    for (int n = 0; n < 2; n++) begin
+      page_t address;
+      address = random_page(4 + random_range(0, 3));
+      forced_unit_errors[address] = 8'hff;
+      send_read(address, 0, 8);
+      known_failed[1] += 8;
+    end
+    wait_drain(20000.0);
+    check_counts("past 255");
+    repeat (20)
+      send_stray(0, member_tag(), 32, 1, PLACE_RANDOM);
+    wait_drain(20000.0);
+    check_counts("counting on at 255");
+
+    write_counts(COUNT_DROPPED, 32'h1, "clear of lane 0 at 255");
+    write_counts(COUNT_FAILED, 32'h3, "clear of lanes 0 and 1 at 255");
+    check_counts("after the clears at 255");
+
+    // Each trial fills lane 2 to 255 in both registers, then sends one more count and clears the field of one
+    // register around it. The ports do not show the edge of a count, so the sweep crosses it in core cycles and
+    // every outcome must be 0 (count before the clear) or 1 (count at the clear's edge or later).
+    text = "";
+    for (int trial = 0; trial < 2 * (CLEAR_SWEEP_HIGH - CLEAR_SWEEP_LOW + 1); trial++) begin
+      int offset;
+      int register_index;
+      int field;
+      logic [11:0] tag;
+      real launch_time;
+      count_ack_t ack;
+      logic [31:0] failed;
+      logic [31:0] dropped;
+      offset = CLEAR_SWEEP_LOW + trial / 2;
+      register_index = trial % 2;
+      repeat (255)
+        send_stray(2, unit_tag(), 4, 1);
+      wait_counts_settled();
+      hold_last[2] = 1;
+      send_stray(2, unit_tag(), 32, 1, PLACE_FIRST);
+      wait_held(2);
+      core_cycles(20);
+      tag = take_tag();
+      packets_around_launch(2, offset, '{config_write_packet(tag, 8'(4 + register_index), 32'h4)}, launch_time);
+      take_count_ack(tag, ack);
+      wait_counts_settled();
+      read_counts(failed, dropped);
+      field = field_of(register_index == COUNT_FAILED ? failed : dropped, 2);
+      if (field > 1)
+        fail($sformatf("%s lane 2 is %0d after a clear at 255 beside one count, expected 0 or 1",
+                       count_name(register_index), field));
+      else
+        outcomes[register_index][field] = 1;
+      set_known(register_index, 2, field);
+      text = {text, $sformatf(" %0d:%0d", cycles_after(ack.accept_time, launch_time), field)};
+    end
+    note($sformatf("clears at 255 by core cycles from the last beat's launch to acceptance, and the field left:%s",
+                   text));
+    for (int register_index = 0; register_index < 2; register_index++)
+      if (!outcomes[register_index][0] || !outcomes[register_index][1])
+        fail($sformatf("the clears of %s at 255 never fell on both sides of the count", count_name(register_index)));
+    check_counts("after the sweep of clears at 255");
+  endtask
+
+  // the acknowledgement of a write, and the error bit of the addresses beside the count registers
+  task automatic run_counts_clear_ack();
+    logic [95:0] packet;
+    logic [3:0] opcodes[4];
+    opcodes = '{4'd0, 4'd4, 4'd7, 4'd15};
+    for (int lane = 0; lane < 4; lane++) begin
+      repeat (lane + 2)
+        send_stray(lane, unit_tag(), 32, 1, PLACE_FIRST);
+      repeat (2 * lane + 1)
+        send_stray(lane, member_tag(), 256, 0);
+    end
+    check_counts("before the writes");
+
+    // lane bits clear their fields, the others are acknowledged as sampled
+    write_counts(COUNT_FAILED, 32'h1, "write of lane bit 0 to LANE_FAILED");
+    write_counts(COUNT_DROPPED, 32'h6, "write of lane bits 1 and 2 to LANE_DROPPED");
+    write_counts(COUNT_FAILED, 32'h0, "write of no lane bit to LANE_FAILED");
+    write_counts(COUNT_DROPPED, 32'hffff_fff0, "write of bits [31:4] to LANE_DROPPED");
+    write_counts(COUNT_FAILED, 32'h1234_5670, "write of bits [31:4] to LANE_FAILED");
+    check_counts("after the writes");
+
+    // packets that must change no count
+    send_read_register(8'h06);
+    send_read_register(8'h07);
+    send_write(8'h06, 32'hf);
+    send_write(8'h07, 32'hf);
+    send_write(8'h03, 32'hf);
+    send_write(8'h00, 32'hf);
+    foreach (opcodes[n]) begin
+      packet = config_write_packet(take_tag(), 8'h04 + 8'(n % 2), 32'hf);
+      packet[95:92] = opcodes[n];
+      request_queue.push_back(packet);
+    end
+    packet = config_read_packet(take_tag(), 8'h04);
+    packet[51:20] = 32'hf;
+    request_queue.push_back(packet);
+    packet = config_read_packet(take_tag(), 8'h05);
+    packet[51:20] = 32'hf;
+    request_queue.push_back(packet);
+    wait_queue(0);
+    check_counts("after packets with the error bit and reads with lane bits");
+
+    // writes with counts on their way, each acknowledgement against the model
+    for (int n = 0; n < 40; n++) begin
+      send_stray(random_range(0, 3), unit_tag(), 4 * random_range(1, 8), chance(50), PLACE_RANDOM);
+      if (chance(40))
+        void'(send_count_write(random_range(0, 1), $urandom));
+      else
+        void'(send_count_read(random_range(0, 1)));
+      core_cycles(random_range(0, 30));
+    end
+    wait_counts_settled();
+    write_counts(COUNT_FAILED, 32'hf, "clear of every lane of LANE_FAILED");
+    write_counts(COUNT_DROPPED, 32'hf, "clear of every lane of LANE_DROPPED");
+    check_counts("after clearing every lane");
+  endtask
+
+  // which fields a write clears
+  task automatic run_counts_clear_lane_bits();
+    logic [31:0] failed;
+    logic [31:0] dropped;
+    int failed_counts[4];
+    int dropped_extra[4];
+    failed_counts = '{5, 1, 3, 2};
+    dropped_extra = '{1, 4, 2, 6};
+    for (int lane = 0; lane < 4; lane++) begin
+      repeat (failed_counts[lane])
+        send_stray(lane, unit_tag(), 32, 1, PLACE_LATER);
+      repeat (dropped_extra[lane])
+        send_stray(lane, unit_tag(), 32, 0);
+    end
+    check_counts("before the writes");
+
+    // a value read and written back clears the lanes whose bits 0 to 3 it holds
+    wait_counts_settled();
+    read_counts(failed, dropped);
+    if (failed != 32'h0203_0105)
+      fail($sformatf("LANE_FAILED reads %08h, expected 02030105", failed));
+    write_counts(COUNT_FAILED, failed, "write-back of the value of LANE_FAILED");
+    write_counts(COUNT_DROPPED, dropped, "write-back of the value of LANE_DROPPED");
+    check_counts("after the write-backs");
+
+    // field bits clear nothing, and each lane bit clears its field alone
+    write_counts(COUNT_FAILED, 32'h0f00_0000, "write of the field bits of lane 3");
+    write_counts(COUNT_FAILED, 32'h000f_fff0, "write of bits [19:4]");
+    write_counts(COUNT_FAILED, 32'hfff0_0000, "write of bits [31:20]");
+    write_counts(COUNT_DROPPED, 32'hffff_fff0, "write of bits [31:4]");
+    for (int lane = 3; lane >= 0; lane--) begin
+      write_counts(COUNT_FAILED, (32'(1) << lane) | ($urandom & 32'hffff_fff0),
+                   $sformatf("write of lane bit %0d to LANE_FAILED", lane));
+      write_counts(COUNT_DROPPED, (32'(1) << lane) | ($urandom & 32'hffff_fff0),
+                   $sformatf("write of lane bit %0d to LANE_DROPPED", lane));
+      check_counts($sformatf("after clearing lane %0d", lane));
+    end
+  endtask
+
+  // lane resets around the last beat, and the core reset
+  localparam int CUT_SWEEP_HIGH = 28;
+
+  task automatic run_counts_cutoff();
+    int unit_beats[4];
+    int member_beats[3];
+    string text;
+    logic [31:0] failed;
+    logic [31:0] dropped;
+    latency_min = 8;
+    latency_max = 20;
+    unit_beats = '{1, 9, 20, 31};
+    member_beats = '{1, 100, 255};
+
+    // cut before the last beat, with and without an error on an earlier beat: counted in neither
+    for (int trial = 0; trial < 24; trial++) begin
+      int lane;
+      int kind;
+      int beat;
+      bit error;
+      lane = trial % 4;
+      kind = (trial / 4) % 3;
+      error = trial % 2 == 0;
+      beat = kind == 2 ? member_beats[(trial / 2) % 3] : unit_beats[(trial / 3) % 4];
+      if (kind == 0) begin
+        page_t address;
+        address = random_page(4 * lane + random_range(0, 3));
+        if (error)
+          forced_unit_errors[address] = 8'hff;
+        error_placement = PLACE_FIRST;
+        send_read(address, random_range(0, 7), 1);
+      end else begin
+        transfer_t transfer;
+        transfer = stray_transfer(lane, kind == 1 ? unit_tag() : member_tag(), kind == 1 ? 32 : 256);
+        if (error)
+          transfer.error_beats = error_beats_for(transfer.beats, PLACE_FIRST);
+        lane_queue[lane].push_back(transfer);
+      end
+      wait_beat(lane, beat);
+      pulse_lane_reset(lane, random_range(10, 14) * rx_period_of[lane]);
+      wait_flushes(3000.0);
+      wait_drain(5000.0);
+    end
+    error_placement = PLACE_LAST;
+    check_counts("completions cut off by lane resets before their last beat");
+
+    // a lane reset keeps the counts, also while it lasts
+    for (int lane = 0; lane < 4; lane++)
+      repeat (lane + 1)
+        send_stray(lane, unit_tag(), 32, 1, PLACE_LATER);
+    check_counts("before lane resets");
+    start_lane_reset(1, 200.0 * rx_period_of[1]);
+    core_cycles(40);
+    read_counts(failed, dropped);
+    expect_register("during a reset of lane 1", COUNT_FAILED, failed);
+    expect_register("during a reset of lane 1", COUNT_DROPPED, dropped);
+    wait_resets();
+    for (int lane = 0; lane < 4; lane++)
+      if (lane != 1)
+        pulse_lane_reset(lane, 12.0 * rx_period_of[lane]);
+    wait_flushes(3000.0);
+    check_counts("after a reset of every lane");
+
+    // A lane reset after the last beat: the unit line is counted in both registers at one edge or is cut off,
+    // and a line captured 14 core cycles or more before the reset has left the lane receiver.
+    text = "";
+    for (int offset = 0; offset <= CUT_SWEEP_HIGH; offset += 2) begin
+      transfer_t transfer;
+      real launch_time;
+      real reset_time;
+      real captured;
+      int failed_step;
+      int dropped_step;
+      transfer = stray_transfer(3, unit_tag(), 32);
+      transfer.error_beats = error_beats_for(32, PLACE_FIRST);
+      hold_last[3] = 1;
+      lane_queue[3].push_back(transfer);
+      wait_held(3);
+      core_cycles(10);
+      release_last_beat(3, launch_time);
+      core_cycles(offset);
+      reset_time = $realtime;
+      pulse_lane_reset(3, 12.0 * rx_period_of[3]);
+      wait_flushes(3000.0);
+      wait_counts_settled();
+      read_counts(failed, dropped);
+      failed_step = field_of(failed, 3) - known_failed[3];
+      dropped_step = field_of(dropped, 3) - known_dropped[3];
+      captured = (reset_time - launch_time - rx_period_of[3]) / core_period;
+      if (failed_step != dropped_step || failed_step < 0 || failed_step > 1)
+        fail($sformatf("a unit line cut %0.1f core cycles after capture steps the counts by %0d and %0d", captured,
+                       failed_step, dropped_step));
+      else if (captured >= 14.0 && failed_step != 1)
+        fail($sformatf("a unit line captured %0.1f core cycles before a lane reset is not counted", captured));
+      known_failed[3] += failed_step;
+      known_dropped[3] += dropped_step;
+      text = {text, $sformatf(" %0.1f:%0d", captured, failed_step)};
+    end
+    note($sformatf("lane resets by core cycles from the capture of the last beat, and the count:%s", text));
+
+    // the core reset clears both registers
+    check_counts("before the core reset");
+    pulse_core_reset(12.0 * core_period);
+    wait_flushes(3000.0);
+    known_failed = '{default: 0};
+    known_dropped = '{default: 0};
+    check_counts("after the core reset");
+  endtask
+
+  // stray completions with the error bit count in both registers
+  task automatic run_counts_dropped_error();
+    latency_min = 20;
+    latency_max = 40;
+    for (int lane = 0; lane < 4; lane++) begin
+      repeat (lane + 1)
+        send_stray(lane, unit_tag(), 32, 1, PLACE_RANDOM);
+      send_stray(lane, member_tag(), 256, 1, PLACE_RANDOM);
+      repeat (2)
+        send_stray(lane, unit_tag(), 32, 0);
+    end
+    check_counts("stray completions with and without the error bit");
+
+    // failed units that are kept count in LANE_FAILED alone
+    error_placement = PLACE_RANDOM;
+    for (int lane = 0; lane < 4; lane++) begin
+      page_t address;
+      address = random_page(4 * lane + random_range(0, 3));
+      forced_unit_errors[address] = 8'h03;
+      send_read(address, 0, 2);
+      known_failed[lane] += 2;
+    end
+    wait_drain(20000.0);
+    error_placement = PLACE_LAST;
+    check_counts("failed units beside the stray completions");
+  endtask
+
+  // completions and flush answers that the lane discards while its flush is pending
+  task automatic queue_discarded(int lane, int position);
+    lane_queue[lane].insert(position, discarded_transfer(lane, unit_tag(), 32, PLACE_FIRST));
+    lane_queue[lane].insert(position + 1, discarded_transfer(lane, member_tag(), 256, PLACE_LATER));
+    lane_queue[lane].insert(position + 2, discarded_transfer(lane, unit_tag(), 4, PLACE_LAST));
+  endtask
+
+  function automatic transfer_t answer_transfer(int lane, logic [7:0] tag, bit error);
+    transfer_t transfer;
+    transfer = stray_transfer(lane, tag, 1);
+    transfer.opcode = OP_FLUSH;
+    transfer.drop = DROP_NO;
+    transfer.error_beats[0] = error;
+    return transfer;
+  endfunction
+
+  task automatic run_counts_flush();
+    int flushes;
+    latency_min = 8;
+    latency_max = 20;
+
+    // completions behind the flush of a lane reset, ahead of its answer
+    for (int lane = 0; lane < 4; lane++) begin
+      flushes = flush_commands[lane];
+      flush_answer_allowance[lane] = 0;
+      pulse_lane_reset(lane, 12.0 * rx_period_of[lane]);
+      wait_flush_sent(lane, flushes + 1);
+      queue_discarded(lane, 0);
+      wait_flush_head(lane);
+      release_flush_answer(lane);
+      flush_answer_allowance[lane] = -1;
+      send_stray(lane, unit_tag(), 32, 1);
+    end
+    check_counts("completions discarded ahead of the flush answer");
+
+    // completions on each side of an older answer that arrives while a newer flush is pending
+    flushes = flush_commands[2];
+    flush_answer_allowance[2] = 0;
+    pulse_lane_reset(2, 12.0 * rx_period_of[2]);
+    wait_flush_sent(2, flushes + 1);
+    core_cycles(20);
+    pulse_lane_reset(2, 12.0 * rx_period_of[2]);
+    wait_flush_sent(2, flushes + 2);
+    queue_discarded(2, 0);
+    queue_discarded(2, 4);
+    wait_flush_head(2);
+    release_flush_answer(2);
+    wait_flush_head(2);
+    status_expected_value = 32'(1) << 22;
+    status_expected_mask = 32'(1) << 22;
+    send_read_register(8'h03);
+    wait_queue(0);
+    core_cycles(40);
+    release_flush_answer(2);
+    flush_answer_allowance[2] = -1;
+    send_stray(2, unit_tag(), 32, 1);
+    check_counts("completions around an older flush answer");
+
+    // flush answers with the error bit: the one that ends the flush, and others on an open lane
+    flushes = flush_commands[3];
+    flush_answer_allowance[3] = 0;
+    pulse_lane_reset(3, 12.0 * rx_period_of[3]);
+    wait_flush_sent(3, flushes + 1);
+    wait_flush_head(3);
+    lane_queue[3][0].error_beats[0] = 1'b1;
+    release_flush_answer(3);
+    flush_answer_allowance[3] = -1;
+    lane_queue[3].push_back(answer_transfer(3, flush_latest_tag[3], 1));
+    lane_queue[3].push_back(answer_transfer(3, flush_latest_tag[3] - 8'd1, 1));
+    lane_queue[3].push_back(answer_transfer(3, unit_tag(), 1));
+    lane_queue[3].push_back(answer_transfer(3, member_tag(), 1));
+    lane_queue[3].push_back(answer_transfer(3, 8'hff, 0));
+    send_stray(3, unit_tag(), 32, 1);
+    check_counts("flush answers with the error bit");
+
+    // completions in flight across a core reset
+    for (int lane = 0; lane < 4; lane++)
+      repeat (3)
+        lane_queue[lane].push_back(discarded_transfer(lane, unit_tag(), 32, PLACE_RANDOM));
+    wait_beat(0, 10);
+    pulse_core_reset(12.0 * core_period);
+    wait_flushes(5000.0);
+    known_failed = '{default: 0};
+    known_dropped = '{default: 0};
+    check_counts("completions across a core reset");
+    for (int lane = 0; lane < 4; lane++)
+      send_stray(lane, unit_tag(), 32, 1);
+    check_counts("after the core reset's flush answers");
+  endtask
+
+  // member tags that no page slot holds as outstanding
+  task automatic run_counts_member();
+    page_t plane;
+    int seen;
+    int slot;
+    latency_min = 20;
+    latency_max = 40;
+
+    // no page slot in use: members 0 to 14, member 15 and tags with bit 4 set
+    for (int lane = 0; lane < 4; lane++) begin
+      send_stray(lane, {1'b1, 2'($urandom), 1'b0, 4'(random_range(0, 14))}, 256, 0);
+      send_stray(lane, {1'b1, 2'(lane), 1'b0, 4'd15}, 256, 0);
+      send_stray(lane, {1'b1, 2'($urandom), 1'b1, 4'($urandom)}, 256, 0);
+    end
+    check_counts("member completions with no page slot in use");
+
+    // a page slot waits for members 0 and 1 on lane 1; its other tags and another slot's are not outstanding
+    plane = random_page(5);
+    send_write(8'h01, 32'd3);
+    send_write(8'h10, failed_entry(1, 5, plane.die, plane.plane, 8'hff));
+    wait_queue(0);
+    latency_min = 600;
+    latency_max = 700;
+    seen = commands_seen;
+    member_slot_seen = -1;
+    send_read(fresh_page(5, plane.die, plane.plane), 0, 8);
+    while (commands_seen < seen + 2)
+      core_cycles(1);
+    slot = member_slot_seen;
+    send_stray(0, {1'b1, 2'(slot), 1'b0, 4'd15}, 256, 0);
+    send_stray(2, {1'b1, 2'(slot), 1'b0, 4'd5}, 256, 0);
+    send_stray(3, {1'b1, 2'(slot + 1), 1'b0, 4'd0}, 256, 0);
+    send_stray(0, {1'b1, 2'(slot), 1'b1, 4'd15}, 256, 0);
+    wait_drain(20000.0);
+    check_counts("member tags beside a page slot in use");
+  endtask
+
+  // every member answered first by its alias with tag bit 4 set, which the rebuild unit takes as the member
+  task automatic run_counts_member_alias();
+    page_t plane;
+    check_member_limit = 0;
+    plane = random_page(2);
+    send_write(8'h01, 32'd3);
+    send_write(8'h02, 32'd8);
+    send_write(8'h10, failed_entry(1, 2, plane.die, plane.plane, 8'hff));
+    wait_queue(0);
+    latency_min = 200;
+    latency_max = 240;
+    member_slots_seen = '0;
+    for (int round = 0; round < 3; round++) begin
+      alias_members = 1;
+      for (int page = 0; page < 4; page++)
+        send_read(fresh_page(2, plane.die, plane.plane), random_range(0, 7), random_range(1, 8));
+      wait_returned(20000.0);
+      alias_members = 0;
+
+      // the real answers come after every unit is back, and find no member outstanding
+      for (int lane = 0; lane < 4; lane++)
+        while (deferred[lane].size() != 0) begin
+          transfer_t transfer;
+          transfer = deferred[lane].pop_front();
+          transfer.ready_time = $realtime;
+          lane_queue[lane].push_back(transfer);
+          known_dropped[lane]++;
+        end
+      wait_drain(20000.0);
+    end
+    check_counts("answers that follow their aliases");
+    if (member_slots_seen != 4'hf)
+      fail($sformatf("the aliases reached page slots %b, not all four", member_slots_seen));
+  endtask
+
+  // member 0 answered twice, on lane 0 and lane 2, the second completion starting offset core cycles later
+  localparam int RACE_LOW = -12;
+  localparam int RACE_HIGH = 12;
+  localparam int RACE_APART = 600;
+
+  task automatic run_counts_member_retire_race();
+    page_t plane;
+    string text;
+    plane = random_page(2);
+    text = "";
+    for (int offset = RACE_LOW; offset <= RACE_HIGH + 3; offset++) begin
+      int apart;
+      int index;
+      real start;
+      transfer_t twin;
+      logic [31:0] failed;
+      logic [31:0] previous;
+      logic [31:0] after;
+      int first_step;
+      int second_step;
+      apart = offset > RACE_HIGH ? RACE_APART : offset;
+      latency_min = 100;
+      latency_max = 100;
+      send_write(8'h01, 32'd3);
+      send_write(8'h10, failed_entry(1, 2, plane.die, plane.plane, 8'hff));
+      wait_counts_settled();
+      read_counts(failed, previous);
+
+      // the twin carries zeros, so that the rebuilt data holds whichever is written first; a twin that
+      // retires the member first loses the last lines of the real one, which hold sector 7
+      send_read(fresh_page(2, plane.die, plane.plane), 0, 7);
+      index = -1;
+      start = $realtime;
+      while (index < 0 && $realtime - start < 2000.0) begin
+        core_cycles(1);
+        foreach (lane_queue[0][i])
+          if (lane_queue[0][i].opcode == OP_MEMBER && lane_queue[0][i].tag[3:0] == 4'd0)
+            index = i;
+      end
+      if (index < 0) begin
+        fail("no member read of member 0 on lane 0 within 2000 ns");
+        break;
+      end
+      twin = lane_queue[0][index];
+      twin.zero_data = 1;
+      twin.counted = 0;
+      twin.ready_time = twin.ready_time + apart * core_period;
+      twin.drop = apart == RACE_APART ? DROP_YES : DROP_EITHER;
+      lane_queue[0][index].drop = apart == RACE_APART ? DROP_NO : DROP_EITHER;
+      lane_queue[2].push_back(twin);
+      wait_drain(20000.0);
+      wait_counts_settled();
+      read_counts(failed, after);
+      first_step = field_of(after, 0) - field_of(previous, 0);
+      second_step = field_of(after, 2) - field_of(previous, 2);
+      if (apart == RACE_APART && (first_step != 0 || second_step != 1))
+        fail($sformatf("member 0 answered again %0d core cycles later steps lanes 0 and 2 by %0d and %0d, not 0 and 1",
+                       apart, first_step, second_step));
+      else if (first_step < 0 || second_step < 0 || first_step + second_step > 1)
+        fail($sformatf("answers of member 0 %0d core cycles apart step lanes 0 and 2 by %0d and %0d, not one at most",
+                       apart, first_step, second_step));
+      text = {text, $sformatf(" %0d:%0d%0d", apart, first_step, second_step)};
+
+      // Two answers that are both kept retire the member twice, and the interface leaves the engine's state
+      // after that open. A core reset starts each trial afresh.
+      pulse_core_reset(12.0 * core_period);
+      wait_flushes(3000.0);
+    end
+    note($sformatf("twin answers by core cycles of delay, and the steps of lanes 0 and 2:%s", text));
+  endtask
+
+  // A phase holds a healthy read of lane 2 at the return port, so that its blocks are written and not
+  // outstanding and stay allocated, and their tags can go on stray unit completions. It then rebuilds pages
+  // whose members fill all four lanes, more than the store takes, so that the decision on a member line can
+  // wait until the grant of the unit line behind it. The port stays closed for less than the 10 us watchdog.
+  task automatic two_event_phase(page_t plane, int pairs, bit clears);
+    logic [7:0] tags[$];
+    int seen;
+    wait_drain(20000.0);
+    ret_ready_percent = 0;
+    latency_min = 300;
+    latency_max = 320;
+    seen = commands_seen;
+    send_read(random_page(8 + random_range(0, 3)), 0, 8);
+    wait_lane_commands(2, seen + 8);
+    foreach (lane_queue[2][i])
+      tags.push_back(lane_queue[2][i].tag);
+    latency_min = 20;
+    latency_max = 40;
+    wait_lane_idle(2);
+    core_cycles(40);
+
+    for (int page = 0; page < 4; page++)
+      send_read(fresh_page(5, plane.die, plane.plane), random_range(0, 7), 1);
+    seen = commands_seen;
+    while (commands_seen < seen + 20)
+      core_cycles(1);
+    for (int pair = 0; pair < pairs; pair++) begin
+      send_stray(2, {1'b1, 2'($urandom), 1'b0, 4'd15}, 4, 0);
+      send_stray(2, tags[$urandom % tags.size()], 4, 0);
+      if (clears) begin
+        core_cycles(random_range(0, 12));
+        void'(send_count_write(COUNT_DROPPED, pair % 3 == 0 ? 32'h4 : 32'h0));
+      end
+      core_cycles(random_range(10, 40));
+    end
+    wait_lanes_idle(20000.0);
+    ret_ready_percent = 100;
+    wait_drain(20000.0);
+  endtask
+
+  task automatic run_counts_dropped_two_events();
+    page_t plane;
+    plane = random_page(5);
+    send_write(8'h01, 32'd0);
+    send_write(8'h02, 32'd15);
+    send_write(8'h10, failed_entry(1, 5, plane.die, plane.plane, 8'hff));
+    for (int phase = 0; phase < 4; phase++)
+      two_event_phase(plane, phase < 3 ? 32 : 31, 0);
+    check_counts("127 pairs of dropped completions on lane 2");
+    two_event_phase(plane, 1, 0);
+    check_counts("a pair at 254");
+    two_event_phase(plane, 2, 0);
+    check_counts("pairs at 255");
+    write_counts(COUNT_DROPPED, 32'h4, "clear of lane 2 at 255");
+
+    // clears of lane 2 sent among the pairs, each acknowledgement and read against the model
+    two_event_phase(plane, 24, 1);
+    wait_counts_settled();
+    write_counts(COUNT_DROPPED, 32'h4, "clear of lane 2 after the pairs");
+    check_counts("after the pairs with clears");
+  endtask
+
+  // reads and clears swept across the arrival of one count on lane 3
+  localparam int WINDOW_LOW = -8;
+  localparam int WINDOW_HIGH = 24;
+
+  task automatic run_counts_read_window();
+    bit outcomes[2];
+    string text;
+    latency_min = 20;
+    latency_max = 40;
+
+    // a read shows the field with or without the count, and the next read shows it
+    outcomes = '{default: 0};
+    text = "";
+    for (int offset = WINDOW_LOW; offset <= WINDOW_HIGH; offset++) begin
+      int register_index;
+      int previous;
+      int field;
+      logic [11:0] tag;
+      real launch_time;
+      count_ack_t ack;
+      register_index = (offset - WINDOW_LOW) % 2;
+      previous = known_count(register_index, 3);
+      hold_last[3] = 1;
+      send_stray(3, unit_tag(), 32, 1, PLACE_FIRST);
+      wait_held(3);
+      core_cycles(20);
+      tag = take_tag();
+      packets_around_launch(3, offset, '{config_read_packet(tag, 8'(4 + register_index))}, launch_time);
+      take_count_ack(tag, ack);
+      field = field_of(ack.value, 3);
+      if (field != previous && field != previous + 1)
+        fail($sformatf("%s lane 3 read beside one count gives %0d, expected %0d or %0d", count_name(register_index),
+                       field, previous, previous + 1));
+      else
+        outcomes[field - previous] = 1;
+      text = {text, $sformatf(" %0d:%0d", cycles_after(ack.accept_time, launch_time), field - previous)};
+      check_counts("after a read beside one count");
+    end
+    note($sformatf("reads by core cycles from the last beat's launch to acceptance, and whether they showed it:%s",
+                   text));
+    if (!outcomes[0] || !outcomes[1])
+      fail("the reads beside one count never fell on both sides of it");
+
+    // a read and a clear together: a count that the read showed is cleared, one that it left out may survive
+    outcomes = '{default: 0};
+    text = "";
+    for (int offset = WINDOW_LOW; offset <= WINDOW_HIGH; offset += 2) begin
+      int register_index;
+      int previous;
+      int shown;
+      int field;
+      logic [11:0] read_tag;
+      logic [11:0] clear_tag;
+      real launch_time;
+      count_ack_t ack;
+      logic [31:0] failed;
+      logic [31:0] dropped;
+      register_index = ((offset - WINDOW_LOW) / 2) % 2;
+      previous = known_count(register_index, 3);
+      hold_last[3] = 1;
+      send_stray(3, unit_tag(), 32, 1, PLACE_FIRST);
+      wait_held(3);
+      core_cycles(20);
+      read_tag = take_tag();
+      clear_tag = take_tag();
+      packets_around_launch(3, offset, '{config_read_packet(read_tag, 8'(4 + register_index)),
+                                         config_write_packet(clear_tag, 8'(4 + register_index), 32'h8)}, launch_time);
+      take_count_ack(read_tag, ack);
+      shown = field_of(ack.value, 3) - previous;
+      take_count_ack(clear_tag, ack);
+      wait_counts_settled();
+      read_counts(failed, dropped);
+      field = field_of(register_index == COUNT_FAILED ? failed : dropped, 3);
+      if (field > 1 || (shown == 1 && field != 0))
+        fail($sformatf("%s lane 3 is %0d after a clear beside one count that the read before it %s",
+                       count_name(register_index), field, shown == 1 ? "showed" : "left out"));
+      else
+        outcomes[field] = 1;
+      set_known(register_index, 3, field);
+      text = {text, $sformatf(" %0d:%0d%0d", cycles_after(ack.accept_time, launch_time), shown, field)};
+    end
+    note($sformatf("clears by core cycles from the last beat's launch, the read before and the field left:%s", text));
+    if (!outcomes[0] || !outcomes[1])
+      fail("the clears beside one count never fell on both sides of it");
+    check_counts("after the clears beside one count");
+
+    // clears acknowledged while a completion arrives, held at its last beat: it counts after them
+    for (int lane = 0; lane < 4; lane++) begin
+      hold_last[lane] = 1;
+      send_stray(lane, lane % 2 == 0 ? unit_tag() : member_tag(), lane % 2 == 0 ? 32 : 256, 1, PLACE_FIRST);
+    end
+    for (int lane = 0; lane < 4; lane++)
+      wait_held(lane);
+    known_failed = '{default: 0};
+    known_dropped = '{default: 0};
+    write_counts(COUNT_FAILED, 32'hf, "clear while completions arrive");
+    write_counts(COUNT_DROPPED, 32'hf, "clear while completions arrive");
+    for (int lane = 0; lane < 4; lane++) begin
+      real launch_time;
+      release_last_beat(lane, launch_time);
+      known_failed[lane] = 1;
+      known_dropped[lane] = 1;
+    end
+    check_counts("completions that arrived during the clears");
+  endtask
+
+  // completions whose tags are outstanding before their commands leave the port
+
+  // The back-end answers a command held at the port early, and then never answers it again. An engine that
+  // drops the early answer would wait for ever, so after a time the bench sends the answer after all.
+  task automatic answer_early(int lane, transfer_t early, string what);
+    real start;
+    lane_queue[lane].push_back(early);
+    skip_tags[early.tag] = 1;
+    wait_counts_settled();
+    cmd_ready_percent = 100;
+    ret_ready_percent = 100;
+    while (skip_tags.exists(early.tag))
+      core_cycles(1);
+    start = $realtime;
+    while (outstanding() != 0 && $realtime - start < 3000.0)
+      core_cycles(1);
+    if (outstanding() != 0) begin
+      fail($sformatf("the early answer of %s (tag %02h) was not kept", what, early.tag));
+      early.ready_time = $realtime;
+      lane_queue[lane].push_back(early);
+    end
+    wait_drain(10000.0);
+    check_counts($sformatf("early answer of %s", what));
+  endtask
+
+  task automatic run_counts_unissued_tag();
+    page_t plane;
+    latency_min = 20;
+    latency_max = 40;
+
+    // a unit held at the command port: its block waits from the carve, so an early answer is kept, and the
+    // unit is not returned before the port takes its command
+    for (int lane = 0; lane < 4; lane++) begin
+      page_t address;
+      int sector;
+      transfer_t early;
+      ret_ready_percent = 0;
+      cmd_ready_percent = 0;
+      core_cycles(4);
+      address = random_page(4 * lane + random_range(0, 3));
+      sector = random_range(0, 7);
+      send_read(address, sector, 1);
+      wait_port(OP_UNIT, lane);
+      early = stray_transfer(lane, cmd_data[60:53], 32);
+      early.address = address;
+      early.sector = 3'(sector);
+      early.drop = DROP_NO;
+      answer_early(lane, early, "a unit held at the command port");
+
+      // the same tag after its unit has been written and returned
+      send_stray(lane, early.tag, 32, 0);
+      check_counts("the tag of a returned unit");
+    end
+
+    // a member read held at the command port is outstanding in its page slot
+    plane = random_page(2);
+    send_write(8'h01, 32'd3);
+    send_write(8'h10, failed_entry(1, 2, plane.die, plane.plane, 8'hff));
+    wait_queue(0);
+    for (int round = 0; round < 4; round++) begin
+      real start;
+      transfer_t early;
+      cmd_ready_percent = 0;
+      core_cycles(4);
+      send_read(fresh_page(2, plane.die, plane.plane), random_range(0, 7), random_range(1, 8));
+      start = $realtime;
+      while (!(cmd_valid === 1'b1 && cmd_data[63:61] == 3'(OP_MEMBER)) && $realtime - start < 2000.0)
+        core_cycles(1);
+      early = stray_transfer(int'(cmd_data[52:51]), cmd_data[60:53], 256);
+      early.address.channel = cmd_data[52:49];
+      early.address.die = cmd_data[48:45];
+      early.address.plane = cmd_data[44:43];
+      early.address.block = cmd_data[42:31];
+      early.address.page = cmd_data[30:21];
+      early.drop = DROP_NO;
+      answer_early(int'(cmd_data[52:51]), early, "a member read held at the command port");
+    end
+
+    // A rebuild sub-read waits for its members, held at their last beats. Its block waits from the carve though
+    // its tag is never sent, so of 128 completions on lane 3 that carry every unit tag and the rebuilt data, one
+    // is kept. It may complete the unit ahead of the read-back.
+    for (int round = 0; round < 2; round++) begin
+      page_t address;
+      int sector;
+      logic [31:0] failed;
+      logic [31:0] dropped;
+      int previous;
+      address = fresh_page(2, plane.die, plane.plane);
+      sector = random_range(0, 7);
+      previous = known_dropped[3];
+      hold_member_last = 1;
+      send_read(address, sector, 1);
+      wait (lane_holding[0] && lane_holding[1]);
+      for (int tag = 0; tag < 128; tag++) begin
+        transfer_t answer;
+        answer = stray_transfer(3, 8'(tag), 32);
+        answer.address = address;
+        answer.sector = 3'(sector);
+        answer.rebuild_width = 3;
+        answer.drop = DROP_EITHER;
+        lane_queue[3].push_back(answer);
+      end
+      wait_lane_idle(3);
+      core_cycles(40);
+      hold_member_last = 0;
+      wait_drain(20000.0);
+      wait_counts_settled();
+      read_counts(failed, dropped);
+      known_dropped[3] = previous + 127;
+      expect_register("128 answers beside a rebuild sub-read", COUNT_DROPPED, dropped);
+      known_dropped[3] = field_of(dropped, 3);
+    end
+  endtask
+
+  // completions of whole lines shorter than a unit or a member page
+  task automatic run_counts_short_completion();
+    int unit_lengths[4];
+    int member_lengths[3];
+    unit_lengths = '{4, 8, 16, 32};
+    member_lengths = '{4, 64, 128};
+    for (int lane = 0; lane < 4; lane++) begin
+      foreach (unit_lengths[n]) begin
+        send_stray(lane, unit_tag(), unit_lengths[n], 1, PLACE_LATER);
+        send_stray(lane, unit_tag(), unit_lengths[n], 1, PLACE_SEVERAL);
+        send_stray(lane, unit_tag(), unit_lengths[n], 0);
+      end
+      foreach (member_lengths[n])
+        send_stray(lane, member_tag(), member_lengths[n], 1, n == 0 ? PLACE_FIRST : PLACE_SEVERAL);
+    end
+    check_counts("short completions, counted once each");
+  endtask
+
+  // a read sent behind a failing read is applied before the completion arrives
+  task automatic run_counts_read_order();
+    for (int trial = 0; trial < 8; trial++) begin
+      page_t address;
+      count_ack_t ack;
+      int previous;
+      latency_min = 100 + 50 * trial;
+      latency_max = latency_min;
+      address = random_page(4 + random_range(0, 3));
+      forced_unit_errors[address] = 8'hff;
+      previous = known_count(COUNT_FAILED, 1);
+      send_read(address, random_range(0, 7), 1);
+      take_count_ack(send_count_read(COUNT_FAILED), ack);
+      known_failed[1]++;
+
+      // the back-end answers at least 100 core cycles after the command, which leaves after the carve
+      if (field_of(ack.value, 1) != previous)
+        fail($sformatf("LANE_FAILED behind a unit failing %0d cycles after its command gives %0d on lane 1, not %0d",
+                       latency_min, field_of(ack.value, 1), previous));
+      take_count_ack(send_count_read(COUNT_FAILED), ack);
+      expect_register("read sent after the failed unit returned", COUNT_FAILED, ack.value);
+    end
+    check_counts("after the reads behind failed units");
+  endtask
+
+  // mixed traffic with errors on any beats, member 15 completions, reads, clears and lane resets
+  task automatic run_counts_busy();
+    int resets;
+    shuffle_channels = 1;
+    latency_min = 8;
+    latency_max = 120;
+    ret_ready_percent = 70;
+    beat_gap_percent = 10;
+    error_permille = 60;
+    error_placement = PLACE_RANDOM;
+    configure_failed(3);
+    resets = 0;
+    start_traffic(8000.0, 40);
+    while (traffic_on) begin
+      core_cycles(random_range(50, 250));
+      case (random_range(0, 6))
+        0, 1: begin
+          int lane;
+          transfer_t transfer;
+          lane = random_range(0, 3);
+          transfer = stray_transfer(lane, {1'b1, 2'($urandom), 1'($urandom), 4'd15}, 4 * random_range(1, 64));
+          if (chance(50))
+            transfer.error_beats = error_beats_for(transfer.beats, PLACE_RANDOM);
+          lane_queue[lane].push_back(transfer);
+        end
+        2: void'(send_count_read(random_range(0, 1)));
+        3: void'(send_count_write(random_range(0, 1), $urandom));
+        4: begin
+          void'(send_count_read(COUNT_FAILED));
+          void'(send_count_read(COUNT_DROPPED));
+        end
+        default: begin
+          if (resets < 3) begin
+            pulse_lane_reset(random_range(0, 3), random_range(10, 14) * rx_period);
+            resets++;
+          end
+        end
+      endcase
+    end
+    wait_traffic();
+    wait_drain(30000.0);
+  endtask
+
+  // flush sequence
+
+  // two flushes of lane 0 from lane resets, W and X, with their answers held
+  task automatic flush_held_pair(output int flushes);
+    flushes = flush_commands[0];
+    flush_answer_allowance[0] = 0;
+    for (int n = 1; n <= 2; n++) begin
+      pulse_lane_reset(0, 10.0 * rx_period_of[0]);
+      wait_flush_sent(0, flushes + n);
+      core_cycles(20);
+    end
+  endtask
+
+  // After L, W's answer must leave lane 0 closed, so read C waits for the answer to the latest flush. A lane reset
+  // then sends M, and the held answers go out in the barrier's order: X, L (stale once M is sent), C's completion if
+  // C went out, and M.
+  task automatic flush_stale_answers(int flushes);
+    page_t unit;
+    wait_flush_sent(0, flushes + 3);
+    wait_flushes(FLUSH_WAIT_NS, 4'b1110);
+
+    // W's answer
+    release_flush_answer(0);
+    core_cycles(40);
+    status_expected_value = 32'(1) << 20;
+    status_expected_mask = 32'(1) << 20;
+    send_read_register(8'h03);
+    wait_returned(FLUSH_WAIT_NS);
+
+    // unit C
+    unit.channel = 4'd1;
+    unit.die = 4'd2;
+    unit.plane = 2'd3;
+    unit.block = 12'd4;
+    unit.page = 10'd5;
+    send_read(unit, 0, 1);
+    wait_queue(0);
+    core_cycles(100);
+
+    // M, then the held answers
+    pulse_lane_reset(0, 10.0 * rx_period_of[0]);
+    wait_flush_sent(0, flushes + 4);
+    core_cycles(20);
+    repeat (3)
+      release_flush_answer(0);
+    flush_answer_allowance[0] = -1;
+    wait_returned(FLUSH_WAIT_NS);
+
+    // reads of channel 2 on the open lane
+    for (int n = 0; n < 16; n++)
+      send_read(random_page(2), 0, 8);
+    wait_drain(20000.0);
+  endtask
+
+  // Core resets find lane 0's flush waiting at the port with cmd_ready low, while W's and X's answers are held.
+  // None of the waiting flushes is sent, so L carries the sequence after X's.
+  task automatic run_flush_core_resets();
+    int flushes;
+    latency_min = 20;
+    latency_max = 20;
+    if (flush_sequence_next[0] < 0)
+      fail("lane 0's flush sequence is unknown at the start of flush_core_resets");
+    flush_held_pair(flushes);
+
+    cmd_ready_percent = 0;
+    core_cycles(2);
+    for (int reset = 1; reset <= 15; reset++) begin
+      pulse_core_reset(8.0 * core_period);
+      core_cycles(30);
+      #(0.01);
+      if (cmd_valid !== 1'b1 || cmd_data[63:61] != 3'(OP_FLUSH) || cmd_data[52:51] != 2'd0)
+        fail($sformatf("lane 0's flush is not at the port 30 core cycles after core reset %0d of 15", reset));
+    end
+    cmd_ready_percent = 100;
+    flush_stale_answers(flushes);
+  endtask
+
+  // The sequence is walked to ff, W (f0) and X (f1) are sent with their answers held, and the core and lane 0 are
+  // reset together. No reset clears the sequence, so L carries f2 and W's answer is stale.
+  task automatic run_flush_both_resets();
+    int flushes;
+    latency_min = 20;
+    latency_max = 20;
+    if (flush_sequence_next[0] < 0)
+      fail("lane 0's flush sequence is unknown at the start of flush_both_resets");
+    for (int n = 0; n < 16 && flush_latest_tag[0] != 8'hff; n++) begin
+      pulse_lane_reset(0, 10.0 * rx_period_of[0]);
+      wait_flushes(FLUSH_WAIT_NS, 4'b0001);
+    end
+    if (flush_latest_tag[0] != 8'hff)
+      fail($sformatf("lane 0's flush tag is %02h, not ff, after 16 lane resets", flush_latest_tag[0]));
+    flush_held_pair(flushes);
+
+    // lane 0's reset falls in the core cycle in which core_rst_n falls, and ends 10 rx cycles after it
+    start_core_reset(20.0 * core_period);
+    start_lane_reset(0, 20.0 * core_period + 10.0 * rx_period_of[0]);
+    wait_resets();
+    flush_stale_answers(flushes);
+  endtask
+
+  // lane 0's flush waits at the port with cmd_ready low. cmd_ready rises at an edge, and core_rst_n falls half a
+  // cycle later, so the reset's first edge finds the flush at the port with cmd_ready high and counts it as sent.
+  // The back-end never sees it, and the lane's next flush carries the sequence after it.
+  task automatic run_flush_reset_edge();
+    logic [3:0] expected;
+    if (flush_sequence_next[0] < 0)
+      fail("lane 0's flush sequence is unknown at the start of flush_reset_edge");
+    cmd_ready_percent = 0;
+    core_cycles(2);
+    pulse_lane_reset(0, 10.0 * rx_period_of[0]);
+    for (int n = 0; n < 100 && !(cmd_valid === 1'b1 && cmd_data[63:61] == 3'(OP_FLUSH) && cmd_data[52:51] == 2'd0);
+         n++)
+      core_cycles(1);
+    if (cmd_valid !== 1'b1 || cmd_data[63:61] != 3'(OP_FLUSH) || cmd_data[52:51] != 2'd0)
+      fail("lane 0's flush is not at the port within 100 core cycles of its reset");
+    expected = 4'(flush_sequence_next[0]);
+
+    // the back-end draws cmd_ready at each edge, so the change waits until the edge that saw the flush is past
+    #(0.1);
+    cmd_ready_percent = 100;
+    @(posedge core_clk);
+    #(core_period / 2.0);
+    if (cmd_ready !== 1'b1 || cmd_valid !== 1'b1 || cmd_data[63:61] != 3'(OP_FLUSH))
+      fail("lane 0's flush is not at the port with cmd_ready high before the core reset");
+    pulse_core_reset(8.0 * core_period);
+    wait_flushes(FLUSH_WAIT_NS);
+    if (flush_latest_tag[0] != {4'hf, expected + 4'd1})
+      fail($sformatf("lane 0's flush after the core reset has tag %02h, expected %02h", flush_latest_tag[0],
+                     {4'hf, expected + 4'd1}));
+    for (int n = 0; n < 8; n++)
+      send_read(random_page(0), 0, 8);
+    wait_drain(20000.0);
+  endtask
+
+
   // pass-through probes
   task automatic probe_passthrough();
     ret_ready_percent = 100;
@@ -1502,12 +2871,70 @@ module cre_tb;
                      held_commands.sum()));
     if (cut_slots_judged != 0)
       note($sformatf("%0d rebuild units whose member read a lane reset cut were held to fail", cut_slots_judged));
+    note($sformatf("%0d failed and %0d dropped completions counted, %0d count reads exact and %0d within a range",
+                   count_events_total[COUNT_FAILED], count_events_total[COUNT_DROPPED], count_acks_exact,
+                   count_acks_ranged));
     if (error_count == 0)
       $display("BENCH PASS");
     else
       $display("BENCH FAIL");
     $finish;
   endfunction
+
+  // cases after a run's own test
+  // The sign-off takes at most 12 runs, so the lane fault count and flush sequence cases follow the runs' own
+  // tests, named after the test in +test=, all separated by commas. Each starts from a full reset with the run
+  // settings at their defaults.
+  task automatic run_case(string name);
+    case (name)
+        "counts_basic": run_counts_basic();
+        "counts_saturate": run_counts_saturate();
+        "counts_clear_ack": run_counts_clear_ack();
+        "counts_clear_lane_bits": run_counts_clear_lane_bits();
+        "counts_cutoff": run_counts_cutoff();
+        "counts_dropped_error": run_counts_dropped_error();
+        "counts_flush": run_counts_flush();
+        "counts_member": run_counts_member();
+        "counts_member_alias": run_counts_member_alias();
+        "counts_member_retire_race": run_counts_member_retire_race();
+        "counts_dropped_two_events": run_counts_dropped_two_events();
+        "counts_read_window": run_counts_read_window();
+        "counts_unissued_tag": run_counts_unissued_tag();
+        "counts_short_completion": run_counts_short_completion();
+        "counts_read_order": run_counts_read_order();
+        "counts_busy": run_counts_busy();
+        "flush_core_resets": run_flush_core_resets();
+        "flush_both_resets": run_flush_both_resets();
+        "flush_reset_edge": run_flush_reset_edge();
+      default: fail($sformatf("unknown case '%s'", name));
+    endcase
+  endtask
+
+  task automatic run_cases();
+    string list;
+    string name;
+    list = case_list;
+    if (list == "")
+      return;
+    name = "";
+    for (int index = 0; index <= list.len(); index++) begin
+      if (index == list.len() || list[index] == ",") begin
+        if (error_count == 0) begin
+          wait_drain(20000.0);
+          default_settings();
+          start_up(0);
+          known_failed = '{default: 0};
+          known_dropped = '{default: 0};
+          wait_drain(5000.0);
+          note($sformatf("case %s", name));
+          run_case(name);
+        end
+        name = "";
+      end else begin
+        name = {name, string'(list[index])};
+      end
+    end
+  endtask
 
   task automatic finish_run();
     if (error_count == 0) begin
@@ -1545,6 +2972,7 @@ module cre_tb;
   initial begin
     wait (clocks_set);
     start_up(test_name == "reset_min");
+
     case (test_name)
       "workload": run_workload();
       "mix": run_mix();
@@ -1563,6 +2991,7 @@ module cre_tb;
       "l4": run_l4();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
+    run_cases();
     finish_run();
   end
 

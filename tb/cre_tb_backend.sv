@@ -38,6 +38,7 @@ module cre_tb_backend
 
   function automatic void accept(logic [63:0] command);
     transfer_t transfer;
+    transfer_t alias_transfer;
     int lane;
     transfer.opcode = int'(command[63:61]);
     transfer.tag = command[60:53];
@@ -51,7 +52,10 @@ module cre_tb_backend
     transfer.beats = 32;
     transfer.flush = 0;
     transfer.counted = 0;
-    transfer.error = 0;
+    transfer.error_beats = '0;
+    transfer.drop = DROP_NO;
+    transfer.zero_data = 0;
+    transfer.rebuild_width = 0;
     transfer.ready_time = $realtime + random_range(latency_min, latency_max) * core_period;
     lane = int'(transfer.address.channel[3:2]);
     commands_seen++;
@@ -64,13 +68,15 @@ module cre_tb_backend
       OP_UNIT, OP_SOFT: begin
         check_lane_order(lane, "unit command");
         transfer.item = model_unit_command(transfer.opcode, transfer.tag, transfer.address, transfer.sector);
-        transfer.error = backend_error(transfer.address, transfer.sector, 0);
+        if (backend_error(transfer.address, transfer.sector, 0))
+          transfer.error_beats = error_beats_for(transfer.beats, error_placement);
       end
       OP_MEMBER: begin
         check_lane_order(lane, "member command");
         model_member_command(transfer.tag, transfer.address, transfer.sector);
         transfer.beats = 256;
-        transfer.error = backend_error(transfer.address, 3'd0, 1);
+        if (backend_error(transfer.address, 3'd0, 1))
+          transfer.error_beats = error_beats_for(transfer.beats, error_placement);
 
         // one issued while the engine had not yet seen its lane reset is lost, not in flight
         transfer.counted = !lane_window[lane];
@@ -90,7 +96,22 @@ module cre_tb_backend
       end
       default: fail($sformatf("command %016h has opcode %0d", command, transfer.opcode));
     endcase
-    lane_queue[lane].push_back(transfer);
+
+    // a command that a run has already answered, or answers with an alias first
+    if (transfer.opcode != OP_FLUSH && skip_tags.exists(transfer.tag)) begin
+      skip_tags.delete(transfer.tag);
+      if (transfer.counted)
+        members_in_flight--;
+    end else if (transfer.opcode == OP_MEMBER && alias_members) begin
+      alias_transfer = transfer;
+      alias_transfer.tag = transfer.tag | 8'h10;
+      alias_transfer.counted = 0;
+      lane_queue[lane].push_back(alias_transfer);
+      transfer.drop = DROP_YES;
+      deferred[lane].push_back(transfer);
+    end else begin
+      lane_queue[lane].push_back(transfer);
+    end
     taken_time = $realtime;
     taken_presented_time = presented_time;
   endfunction

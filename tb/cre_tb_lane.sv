@@ -91,6 +91,10 @@ module cre_tb_lane
   endfunction
 
   function automatic logic [127:0] beat_data(transfer_t transfer, int beat);
+    if (transfer.zero_data)
+      return '0;
+    if (transfer.rebuild_width != 0)
+      return rebuild_beat(transfer.address, transfer.rebuild_width, transfer.sector, beat);
     if (transfer.opcode == OP_MEMBER)
       return pattern_beat(transfer.address, 3'(beat / 32), beat % 32);
     if (transfer.opcode == OP_FLUSH)
@@ -130,7 +134,8 @@ module cre_tb_lane
         transfer = lane_current[LANE];
         last = lane_beat[LANE] == transfer.beats - 1;
         credit_open = 4'(lane_sent_total[LANE]) != gray_to_binary(credit_sync);
-        lane_holding[LANE] = last && transfer.opcode == OP_MEMBER && hold_member_last;
+        lane_holding[LANE] = last && transfer.opcode != OP_FLUSH &&
+                             (hold_last[LANE] || (transfer.opcode == OP_MEMBER && hold_member_last));
         if (!lane_holding[LANE] && !credit_open) begin
           if (transfer.opcode == OP_MEMBER)
             member_stalls[LANE]++;
@@ -138,8 +143,8 @@ module cre_tb_lane
             unit_stalls[LANE]++;
         end else if (!lane_holding[LANE] && !chance(beat_gap_percent)) begin
           data = beat_data(transfer, lane_beat[LANE]);
-          sideband = {3'b000, transfer.tag, transfer.opcode == OP_FLUSH, transfer.error && last, last,
-                      lane_beat[LANE] == 0, 1'b1};
+          sideband = {3'b000, transfer.tag, transfer.opcode == OP_FLUSH, transfer.error_beats[lane_beat[LANE]],
+                      last, lane_beat[LANE] == 0, 1'b1};
           if (transfer.opcode == OP_UNIT && lane_beat[LANE] == 3)
             capture_item = transfer.item;
           if (last && transfer.opcode <= OP_SOFT && transfer.item >= ret_head)
@@ -156,8 +161,11 @@ module cre_tb_lane
             model_flush_answer(LANE, transfer.flush, transfer.tag);
           lane_sent_total[LANE]++;
           lane_beat[LANE]++;
-          if (last)
+          if (last) begin
             lane_busy[LANE] = 0;
+            lane_last_time[LANE] = $realtime;
+            count_completion(LANE, transfer);
+          end
         end
       end
     end

@@ -18,6 +18,22 @@ package cre_tb_pkg;
   localparam int REORDER_BLOCKS = 128;
   localparam int MESSAGE_LIMIT = 40;
 
+  // what the engine must do with a completion's tag
+  localparam int DROP_NO = 0;
+  localparam int DROP_YES = 1;
+  localparam int DROP_EITHER = 2;
+
+  // beats that carry a back-end error
+  localparam int PLACE_LAST = 0;
+  localparam int PLACE_FIRST = 1;
+  localparam int PLACE_LATER = 2;
+  localparam int PLACE_SEVERAL = 3;
+  localparam int PLACE_RANDOM = 4;
+
+  // lane fault count registers
+  localparam int COUNT_FAILED = 0;
+  localparam int COUNT_DROPPED = 1;
+
   typedef struct packed {
     logic [3:0] channel;
     logic [3:0] die;
@@ -47,6 +63,9 @@ package cre_tb_pkg;
     int entries_low;
     int entries_high;
     bit command_seen;
+    int count_register;
+    logic [3:0] count_clear;
+    real accept_time;
   } item_t;
 
   typedef struct {
@@ -59,11 +78,29 @@ package cre_tb_pkg;
     int beats;
     int flush;
     bit counted;
-    bit error;
+    logic [255:0] error_beats;
+    int drop;
+    bit zero_data;
+    int rebuild_width;
   } transfer_t;
+
+  typedef struct {
+    int register_index;
+    int lane;
+    real sent;
+    real settled;
+    bit sure;
+    int item;
+  } count_event_t;
+
+  typedef struct {
+    logic [31:0] value;
+    real accept_time;
+  } count_ack_t;
 
   // run settings
   string test_name = "";
+  string case_list = "";
   real core_period = 0.6944;
   real rx_period = 1.1111;
   int ret_ready_percent = 100;
@@ -76,13 +113,38 @@ package cre_tb_pkg;
   bit shuffle_channels = 0;
   bit shuffle_within_channel = 0;
   int error_permille = 0;
+  int error_placement = PLACE_LAST;
   bit hold_member_last = 0;
+  bit hold_last[4] = '{default: 0};
+  bit alias_members = 0;
+  bit skip_tags[logic [7:0]];
   bit bench_armed = 0;
   bit measure_members = 0;
   bit check_member_limit = 1;
   bit units_may_fail = 0;
   int members_in_flight = 0;
   bit trace = 0;
+
+  function automatic void default_settings();
+    ret_ready_percent = 100;
+    cmd_ready_percent = 100;
+    cmd_grant_once = 0;
+    req_gap_percent = 0;
+    beat_gap_percent = 0;
+    latency_min = 8;
+    latency_max = 40;
+    shuffle_channels = 0;
+    shuffle_within_channel = 0;
+    error_permille = 0;
+    error_placement = PLACE_LAST;
+    hold_member_last = 0;
+    hold_last = '{default: 0};
+    alias_members = 0;
+    skip_tags.delete();
+    measure_members = 0;
+    check_member_limit = 1;
+    units_may_fail = 0;
+  endfunction
 
   // configuration in request order
   logic [31:0] cfg_stripe = 32'h0;
@@ -109,10 +171,12 @@ package cre_tb_pkg;
   logic [95:0] request_queue[$];
   transfer_t lane_queue[4][$];
   transfer_t lane_current[4];
+  transfer_t deferred[4][$];
   bit lane_busy[4] = '{default: 0};
   int lane_beat[4] = '{default: 0};
   bit lane_holding[4] = '{default: 0};
   int lane_sent_total[4] = '{default: 0};
+  real lane_last_time[4] = '{default: 0.0};
   int lane_credit_total[4] = '{default: 0};
 
   // lane reset windows
@@ -129,6 +193,8 @@ package cre_tb_pkg;
 
   // flush tags and answers
   int flush_sequence_next[4] = '{default: -1};
+  bit flush_at_reset[4] = '{default: 0};
+  int flush_skips[4] = '{default: 0};
   logic [7:0] flush_latest_tag[4] = '{default: 8'h00};
   bit flush_answered[4] = '{default: 0};
   int flush_answer_allowance[4] = '{default: -1};
@@ -154,6 +220,20 @@ package cre_tb_pkg;
   real passthrough_start = 0.0;
   real passthrough_worst = -1.0;
   int passthrough_samples = 0;
+  bit [3:0] member_slots_seen = '0;
+
+  // lane fault counts: completions on their way to a field, the last clear of each field, and the
+  // acknowledgements of the count registers by host tag
+  localparam int COUNT_SETTLE_CYCLES = 200;
+  localparam real COUNT_CUT_NS = 30.0;
+  count_event_t count_events[$];
+  real count_clear_accept[2][4] = '{default: '{default: 0.0}};
+  real count_clear_return[2][4] = '{default: '{default: 0.0}};
+  real count_last_event = -1.0e6;
+  count_ack_t count_acks[int];
+  int count_acks_exact = 0;
+  int count_acks_ranged = 0;
+  int count_events_total[2] = '{default: 0};
 
   function automatic void fail(string message);
     error_count++;
@@ -220,6 +300,14 @@ package cre_tb_pkg;
     return data;
   endfunction
 
+  function automatic logic [127:0] rebuild_beat(page_t address, int width, logic [2:0] sector, int beat);
+    logic [127:0] data;
+    data = '0;
+    for (int member = 0; member < width - 1; member++)
+      data = data ^ pattern_beat(member_page(address, member), sector, beat);
+    return data;
+  endfunction
+
   function automatic page_t member_page(page_t address, int member);
     page_t result;
     result = address;
@@ -237,13 +325,38 @@ package cre_tb_pkg;
 
   // the back-end reports an uncorrectable read for a fixed set of addresses
   bit forced_member_errors[page_t];
+  logic [7:0] forced_unit_errors[page_t];
 
   function automatic bit backend_error(page_t address, logic [2:0] sector, bit member);
     if (member && forced_member_errors.exists(address))
       return 1;
+    if (!member && forced_unit_errors.exists(address) && forced_unit_errors[address][sector])
+      return 1;
     if (error_permille == 0)
       return 0;
     return int'(pattern_word(address, sector, member ? 127 : 126) % 1000) < error_permille;
+  endfunction
+
+  // the error bit on one beat or several, and on the last beat by default
+  function automatic logic [255:0] error_beats_for(int beats, int placement);
+    logic [255:0] mask;
+    mask = '0;
+    case (placement)
+      PLACE_FIRST: mask[0] = 1'b1;
+      PLACE_LATER: mask[beats / 2 + 1] = 1'b1;
+      PLACE_SEVERAL: begin
+        mask[0] = 1'b1;
+        mask[beats / 4 + 1] = 1'b1;
+        mask[beats / 2 + 2] = 1'b1;
+        mask[beats - 1] = 1'b1;
+      end
+      PLACE_RANDOM: begin
+        repeat (1 + $urandom % 3)
+          mask[$urandom % beats] = 1'b1;
+      end
+      default: mask[beats - 1] = 1'b1;
+    endcase
+    return mask & ((256'(1) << beats) - 256'(1));
   endfunction
 
   function automatic int stripe_width();
@@ -314,6 +427,9 @@ package cre_tb_pkg;
     item.entries_low = -1;
     item.entries_high = -1;
     item.command_seen = 0;
+    item.count_register = -1;
+    item.count_clear = '0;
+    item.accept_time = $realtime;
     return item;
   endfunction
 
@@ -397,7 +513,11 @@ package cre_tb_pkg;
       item.ack_address_known = 1;
       item.ack_address = register;
       item.ack_mask = '1;
-      if (register == 8'h01 || register == 8'h02 || (register >= 8'h10 && register <= 8'h17)) begin
+      if (register == 8'h04 || register == 8'h05) begin
+        item.count_register = int'(register) - 4;
+        item.count_clear = value[3:0];
+        item.ack_mask = '0;
+      end else if (register == 8'h01 || register == 8'h02 || (register >= 8'h10 && register <= 8'h17)) begin
         value = value & ((register >= 8'h10) ? 32'h000f_ffff : 32'h0000_000f);
         item.ack_value = value;
         if (register == 8'h01)
@@ -444,6 +564,10 @@ package cre_tb_pkg;
             status_entries_expected = -1;
           end
         end
+        8'h04, 8'h05: begin
+          item.count_register = int'(register) - 4;
+          item.ack_mask = '0;
+        end
         default: begin
           if (register >= 8'h10 && register <= 8'h17)
             item.ack_value = cfg_failed[register - 8'h10];
@@ -469,7 +593,12 @@ package cre_tb_pkg;
       cfg_failed[n] = 32'h0;
     for (int n = 0; n < 128; n++)
       tag_owner[n] = -1;
+    count_events.delete();
     for (int lane = 0; lane < 4; lane++) begin
+      for (int register_index = 0; register_index < 2; register_index++) begin
+        count_clear_accept[register_index][lane] = $realtime;
+        count_clear_return[register_index][lane] = $realtime;
+      end
       lane_window[lane] = 0;
       flush_required[lane] = 1;
       flush_required_time[lane] = $realtime;
@@ -519,6 +648,7 @@ package cre_tb_pkg;
     end
     fail_cut_slots(lane);
     forget_members(lane);
+    count_lane_reset(lane);
     lane_window[lane] = 1;
     flush_required[lane] = 1;
     flush_required_time[lane] = $realtime;
@@ -625,6 +755,7 @@ package cre_tb_pkg;
     if (sector != 3'd0)
       fail($sformatf("member command for %s has sector %0d", page_text(address), sector));
     member_slot_seen = int'(tag[6:5]);
+    member_slots_seen[tag[6:5]] = 1'b1;
     key = member_key(address, tag);
     if (rebuild_widths.exists(key)) begin
       for (int width = 2; width <= 16; width++)
@@ -642,18 +773,40 @@ package cre_tb_pkg;
     end
   endfunction
 
-  // flush tags are {f, sequence}, the sequence stepping once per flush on the lane from zero at power-up
-  function automatic void model_power_up(int lane);
-    flush_sequence_next[lane] = 0;
+  // flush tags are {f, sequence}. No reset clears the sequence, so each lane's is learnt from its first flush and
+  // then steps once per flush. A flush at the port when core_rst_n falls counts as sent if cmd_ready is high at the
+  // next core edge, although the port shows cmd_valid low by then, so the lane's next flush skips one.
+  function automatic void model_core_reset_fall(int lane, bit flush_valid);
+    flush_at_reset[lane] = flush_valid;
+  endfunction
+
+  function automatic void model_core_reset_edge(bit ready);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (flush_at_reset[lane] && ready)
+        flush_skips[lane]++;
+      flush_at_reset[lane] = 0;
+    end
+  endfunction
+
+  // the scan phase runs the engine on scan_clk, where the back-end sees no command
+  function automatic void model_sequence_unknown();
+    for (int lane = 0; lane < 4; lane++) begin
+      flush_sequence_next[lane] = -1;
+      flush_at_reset[lane] = 0;
+      flush_skips[lane] = 0;
+    end
   endfunction
 
   function automatic void model_flush_command(int lane, logic [7:0] tag);
+    logic [3:0] expected;
+    expected = 4'(flush_sequence_next[lane]);
     if (tag[7:4] != 4'hf)
       fail($sformatf("flush on lane %0d has tag %02h, outside f0 to ff", lane, tag));
-    else if (flush_sequence_next[lane] >= 0 && tag[3:0] != 4'(flush_sequence_next[lane]))
+    else if (flush_sequence_next[lane] >= 0 && tag[3:0] != expected + 4'(flush_skips[lane]))
       fail($sformatf("flush on lane %0d has tag %02h, expected %02h", lane, tag,
-                     {4'hf, 4'(flush_sequence_next[lane])}));
+                     {4'hf, expected + 4'(flush_skips[lane])}));
     flush_sequence_next[lane] = (int'(tag[3:0]) + 1) % 16;
+    flush_skips[lane] = 0;
     flush_latest_tag[lane] = tag;
     flush_answered[lane] = 0;
     lane_window[lane] = 0;
@@ -675,6 +828,114 @@ package cre_tb_pkg;
       if (trace)
         note($sformatf("lane %0d stale flush answer %02h, latest flush %02h", lane, tag, flush_latest_tag[lane]));
     end
+  endfunction
+
+  // lane fault counts
+
+  // Each counted completion reaches its field between the launch of its last beat and a settle time, which is
+  // cut short when its unit is returned. A packet reads the field at some edge between its acceptance and the
+  // return of its acknowledgement, so the count it shows lies between the completions certainly in the field
+  // and those that may be. A completion near a lane reset may never be counted.
+
+  // beats that a lane discards while its flush is pending count in neither register
+  function automatic bit count_open(int lane);
+    return !flush_required[lane] && flush_answered[lane];
+  endfunction
+
+  function automatic void count_event(int register_index, int lane, int item, bit sure);
+    count_event_t entry;
+    entry.register_index = register_index;
+    entry.lane = lane;
+    entry.sent = $realtime;
+    entry.settled = $realtime + COUNT_SETTLE_CYCLES * core_period;
+    entry.sure = sure;
+    entry.item = item;
+    count_events.push_back(entry);
+    count_last_event = $realtime;
+    count_events_total[register_index]++;
+  endfunction
+
+  // called when the last beat of a completion goes out
+  function automatic void count_completion(int lane, transfer_t transfer);
+    if (transfer.opcode == OP_FLUSH || !count_open(lane))
+      return;
+    if (transfer.error_beats != '0)
+      count_event(COUNT_FAILED, lane, transfer.drop == DROP_NO ? transfer.item : -1, 1);
+    if (transfer.drop != DROP_NO)
+      count_event(COUNT_DROPPED, lane, -1, transfer.drop == DROP_YES);
+  endfunction
+
+  function automatic void count_unit_returned(int index);
+    foreach (count_events[i])
+      if (count_events[i].item == index && count_events[i].settled > $realtime)
+        count_events[i].settled = $realtime;
+  endfunction
+
+  // a completion whose last line may still be in the lane receiver when the core sees the reset
+  function automatic void count_lane_reset(int lane);
+    foreach (count_events[i])
+      if (count_events[i].lane == lane && $realtime - count_events[i].sent < COUNT_CUT_NS)
+        count_events[i].sure = 0;
+  endfunction
+
+  function automatic void count_bounds(int register_index, int lane, real accept_time, real return_time,
+                                       output int low, output int high);
+    low = 0;
+    high = 0;
+    foreach (count_events[i]) begin
+      count_event_t entry;
+      entry = count_events[i];
+      if (entry.register_index != register_index || entry.lane != lane)
+        continue;
+      if (entry.sure && entry.sent >= count_clear_return[register_index][lane] && entry.settled <= accept_time)
+        low++;
+      if (entry.settled > count_clear_accept[register_index][lane] && entry.sent < return_time)
+        high++;
+    end
+    if (low > 255)
+      low = 255;
+    if (high > 255)
+      high = 255;
+  endfunction
+
+  function automatic string count_name(int register_index);
+    return register_index == COUNT_FAILED ? "LANE_FAILED" : "LANE_DROPPED";
+  endfunction
+
+  // a write acknowledges the value sampled when it is applied, with the cleared fields at zero
+  function automatic void check_count_ack(item_t item, logic [31:0] value);
+    int low;
+    int high;
+    bit exact;
+    exact = 1;
+    for (int lane = 0; lane < 4; lane++) begin
+      int field;
+      field = int'(value[8 * lane +: 8]);
+      if (item.count_clear[lane]) begin
+        if (field != 0)
+          fail($sformatf("%s write for host tag %03h clears lane %0d, acknowledged field %0d, expected 0",
+                         count_name(item.count_register), item.host_tag, lane, field));
+        continue;
+      end
+      count_bounds(item.count_register, lane, item.accept_time, $realtime, low, high);
+      if (low != high)
+        exact = 0;
+      if (field < low || field > high)
+        fail($sformatf("%s for host tag %03h gives %0d on lane %0d, expected %0d%s", count_name(item.count_register),
+                       item.host_tag, field, lane, low, high == low ? "" : $sformatf(" to %0d", high)));
+    end
+    for (int lane = 0; lane < 4; lane++)
+      if (item.count_clear[lane]) begin
+        count_clear_accept[item.count_register][lane] = item.accept_time;
+        count_clear_return[item.count_register][lane] = $realtime;
+      end
+    if (exact)
+      count_acks_exact++;
+    else
+      count_acks_ranged++;
+    count_acks[int'(item.host_tag)] = '{value: value, accept_time: item.accept_time};
+    if (trace)
+      note($sformatf("%s %08h for host tag %03h", count_name(item.count_register), value, item.host_tag));
   endfunction
 
   // return check
@@ -725,6 +986,7 @@ package cre_tb_pkg;
                      strict ? "" : " (nor zero)"));
     end
     units_returned++;
+    count_unit_returned(index);
     if (error)
       failed_units_returned++;
     if (trace)
@@ -753,6 +1015,8 @@ package cre_tb_pkg;
       if (item.entries_low >= 0 && (int'(data[15:8]) < item.entries_low || int'(data[15:8]) > item.entries_high))
         fail($sformatf("STATUS for host tag %03h gives %0d free tracker entries, expected %0d to %0d", item.host_tag,
                        data[15:8], item.entries_low, item.entries_high));
+      if (item.count_register >= 0)
+        check_count_ack(item, data[31:0]);
       if (item.learn_entries) begin
         tracker_entries = int'(data[15:8]);
         if (tracker_entries < 32 || tracker_entries > 128)
@@ -834,6 +1098,20 @@ package cre_tb_pkg;
 
   function automatic void send_read_register(logic [7:0] register);
     request_queue.push_back(config_read_packet(take_tag(), register));
+  endfunction
+
+  function automatic logic [11:0] send_count_read(int register_index);
+    logic [11:0] tag;
+    tag = take_tag();
+    request_queue.push_back(config_read_packet(tag, 8'(4 + register_index)));
+    return tag;
+  endfunction
+
+  function automatic logic [11:0] send_count_write(int register_index, logic [31:0] value);
+    logic [11:0] tag;
+    tag = take_tag();
+    request_queue.push_back(config_write_packet(tag, 8'(4 + register_index), value));
+    return tag;
   endfunction
 
   function automatic logic [31:0] failed_entry(bit rebuild, int channel, int die, int plane, logic [7:0] mask);

@@ -19,6 +19,7 @@ rtl/cre_tracker.sv
 rtl/cre_rebuild.sv
 rtl/cre_streamer.sv
 rtl/cre_reorder.sv
+rtl/cre_lane_counts.sv
 rtl/cre.sv
 tb/cre_tb_pkg.sv
 tb/cre_tb_host.sv

@@ -31,10 +31,9 @@ final-40 is a new layout of the whole block, made by `make final` from this repo
   and 319.9 ps against 384.4, 364.4 and 414.4 ps.
 
 `make ci` now judges setup and hold of both modes and the router's markers of all four routing
-passes that shape the layout against `signoff/pending`. The tests are in the bench: the files in
-`tb/` are release 1.2's locked bench, and the design's bench is that bench with
-`bench/bench.patch` applied to a copy ([tb/README.rst](tb/README.rst)), with ECO 1's sixteen
-counts cases and three flush sequence cases. `flush_core_resets` and `flush_both_resets` fail on
+passes that shape the layout against `signoff/pending`. The tests are in the bench in `tb/`
+([tb/README.rst](tb/README.rst)), with ECO 1's sixteen counts cases and three flush sequence
+cases. `flush_core_resets` and `flush_both_resets` fail on
 the RTL before the mend.
 
 ECO 1 itself, made on release 1.2's routed database and signed off as `cre-eco1` (runs/eco1-1,
@@ -243,7 +242,7 @@ change needs a reason from a report, a review or a failing test, named in its co
 |---|---|
 | `.ci/run` | the test command: installs what is missing and runs `make ci` from a clean checkout |
 | `make ci` | the sign-off function groups (lock, design, bench, coverage, mutants), the bench with the Gray checker, synthesis, the layout through routing and the GDS, the floorplan and SLVT checks, the flow's setup and hold in both modes and the router markers of every routing pass against `signoff/pending`, the equivalence of the routed netlist, the scan shift, the early sign-off on the placed DEF, the views and the pin check of the LEF |
-| `make bench` | the twelve testbench runs in Verilator, on the bench's patched copy that `make bench-source` writes; `make bench-sim` runs them in the simulator, and `make bench-gray` with a checker of the lane write pointers' Gray steps bound into the design |
+| `make bench` | the twelve testbench runs in Verilator; `make bench-sim` runs them in the simulator, and `make bench-gray` with a checker of the lane write pointers' Gray steps bound into the design |
 | `make model` | the protocol models (outside CI; needs Debian's rumur) |
 | `make synth`, `make place`, `make final` | synthesis to `build/synth/cre.v`, the layout stages to `build/flow/` |
 | `make lane-table`, `make scan-shift`, `make xprop-final`, `make flow-results` | the project's own checks on the routed design |
