@@ -140,6 +140,38 @@ dict for {port root} $roots {
   [driver_of $root] swapMaster [[ord::get_db] findMaster $root_cell]
 }
 
+# Root multiplexer selects
+# scan_mode selects each root multiplexer's clock directly and through an inverter. It is static
+# in both modes, but the sign-off's timer gives the multiplexer's output the slew of its slowest
+# input edge, static or not, and this layout's timer and the timing models do not. On final-40 the
+# lanes' selects came over one net along the west edge at 189 ps of slew, and their inverters
+# (INVx1, placed where the placer left them) gave 105 ps, so the sign-off's timer read 26 ps of
+# slew at the lane roots against 16 to 19 ps from the clock input, and the lanes' hold 1.5 ps off
+# the models. Each multiplexer's select therefore gets a driver of its own beside it, which drives
+# the select pin and the inverter, and the inverter moves beside it too and is sized up.
+dict for {port root} $roots {
+  set mux [driver_of $root]
+  lassign [location_of $mux] x y
+  set select [$mux findITerm B2]
+  set inverter [driver_of [[$mux findITerm A2] getNet]]
+  if {$inverter eq "" || [$inverter findITerm A] eq "NULL" || [[$inverter findITerm A] getNet] ne [$select getNet]} {
+    error "root multiplexer of $port: its A2 input is not the inverse of its select"
+  }
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $select_driver_cell] ${port}_select_buffer]
+  set net [odb::dbNet_create $block ${port}_select]
+  [$driver findITerm A] connect [$select getNet]
+  [$driver findITerm Y] connect $net
+  $select disconnect
+  $select connect $net
+  [$inverter findITerm A] disconnect
+  [$inverter findITerm A] connect $net
+  $inverter swapMaster [[ord::get_db] findMaster $select_inverter_cell]
+  foreach inst [list $driver $inverter] {
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # scan clock
 # scan_clk reaches each root multiplexer over a line of its own from the port's buffer, in place of
 # the buffers that placement put on it while it was timed as data.
@@ -525,10 +557,16 @@ update_estimates
 # target, in rounds so that each corrects the estimate of the one before. The targets are a
 # dictionary from tap net to arrival. The core taps stay at or below their target, which is the
 # latest of them and so sets the insertion delay. The taps in rounded, whose spread counts more
-# than their delay, go to the nearest step.
-proc pad_taps {targets round {edge late} {rounded {}}} {
+# than their delay, go to the nearest step. The taps in by_latest are judged by their latest
+# register, the others by the middle of their registers.
+proc tap_latest {net {edge late}} {
+  return [tcl::mathfunc::max {*}[lmap sink [tree_sinks $net] {clock_arrival $sink $edge}]]
+}
+
+proc pad_taps {targets round {edge late} {rounded {}} {by_latest {}}} {
   dict for {net target} $targets {
-    set steps [expr {($target - [tap_arrival $net $edge]) / [dict get $::clock_pad_delay $edge]}]
+    set arrival [expr {[lsearch -exact $by_latest $net] >= 0 ? [tap_latest $net $edge] : [tap_arrival $net $edge]}]
+    set steps [expr {($target - $arrival) / [dict get $::clock_pad_delay $edge]}]
     set nearest [expr {$round > 1 && [lsearch -exact $rounded $net] >= 0}]
     set count [expr {int($nearest ? round($steps) : floor($steps))}]
     set driver [driver_of $net]
@@ -564,6 +602,10 @@ proc arrival_range {nets {edge late}} {
 # that mean, which the input paths lost. The capture taps are set to lane_capture_latency, which
 # brings the capture bank closer to the fifo behind its clock gates and keeps it inside the lane's
 # insertion limit.
+# The core taps are judged by their latest register, which sets the insertion delay. Judged by the
+# middle of their registers, a tap whose own tree spreads widely sat with its middle at the target
+# and its latest registers half its spread above: on final-40 tap_1_0_0, which spread over 19 ps
+# at SS, set the core insertion at 380.05 ps through three registers on a leaf below a leaf.
 foreach net [concat $core_taps $port_taps] {
   puts [format "tap %s: %.1f ps" [$net getName] [tap_arrival $net]]
 }
@@ -572,12 +614,14 @@ puts "core port taps: [arrival_range $port_taps]"
 puts "capture taps: [arrival_range $capture_taps]"
 foreach round {1 2} {
   set core_arrivals [lmap net $core_taps {tap_arrival $net}]
-  set core_target [tcl::mathfunc::max {*}$core_arrivals {*}[lmap net $port_taps {tap_arrival $net}]]
+  set core_target [tcl::mathfunc::max {*}[lmap net [concat $core_taps $port_taps] {tap_latest $net}]]
   set port_target [expr {$round == 1 ? $core_target : [mean_of $core_arrivals]}]
   pad_taps [dict merge [same_target $core_taps $core_target] [same_target $port_taps $port_target] \
-    [same_target $capture_taps $lane_capture_latency]] $round late [concat $capture_taps $port_taps]
+    [same_target $capture_taps $lane_capture_latency]] $round late [concat $capture_taps $port_taps] $core_taps
 }
 puts "core taps, balanced: [arrival_range $core_taps]"
+puts [format "core taps' latest registers, balanced: %.1f to %.1f ps" [tcl::mathfunc::min {*}[lmap net $core_taps {tap_latest $net}]] \
+  [tcl::mathfunc::max {*}[lmap net $core_taps {tap_latest $net}]]]
 puts "core port taps, balanced: [arrival_range $port_taps]"
 puts "capture taps, balanced: [arrival_range $capture_taps]"
 

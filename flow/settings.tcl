@@ -82,6 +82,8 @@ set scan_enable_branch_size 16
 # buffers are SLVT, since LVT ones left the core tree about 40 ps over its insertion limit.
 set clock_wire_layer M5
 set root_cell AO22x2_ASAP7_75t_SL
+set select_driver_cell BUFx4_ASAP7_75t_SL
+set select_inverter_cell INVx3_ASAP7_75t_SL
 set clock_gate_cell ICGx5_ASAP7_75t_SL
 # The register clock gates: each drives up to 16 registers without a tree, and the tap trees wait
 # for the slowest of them. ICGx6p67DC takes 25 ps to 16 registers at SS against 34 for ICGx5, for
