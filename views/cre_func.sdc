@@ -45,26 +45,26 @@ foreach lane {0 1 2 3} {
 
 # core_clk: interfaces from the mean clock arrival at the registers
 # The block was signed off with these budgets counted from the mean arrival of core_clk at its
-# registers, 330.6 ps after the core_clk pin at SS and 238.4 ps at FF. Below they count
+# registers, 314.4 ps after the core_clk pin at SS and 224.9 ps at FF. Below they count
 # from the pin, with the SS arrival in the maximum delays and the FF arrival in the minimum ones.
 
 # sub-read commands
-set_output_delay -clock core_clk -max -0.6 [get_ports {cmd_data[*] cmd_valid}]
-set_output_delay -clock core_clk -min -238.4 [get_ports {cmd_data[*] cmd_valid}]
-set_input_delay -clock core_clk -max 660.6 [get_ports cmd_ready]
-set_input_delay -clock core_clk -min 238.4 [get_ports cmd_ready]
+set_output_delay -clock core_clk -max 15.6 [get_ports {cmd_data[*] cmd_valid}]
+set_output_delay -clock core_clk -min -224.9 [get_ports {cmd_data[*] cmd_valid}]
+set_input_delay -clock core_clk -max 644.4 [get_ports cmd_ready]
+set_input_delay -clock core_clk -min 224.9 [get_ports cmd_ready]
 
 # requests and configuration
-set_input_delay -clock core_clk -max 640.6 [get_ports {req_data[*] req_valid}]
-set_input_delay -clock core_clk -min 238.4 [get_ports {req_data[*] req_valid}]
-set_output_delay -clock core_clk -max -20.6 [get_ports req_ready]
-set_output_delay -clock core_clk -min -238.4 [get_ports req_ready]
+set_input_delay -clock core_clk -max 624.4 [get_ports {req_data[*] req_valid}]
+set_input_delay -clock core_clk -min 224.9 [get_ports {req_data[*] req_valid}]
+set_output_delay -clock core_clk -max -4.4 [get_ports req_ready]
+set_output_delay -clock core_clk -min -224.9 [get_ports req_ready]
 
 # host return
-set_output_delay -clock core_clk -max -50.6 [get_ports {ret_data[*] ret_tag[*] ret_valid}]
-set_output_delay -clock core_clk -min -238.4 [get_ports {ret_data[*] ret_tag[*] ret_valid}]
-set_input_delay -clock core_clk -max 610.6 [get_ports ret_ready]
-set_input_delay -clock core_clk -min 238.4 [get_ports ret_ready]
+set_output_delay -clock core_clk -max -34.4 [get_ports {ret_data[*] ret_tag[*] ret_valid}]
+set_output_delay -clock core_clk -min -224.9 [get_ports {ret_data[*] ret_tag[*] ret_valid}]
+set_input_delay -clock core_clk -max 594.4 [get_ports ret_ready]
+set_input_delay -clock core_clk -min 224.9 [get_ports ret_ready]
 
 # credit return
 # the neighbour samples the gray count through its own synchronizer, so the bits are bounded from their

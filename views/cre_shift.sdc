@@ -35,11 +35,11 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fake
 
 # scan_clk: every port
 # The block was signed off with these budgets counted from the mean arrival of scan_clk at its
-# registers, 372.6 ps after the scan_clk pin at SS and 264.2 ps at FF. Below they count
+# registers, 361.0 ps after the scan_clk pin at SS and 254.5 ps at FF. Below they count
 # from the pin, with the SS arrival in the maximum delays and the FF arrival in the minimum ones.
 set shift_inputs [delete_from_list [all_inputs] [get_ports {scan_clk scan_mode scan_en}]]
 
-set_input_delay -clock scan_clk -max 3372.6 $shift_inputs
-set_input_delay -clock scan_clk -min 264.2 $shift_inputs
-set_output_delay -clock scan_clk -max 2627.4 [all_outputs]
-set_output_delay -clock scan_clk -min -264.2 [all_outputs]
+set_input_delay -clock scan_clk -max 3361.0 $shift_inputs
+set_input_delay -clock scan_clk -min 254.5 $shift_inputs
+set_output_delay -clock scan_clk -max 2639.0 [all_outputs]
+set_output_delay -clock scan_clk -min -254.5 [all_outputs]
