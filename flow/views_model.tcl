@@ -21,7 +21,11 @@ set sdc [dict get [list func $sdc_file shift $shift_sdc_file] $mode]
 read_sdc $sdc
 set_wire_values
 read_spef $::env(VIEW_SPEF)
-# the model's delays are those of the sign-off's timer
+# The model's delays are those of the sign-off's timer. Without the layout hooks, OpenROAD times a
+# gate's inputs as the sign-off's timer does already.
+if {![llength [info commands time_as_signoff]]} {
+  proc time_as_signoff {} {}
+}
 time_as_signoff
 # the budgets count from the register nearest the mean arrival, which is chosen as they are read
 read_sdc $sdc
