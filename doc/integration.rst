@@ -4,8 +4,8 @@ Chip integration
 The engine is one flat hard block, ``cre``, in ASAP7 at 1.44 GHz. All signal pins lie on the
 west edge in the neighbours' frozen order, and the clock, reset and scan pins lie on the south
 edge. The ports and their formats are specified in the interface description. The figures below
-come from the routed layout final-40 and its views, as ``make views`` builds them, and its
-sign-off run (signoff-13). Release 1.2's figures (final-39) are in its release notes, and those
+come from the routed layout final-41 and its views, as ``make views`` builds them, and its
+sign-off run (signoff-14). Release 1.2's figures (final-39) are in its release notes, and those
 of releases 1.0 (final-29) and 1.1 (final-37) in the notes of those releases' commits.
 
 Outline and pins
@@ -90,15 +90,14 @@ constraints give both. Their delays carry no derate, so the chip's OCV derates m
 ``cre`` instance as to any cell (the block was signed off with 5% early and late). Their setup and
 hold figures already hold the block's own derates.
 
-The model check (``make view-timing``) passes every group within 1 ps or 1% except the items
-below, which are listed as open. On final-40 the model reads ``cmd_ready`` setup 6.2 to 6.3 ps
-above flat timing at SS and 4.0 to 4.1 ps at FF in both modes, which is optimistic: the chip
-must keep that much in hand on its ``cmd_ready`` path. It reads the lane inputs' hold 1.5 ps
-under flat timing at SS, also optimistic, against more than 290 ps of hold margin at the lane
-pins. It reads ``cmd_ready`` hold 5.0 to 5.2 ps above flat timing at SS and 2.5 ps at FF, and
-``ret_ready`` hold 2.9 to 3.0 ps above it at FF, which is pessimistic. The misses move from
-layout to layout (on final-39 the model read ``cmd_ready`` hold 12.4 ps and ``ret_ready``
-setup 3.8 ps above flat timing), and their cause was not found. The functional models carry the core
+The models' delays are those of the sign-off's timer, which times the inputs of a gate that
+carry one signal one by one. The model check (``make view-timing``) passes every group within
+1 ps or 1% except one, which is listed as open. On final-41 the shift models read the setup of
+``lane0_rst_n``, ``lane1_rst_n`` and ``lane3_rst_n`` 5.6 to 5.9 ps under flat timing at SS and
+2.9 to 3.2 ps at FF, against a limit of 5.3 to 5.6 ps and 2.6 to 2.7 ps, which is optimistic:
+each worst flat path passes a full adder's arc from its CON output to its SN output, which the
+model writer leaves out, into a scan flop's D pin, and ``scan_clk`` has over 9.4 ns of slack on
+these paths. The functional models carry the core
 reset's paths through its synchronizer's clear as combinational arcs from ``core_rst_n`` to
 ``req_ready``, ``cmd_valid`` and ``ret_valid``, so the chip's timer sees the reset's assertion
 reach those pins.
@@ -133,10 +132,10 @@ pin, and the chip must stay within them. Each lane's data and sideband are launc
 back-end on the forwarded clock, so the chip must route ``laneN_data``, ``laneN_sideband`` and
 ``rx_clkN`` of one lane as a matched group: at the block's pins the data must change between 420
 and 560 ps after the rising edge of ``rx_clkN`` at its pin. Inside the block the capture bank is
-clocked 107 to 130 ps after that edge at SS (68 to 82 ps at FF), with at most 1.9 ps between the
+clocked 106 to 130 ps after that edge at SS (67 to 82 ps at FF), with at most 2.6 ps between the
 flops of a lane.
 
-The mean insertion of ``core_clk`` at the registers is 330.6 ps at SS and 238.4 ps at FF from
+The mean insertion of ``core_clk`` at the registers is 314.4 ps at SS and 224.9 ps at FF from
 the pin (the models' clock tree arcs give the range). Each clock enters through a multiplexer at
 its root that selects ``scan_clk`` when ``scan_mode`` is high. ``core_clk`` must run during a
 lane reset, and ``rx_clkN`` must run during both resets, because the lane reset clears the FIFO
@@ -200,7 +199,7 @@ arrival in the minimum ones.
 An output budget is the delay that the chip takes outside the block, and an input budget the
 delay that the chip's logic and wires take before the pin. The credit bits are a Gray count that
 leaves core flops through port buffers alone, within the bound that the interface description's
-port table gives, and their four bits reach the pins within 100 ps of each other (18.7 ps measured at SS, lane 0). The
+port table gives, and their four bits reach the pins within 100 ps of each other (32.6 ps measured at SS, lane 0). The
 credit loop of the specification assumes a two-flop synchronizer and a one-cycle send decision in
 the back-end, which leaves 5.9 lane cycles of slack at full rate. Each further synchronizer stage
 in the back-end uses one lane cycle of that slack.
@@ -208,7 +207,7 @@ in the back-end uses one lane cycle of that slack.
 Lane table
 ----------
 
-Each lane at SS and FF, from ``make lane-table`` on final-40. Insertion is from the ``rx_clkN``
+Each lane at SS and FF, from ``make lane-table`` on final-41. Insertion is from the ``rx_clkN``
 pin to the capture flops, spread is the largest difference of two capture flops' clock arrivals,
 span the spread of data-to-flop minus clock-to-flop delays over the lane, and setup and hold the
 worst slack into the capture flops with the budgets above. Credit is the spread of the credit
@@ -227,68 +226,68 @@ bits at the pins. Times are in ps.
      - Credit
    * - SS
      - 0
-     - 106.8 to 129.2
-     - 1.6
-     - 6.2
-     - 578.5
-     - 296.5
-     - 18.7
+     - 106.3 to 127.4
+     - 1.7
+     - 6.7
+     - 577.5
+     - 298.4
+     - 32.6
    * - SS
      - 1
-     - 107.3 to 129.6
-     - 1.4
-     - 6.2
-     - 577.7
-     - 296.9
-     - 10.3
+     - 106.5 to 127.2
+     - 1.2
+     - 5.7
+     - 577.3
+     - 299.3
+     - 10.0
    * - SS
      - 2
-     - 107.1 to 129.7
-     - 1.8
-     - 7.7
-     - 574.7
-     - 296.8
-     - 18.0
+     - 106.4 to 128.1
+     - 2.4
+     - 7.0
+     - 575.7
+     - 298.3
+     - 24.0
    * - SS
      - 3
-     - 107.4 to 129.8
+     - 108.1 to 129.2
      - 1.3
-     - 11.0
-     - 575.4
-     - 293.7
+     - 12.2
+     - 574.7
+     - 294.3
      - 16.5
    * - FF
      - 0
-     - 67.8 to 81.4
-     - 1.6
+     - 67.7 to 80.8
+     - 1.7
      - 2.9
-     - 560.5
-     - 335.3
-     - 10.2
+     - 560.4
+     - 335.8
+     - 15.8
    * - FF
      - 1
-     - 67.6 to 81.0
-     - 1.4
-     - 2.9
-     - 559.9
-     - 336.0
-     - 8.0
+     - 67.3 to 80.0
+     - 1.3
+     - 2.6
+     - 559.8
+     - 337.0
+     - 5.7
    * - FF
      - 2
-     - 67.8 to 81.7
-     - 1.9
+     - 66.9 to 80.7
+     - 2.6
      - 3.7
-     - 559.2
-     - 335.2
-     - 7.0
+     - 559.4
+     - 336.1
+     - 12.2
    * - FF
      - 3
-     - 68.1 to 81.6
+     - 68.5 to 81.5
      - 1.4
-     - 5.7
-     - 559.0
-     - 333.8
-     - 9.6
+     - 6.3
+     - 558.7
+     - 333.9
+     - 8.2
 
 The limits are 150 ps of insertion, 25 ps of spread, 70 ps of span and 100 ps of credit spread.
 
@@ -368,11 +367,11 @@ over the full height of the core, so the chip grid can join the block anywhere a
 Straps over the macros on M5 and above reach the macros' M4 supply pins. The macros draw
 40 x 2.0 mW + 4 x 0.4 mW = 81.6 mW by the specification, and the cells' share comes from the
 activity of the sustained workload run. The sign-off charges each macro its Liberty clock power
-on top, and judges 325.2 mW in all (signoff-13); the macros draw 258.4 mW of it and the cells
-66.7 mW (64.7 mW on final-39).
+on top, and judges 325.1 mW in all (signoff-14); the macros draw 258.4 mW of it and the cells
+66.6 mW (64.7 mW on final-39).
 
-Static IR drop within the block is held to 2.5% per rail and measured at 1.79% on VDD and 1.21%
-on VSS (signoff-13), with ideal supplies on the M9 straps. The drops of the chip grid and of the
+Static IR drop within the block is held to 2.5% per rail and measured at 1.79% on VDD and 1.25%
+on VSS (signoff-14), with ideal supplies on the M9 straps. The drops of the chip grid and of the
 block add, so this is the block's share of the chip's budget, and the chip grid must keep its own
 drop to the M9 straps within the remainder.
 
@@ -390,22 +389,10 @@ The sign-off passes with nothing open of its own. The project keeps these items 
      - Figure
      - Meaning for the chip
    * - Macro clock lead
-     - The macro clock pins lead the earliest of their input registers by 44.2 to 66.8 ps at FF,
-       mean 56.0 ps, against about 44 ps
+     - The macro clock pins lead the earliest of their input registers by 24.4 to 58.8 ps at FF,
+       mean 43.2 ps, against about 44 ps
      - None at the ports. Hold into the macros is met inside the block by the lead alone.
-   * - Core clock insertion
-     - The latest core register is clocked 380.05 ps after the ``core_clk`` pin at SS with the 5%
-       late derate, against 380 ps, on three registers of the reorder buffer's descriptors
-     - None at the ports, whose budgets count from the registers' mean arrival (330.6 ps at SS).
-   * - Model ``cmd_ready`` setup
-     - 6.2 to 6.3 ps above flat timing at SS and 4.0 to 4.1 ps at FF, against 1 ps
-     - Optimistic: the chip must keep that much setup in hand on its ``cmd_ready`` path.
-   * - Model lane input hold
-     - 1.5 ps under flat timing at SS, against 1% (1.2 ps)
-     - Optimistic by 1.5 ps against more than 290 ps of hold margin at the lane pins.
-   * - Model ``cmd_ready`` hold
-     - 5.0 to 5.2 ps above flat timing at SS and 2.5 ps at FF, against 1%
-     - Pessimistic at the chip.
-   * - Model ``ret_ready`` hold at FF
-     - 2.9 to 3.0 ps above flat timing, against 1%
-     - Pessimistic at the chip.
+   * - Model lane reset setup in shift
+     - The shift models read the setup of ``lane0_rst_n``, ``lane1_rst_n`` and ``lane3_rst_n``
+       5.6 to 5.9 ps under flat timing at SS and 2.9 to 3.2 ps at FF, against 1%
+     - Optimistic by that much, against over 9.4 ns of slack at ``scan_clk``'s 100 MHz.

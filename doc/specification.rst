@@ -258,7 +258,7 @@ to these pins is bounded by a ``set_max_delay`` of one core period (694.4 ps), w
 window stated in the interface description. The path runs through the synchronizer's clear, so
 the functional constraints set the timer's clear and preset arcs. Less the output budgets, the
 bounds are 384.4 ps to ``req_ready``, 364.4 ps to ``cmd_valid`` and 414.4 ps to ``ret_valid``,
-and on final-40 the paths arrive at 340.1, 322.8 and 319.9 ps at SS (``reset_window.rpt`` of
+and on final-41 the paths arrive at 341.4, 329.9 and 331.9 ps at SS (``reset_window.rpt`` of
 the final reports).
 
 The core reset does not clear a lane's FIFO pointers, credit limit or credit count. The
@@ -619,13 +619,13 @@ target at this size. Its root multiplexer on the south edge feeds a trunk to the
 registers and four register branches from there, each a line of buffers at most 150 um apart.
 Sixteen taps serve the registers at large and sixteen more the registers on the core's port
 paths, each tap with a small tree of its own; the port taps' lines start from a driver of their
-own at the nearest branch point. The register taps are padded up to the latest of them, which
-sets the insertion delay, and the port taps to the register taps' mean, from which the port
-budgets count. On the extracted wires of the routed design, before the shift hold repair, a tap
+own at the nearest branch point. The register taps are padded until the latest register of each
+is at or below the latest register of the slowest tap, which sets the insertion delay, and the
+port taps to the register taps' mean, from which the port budgets count. On the extracted wires of the routed design, before the shift hold repair, a tap
 that came out more than half a pad step after the taps' median loses pads down to it.
 
 Since release 1.1 most enabled registers sit behind clock gates that synthesis infers from their
-enables (1,032 gates in final-40, ``ICGx6p67DC_ASAP7_75t_SL``, up to 16 registers each). The
+enables (1,032 gates in final-41, ``ICGx6p67DC_ASAP7_75t_SL``, up to 16 registers each). The
 gates of one enable are interchangeable, so the layout pools their registers, splits them again
 by place and puts each gate among its own, with a copy of the gate where a share would span more
 than 40 um. A gate drives its registers without a tree, in the place of a leaf buffer, and hangs
@@ -639,7 +639,7 @@ corner, where its hold binds, so that the lead gives the macro's hold and no del
 at its inputs. Its line carries more wire than the register trees, so it leads by about 20 ps
 more at the slow corner. The lead is useful skew on purpose: the core's skew target applies
 among its registers, and the setup of the macros' address and write-data paths pays the lead out
-of its margin (88 ps or more at SS in final-39).
+of its margin (94.0 ps or more at SS in final-41, by the flow's timing).
 
 Each lane clock is a short spine from its pin through its root multiplexer. The spine drives a
 capture trunk, whose pads delay the lane's four capture taps alike to about 138 ps, a tap beside
@@ -650,7 +650,11 @@ each entry's registers spread over the whole FIFO, and each drives a driver and 
 buffers. The lane's other registers are still clocked up to about 70 ps after the capture bank
 at SS (final-39), so the capture banks are listed in the sign-off configuration as registers
 clocked apart for pin timing. The kit cells of the root multiplexers are sized up to the AO22x2
-SLVT cell, and the entry clock gates to ``ICGx5_ASAP7_75t_SL``, in the layout.
+SLVT cell, and the entry clock gates to ``ICGx5_ASAP7_75t_SL``, in the layout. Each root
+multiplexer's select has a buffer of its own beside it, which drives the select pin and the
+select inverter, itself moved beside the multiplexer and sized to INVx3. ``scan_mode`` is static
+in both modes, but the sign-off's timer gives the multiplexer's output the slew of its slowest
+input edge, and a select at 189 ps of slew held the lane roots at 26 ps of slew in final-40.
 
 The scan chains are stitched once the trees stand. Each root's registers are grouped by leaf
 buffer, and the chain walks from each group to the nearest one left, with a penalty for a group
@@ -682,36 +686,34 @@ The figures come from the layout runs in ``runs/``, named by their records.
 =========================  ==========================================================  ========
 Item                       Result                                                      Run
 =========================  ==========================================================  ========
-Die                        246.46 x 294.84 um, the outline frozen with the RTL         final-40
-Core                       242.14 x 290.52 um (70,345 um2), 2.16 um in from each       final-40
+Die                        246.46 x 294.84 um, the outline frozen with the RTL         final-41
+Core                       242.14 x 290.52 um (70,345 um2), 2.16 um in from each       final-41
                            die edge, west edge to depth 1.20
-Utilization                61% at the floorplan, 64% routed (44,771 um2)               final-40
-Reorder array              x 12.16 to 193.92 um, y 2.16 to 172.32 um from the die      final-40
+Utilization                61% at the floorplan, 64% routed (44,752 um2)               final-41
+Reorder array              x 12.16 to 193.92 um, y 2.16 to 172.32 um from the die      final-41
                            origin
-Descriptor macros          on the east edge, 10.8 um apart                             final-40
-``core_clk`` registers     290.5 to 380.1 ps at SS, skew 37.0 ps                       final-40
-``core_clk`` at FF         205.6 to 278.4 ps, skew 36.3 ps                             final-40
-Capture banks              latest 129.8 ps, spread at most 1.8 ps, at SS               final-40
-Capture banks at FF        latest 81.7 ps, spread at most 1.9 ps                       final-40
-Lane skew span             11.0 ps at SS (lane 3), 5.7 ps at FF (lane 3)               final-40
-Macro lead                 44.2 to 66.8 ps at FF, mean 56.0 ps (61.5 to 92.3 at SS)    final-40
-Scan chains                16 chains of 1,642 or 1,643 registers, four lockup latches  final-40
-Clock gates                1,096: 1,032 on register enables, 64 lane fifo entries      final-40
-Hold repair cells          1,502 of 81,768 cells (1,237 delay cells, 265 buffers)      final-40
-Repair and port buffers    6,141 and 1,239                                             final-40
+Descriptor macros          on the east edge, 10.8 um apart                             final-41
+``core_clk`` registers     269.4 to 361.7 ps at SS, skew 40.2 ps                       final-41
+``core_clk`` at FF         191.2 to 257.2 ps, skew 30.9 ps                             final-41
+Capture banks              latest 129.2 ps, spread at most 2.4 ps, at SS               final-41
+Capture banks at FF        latest 81.5 ps, spread at most 2.6 ps                       final-41
+Lane skew span             12.2 ps at SS (lane 3), 6.3 ps at FF (lane 3)               final-41
+Macro lead                 24.4 to 58.8 ps at FF, mean 43.2 ps (44.4 to 87.1 at SS)    final-41
+Scan chains                16 chains of 1,642 or 1,643 registers, four lockup latches  final-41
+Clock gates                1,096: 1,032 on register enables, 64 lane fifo entries      final-41
+Hold repair cells          1,579 of 81,774 cells (1,329 delay cells, 250 buffers)      final-41
+Repair and port buffers    6,101 and 1,239                                             final-41
 =========================  ==========================================================  ========
 
 The clock figures are those of ``scripts/lane_table`` on the routed design with its extracted
-wires, and the macro lead is the flow's. The latest core register arrival exceeds the 380 ps
-insertion limit by 0.05 ps, on three registers of the reorder buffer's descriptors, and is listed
-in ``signoff/pending``. The macro lead is the time by which a macro clock pin is ahead of the
-earliest arrival at its input registers. It spreads above the 44 ps aim because each macro's
-line is padded in steps of about 13 ps at FF and the routed wires differ from the estimate at the
-tree, and no macro input carries a delay cell. The lane registers behind the capture bank are
-clocked up to 136 ps after it at SS (the flow's arrivals on final-40), and the capture-to-FIFO
-paths take 651 hold repair cells. The capture registers are held to an 8 um band beside their
-lane's pins. ``runs/final-40.rst`` compares the layout with release 1.2's (final-39); release
-1.0's layout was final-29 and release 1.1's final-37.
+wires, and the macro lead is the flow's. The macro lead is the time by which a macro clock pin
+is ahead of the earliest arrival at its input registers. It spreads about the 44 ps aim because
+each macro's line is padded in steps of about 13 ps at FF and the routed wires differ from the
+estimate at the tree, and no macro input carries a delay cell. The lane registers behind the
+capture bank are clocked up to 133 ps after it at SS (the flow's arrivals on final-41), and the
+capture-to-FIFO paths take 680 hold repair cells. The capture registers are held to an 8 um band
+beside their lane's pins. ``runs/final-41.rst`` compares the layout with final-40's and release
+1.2's (final-39); release 1.0's layout was final-29 and release 1.1's final-37.
 
 RTL freeze
 ~~~~~~~~~~

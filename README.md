@@ -7,12 +7,12 @@ on four forwarded-clock lanes at 900 MHz, rebuilds or forwards it, and returns 5
 in host order at 64 bytes per core cycle. It holds 44 SRAM macros: 32 for the 64 KiB reorder buffer, 8
 for the rebuild store and 4 for the reorder buffer's descriptors.
 
-![routed design, clock wires over the macros](runs/final-40.png)
+![routed design, clock wires over the macros](runs/final-41.png)
 
-## Layout final-40: lane fault counts, flush sequence and reset window
+## Layout final-41: lane fault counts, flush sequence, reset window and clock tree
 
-final-40 is a new layout of the whole block, made by `make final` from this repository's sources
-(runs/final-40), with three changes against release 1.2:
+final-41 is a new layout of the whole block, made by `make final` from this repository's sources
+(runs/final-41), with these changes against release 1.2:
 
 - The lane fault counts of ECO 1 are part of the RTL: `LANE_FAILED` (0x04) and `LANE_DROPPED`
   (0x05), per-lane 8-bit saturating counts of completions received with the error bit and of
@@ -20,21 +20,27 @@ final-40 is a new layout of the whole block, made by `make final` from this repo
   ([doc/interface.rst](doc/interface.rst), Lane fault counts).
 - The flush sequence steps when a flush leaves the command port, including the flush that the
   port holds with `cmd_ready` high at the first or second edge of a core reset, a lane's next
-  flush waits behind one held at the port, and no reset clears the sequence. A core reset that discarded a
-  flush at the port, and the two resets together, could bring back the tag of a flush whose
-  answer was still owed, so that a stale answer opened the lane.
+  flush waits behind one held at the port, and no reset clears the sequence. A core reset that
+  discarded a flush at the port, and the two resets together, could bring back the tag of a flush
+  whose answer was still owed, so that a stale answer opened the lane.
 - The functional constraints set the timer's clear and preset arcs, so that the core reset's
   assertion is timed through its synchronizer's clear to the gates of `req_ready`, `cmd_valid`
   and `ret_valid`, in the flow, the views' timing models and the sign-off. The shift constraints
   leave out the removal check at the bypassed synchronizers' clear pins, whose repair had put
-  150 ps of hold cells on the core reset's input. At SS the three paths arrive at 340.1, 322.8
-  and 319.9 ps against 384.4, 364.4 and 414.4 ps.
+  150 ps of hold cells on the core reset's input. At SS the three paths arrive at 341.4, 329.9
+  and 331.9 ps against 384.4, 364.4 and 414.4 ps.
+- The core clock's taps are balanced on their latest register, which sets the insertion delay
+  (361.7 ps at SS against 380 ps), and each root multiplexer's select has a driver beside it, so
+  that the sign-off's timer reads the roots' output slew from their clock inputs
+  ([doc/specification.rst](doc/specification.rst), Clocking).
+- The timing models are written with the sign-off's timing of a gate's inputs that carry one
+  signal, one by one. Every port group is within 1 ps or 1% of flat timing except the shift setup
+  of three lane resets, which is listed.
 
-`make ci` now judges setup and hold of both modes and the router's markers of all four routing
+`make ci` judges setup and hold of both modes and the router's markers of all four routing
 passes that shape the layout against `signoff/pending`. The tests are in the bench in `tb/`
 ([tb/README.rst](tb/README.rst)), with ECO 1's sixteen counts cases and three flush sequence
-cases. `flush_core_resets` and `flush_both_resets` fail on
-the RTL before the mend.
+cases. `flush_core_resets` and `flush_both_resets` fail on the RTL before the mend.
 
 ECO 1 itself, made on release 1.2's routed database and signed off as `cre-eco1` (runs/eco1-1,
 signoff-10), is no longer part of the build: its patch, scripts, stages and configuration
@@ -42,29 +48,32 @@ signoff-10), is no longer part of the build: its patch, scripts, stages and conf
 `9662b22` (`git checkout 9662b22 && make signoff`). Release 1.2 stays the released block, built
 by `git checkout 7af22aa && make signoff`.
 
-Against release 1.2's layout, from the sign-off runs (signoff-9, signoff-13) and the project's
-checks (runs/final-40):
+Against release 1.2's layout, from the sign-off runs (signoff-9, signoff-14) and the project's
+checks (runs/final-41):
 
-| figure | release 1.2 (final-39) | final-40 |
+| figure | release 1.2 (final-39) | final-41 |
 |---|---|---|
-| cells, no fill or taps | 79,403 | 81,768 |
-| hold repair cells (target at most 3%) | 1,189 (1.5%) | 1,502 (1.8%) |
-| repair and port buffers | 7,366 | 7,380 |
-| setup, hold at the sign-off | +2.8 ps, +2.6 ps | +0.4 ps, +2.8 ps |
-| core reset to `req_ready`, `cmd_valid`, `ret_valid` at SS | not timed | 340.1, 322.8, 319.9 ps (bounds 384.4, 364.4, 414.4) |
-| core insertion, skew at SS (limits 380, 60 ps) | 369.2 ps, 45.1 ps | 380.1 ps (a miss, listed), 37.0 ps |
-| lane skew span, worst at SS (limit 70 ps) | 11.0 ps | 11.0 ps |
-| capture insertion, latest at SS (limit 150 ps) | 131.2 ps | 129.8 ps |
-| macro lead at FF | 34.1 to 66.1 ps | 44.2 to 66.8 ps |
+| cells, no fill or taps | 79,403 | 81,774 |
+| hold repair cells (target at most 3%) | 1,189 (1.5%) | 1,579 (1.9%) |
+| repair and port buffers | 7,366 | 7,340 |
+| setup, hold at the sign-off | +2.8 ps, +2.6 ps | +13.8 ps, +3.1 ps |
+| core reset to `req_ready`, `cmd_valid`, `ret_valid` at SS | not timed | 341.4, 329.9, 331.9 ps (bounds 384.4, 364.4, 414.4) |
+| core insertion, skew at SS (limits 380, 60 ps) | 369.2 ps, 45.1 ps | 361.7 ps, 40.2 ps |
+| lane skew span, worst at SS (limit 70 ps) | 11.0 ps | 12.2 ps |
+| capture insertion, latest at SS (limit 150 ps) | 131.2 ps | 129.2 ps |
+| macro lead at FF | 34.1 to 66.1 ps | 24.4 to 58.8 ps |
 | SLVT share (at most 32%) | 20.1% | 18.8% |
 | router markers, every routing pass | 0 | 0 |
-| power, total (sign-off workload); the cells' share | 323.21 mW; 64.67 mW | 325.15 mW; 66.71 mW |
+| power, total (sign-off workload); the cells' share | 323.21 mW; 64.67 mW | 325.07 mW; 66.64 mW |
 
-`signoff run signoff/cre.toml --record` on final-40 at commit `9b2a10c` gave **SIGNOFF PASS**, 30 checks passed (runs/signoff-13); `.ci/run` passed on a clean clone of `4ba8dc1` with an empty HOME, which rebuilt `final.def` byte for byte (sha256 `26cfb806...`). Open, in `signoff/pending`: the core insertion (380.05 ps against 380 ps, on three
-registers), the macro clock lead's spread, and the timing models' offsets against flat timing
-(`cmd_ready` setup 6.3 ps optimistic, the lane inputs' hold 1.5 ps optimistic, `cmd_ready` and
-`ret_ready` hold pessimistic). final-40 has had no `--release` run from a clean checkout, and no
-release was cut.
+`signoff run signoff/cre.toml --record` on final-41 at commit `beb4928` gave **SIGNOFF PASS**,
+30 checks passed (runs/signoff-14), and `make signoff`, which runs the project's checks first,
+passed. `.ci/run` passed on a clean clone of `beb4928` with an empty HOME in 41 minutes, which
+rebuilt `final.def` byte for byte (sha256 `4edbcba5...`). Open, in `signoff/pending`: the macro
+clock lead's spread, the timing models' shift setup of `lane0_rst_n`, `lane1_rst_n` and
+`lane3_rst_n` (5.6 to 5.9 ps under flat timing at SS, through a full adder's output-to-output
+arc that the model writer leaves out), and the sign-off's `clock_skew_ns` figure, which has no
+limit. final-41 has had no `--release` run from a clean checkout, and no release was cut.
 
 ## Release 1.2
 
@@ -208,27 +217,27 @@ timing is the flat timing.
 | return throughput, four lanes healthy | at least 39.5 B/cycle | 40.01 to 40.02 B/cycle | bench workload, r1 |
 | pass-through, healthy unit next in order | at most 14 core cycles | 11.4 to 11.6 cycles | bench, all runs |
 | rebuild member intake | no goal | 14.41 B/cycle, no lane stalled | bench mix |
-| cells | about 80,000 | 69,530 synthesized (64 tracker entries, clock gates on the enables); 81,768 placed, of which 1,502 are hold repair cells (1.8%) | synthesis; runs/final-40, signoff-12 |
-| hold repair cells, repair and port buffers | release 1.2: at most 3% of cells, at most 8,426 | 1,502 (1.8%), 7,380 | runs/final-40 |
-| utilization | 62% to start | 62% at the RTL freeze, which froze the outline; 61% at the floorplan of final-40's netlist, 64% routed | runs/final-40 |
-| west edge to depth | 1:1 to 1.4:1 | 1.2 | runs/final-40 |
-| die area | at most 72,700 um2, the outline at RTL freeze | 72,665 um2 (246.46 x 294.84 um) | runs/signoff-12 |
-| setup, func and shift, SS | no negative slack | +0.4 ps in func (+3.35 ns in shift) | runs/signoff-12 |
-| hold, func and shift, SS and FF | no negative slack | +2.8 ps worst (shift, FF), +3.1 ps in func | runs/signoff-12 |
-| core reset's assertion at `req_ready`, `cmd_valid`, `ret_valid` | one core period less the output budgets: 384.4, 364.4, 414.4 ps | 340.1, 322.8, 319.9 ps at SS | final reports of final-40 (`reset_window.rpt`) |
-| core_clk insertion, skew | 380 ps, 60 ps | insertion 290.5 to 380.1 ps, a miss of 0.05 ps on three registers, listed; skew 37.0 ps among the registers at SS (205.6 to 278.4 ps, 36.3 ps at FF) | scripts/lane_table on final-40 |
-| rx_clk insertion, spread | 150 ps, 25 ps | insertion at most 129.8 ps, spread at most 1.8 ps at SS | scripts/lane_table on final-40 |
-| lane skew span | 70 ps | 11.0 ps worst (lane 3, SS) | scripts/lane_table on final-40 |
-| credit bits' spread at the pins | 100 ps | 18.7 ps worst (lane 0, SS) | scripts/lane_table on final-40 |
-| SLVT share | at most 32% | 18.8% | scripts/slvt_share on final-40 |
-| router DRC, sign-off DRC and LVS | none | router 0 in all four routing passes; sign-off DRC and LVS pass | runs/final-40, signoff-12 |
-| port registers near their clock's mean arrival | 34.7 ps (core); lanes timed at the pin | core port registers within 15.5 ps of the mean at SS (12.0 ps at TT, 10.5 ps at FF); the 568 capture registers are listed as clocked apart for pin timing | runs/signoff-13 |
-| clock pin slew at TT | 60 ps | 32.8 ps worst, no pin over | runs/signoff-13 |
-| static IR drop | 2.5% per rail | 1.79% VDD, 1.21% VSS at 325 mW | runs/signoff-13 |
-| power at the sign-off workload | no limit; release 1.1: the cells' share at least 10% under release 1.0's; release 1.2: no more than release 1.1's | 325.15 mW, of which the cells 66.71 mW (323.21 and 64.67 mW on final-39, 64.86 mW of cells in release 1.1) | runs/signoff-13 |
-| scan shift through every chain, reset X check, equivalence of the routed netlist | pass | pass, pass, EQUIVALENT | runs/final-40, signoff-12 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS on final-40 (30 passed, figures recorded in runs/signoff.csv); not a release run | runs/signoff-13 |
-| timing models against flat timing | each port group within 1 ps or 1% | all but five groups in both modes, which are listed (`cmd_ready` setup, at most 6.3 ps, and the lane inputs' hold, 1.5 ps, optimistic; `cmd_ready` and `ret_ready` hold, pessimistic) | make view-timing on final-40 |
+| cells | about 80,000 | 69,530 synthesized (64 tracker entries, clock gates on the enables); 81,774 placed, of which 1,579 are hold repair cells (1.9%) | synthesis; runs/final-41, signoff-14 |
+| hold repair cells, repair and port buffers | release 1.2: at most 3% of cells, at most 8,426 | 1,579 (1.9%), 7,340 | runs/final-41 |
+| utilization | 62% to start | 62% at the RTL freeze, which froze the outline; 61% at the floorplan of final-41's netlist, 64% routed | runs/final-41 |
+| west edge to depth | 1:1 to 1.4:1 | 1.2 | runs/final-41 |
+| die area | at most 72,700 um2, the outline at RTL freeze | 72,665 um2 (246.46 x 294.84 um) | runs/signoff-14 |
+| setup, func and shift, SS | no negative slack | +13.8 ps in func (+3.36 ns in shift) | runs/signoff-14 |
+| hold, func and shift, SS and FF | no negative slack | +3.1 ps worst (shift and func, FF) | runs/signoff-14 |
+| core reset's assertion at `req_ready`, `cmd_valid`, `ret_valid` | one core period less the output budgets: 384.4, 364.4, 414.4 ps | 341.4, 329.9, 331.9 ps at SS | final reports of final-41 (`reset_window.rpt`) |
+| core_clk insertion, skew | 380 ps, 60 ps | insertion 269.4 to 361.7 ps, skew 40.2 ps among the registers at SS (191.2 to 257.2 ps, 30.9 ps at FF) | scripts/lane_table on final-41 |
+| rx_clk insertion, spread | 150 ps, 25 ps | insertion at most 129.2 ps, spread at most 2.4 ps at SS | scripts/lane_table on final-41 |
+| lane skew span | 70 ps | 12.2 ps worst (lane 3, SS) | scripts/lane_table on final-41 |
+| credit bits' spread at the pins | 100 ps | 32.6 ps worst (lane 0, SS) | scripts/lane_table on final-41 |
+| SLVT share | at most 32% | 18.8% | scripts/slvt_share on final-41 |
+| router DRC, sign-off DRC and LVS | none | router 0 in all four routing passes; sign-off DRC and LVS pass | runs/final-41, signoff-14 |
+| port registers near their clock's mean arrival | 34.7 ps (core); lanes timed at the pin | core port registers within 11.9 ps of the mean at SS (9.4 ps at TT, 8.5 ps at FF); the 568 capture registers are listed as clocked apart for pin timing | runs/signoff-14 |
+| clock pin slew at TT | 60 ps | 35.6 ps worst, no pin over | runs/signoff-14 |
+| static IR drop | 2.5% per rail | 1.79% VDD, 1.25% VSS at 325 mW | runs/signoff-14 |
+| power at the sign-off workload | no limit; release 1.1: the cells' share at least 10% under release 1.0's; release 1.2: no more than release 1.1's | 325.07 mW, of which the cells 66.64 mW (323.21 and 64.67 mW on final-39, 64.86 mW of cells in release 1.1) | runs/signoff-14 |
+| scan shift through every chain, reset X check, equivalence of the routed netlist | pass | pass, pass, EQUIVALENT | make signoff on final-41 (runs/signoff-14) |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS on final-41 (30 passed, figures recorded in runs/signoff.csv); not a release run | runs/signoff-14 |
+| timing models against flat timing | each port group within 1 ps or 1% | all groups in both modes but the shift setup of `lane0_rst_n`, `lane1_rst_n` and `lane3_rst_n`, 5.6 to 5.9 ps optimistic at SS, whose worst flat paths pass a full adder's output-to-output arc that the model writer leaves out; listed | make view-timing on final-41 |
 
 ## RTL freeze
 
