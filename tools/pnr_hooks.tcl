@@ -8,9 +8,7 @@ proc repair_hold {margin} {
 
 # timing as the sign-off's timer reads it
 # The router times the inputs of a gate that carry one signal as switching together, which the
-# sign-off's timer does not: on final-40 that put 6.4 ps on one gate whose two inputs both carry
-# cmd_ready, and the timing models read the port's setup that much off flat timing. With this,
-# such inputs are timed one by one.
+# sign-off's timer does not. With this, such inputs are timed one by one.
 proc time_as_signoff {} {
   set_joint_inputs 0
 }
