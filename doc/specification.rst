@@ -654,7 +654,7 @@ SLVT cell, and the entry clock gates to ``ICGx5_ASAP7_75t_SL``, in the layout. E
 multiplexer's select has a buffer of its own beside it, which drives the select pin and the
 select inverter, itself moved beside the multiplexer and sized to INVx3. ``scan_mode`` is static
 in both modes, but the sign-off's timer gives the multiplexer's output the slew of its slowest
-input edge, and a select at 189 ps of slew held the lane roots at 26 ps of slew in final-40.
+input edge, so the select's edges are kept no slower than the clock's.
 
 The scan chains are stitched once the trees stand. Each root's registers are grouped by leaf
 buffer, and the chain walks from each group to the nearest one left, with a penalty for a group

@@ -143,12 +143,10 @@ dict for {port root} $roots {
 # Root multiplexer selects
 # scan_mode selects each root multiplexer's clock directly and through an inverter. It is static
 # in both modes, but the sign-off's timer gives the multiplexer's output the slew of its slowest
-# input edge, static or not, and this layout's timer and the timing models do not. On final-40 the
-# lanes' selects came over one net along the west edge at 189 ps of slew, and their inverters
-# (INVx1, placed where the placer left them) gave 105 ps, so the sign-off's timer read 26 ps of
-# slew at the lane roots against 16 to 19 ps from the clock input, and the lanes' hold 1.5 ps off
-# the models. Each multiplexer's select therefore gets a driver of its own beside it, which drives
-# the select pin and the inverter, and the inverter moves beside it too and is sized up.
+# input edge, static or not, where this layout's timer and the timing models take the clock
+# input's. Each multiplexer's select therefore gets a driver of its own beside it, which drives
+# the select pin and the inverter, and the inverter moves beside it too and is sized up, so that
+# the select's edges are no slower than the clock's.
 dict for {port root} $roots {
   set mux [driver_of $root]
   lassign [location_of $mux] x y
@@ -603,9 +601,8 @@ proc arrival_range {nets {edge late}} {
 # brings the capture bank closer to the fifo behind its clock gates and keeps it inside the lane's
 # insertion limit.
 # The core taps are judged by their latest register, which sets the insertion delay. Judged by the
-# middle of their registers, a tap whose own tree spreads widely sat with its middle at the target
-# and its latest registers half its spread above: on final-40 tap_1_0_0, which spread over 19 ps
-# at SS, set the core insertion at 380.05 ps through three registers on a leaf below a leaf.
+# middle of its registers, a tap whose own tree spreads widely would sit with its latest registers
+# half its spread above the target.
 foreach net [concat $core_taps $port_taps] {
   puts [format "tap %s: %.1f ps" [$net getName] [tap_arrival $net]]
 }
