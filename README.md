@@ -69,7 +69,8 @@ checks (runs/final-41):
 `signoff run signoff/cre.toml --record` on final-41 at commit `beb4928` gave **SIGNOFF PASS**,
 30 checks passed (runs/signoff-14), and `make signoff`, which runs the project's checks first,
 passed. `.ci/run` passed on a clean clone of `beb4928` with an empty HOME in 41 minutes, which
-rebuilt `final.def` byte for byte (sha256 `4edbcba5...`). Open, in `signoff/pending`: the macro
+rebuilt `final.def` byte for byte (sha256 `4edbcba5...`), and again on `e7cb871`, whose
+later changes are comments, in 27 minutes with the same `final.def`. Open, in `signoff/pending`: the macro
 clock lead's spread, the timing models' shift setup of `lane0_rst_n`, `lane1_rst_n` and
 `lane3_rst_n` (5.6 to 5.9 ps under flat timing at SS, through a full adder's output-to-output
 arc that the model writer leaves out), and the sign-off's `clock_skew_ns` figure, which has no
