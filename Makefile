@@ -17,6 +17,7 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/sim.mk
 include tb/bench.mk
+include tests/bench.mk
 include model/model.mk
 include flow/flow.mk
 include flow/views.mk
@@ -34,7 +35,7 @@ function:
 early: place
 	signoff run $(CONFIG) --early $(BUILD)/flow/place.def --out $(BUILD)/signoff/early
 
-ci: function bench-gray final check flow-results equivalence-final scan-shift check-cases early views view-pins
+ci: function bench-gray bench-reset final check flow-results equivalence-final scan-shift check-cases early views view-pins
 
 # whole sign-off on the last layout, with the project's own checks on it; the checks all run
 # before the sign-off, and the target fails afterwards if any of them did
