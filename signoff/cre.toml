@@ -48,6 +48,12 @@ what = "unread_input"
 names = ["lane*_sideband[13]", "lane*_sideband[14]", "lane*_sideband[15]", "req_data[50]", "req_data[51]", "req_data[52]", "req_data[53]", "req_data[54]", "req_data[55]", "req_data[56]", "req_data[57]", "req_data[58]", "req_data[59]", "req_data[60]", "req_data[61]", "req_data[62]", "req_data[63]", "req_data[64]", "req_data[65]", "req_data[66]", "req_data[67]", "req_data[68]", "req_data[69]", "req_data[70]", "req_data[71]", "req_data[72]", "req_data[73]", "req_data[74]", "req_data[75]", "req_data[76]", "req_data[77]", "req_data[78]", "req_data[79]", "req_data[80]", "req_data[81]", "req_data[82]", "req_data[83]", "req_data[84]", "req_data[85]", "req_data[86]", "req_data[87]", "req_data[88]", "req_data[89]", "req_data[90]", "req_data[91]"]
 reason = "reserved fields: sideband bits 15 to 13 of every lane and request bits 91 to 50, which no request format uses"
 
+# the core reset against the lane fault counts: a bench of its own, since the main bench holds twelve runs
+[[extra_bench]]
+top = "cre_reset_tb"
+files = ["tests/cre_reset_tb.sv"]
+plusargs = ["+test=counts_core_reset"]
+
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
@@ -155,6 +161,12 @@ fails = "bench"
 name = "count_clear"
 patch = "tests/faults/count_clear.patch"
 fails = "bench"
+
+[[fault]]
+name = "failed_event_reset"
+patch = "tests/faults/failed_event_reset.patch"
+command = "make bench-reset"
+says = "LANE_FAILED reads"
 
 [[fault]]
 name = "credit_binary"
