@@ -7,13 +7,14 @@
 // the core.
 //
 // Run counts_core_reset: two completions with the error bit and tags that are not outstanding go out on every lane,
-// and core_rst_n falls at the falling core_clk edge K cycles after the completions are queued, for every K from 0
-// to SWEEP_CYCLES. The lane clocks run at exactly 1.6 core periods, so that lane and core edges repeat every eight
+// and core_rst_n falls at the falling core_clk edge K cycles after the one at which the completions are queued, for
+// every K from 0 to SWEEP_CYCLES. The lane clocks run at exactly 1.6 core periods, so that lane and core edges repeat every eight
 // core cycles, and the completions are queued at a chosen cycle of those eight. Each pass of the sweep therefore
 // meets the same lane phases at every K, and the fall lands once in each core cycle from before the first beat is
-// launched to long after the counts have reached their fields: for each lane, once in the cycle that follows the
-// edge at which the completion's last line leaves the lane receiver, and once in the cycle that follows its write
-// grant in the reorder buffer. The sweep is run at each of the eight cycles. After each reset the run waits for
+// launched to long after the counts have reached their fields, and so, for each lane, once in the cycle that
+// follows each event that the interface names for a count: the edge at which a completion's last line leaves the
+// lane receiver, the reorder buffer's grant of the unit's last line, and the rebuild unit's decision on the
+// member's last line. The sweep is run at each of the eight cycles. After each reset the run waits for
 // the flushes to be answered and reads both registers, which must be zero. A first pass without a reset reads both
 // registers after the same completions, which must then show two counts in every field, so that the run is seen to
 // read a count that is there.
@@ -324,8 +325,8 @@ module cre_reset_tb;
     completions_queued += 2;
   endtask
 
+  // from a falling core_clk edge, so that the reset falls half a cycle from the rising edges
   task automatic pulse_core_reset();
-    @(negedge core_clk);
     core_rst_n = 1'b0;
     repeat (RESET_CYCLES) @(negedge core_clk);
     core_rst_n = 1'b1;
@@ -339,7 +340,7 @@ module cre_reset_tb;
     wait_flushes("after power-up");
     check_counts(32'h0, 32'h0, "after power-up");
 
-    // the completions without a reset: one count in every field
+    // the completions without a reset: two counts in every field
     queue_completions();
     wait (completions_sent[0] == completions_queued && completions_sent[1] == completions_queued &&
           completions_sent[2] == completions_queued && completions_sent[3] == completions_queued);
@@ -347,7 +348,7 @@ module cre_reset_tb;
     check_counts(32'h02020202, 32'h02020202, "completions without a reset");
 
     // the same completions with core_rst_n falling K core cycles after they are queued, queued at each cycle of
-    // the eight in which lane and core edges repeat
+    // the eight in which lane and core edges repeat; every wait below ends at a falling core_clk edge
     for (int phase = 0; phase < 8; phase++) begin
       for (int k = 0; k <= SWEEP_CYCLES; k++) begin
         string when;
