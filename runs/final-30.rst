@@ -4,7 +4,7 @@ final-30: clock gates on the registers' enables, and the core tree that they nee
 The first layout of release 1.1. Synthesis now turns the registers' enables into clock gates
 (tools/README.rst): on the RTL of release 1.0 it put in 789 gates for 12,241 register bits, left
 2,048 bits with a late or untimed enable on their hold-value multiplexers, and the netlist fell
-from 78,206 to 67,723 cells; the synthesis netlist proves equal to the RTL (``make eqcheck``,
+from 78,206 to 67,723 cells; the synthesis netlist proves equal to the RTL (the equivalence target in ``tools/``,
 EQUIVALENT). power-1 had found that 16,015 enabled registers took every clock edge and drew
 32.2 mW, most of it at their clock pins, so this is the one change that could reach the cells'
 10% alone. The layout then needed the changes below, each found from a trial run's reports.

@@ -29,7 +29,7 @@ The project's checks before it, in ``make signoff``, all passed (``build/signoff
   slvt_share: pass          (18.8%)
   scan_shift: pass
   xprop_reset: pass
-  eqcheck: EQUIVALENT       (routed netlist against the RTL)
+  equivalence: EQUIVALENT   (routed netlist against the RTL)
   PASS flow results         (func setup +13.76 ps, hold +3.17 ps; shift hold +2.24 ps; 0 markers)
   view_pins: PASS
   view_timing: PASS         (one group listed: the shift setup of three lane resets)

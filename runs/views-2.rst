@@ -34,7 +34,7 @@ together come to the model's figure within a few tenths of a femtofarad, and at 
 BUFx4_ASAP7_75t_R driver that difference is far below 0.1 ps. The load that the model shows the
 chip is therefore not the cause.
 
-Flat timing of the paths from ``ret_ready`` at SS (laypnr, the flow's extracted SPEF) found the
+Flat timing of the paths from ``ret_ready`` at SS (the layout tool, the flow's extracted SPEF) found the
 worst end at ``u_reorder.u_streamer.ret_data[501]`` on release 1.2 (+19.9 ps, capture clock pin
 at 336.7 ps) and at ``u_reorder.u_streamer.outstanding[2]`` on the ECO's layout (+15.6 ps,
 337.4 ps), with the next four ends within 8 ps of the worst on both. The miss thus moves with
