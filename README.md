@@ -40,7 +40,12 @@ final-41 is a new layout of the whole block, made by `make final` from this repo
 `make ci` judges setup and hold of both modes and the router's markers of all four routing
 passes that shape the layout against `signoff/pending`. The tests are in the bench in `tb/`
 ([tb/README.rst](tb/README.rst)), with ECO 1's sixteen counts cases and three flush sequence
-cases. `flush_core_resets` and `flush_both_resets` fail on the RTL before the mend.
+cases. `flush_core_resets` and `flush_both_resets` fail on the RTL before the mend. A second bench,
+`tests/cre_reset_tb.sv` (`make bench-reset`, in CI and in the sign-off's coverage and mutants),
+sweeps a core reset over every core cycle of a lane completion's way to the lane fault counts,
+which must read zero after it. It fails when the reset leaves any of the counts' three event
+registers as it was; with the failed event register left, every run of the main bench passes
+([tb/README.rst](tb/README.rst), Core reset bench).
 
 ECO 1 itself, made on release 1.2's routed database and signed off as `cre-eco1` (runs/eco1-1,
 signoff-10), is no longer part of the build: its patch, scripts, stages and configuration
@@ -70,7 +75,11 @@ checks (runs/final-41):
 30 checks passed (runs/signoff-14), and `make signoff`, which runs the project's checks first,
 passed. `.ci/run` passed on a clean clone of `beb4928` with an empty HOME in 41 minutes, which
 rebuilt `final.def` byte for byte (sha256 `4edbcba5...`), and again on `e7cb871`, whose
-later changes are comments, in 27 minutes with the same `final.def`. Open, in `signoff/pending`: the macro
+later changes are comments, in 27 minutes with the same `final.def`. With the core reset bench
+added as an extra bench and its fault `failed_event_reset` planted, `make signoff
+SIGNOFF_FLAGS=--record` at `585f164` passed the project's checks and gave **SIGNOFF PASS** again,
+30 checks passed, faults 8 of 8, with the same figures (runs/signoff-15); `.ci/run` passed on a
+clean clone of `585f164` in 35 minutes with the same `final.def`. Open, in `signoff/pending`: the macro
 clock lead's spread, the timing models' shift setup of `lane0_rst_n`, `lane1_rst_n` and
 `lane3_rst_n` (5.6 to 5.9 ps under flat timing at SS, through a full adder's output-to-output
 arc that the model writer leaves out), and the sign-off's `clock_skew_ns` figure, which has no
@@ -251,8 +260,9 @@ change needs a reason from a report, a review or a failing test, named in its co
 | command | what it does |
 |---|---|
 | `.ci/run` | the test command: installs what is missing and runs `make ci` from a clean checkout |
-| `make ci` | the sign-off function groups (lock, design, bench, coverage, mutants), the bench with the Gray checker, synthesis, the layout through routing and the GDS, the floorplan and SLVT checks, the flow's setup and hold in both modes and the router markers of every routing pass against `signoff/pending`, the equivalence of the routed netlist, the scan shift, the early sign-off on the placed DEF, the views and the pin check of the LEF |
+| `make ci` | the sign-off function groups (lock, design, bench, coverage, mutants), the bench with the Gray checker, the core reset bench, synthesis, the layout through routing and the GDS, the floorplan and SLVT checks, the flow's setup and hold in both modes and the router markers of every routing pass against `signoff/pending`, the equivalence of the routed netlist, the scan shift, the early sign-off on the placed DEF, the views and the pin check of the LEF |
 | `make bench` | the twelve testbench runs in Verilator; `make bench-sim` runs them in the simulator, and `make bench-gray` with a checker of the lane write pointers' Gray steps bound into the design |
+| `make bench-reset` | the core reset bench of the lane fault counts (`tests/cre_reset_tb.sv`) in Verilator, from a start of zeros and from all ones |
 | `make model` | the protocol models (outside CI; needs Debian's rumur) |
 | `make synth`, `make place`, `make final` | synthesis to `build/synth/cre.v`, the layout stages to `build/flow/` |
 | `make lane-table`, `make scan-shift`, `make xprop-final`, `make flow-results` | the project's own checks on the routed design |
