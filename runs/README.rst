@@ -79,6 +79,7 @@ signoff-12   sign-off   +0.4      0.0         +2.8       --           0      44,
 signoff-13   sign-off   +0.4      0.0         +2.8       --           0      44,771 (64%)
 final-41     ECO        +13.8     0.0         +3.2       1,143 tracks 0      44,752 (64%)
 signoff-14   sign-off   +13.8     0.0         +3.1       --           0      44,752 (64%)
+signoff-15   sign-off   +13.8     0.0         +3.1       --           0      44,752 (64%)
 ===========  =========  ========  ==========  =========  ===========  =====  ===================
 
 From final-1 on, the routed runs start from the netlist with the return skid stage, and eco-1 from
@@ -114,7 +115,8 @@ in its RTL, the flush sequence mended and the core reset's window timed (trial b
 signoff-11 stopped after its lock check had failed on the bench files, signoff-12 failed one
 planted fault whose bench ran on the unplanted RTL, and signoff-13 signed it off. final-41 is a
 new layout from the same RTL, with the core taps balanced on their latest register and a driver
-beside each root multiplexer's select; signoff-14 signed it off.
+beside each root multiplexer's select; signoff-14 signed it off, and signoff-15 again with the core
+reset bench as an extra bench and its planted fault.
 
 Other records: power-1 to power-4 (the power of final-29, final-37, final-39 and final-40 on the
 sign-off's workload, by kind and by unit), correlation-1 and correlation-2 (the flow's timing against the sign-off's),
